@@ -1,0 +1,513 @@
+.. ============================================================================
+.. interface.rst : Paisley-SSW ports, registers and behaviour
+.. ============================================================================
+
+=====================================
+Paisley-SSW Interface Specification
+=====================================
+
+1. Overview
+===========
+
+Paisley-SSW is a 16-port AXI4-Stream switch. Each of the sixteen ingress
+ports carries 32-bit data with TLAST and a valid/ready handshake, and is
+configured either as circuit-routed (a fixed connection to one or more
+egress ports) or as packet-switched (the first beat of each packet is a
+header whose stream ID selects a route-table entry). Every port moves one
+beat per cycle of ``clk`` at 1,066.7 MHz. Configuration and status registers
+are reached over a daisy-chained byte ring on its own clock.
+
+This document states what is seen at the ports and registers. Numbers that
+the testbench checks are given here once.
+
+2. Top-Level Ports
+==================
+
+The ports of ``ssw_top`` are listed below. Vectors are packed: port ``i``
+owns bits ``[32i+31:32i]`` of a data vector and bit ``i`` of the others.
+
+================== ========= ====== ============ ===============================
+Port               Direction Width  Clock        Description
+================== ========= ====== ============ ===============================
+``clk``            in        1                   main clock, 937.5 ps
+``rst_n``          in        1      async        main reset, active low
+``s_axis_tdata``   in        512    ``clk``      ingress data
+``s_axis_tlast``   in        16     ``clk``      ingress last beat
+``s_axis_tvalid``  in        16     ``clk``      ingress valid
+``s_axis_tready``  out       16     ``clk``      ingress ready
+``m_axis_tdata``   out       512    ``clk``      egress data
+``m_axis_tlast``   out       16     ``clk``      egress last beat
+``m_axis_tvalid``  out       16     ``clk``      egress valid
+``m_axis_tready``  in        16     ``clk``      egress ready
+``ring_clk``       in        1                   ring clock, 5.0 ns
+``ring_rst_n``     in        1      async        ring reset, active low
+``ring_in_data``   in        8      ``ring_clk`` ring bytes in
+``ring_in_frame``  in        1      ``ring_clk`` ring frame strobe in
+``ring_out_data``  out       8      ``ring_clk`` ring bytes out
+``ring_out_frame`` out       1      ``ring_clk`` ring frame strobe out
+``scan_clk``       in        1                   scan shift clock, 10 ns
+``test_mode``      in        1      static       selects ``scan_clk`` for both trees
+``scan_en``        in        1      static       scan shift enable
+``scan_in``        in        28     ``scan_clk`` scan chain inputs
+``scan_out``       out       28     ``scan_clk`` scan chain outputs
+================== ========= ====== ============ ===============================
+
+In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are held
+at 0 and ``scan_out`` is not used.
+
+3. Clocks and Resets
+====================
+
+3.1 Clocks
+----------
+
+``clk``, ``ring_clk`` and ``scan_clk`` are asynchronous to each other. With
+``test_mode`` at 1, ``scan_clk`` drives every register of both the main and the
+ring domain.
+
+3.2 Main reset
+--------------
+
+``rst_n`` is synchronized inside the block and acts as a synchronous reset of
+the whole main domain. It must be held low for at least 8 cycles of ``clk``.
+From the fourth rising edge of ``clk`` at which ``rst_n`` is sampled low until
+the fourth rising edge at which it is sampled high, every ``s_axis_tready`` and
+every ``m_axis_tvalid`` is low. After that, ``s_axis_tready`` of every port
+is high within 8 cycles, and a beat offered in the first cycle in which it is
+high is accepted and delivered as usual.
+
+A main reset empties every FIFO and buffer, so beats in flight are lost, and
+returns every register of every node to its reset value. A ring access that
+reaches a node during main reset completes with status ``TIMEOUT`` and is
+never applied later. The ring continues to forward frames.
+
+3.3 Ring reset
+--------------
+
+``ring_rst_n`` is synchronized inside the block and acts as a synchronous
+reset of the ring domain, with the same latency as the main reset counted in
+``ring_clk`` cycles. While it acts, ``ring_out_frame`` is low and no frame is
+forwarded. Traffic continues and no register changes. A frame that is cut by
+a ring reset is dropped by every node (section 7.4). After the reset, a node
+ignores the ring until it has seen ``ring_in_frame`` low.
+
+4. Data Path
+============
+
+4.1 Beats and latency
+---------------------
+
+A beat is transferred on an edge of ``clk`` at which valid and ready are both
+high. Within one ingress port, beats leave every egress port in the order in
+which they entered. The latency of a beat is the number of ``clk`` edges from
+the edge at which it enters an ingress port (edge 0) to the edge at which it
+leaves an egress port. A circuit-routed beat with no contention has a latency
+of 8. The specification bound is 10.
+
+4.2 Flow control
+----------------
+
+``s_axis_tready`` is driven from a register. While an egress port is held
+ready, every ingress port that feeds it alone sustains one beat per cycle.
+When an egress port is not ready, the beats for it are buffered, and
+``s_axis_tready`` of the ports feeding it falls once their FIFOs are full.
+Beats are never dropped for lack of room. ``m_axis_tvalid``, once high, stays
+high with the same data until the beat is taken.
+
+4.3 Port modes
+--------------
+
+The mode of an ingress port is the ``MODE`` field of its ``PORT_CTRL``
+register (section 8.2). It is circuit-routed after reset. A change of mode
+takes effect at the next packet boundary at the ingress port, that is at once
+in circuit mode or with no packet open, and otherwise after the beat with
+TLAST. Beats already accepted keep the mode in which they were accepted.
+
+In circuit mode each beat is sent, with its TLAST, to every egress port whose
+``CIRCUIT`` register (section 8.3) has ``ENABLE`` set and ``SOURCE`` equal to
+the ingress port. The beat leaves all of them together, when all of them can
+take it. While no egress port selects the ingress port, its beats are held,
+unless the port is now in packet mode, in which case its remaining circuit
+beats are discarded and counted in ``DRAIN_BEATS`` (section 5.5).
+
+In packet mode the first beat accepted with no packet open is the header,
+and the packet ends with the beat that has TLAST set. A single beat with
+TLAST is a one-beat packet. The header's ``data[4:0]`` is its stream ID.
+The header is forwarded as the first beat of the packet.
+
+4.4 Route table
+---------------
+
+Each ingress port has ``ROUTE_ENTRIES`` route-table entries (16). An entry
+holds ``VALID``, ``ID[4:0]``, ``MASK[4:0]`` and ``DEST[15:0]``. A header with
+stream ID ``sid`` matches a valid entry when ``((sid ^ ID) & MASK) == 0``. The
+lowest-numbered matching entry gives the packet's destination mask, bit ``o``
+for egress port ``o``. A header that matches no entry is discarded with the
+rest of its packet, counted once in ``ROUTE_MISS``, and its beats are counted
+in ``DISCARD_BEATS``.
+
+5. Switch Core Behaviour
+========================
+
+5.1 Output ownership
+--------------------
+
+Each egress port is owned either by a circuit connection (``ENABLE`` set in
+its ``CIRCUIT`` register) or by packet traffic. A write that changes an
+egress port's ``CIRCUIT`` register takes effect as soon as no started packet
+holds that egress port. A circuit-owned egress port serves no packet, and is
+removed from the destination of every waiting header at every decision. A
+header whose destination becomes empty is discarded with the rest of its
+packet and counted in ``CORE_DISCARDS``.
+
+5.2 Packets
+-----------
+
+An egress port that grants a packet is held by it from its header to its
+TLAST beat, and carries no other beat in between. A multicast packet (more
+than one destination bit) starts only when every egress port in its
+destination grants it in the same cycle, and each of its beats leaves all of
+them together. Packets from different ingress ports to one egress port
+follow each other with no idle cycle when both are waiting. Packets from one
+ingress port follow each other with no idle cycle, to the same or to
+different egress ports, when their egress ports are free.
+
+5.3 Arbitration
+---------------
+
+Each egress port serves waiting unicast headers in round-robin order of
+ingress port. One rotating pointer, shared by all egress ports, visits in
+turn every ingress port that has a waiting header. The header at the pointer
+reserves its destination: each egress port in it grants that header next, as
+soon as it is free, and a multicast header starts only through this
+reservation. The pointer moves on to the next ingress port with a waiting
+header when the header at the pointer starts, when it is discarded or its
+destination becomes empty, or when any egress port in its destination has no
+room for a beat (a stalled consumer). It comes back to a passed header in a
+later turn.
+
+These rules give the properties below, which the testbench checks.
+
+* No set of waiting headers deadlocks while the egress ports they need keep
+  draining.
+* A multicast header whose egress ports are all ready starts, even if another
+  egress port stays stalled for good.
+* Every waiting header starts within a bounded time while its egress ports
+  keep draining, whatever other traffic there is.
+
+5.4 Status words
+----------------
+
+Each ingress port ``i`` of the core has a request-and-grant status word. Its
+``REQUEST`` field is the destination of the packet at the head of that input
+after circuit-owned egress ports are removed (0 if none), and its ``GRANT``
+field is the set of egress ports whose arbiter grants that input. A write to
+``SNAPSHOT`` captures the status words of all sixteen inputs in one cycle.
+
+5.5 Draining a circuit
+----------------------
+
+A circuit beat at the head of an ingress port in the core is discarded, with
+its flow-control credit returned, when the port's mode is packet and no
+egress port selects the port. Each such beat is counted in ``DRAIN_BEATS``.
+The input's ``INPUT_STATUS`` register shows when no beat is left.
+
+6. Errors
+=========
+
+6.1 FIFO word and SEC-DED code
+------------------------------
+
+Each beat is stored in its port's FIFO as a 46-bit word, laid out as follows.
+
+========== ======= =====================================
+Bits       Field   Description
+========== ======= =====================================
+31:0       data    ``s_axis_tdata`` of the port
+32         last    ``s_axis_tlast``
+37:33      sid     stream ID of the beat's packet
+38         header  first beat of a packet in packet mode
+45:39      check   SEC-DED check bits
+========== ======= =====================================
+
+The code is a Hamming code over the 39 payload bits with an overall parity
+bit. A single-bit error in any of the 46 bits is corrected and counted in
+``SEC_COUNT``. A double-bit error is counted in ``DED_COUNT``.
+
+6.2 Error injection
+-------------------
+
+A write to a port's ``ERR_INJECT`` register arms an inversion of one or two
+chosen bits of the next word written into that port's FIFO after the write.
+The word is stored inverted at those bits, and the enables clear once used.
+
+6.3 Double errors
+-----------------
+
+A beat with a double error is handled by the mode in which it was accepted.
+
+* Circuit mode: the beat is forwarded as read, uncorrected.
+* Packet mode, on a header: the packet is discarded.
+* Packet mode, on a later beat: the beat is delivered with TLAST set, which
+  ends the packet at every egress port.
+
+After a double error in packet mode, the following beats are discarded up to
+and including the next clean beat with TLAST, or up to, and not including,
+the next clean beat with the header flag set, whichever comes first, or up to
+the first beat accepted in circuit mode. A clean beat has no error or a
+corrected single error. Discarded beats are counted in ``DISCARD_BEATS``.
+
+7. Configuration Ring
+=====================
+
+7.1 Frames
+----------
+
+The ring carries one byte and a frame strobe on each cycle of ``ring_clk``.
+A frame is nine bytes, and ``ring_in_frame`` is high on all nine and low
+before the first. Frames must be separated by at least 3 cycles with the
+strobe low. The bytes are listed below.
+
+==== =============== =========================================
+Byte Field           Description
+==== =============== =========================================
+0    ``HOP``         hop count
+1    ``CMD``         ``0x01`` read, ``0x02`` write
+2    ``ADDR[15:8]``  register address, high byte
+3    ``ADDR[7:0]``   register address, low byte
+4    ``DATA[31:24]`` write data, or read data on the way out
+5    ``DATA[23:16]``
+6    ``DATA[15:8]``
+7    ``DATA[7:0]``
+8    ``STATUS``      0 from the sender, set by the target node
+==== =============== =========================================
+
+7.2 Nodes and hop count
+-----------------------
+
+The nodes are visited in the order below. A node that receives ``HOP`` of 1
+is the target and forwards ``HOP`` as 0; a node that receives a larger value
+forwards it less one; a node that receives 0 forwards the frame unchanged.
+
+==== ========== ===================
+Hop  Node       Registers
+==== ========== ===================
+1    root       section 8.1
+2    slice 0    section 8.2, ports 0 to 3
+3    slice 1    section 8.2, ports 4 to 7
+4    core       section 8.3
+5    slice 2    section 8.2, ports 8 to 11
+6    slice 3    section 8.2, ports 12 to 15
+7    exit       section 8.4
+==== ========== ===================
+
+Each node delays the ring by exactly 6 cycles of ``ring_clk``, so a frame
+leaves ``ring_out`` 42 cycles after it enters ``ring_in``. Frames to hop
+counts above 7 pass through to the next switch of the row.
+
+7.3 Access and status
+---------------------
+
+The target node replaces the status byte with the result below, and for a
+read replaces the data bytes with the read data. A read of a write-only
+register returns 0.
+
+=== ============= =================================================
+Bit Name          Meaning
+=== ============= =================================================
+0   ``DONE``      the access was carried out
+1   ``TIMEOUT``   the main domain gave no answer in time; nothing was applied
+2   ``DECODE``    no register at the address; nothing was written
+3   ``COMMAND``   unknown command; nothing was done
+=== ============= =================================================
+
+A write is applied in one ``clk`` cycle, so any hardware use of the register
+sees either the old or the new value of all 32 bits. An access that ends with
+``TIMEOUT`` is never applied later. A read of a ``TIMEOUT`` access returns 0
+in the data bytes.
+
+7.4 Cut and long frames
+-----------------------
+
+A node acts only on a complete frame: nine bytes with the strobe high, after
+a cycle with the strobe low. A frame whose strobe falls before its ninth byte
+is not acted on by any node; the bytes already received are forwarded as they
+came. Bytes with the strobe still high after the ninth are forwarded and not
+acted on.
+
+8. Registers
+============
+
+All registers are 32 bits wide and live in the main clock domain. Fields not
+listed read as 0 and ignore writes. Counters are 16 bits wide, stop at
+``0xFFFF``, and are cleared by a write of any value. Addresses not listed
+return status ``DECODE``.
+
+8.1 Root node
+-------------
+
+The root node holds the registers below.
+
+======= =========== ==== ============== =================
+Address Name        Type Reset          Description
+======= =========== ==== ============== =================
+0x0000  ``ID``      RO   ``0x53535701`` switch identifier
+0x0004  ``SCRATCH`` RW   0              free for software
+======= =========== ==== ============== =================
+
+8.2 Slice nodes
+---------------
+
+Each slice node holds four port register sets, for its local ports 0 to 3
+at base addresses ``0x0000``, ``0x0100``, ``0x0200`` and ``0x0300``. Local port
+``p`` of slice ``k`` is ingress port ``4k+p``. The offsets are listed below.
+
+========= ================= ==== ===== ========================================
+Offset    Name              Type Reset Description
+========= ================= ==== ===== ========================================
+0x00      ``PORT_CTRL``     RW   0     bit 0 ``MODE``: 0 circuit, 1 packet
+0x04      ``PORT_STATUS``   RO   0     bits 5:0 FIFO level, bit 8 mode in
+                                       effect at the ingress, bit 9 packet open
+0x08      ``ERR_INJECT``    RW   0     bits 5:0 ``BIT_A``, bit 6 ``EN_A``,
+                                       bits 13:8 ``BIT_B``, bit 14 ``EN_B``
+0x10      ``BEATS_IN``      CNT  0     beats accepted at the ingress port
+0x14      ``SEC_COUNT``     CNT  0     single-bit errors corrected
+0x18      ``DED_COUNT``     CNT  0     double-bit errors detected
+0x1C      ``ROUTE_MISS``    CNT  0     packets with no route-table match
+0x20      ``DISCARD_BEATS`` CNT  0     beats discarded in the slice
+0x80 + 4e ``ROUTE[e]``      RW   0     bit 31 ``VALID``, bits 28:24 ``ID``,
+                                       bits 20:16 ``MASK``, bits 15:0 ``DEST``
+========= ================= ==== ===== ========================================
+
+``e`` runs from 0 to ``ROUTE_ENTRIES`` - 1. An ``ERR_INJECT`` bit index above
+45 has no effect.
+
+8.3 Core node
+-------------
+
+The core node holds the registers below, for egress port ``o`` and ingress
+port ``i`` from 0 to 15.
+
+========== ==================== ==== ===== =======================================
+Address    Name                 Type Reset Description
+========== ==================== ==== ===== =======================================
+0x000 + 4o ``CIRCUIT[o]``       RW   0     bit 4 ``ENABLE``, bits 3:0 ``SOURCE``
+0x040      ``SNAPSHOT``         WO         write captures all status words
+0x100 + 8i ``STATUS_RG[i]``     RO   0     bits 31:16 ``GRANT``, 15:0 ``REQUEST``,
+                                           as captured
+0x104 + 8i ``STATUS_ID[i]``     RO   0     bits 4:0 stream ID of the started
+                                           packet, bit 8 ``STARTED``, as captured
+0x200 + 4i ``CORE_DISCARDS[i]`` CNT  0     packets discarded in the core
+0x240 + 4i ``DRAIN_BEATS[i]``   CNT  0     circuit beats discarded (section 5.5)
+0x280 + 4o ``OWNER[o]``         RO   0     ownership in effect: bit 4 circuit,
+                                           bits 3:0 source, bit 8 change waiting
+0x2C0 + 4i ``INPUT_STATUS[i]``  RO   0     bits 3:0 beats in the core's input
+                                           buffer, bit 8 circuit beat at head
+========== ==================== ==== ===== =======================================
+
+8.4 Exit node
+-------------
+
+The exit node holds the registers below.
+
+=========== =================== ==== ============== ===============================
+Address     Name                Type Reset          Description
+=========== =================== ==== ============== ===============================
+0x0000      ``ID``              RO   ``0x53535702`` exit identifier
+0x0004      ``SCRATCH``         RW   0              free for software
+0x0100 + 4o ``EGRESS_BEATS[o]`` CNT  0              beats sent on egress port ``o``
+=========== =================== ==== ============== ===============================
+
+9. Concurrent Requests
+======================
+
+Where two requests meet on one register or resource, the outcome is as
+listed below.
+
+============================================== ===============================================
+Requests in the same ``clk`` cycle             Outcome
+============================================== ===============================================
+counter write and counted event                the write wins; the counter reads 0
+route-table write and lookup of that entry     the lookup uses the old entry
+``ERR_INJECT`` write and a FIFO write          the injection applies to the next FIFO write
+``PORT_CTRL`` write and a packet boundary      the new mode applies from the next beat
+``SNAPSHOT`` write and a grant change          the snapshot holds the state before the change
+``CIRCUIT`` write and a waiting header         the header is judged with the ownership in
+                                               effect, from the next decision on
+``CIRCUIT`` write while a packet holds the     the change waits until that packet's TLAST
+egress port                                    beat has left
+two ring accesses                              cannot meet: one frame carries one access
+============================================== ===============================================
+
+10. Partition Ports
+===================
+
+The block is built from four copies of the slice partition (``u_slice0`` to
+``u_slice3``) and one core partition (``u_core``). Their ports are listed
+here for integration. Every partition port is registered inside the
+partition. ``rst_n`` and ``ring_rst_n`` of a partition are already
+synchronized, and act as synchronous resets.
+
+10.1 Slice (``ssw_slice``)
+--------------------------
+
+The slice's ports are listed below. Bits are per local port as at the top.
+
+==================== ==== ====== ==============================================
+Port                 Dir  Width  Description
+==================== ==== ====== ==============================================
+``clk``, ``rst_n``   in   1      main clock and synchronous reset
+``ring_clk``         in   1      ring clock
+``ring_rst_n``       in   1      ring synchronous reset
+``s_axis_tdata``     in   128    ingress data
+``s_axis_tlast``     in   4      ingress last
+``s_axis_tvalid``    in   4      ingress valid
+``s_axis_tready``    out  4      ingress ready
+``ing_valid``        out  4      beat to the core
+``ing_data``         out  128    beat data
+``ing_last``         out  4      beat TLAST
+``ing_header``       out  4      beat is a packet header
+``ing_dest``         out  64     header destination, 16 bits per port
+``ing_packet_mode``  out  4      port's configured mode is packet (level)
+``ing_credit``       in   4      one pulse per beat freed in the core
+``ring_in_data``     in   8      ring bytes in
+``ring_in_frame``    in   1      ring strobe in
+``ring_out_data``    out  8      ring bytes out
+``ring_out_frame``   out  1      ring strobe out
+``scan_en``          in   1      scan shift enable
+``test_mode``        in   1      test mode
+``scan_in``          in   4      scan chain inputs
+``scan_out``         out  4      scan chain outputs
+==================== ==== ====== ==============================================
+
+10.2 Core (``ssw_core``)
+------------------------
+
+The core's ports are listed below, for all sixteen ports.
+
+==================== ==== ====== ==============================================
+Port                 Dir  Width  Description
+==================== ==== ====== ==============================================
+``clk``, ``rst_n``   in   1      main clock and synchronous reset
+``ring_clk``         in   1      ring clock
+``ring_rst_n``       in   1      ring synchronous reset
+``ing_valid``        in   16     beat from a slice
+``ing_data``         in   512    beat data
+``ing_last``         in   16     beat TLAST
+``ing_header``       in   16     beat is a packet header
+``ing_dest``         in   256    header destination
+``ing_packet_mode``  in   16     port's configured mode is packet
+``ing_credit``       out  16     one pulse per beat freed in the core
+``egr_valid``        out  16     beat to an egress buffer
+``egr_data``         out  512    beat data
+``egr_last``         out  16     beat TLAST
+``egr_credit``       in   16     one pulse per beat sent from an egress buffer
+``ring_in_data``     in   8      ring bytes in
+``ring_in_frame``    in   1      ring strobe in
+``ring_out_data``    out  8      ring bytes out
+``ring_out_frame``   out  1      ring strobe out
+``scan_en``          in   1      scan shift enable
+``test_mode``        in   1      test mode
+``scan_in``          in   8      scan chain inputs
+``scan_out``         out  8      scan chain outputs
+==================== ==== ====== ==============================================
