@@ -1,0 +1,187 @@
+// ============================================================================
+// ssw_core_arbiter.sv : merge arbiter and ownership of one egress port
+// ============================================================================
+
+module ssw_core_arbiter
+  import ssw_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // CIRCUIT register and credit of this output
+  input  logic             circuit_enable,
+  input  logic [3:0]       circuit_source,
+  input  logic             credit_ok,
+
+  // Requests, one bit per input
+  input  logic [PORTS-1:0] request,
+  input  logic [PORTS-1:0] unicast,
+  input  logic [PORTS-1:0] waiting,
+  input  logic [PORTS-1:0] next_request,
+  input  logic [PORTS-1:0] next_unicast,
+  input  logic [PORTS-1:0] next_within,
+  input  logic [PORTS-1:0] pointer,
+
+  // Moves, one bit per input
+  input  logic [PORTS-1:0] start,
+  input  logic [PORTS-1:0] finish,
+  input  logic [PORTS-1:0] target,
+
+  // Grant and ownership in effect
+  output logic [PORTS-1:0] grant,
+  output logic             held,
+  output logic             owned,
+  output logic [3:0]       owner,
+  output logic [PORTS-1:0] circuit_select,
+  output logic             change_waiting
+);
+
+  // Bits above the lowest set bit of a vector
+  function automatic logic [PORTS-1:0] after(input logic [PORTS-1:0] value);
+    logic [PORTS-1:0] higher;
+    higher[0] = 1'b0;
+    for (int k = 1; k < PORTS; k++) begin
+      higher[k] = higher[k-1] | value[k-1];
+    end
+    return higher;
+  endfunction
+
+  function automatic logic [PORTS-1:0] first_set(input logic [PORTS-1:0] value);
+    return value & ~after(value);
+  endfunction
+
+  // ==========================================================================
+  // Ownership in effect
+  // ==========================================================================
+
+  // A CIRCUIT change waits while a started packet holds the output. While it
+  // waits no header may start here, and the output grants nobody.
+  assign change_waiting = (circuit_enable != owned) | (circuit_enable & (circuit_source != owner));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned          <= 1'b0;
+      owner          <= '0;
+      circuit_select <= '0;
+    end
+    else if (!held) begin
+      owned          <= circuit_enable;
+      owner          <= circuit_source;
+      circuit_select <= circuit_enable ? (PORTS'(1) << circuit_source) : '0;
+    end
+  end
+
+  // ==========================================================================
+  // Current grant
+  // ==========================================================================
+
+  logic granted;
+  logic ending;
+  logic starting;
+  logic legal;
+  logic keep_held;
+  logic take_held;
+  logic keep_waiting;
+
+  // Only the grant holder sends a packet beat here, which makes a grant term
+  // redundant.
+  assign granted  = |grant;
+  assign ending   = |(finish & target);
+  assign starting = |(start & target);
+
+  // An unstarted grant survives only for a unicast header at the head or for
+  // the header at the shared pointer.
+  assign legal = |(grant & request & waiting & (unicast | pointer));
+
+  assign keep_held    = held & ~ending;
+  assign take_held    = ~held & starting & ~ending;
+  assign keep_waiting = granted & ~held & ~starting & legal & ~change_waiting;
+
+  // ==========================================================================
+  // Next owner
+  // ==========================================================================
+
+  logic [PORTS-1:0] round_robin_request;
+  logic [PORTS-1:0] previous;
+  logic [PORTS-1:0] above;
+  logic [PORTS-1:0] pick_above;
+  logic [PORTS-1:0] pick_any;
+  logic [PORTS-1:0] pick;
+  logic             pointer_claim;
+  logic             others_waiting;
+  logic             keep_input;
+  logic [PORTS-1:0] choice;
+  logic             choice_round_robin;
+
+  // A waiting header that holds this grant is leaving now and takes no part
+  // in the next choice. The header behind it may. A new grant other than a
+  // reservation needs a credit, so the header that takes it starts in the
+  // next cycle and no grant waits on a stopped consumer.
+  assign round_robin_request = ((request & unicast & waiting & ~grant) | (next_request & next_unicast)) & {PORTS{credit_ok}};
+
+  assign above = after(previous);
+
+  assign pick_above = first_set(round_robin_request & above);
+  assign pick_any   = first_set(round_robin_request);
+  assign pick       = (|(round_robin_request & above)) ? pick_above : pick_any;
+
+  assign pointer_claim  = |(pointer & waiting & request) & ~(|(pointer & grant));
+  assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
+  assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
+
+  always_comb begin
+    choice_round_robin = 1'b0;
+    if (owned || change_waiting) begin
+      choice = '0;
+    end
+    else if (pointer_claim) begin
+      choice = pointer;
+    end
+    else if (keep_input) begin
+      choice = grant;
+    end
+    else begin
+      choice             = pick;
+      choice_round_robin = |pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant    <= '0;
+      held     <= 1'b0;
+      previous <= '0;
+    end
+    else begin
+      held <= keep_held | take_held;
+      if (!(keep_held || take_held || keep_waiting)) begin
+        grant <= choice;
+        if (choice_round_robin) begin
+          previous <= pick;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  initial checking = 1'b0;
+
+  // Checks start with the first reset, because the state before it is random
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  a_one_holder : assert property (@(posedge clk) disable iff (!rst_n || !checking) (grant & (grant - 1'b1)) == '0);
+  a_one_source : assert property (@(posedge clk) disable iff (!rst_n || !checking) (target & (target - 1'b1)) == '0);
+  a_circuit_free : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(owned && (granted || held)));
+`endif
+
+endmodule

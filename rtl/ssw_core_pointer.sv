@@ -1,0 +1,73 @@
+// ============================================================================
+// ssw_core_pointer.sv : rotating pointer shared by all arbiters
+// ============================================================================
+
+module ssw_core_pointer
+  import ssw_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Head state, one bit per input
+  input  logic [PORTS-1:0] waiting,
+  input  logic [PORTS-1:0] start,
+  input  logic [PORTS-1:0] header_discard,
+  input  logic [PORTS-1:0] stalled,
+
+  output logic [PORTS-1:0] pointer
+);
+
+  // Bits above the lowest set bit of a vector
+  function automatic logic [PORTS-1:0] after(input logic [PORTS-1:0] value);
+    logic [PORTS-1:0] higher;
+    higher[0] = 1'b0;
+    for (int k = 1; k < PORTS; k++) begin
+      higher[k] = higher[k-1] | value[k-1];
+    end
+    return higher;
+  endfunction
+
+  function automatic logic [PORTS-1:0] first_set(input logic [PORTS-1:0] value);
+    return value & ~after(value);
+  endfunction
+
+  logic             present;
+  logic             advance;
+  logic [PORTS-1:0] above;
+  logic [PORTS-1:0] others;
+  logic [PORTS-1:0] pick;
+
+  assign present = |(pointer & waiting);
+  assign advance = ~present | (|(pointer & (start | header_discard | stalled)));
+
+  // Next input with a waiting header, in turn after the current one
+  assign above = after(pointer);
+
+  assign others = waiting & ~pointer;
+  assign pick   = (|(others & above)) ? first_set(others & above) : first_set(others);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= PORTS'(1);
+    end
+    else if (advance && (|others)) begin
+      pointer <= pick;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  initial checking = 1'b0;
+
+  // Checks start with the first reset, because the state before it is random
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  a_one_pointer : assert property (@(posedge clk) disable iff (!rst_n || !checking) pointer != '0 && (pointer & (pointer - 1'b1)) == '0);
+`endif
+
+endmodule
