@@ -87,7 +87,9 @@ never applied later. The ring continues to forward frames.
 ``ring_rst_n`` is synchronized inside the block and acts as a synchronous
 reset of the ring domain, with the same latency as the main reset counted in
 ``ring_clk`` cycles. While it acts, ``ring_out_frame`` is low and no frame is
-forwarded. Traffic continues and no register changes. A frame that is cut by
+forwarded. Traffic continues and no register changes, except that a write
+whose frame had reached its node before the reset may have been applied
+although its frame never returns. A frame that is cut by
 a ring reset is dropped by every node (section 7.4). After the reset, a node
 ignores the ring until it has seen ``ring_in_frame`` low.
 
@@ -170,7 +172,8 @@ destination grants it in the same cycle, and each of its beats leaves all of
 them together. Packets from different ingress ports to one egress port
 follow each other with no idle cycle when both are waiting. Packets from one
 ingress port follow each other with no idle cycle, to the same or to
-different egress ports, when their egress ports are free.
+different egress ports, when their egress ports are free. These hold while
+the egress ports are not reserved for another header (section 5.3).
 
 5.3 Arbitration
 ---------------
@@ -182,16 +185,19 @@ reserves its destination: each egress port in it grants that header next, as
 soon as it is free, and a multicast header starts only through this
 reservation. The pointer moves on to the next ingress port with a waiting
 header when the header at the pointer starts, when it is discarded or its
-destination becomes empty, or when any egress port in its destination has no
-room for a beat (a stalled consumer). It comes back to a passed header in a
-later turn.
+destination becomes empty, or when any egress port in its destination is
+stalled. An egress port is stalled while it has no room for a beat (its
+consumer has stopped), and while it is held by a started packet that has
+moved no beat for 16 cycles (its source has paused). The pointer comes back
+to a passed header in a later turn.
 
 These rules give the properties below, which the testbench checks.
 
 * No set of waiting headers deadlocks while the egress ports they need keep
   draining.
 * A multicast header whose egress ports are all ready starts, even if another
-  egress port stays stalled for good.
+  egress port stays stalled for good, whether by its consumer or by the
+  source of the packet that holds it.
 * Every waiting header starts within a bounded time while its egress ports
   keep draining, whatever other traffic there is.
 
@@ -331,9 +337,11 @@ in the data bytes.
 
 A node acts only on a complete frame: nine bytes with the strobe high, after
 a cycle with the strobe low. A frame whose strobe falls before its ninth byte
-is not acted on by any node; the bytes already received are forwarded as they
-came. Bytes with the strobe still high after the ninth are forwarded and not
-acted on.
+is not acted on by any node. Its bytes are forwarded with the strobe as it
+was received, so the frame stays cut at every later node. Bytes that left a
+node before the strobe fell may already carry a changed ``HOP`` or read data.
+Bytes with the strobe still high after the ninth are forwarded and not acted
+on.
 
 8. Registers
 ============

@@ -1,0 +1,241 @@
+.. ============================================================================
+.. design_review.rst : Paisley-SSW architecture findings and their cover
+.. ============================================================================
+
+===========================
+Paisley-SSW Design Review
+===========================
+
+1. Findings
+===========
+
+The architecture was checked against its requirements by working concrete
+cases through it, for ordinary traffic, for limits, errors and mode changes,
+and for the area, routing, timing and power budgets. Every finding below was
+shown with a failing case, and the design was changed as the fix column says.
+Findings R17 to R21 came from a second pass over the corrected architecture.
+Sections named in the table are those of the Paisley-SSW Design
+Specification, and the runs are those of its section 12.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Multicast headers H12 and H10 both wait for the busy ports 4 and 5.
+       Port 4 frees and grants H12, port 5 frees and grants H10, and each
+       header then holds a port that the other needs, as do three headers on
+       {4, 5}, {5, 6} and {6, 4}.
+     - Only the header at one shared rotating pointer holds grants before it
+       starts. It reserves all its ports, and multicast starts only through
+       this reservation (section 6.4).
+     - arbitration run, both cases, with the deadlock watchdog
+   * - R2
+     - high
+     - Inputs 3 and 4 send back-to-back multicast packets to {0, 1}. A unicast
+       header from input 6 to port 0 is never granted.
+     - The pointer visits every input with a waiting header, unicast headers
+       included (section 6.4).
+     - arbitration run, random run (wait bound)
+   * - R3
+     - high
+     - One input sends back-to-back packets to one port. The next owner is
+       chosen in the last beat's cycle, before the next header is at the head,
+       so an idle beat follows every packet and mixed 1 to 8 beat packets give
+       about 14.5 beats per cycle.
+     - The header behind the current packet is kept in a look-ahead register
+       and counts as waiting in the last beat's cycle (section 6.5).
+     - packets run, back-to-back one- and two-beat packets with
+       ``m_axis_tvalid`` checked in each cycle, and the workload figure
+   * - R4
+     - high
+     - Arbitration, the multicast all-grant check, the move and the output
+       valid in one cycle take about 1,018 ps in LVT at SS, against about
+       830 ps available.
+     - Grants are registered, and a header moves in the cycle after all its
+       grants are held (section 6.3).
+     - core synthesis and placement reports, SS setup from the input register
+       through an arbiter to an output register, and sign-off timing
+   * - R5
+     - high
+     - With a toggle handshake, a main reset alone after an odd number of
+       writes clears the main side's toggle, and the last write is applied
+       again when the reset ends. A ring reset alone makes the main side write
+       zeros to address 0.
+     - Four-phase request and acknowledge. The main side acts only on a rising
+       request seen outside its reset and tracks the request during reset, and
+       the ring side waits for the acknowledge to fall after its reset
+       (section 7.4).
+     - main_reset run and ring_reset run
+   * - R6
+     - high
+     - The strobe marks byte 0 only. A ring reset cuts a frame after byte 2,
+       and the next switch counts eight bytes from the strobe and writes zero
+       to an address.
+     - The strobe is high on every byte, a frame whose strobe falls early is
+       not acted on, and a node ignores the ring after its reset until it sees
+       the strobe low (section 7.6).
+     - ring run (cut frame into ``ring_in``) and ring_reset run (reset while a
+       frame leaves ``ring_out``)
+   * - R7
+     - medium
+     - A status byte in byte 1 leaves the node before the address and data
+       arrive, so the result of a write and the error during main reset cannot
+       be reported.
+     - The status is a trailing ninth byte, and the node delay of 6 ring cycles
+       is derived from the handshake (section 7.2).
+     - ring run (status of reads and writes) and main_reset run (``TIMEOUT``)
+   * - R8
+     - high
+     - Input 5's header waits for {3, 7} while port 7 is busy, and port 3 then
+       becomes circuit-owned, so port 3 never grants and input 5 and port 7
+       stop for good. Under back-to-back packets the ownership change itself
+       never takes effect.
+     - The core removes circuit-owned ports at every decision, discards a
+       header left with no port, and applies a change once no started packet
+       holds the port, starting no new packet on it meanwhile (section 6.1).
+     - reconfig run
+   * - R9
+     - medium
+     - The slice cannot remove circuit-owned ports at lookup, because the
+       circuit configuration lives in the core.
+     - Removal is done in the core, as for R8.
+     - reconfig run
+   * - R10
+     - medium
+     - A double error flips the header flag of a 4-beat packet, and the core
+       gets a body beat with no open packet. A flipped last flag keeps ports
+       held and passes the next header as data.
+     - The read side tracks framing itself, with a mode flop per FIFO entry. A double error on a header discards the packet, and on a later
+       beat the beat leaves with TLAST set (sections 4.5 and 4.6).
+     - ecc run, errors on header, last and stream-ID bits
+   * - R11
+     - medium
+     - A beat discarded in the slice after its FIFO read spends a core credit
+       that never returns. After about seven route misses the port stops.
+     - Every beat that the slice discards after its FIFO read returns its
+       credit inside the slice (section 4.6).
+     - packets run, more route misses than the core buffer depth and then
+       traffic on the same port
+   * - R12
+     - medium
+     - Stitching by location joins a ring-tree flop to a main-tree flop. The
+       trees differ by 40 to 80 ps at FF against about 31 ps of shift hold
+       slack, inside a partition that the top cannot repair.
+     - The ring-domain flops of each level form a segment of their own between
+       DLLx1 lockup latches, and shift hold is closed in each level
+       (section 8.2).
+     - scan shift simulation through all chains, and sign-off timing in shift
+       at FF
+   * - R13
+     - high
+     - At 0.10 um2 per cell a 130 x 32 um core holds 2,200 um2 of cells, less
+       than its flops alone at 1,500 to 2,240 um2. The slice falls short in the
+       same way, and the stack does not fit the die.
+     - Outlines follow the first synthesis at 53%, from first estimates of
+       66 x 73 um per slice, 200 x 35 um for the core and 284 x 142 um for the
+       die (sections 9.2 and 9.5).
+     - synthesis and placement reports of each level (area and utilization),
+       and the core's global-route congestion
+   * - R14
+     - medium
+     - The route lookup has about 27 ps of slack at SS with 16 entries and
+       misses by about 140 ps with 32, which the sizing rule may choose.
+     - The lookup takes a second station when the chosen count needs it, and
+       the circuit latency becomes 9 (section 4.8).
+     - slice synthesis and placement reports, SS setup from the check register
+       to the output register, and the latency run
+   * - R15
+     - medium
+     - A registered ``s_axis_tready`` stays high in the first cycle of the
+       slice's reset, so one beat is taken by logic in reset.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the local reset
+       register itself (section 3.3).
+     - main_reset run, no handshake in any reset cycle, the first included
+   * - R16
+     - medium
+     - The top's M8 straps run in the same direction as the partitions' M6
+       pins, so without straps between them the partitions get no supply.
+     - M7 straps join the top's M8 grid to the M6 pins (section 11.1).
+     - sign-off grid and IR of the assembled top
+   * - R17
+     - high
+     - The pointer parks on a unicast header for a port whose consumer has
+       stopped. Every multicast packet then stops, and a kernel that needs
+       another column's data first can deadlock.
+     - The pointer moves on while any port of its header has no egress credit,
+       and returns in a later turn (section 6.4, rule c).
+     - arbitration run
+   * - R18
+     - high
+     - The header at the pointer is discarded because its only port became
+       circuit-owned. The pointer stays on it, and multicast hangs until reset.
+     - The pointer also moves on when its header is discarded or its
+       destination becomes empty (section 6.4, rule b).
+     - arbitration run
+   * - R19
+     - high
+     - A double error on a packet's last beat also deletes the next, intact
+       packet, because the discard runs to the next clean last beat.
+     - The discard ends after a clean last beat, before a clean header or at
+       the first circuit beat (section 4.6).
+     - ecc run
+   * - R20
+     - high
+     - Back-to-back packets from one input to different ports leave two idle
+       cycles per packet (0.67 beats per cycle with two-beat packets), because
+       the next header's request is registered only once it is at the head.
+     - The input buffer keeps the next header's request in the look-ahead
+       register while the current packet moves, and the last-beat decision
+       uses it (section 6.5).
+     - packets run with changing destinations, and the workload figure
+   * - R21
+     - medium
+     - Circuit beats left in the core after a teardown block the port's later
+       packets for good.
+     - With the port in packet mode and no port selecting it, the core
+       discards its circuit beats, counts them in ``DRAIN_BEATS`` and returns
+       their credits. ``INPUT_STATUS`` shows when it has drained. The slice
+       sends its configured mode on one level wire per port
+       (``ing_packet_mode``), which makes the link 53 wires per port and 848
+       in all (section 6.6).
+     - reconfig run
+
+2. Lesser Doubts
+================
+
+Four lesser doubts were settled by the Design Specification without a change
+of architecture. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Doubt
+     - Outcome
+     - Section
+   * - The SRAM inputs need 50 ps of hold at FF, 55 ps derated.
+     - The slice adds about 33 ps next to the macro pins, about 460 cells per
+       slice (estimate).
+     - 4.9
+   * - A synchronous reset may cost much area.
+     - Only control state is reset, banks reset through their write bus, and
+       the cost is about 2 to 5% of a level's cells (estimate).
+     - 3.4
+   * - A configuration change can wait behind a packet that never ends.
+     - It waits with ``OWNER`` bit 8 set until the source ends the packet or a
+       main reset. The same packet can hold the pointer and stretch the wait
+       bound.
+     - 6.9
+   * - The scan port budget in shift is 2.0 ns.
+     - Lockup latches at the west pins leave 3.0 ns inside each partition and
+       ample room for the routes at 10 ns.
+     - 8.3

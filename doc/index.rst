@@ -1,0 +1,19 @@
+.. ============================================================================
+.. index.rst : Paisley-SSW documents
+.. ============================================================================
+
+=======================
+Paisley-SSW Documents
+=======================
+
+Paisley-SSW is a 16-port hybrid circuit and packet AXI4-Stream switch in ASAP7
+at 1,066.7 MHz. Its documents are listed below.
+
+======================================================================= ==============================================================
+Document                                                                Contents
+======================================================================= ==============================================================
+`Paisley-SSW Interface Specification <interface.html>`__                ports, registers and behaviour seen from outside
+`Paisley-SSW Design Specification <specification.html>`__               levels, clocking, data path, arbitration, ring, test,
+                                                                        floorplan, budgets and power
+`Paisley-SSW Design Review <design_review.html>`__                      findings against the architecture, their fixes and cover
+======================================================================= ==============================================================

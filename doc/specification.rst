@@ -1,0 +1,1162 @@
+.. ============================================================================
+.. specification.rst : Paisley-SSW architecture, floorplan, clocking and budgets
+.. ============================================================================
+
+==================================
+Paisley-SSW Design Specification
+==================================
+
+1. Design
+=========
+
+Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 that runs at 1,066.7 MHz
+(937.5 ps). Each ingress port is either circuit-routed or packet-switched, and
+moves one 32-bit beat per cycle. What is seen at the ports and registers is
+fixed by the Paisley-SSW Interface Specification. This document describes how
+the block is built to meet it.
+
+1.1 Levels
+----------
+
+The block is built on three levels. Four copies of one ingress slice sit along
+the south edge, one switch core sits above them, and the top level joins them
+with the top-level logic. The levels are listed below. Cell estimates count kit
+cells after synthesis and before scan insertion. The locked limit of each level
+is twice its estimate.
+
+========= ============== ================================ =============================================== ========= =======
+Level     Module         Instances                        Contents                                        Estimate  Limit
+========= ============== ================================ =============================================== ========= =======
+slice     ``ssw_slice``  ``u_slice0`` to ``u_slice3``     four ingress ports, each with an SRAM FIFO,     19,000    38,000
+                                                          SEC-DED encode and check, route table and
+                                                          lookup, and one ring node
+core      ``ssw_core``   ``u_core``                       16 input buffers, 16 merge arbiters, circuit    22,000    44,000
+                                                          configuration, registered 16 x 16 crossbar,
+                                                          credit counters, status words and one ring node
+top       ``ssw_top``    one                              16 egress buffers, ring root and exit nodes,    12,000    24,000
+                                                          clock muxes and reset synchronizers
+========= ============== ================================ =============================================== ========= =======
+
+The whole block holds about 110,000 cells and 16 SRAM macros. Slice ``k`` holds
+ingress ports ``4k`` to ``4k+3``. Its ``ing_*`` bits connect to the core's bits
+of the same ports.
+
+1.2 Sizing parameter
+--------------------
+
+The number of route-table entries per port, ``ROUTE_ENTRIES`` in the package
+``ssw_pkg``, moves the slice size more than anything else. It is planned at 16
+and may be set from 8 to 32. It is a package constant, not a module parameter,
+because a hardened partition is instantiated without parameter overrides. Each
+entry adds 108 flops to a slice (27 per port) and about 320 cells with its
+lookup and read-back logic (estimate). The value is set once, after the first
+synthesis, to bring the slice nearest to 19,000 cells. Throughput does not
+depend on it, but the lookup may need a second station above 16 entries (section
+4.8).
+
+1.3 Wrapped library cells
+-------------------------
+
+The RTL names library cells only inside the four wrappers below.
+
+=================== ========================== =========================================================
+Wrapper             Cell                       Use
+=================== ========================== =========================================================
+``ssw_sram_2p``     ``fakeregfile_32x46``      FIFO of one ingress port, both clocks on ``clk``
+``ssw_clock_gate``  ``ICGx1_ASAP7_75t_R``      register banks written by the ring, ``SE`` from ``scan_en``
+``ssw_sync``        two flops                  two-flop synchronizer of one bit, no reset
+``ssw_clock_mux``   ``AO22x2_ASAP7_75t_R``     selects ``scan_clk`` when ``test_mode`` is 1
+=================== ========================== =========================================================
+
+The simulation model of ``fakeregfile_32x46`` is written for the project. It
+registers the read address at ``rclk`` and writes at ``wclk`` under the bit mask
+``wmask_in``. A read and a write of the same address in one cycle return an
+unknown word. The model shipped with the kit is not used, because it ORs each
+write into the stored word, ignores the mask and has a syntax fault in its port
+list. The FIFO writes whole words, so ``wmask_in`` is tied to all ones. The kit
+has no multiplexer cell, so ``ssw_clock_mux`` is an AND-OR cell with an inverter
+on the select. ``test_mode`` is static, so the select needs no glitch
+protection.
+
+1.4 Partition links
+-------------------
+
+All partition ports are registered inside their partition, inputs and outputs,
+including the resets, the credits and the ring bytes. The links between levels
+are listed below.
+
+====================== ====================================================================== ============ =========
+Link                   Signals per port                                                       Wires/port   Total
+====================== ====================================================================== ============ =========
+slice to core          ``ing_valid``, ``ing_data[31:0]``, ``ing_last``, ``ing_header``,       53           848
+                       ``ing_dest[15:0]``, ``ing_packet_mode`` and ``ing_credit`` back
+core to egress buffer  ``egr_valid``, ``egr_data[31:0]``, ``egr_last`` and ``egr_credit``     35           560
+                       back
+ring                   8 data bits and a frame strobe between neighbouring nodes              9            9 per hop
+====================== ====================================================================== ============ =========
+
+2. Clocks, Modes and Corners
+============================
+
+2.1 Clocks
+----------
+
+The block has three clocks, asynchronous to each other. They are listed below.
+
+============== =========== ======== ====================================
+Clock          Period      Mode     Source
+============== =========== ======== ====================================
+``clk``        937.5 ps    func     port ``clk``
+``ring_clk``   5.0 ns      func     port ``ring_clk``
+``scan_clk``   10.0 ns     shift    port ``scan_clk``, through both muxes
+============== =========== ======== ====================================
+
+Two ``ssw_clock_mux`` cells stand at the root of the top level, one in front of
+the main tree and one in front of the ring tree. With ``test_mode`` at 1 both
+select ``scan_clk``, so all scan flops shift on one clock. The two trees are
+balanced for function and not against each other (section 8.2).
+
+2.2 Modes
+---------
+
+Timing is closed in two modes. In ``func``, ``test_mode`` and ``scan_en`` are
+held at 0. In ``shift``, both are held at 1, ``scan_clk`` drives both trees and
+the scan ports carry data. A partition's shift constraints define ``scan_clk``
+on its ``clk`` and ``ring_clk`` ports. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 is not a timed mode.
+
+2.3 Corners and derates
+-----------------------
+
+Setup is closed at the slow corner and hold at the slow and fast corners, as
+listed below. The typical corner is used for power and IR drop.
+
+========= ================================== ======================= ================
+Corner    Library                            Checks                  Wire RC
+========= ================================== ======================= ================
+SS        0.63 V, 100 C                      setup and hold          maximum
+TT        0.70 V, 25 C                       power, IR drop          nominal
+FF        0.77 V, 0 C                        hold                    minimum
+========= ================================== ======================= ================
+
+OCV is 5% early and 5% late on all paths. Clock uncertainty is 28 ps for setup
+and 8 ps for hold on all three clocks, ``scan_clk`` included.
+
+2.4 SRAM timing view
+--------------------
+
+``fakeregfile_32x46`` has a typical view only, with 218 ps from ``rclk`` to read
+data and 50 ps of setup and of hold on each input. It is used at all corner with
+a 10% derate, which gives 240 ps access and 55 ps setup and hold. Figures that
+rest on this view are estimates, and the documents mark them so. Its power is
+counted at 1.5 mW per macro.
+
+2.5 Clock gating
+----------------
+
+Register banks that only the ring writes stand behind an ``ssw_clock_gate``,
+with the enable from the bank's write strobe and the test enable from
+``scan_en``. There is one gate per register or per route-table entry, not one
+per bit. The slice has 72 such gates (16 entries, ``PORT_CTRL`` and
+``ERR_INJECT`` for each port), the core has 17 (16 ``CIRCUIT`` registers and the
+snapshot) and the top has 2.
+
+2.6 Crossings
+-------------
+
+The signals that cross between clock domains are listed below. Nothing else
+crosses.
+
+=========================== ================= ======================= =========================================
+Signal                      From              To                      Scheme
+=========================== ================= ======================= =========================================
+``rst_n``                   port (async)      ``clk``                 ``ssw_sync`` at the top root
+``ring_rst_n``              port (async)      ``ring_clk``            ``ssw_sync`` at the top root
+ring node request           ``ring_clk``      ``clk``                 ``ssw_sync`` in each node
+ring node acknowledge       ``clk``           ``ring_clk``            ``ssw_sync`` in each node
+ring node address and data  ``ring_clk``      ``clk``                 held under the handshake, max 937.5 ps
+ring node result            ``clk``           ``ring_clk``            held under the handshake, max 5.0 ns
+=========================== ================= ======================= =========================================
+
+The address and data change only while the request is low, and the result
+changes only at the edge at which the acknowledge rises. Each is read at least
+two destination cycles after it settles. Their paths are constrained with a
+datapath-only maximum delay of one period of the capturing clock. The reset
+inputs have a false path to the first synchronizer stage only, because they are
+asynchronous at the pins. ``test_mode`` and ``scan_en`` are static and are set
+as constants in each mode.
+
+3. Resets
+=========
+
+3.1 Reset pipeline
+------------------
+
+Every reset is synchronous, because ASAP7 has no scan flop with an asynchronous
+reset. Each domain's reset passes the stages below before it acts.
+
+===== ======================================= ==========================================
+Edge  Stage                                   Place
+===== ======================================= ==========================================
+1     first flop of ``ssw_sync``              top root
+2     second flop of ``ssw_sync``             top root
+3     root register                           top root
+4     boundary register (local reset)         each partition, and the top's egress strip
+===== ======================================= ==========================================
+
+The local reset acts from the fourth edge at which the pin is sampled low to the
+fourth edge at which it is sampled high. ``ring_rst_n`` passes the same stages
+in ``ring_clk``, and the top's root and exit nodes take their local ring reset
+at the same depth. A boundary register may be duplicated to drive its fan-out,
+and all copies count as the same stage.
+
+3.2 A reset of one domain alone
+-------------------------------
+
+Each domain can be reset while the other runs. The effects are listed below.
+
+================================ ============================================= =============================================
+Item                             Main reset alone                              Ring reset alone
+================================ ============================================= =============================================
+FIFOs, buffers, beats in flight  emptied, lost                                 unchanged, traffic continues
+registers of all nodes           return to reset values                        unchanged
+``s_axis_tready``                low in every reset cycle                      unchanged
+``m_axis_tvalid``                low in every reset cycle                      unchanged
+ring frames                      forwarded, accesses end with ``TIMEOUT``      none forwarded, ``ring_out_frame`` low
+handshake, main side             follows the request, does not act             sees the request fall and drops acknowledge
+handshake, ring side             unchanged                                     request low, waits for acknowledge low
+after the reset                  ``s_axis_tready`` high within 8 cycles        nodes wait for the strobe to be low once
+================================ ============================================= =============================================
+
+An access whose request reached the main side before a ring reset is applied,
+and its frame is cut by the reset. Software reads such a register back after a
+ring reset. Section 7.4 gives the handshake rules that keep a reset of one
+domain from creating, repeating or losing an access.
+
+3.3 Ports in reset
+------------------
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+``s_axis_tready`` is its registered value ANDed with the inactive state of the
+slice's local reset register itself, and ``m_axis_tvalid`` likewise with the
+egress strip's reset register. Both are therefore low in the first reset cycle,
+before any other register has been reset. ``ring_out_frame`` is gated in the
+same way by the exit node's local ring reset.
+
+3.4 Cost of the synchronous reset
+---------------------------------
+
+A synchronous reset costs a gate in front of each reset flop, so only state that
+decides behaviour is reset. This covers valid flags, pointers and levels, credit
+counters, framing and discard state, arbiter state, handshake state, counters,
+configuration registers and the ring byte path. Data registers and FIFO and
+buffer storage are not reset, because valid flags guard them.
+
+A clock-gated bank takes its reset value through its shared write-data bus,
+which the local reset forces to zero while it opens all gates of the bank. A
+route table then needs one reset gate per bus bit instead of one per flop. The
+snapshot registers load zero the same way, from status words that are zero in
+reset. Counters fold the reset into their clear. With these rules the reset adds
+about 2% of a slice's or the top's cells and about 5% of the core's (estimates).
+
+4. Data Path
+============
+
+4.1 Stations
+------------
+
+A circuit beat with no contention passes the stations below. Edge 0 is the edge
+of the ``s_axis`` handshake.
+
+===== ======== ================================================================================
+Edge  Level    Station
+===== ======== ================================================================================
+0     slice    input register at the south pins
+1     slice    SEC-DED encode with error injection, SRAM write
+2     slice    SRAM read (the macro registers the address, data about 240 ps after the edge)
+3     slice    SEC-DED check and correct register
+4     slice    route lookup for headers, slice output register on the ``ing_*`` ports
+5     core     core input register at the ``ing_*`` pins
+6     core     crossbar output register on the ``egr_*`` ports, past the input buffer by bypass
+7     top      egress buffer output register, ``m_axis_tvalid`` high, by bypass
+8     top      transfer out
+===== ======== ================================================================================
+
+A register-to-register path at SS has about 830 ps for logic and wire, which is
+937.5 ps less the 28 ps uncertainty, about 60 ps clock to output and about 20 ps
+setup of a scan flop, before OCV. The SRAM read station has about 650 ps after
+the derated access time for the syndrome, decode and correction. A beat takes
+the same stations in the slice in either mode, so order within a port is kept.
+
+4.2 Latency and throughput
+--------------------------
+
+A circuit beat leaves at edge 8 against the specification's bound of 10, which
+leaves 2 spare stations. They are held for a second route-lookup station
+(section 4.8) and for the long routes of the outer slices and of the lateral
+egress paths, should a route not close in one station. A bypass is taken only
+when the buffer is empty. A beat that finds a beat ahead of it in a buffer
+leaves one edge later per buffer, and a packet header waits in the core for a
+registered grant (section 6.3).
+
+At one beat per cycle per port the block moves 16 x 32 bits x 1,066.7 MHz, which
+is 546 Gbit/s or 68 GB/s.
+
+4.3 FIFO and word
+-----------------
+
+Each ingress port writes each accepted beat into its ``fakeregfile_32x46`` as
+one 46-bit word. The word is laid out as in the Interface Specification, section
+6.1, with data in bits 31:0, last in bit 32, stream ID in bits 37:33, the header
+flag in bit 38 and the check bits in bits 45:39. The stream ID is ``data[4:0]``
+of the packet's header and is stored with each beat of the packet. In circuit
+mode the header flag and the stream ID are 0.
+
+The FIFO holds 32 words. It never reads and writes one address in the same
+cycle, because a write needs a free entry and the reader only reads written
+entries. The model's unknown read therefore marks a design fault.
+
+4.4 SEC-DED code
+----------------
+
+The code is an extended Hamming code over codeword positions 1 to 45. The powers
+of two (1, 2, 4, 8, 16 and 32) hold check bits ``c0`` to ``c5``. The other 39
+positions, in increasing order, hold payload bits 0 to 38, where the payload is
+word bits 38:0. The position of each payload bit is listed below.
+
+============== ================
+Payload bits   Positions
+============== ================
+0              3
+1 to 3         5 to 7
+4 to 10        9 to 15
+11 to 25       17 to 31
+26 to 38       33 to 45
+============== ================
+
+Check bit ``cj`` for ``j`` from 0 to 5 is the XOR of the payload bits whose
+position has bit ``j`` set. ``c6`` is the XOR of all 39 payload bits and of
+``c0`` to ``c5``, so the 46 stored bits have even parity. The word holds ``cj``
+in bit ``39+j``.
+
+The decoder forms a 6-bit syndrome ``s``, the XOR of the stored check bit and
+the recomputed one for each ``j``, and the parity ``p`` of all 46 stored bits.
+It classifies the word as below.
+
+=============== ============= ===================================================
+Parity ``p``    Syndrome      Result
+=============== ============= ===================================================
+0               0             clean
+1               0             single error in ``c6``, payload correct
+1               1 to 45       single error at position ``s``, corrected
+0               not 0         double error
+1               46 to 63      treated as a double error
+=============== ============= ===================================================
+
+A corrected single error counts once in ``SEC_COUNT`` and a double error once in
+``DED_COUNT``. Four codewords for the testbench are given below, with the word
+in hexadecimal and the check bits from ``c6`` down to ``c0``.
+
+===================================== =============== ==================
+Payload                               Check bits      Word
+===================================== =============== ==================
+all zero                              0000000         ``0x000000000000``
+data ``0x00000001``                   1000011         ``0x218000000001``
+header, stream ID 5, data ``0x5``     0101010         ``0x154A00000005``
+data ``0x12345678``                   1101101         ``0x368012345678``
+===================================== =============== ==================
+
+Error injection inverts the chosen bits of the next word written after an
+``ERR_INJECT`` write, after the check bits are formed (Interface Specification,
+section 6.2).
+
+4.5 Mode of each word
+---------------------
+
+A beat keeps the mode in which it was accepted, and a double error can corrupt
+the header and last flags, so the read side cannot infer the mode from the word.
+Each port therefore keeps one mode flop per FIFO entry beside the SRAM (32 per
+port). It is written with the word and read with it, and error injection does
+not reach it. The read side uses this mode to choose the error rule and tracks
+packet framing itself, from the mode, the header flag and the last flag of clean
+beats.
+
+4.6 Double errors
+-----------------
+
+A beat with a double error is handled by its mode, as in the Interface
+Specification, section 6.3. In circuit mode it is forwarded as read. In packet
+mode on a header the packet is discarded. In packet mode on a later beat the
+beat is delivered with TLAST set, which closes the packet at all its egress
+ports.
+
+After a double error in packet mode the read side discards beats until one of
+three things ends the discard. A clean beat with TLAST ends it and is itself
+discarded. A clean beat with the header flag ends it and is kept as the next
+packet's header. The first beat accepted in circuit mode ends it and is kept. A
+double error on a packet's last beat therefore costs no following packet. Each
+beat discarded after the FIFO read is counted in ``DISCARD_BEATS`` and returns
+its core credit inside the slice.
+
+The core sees only whole packets, and it tells packet beats from circuit beats
+by framing alone. A header opens a packet unless it also has TLAST. A beat
+inside an open packet belongs to that packet, and any other beat is a circuit
+beat.
+
+4.7 Route lookup
+----------------
+
+The lookup compares the stream ID of a clean header with each valid entry of its
+port, ``((sid ^ ID) & MASK) == 0``, and takes ``DEST`` from the lowest-numbered
+match. It sits between the check register and the slice output register. A
+header with no match is discarded with the rest of its packet, counted once in
+``ROUTE_MISS``, and its beats are counted in ``DISCARD_BEATS``. The slice does
+not know circuit ownership, so it sends ``DEST`` unchanged and the core removes
+circuit-owned outputs (section 6.1).
+
+4.8 Lookup above 16 entries
+---------------------------
+
+At 16 entries the lookup closes in one station at SS with little slack, and at
+32 entries it does not (estimates). If ``ROUTE_ENTRIES`` is set above 16, the
+lookup takes a second station, the circuit latency becomes 9, one spare station
+remains, and the Interface Specification, sections 4.1 and 4.4, must be brought
+in line.
+
+4.9 Hold at the SRAM inputs
+---------------------------
+
+The derated view asks for 55 ps of hold on each SRAM input at all corners. At FF
+a scan flop gives about 30 ps from clock to output, so with the 8 ps hold
+uncertainty about 33 ps must be added on each of the 58 driven inputs (write
+data, both addresses and both enables). The slice adds this delay next to the
+macro pins, which takes about two buffers per input and about 460 cells per
+slice (estimate). The write data passes the error-injection XOR and needs less.
+
+4.10 Figures printed by the testbench
+-------------------------------------
+
+The locked goals read two figures that the testbench prints. They are defined
+below.
+
+================================ ========== ===========================================================
+Figure                           Goal       Definition
+================================ ========== ===========================================================
+``circuit_latency_cycles``       at most 10 largest latency, counted as in section 4.1, over the circuit
+                                            beats of the latency run, sent with no contention from
+                                            all ports, outer slices included
+``egress_beats_per_cycle``       at least   egress beats over a window in which all ports
+                                 16.0       stream, divided by the window's cycles, in the
+                                            workload run only
+================================ ========== ===========================================================
+
+In the workload run each ingress port is offered a beat in each cycle, half the
+ports circuit-routed and half sending back-to-back packets of mixed length, on a
+one-to-one mapping, with all ``m_axis_tready`` high.
+
+5. Flow Control
+===============
+
+Beyond the FIFO, flow control uses credits, because a ready signal cannot cross
+the registered stations in one cycle. A depth that lets a port move one beat per
+cycle is the round trip of its credit loop plus one. The extra entry covers the
+path through the buffer, in which a beat spends one more cycle than by bypass,
+so a port that has stalled once returns to full rate without first draining.
+
+5.1 Slice to core
+-----------------
+
+Each slice port keeps a credit counter, set to ``CORE_IN_DEPTH`` in reset, and
+reads its FIFO only with a credit. The core sends one ``ing_credit`` pulse, from
+a register, for each beat that leaves its input buffer, whether it is moved or
+discarded. The loop is traced below for a beat read at edge 2 that takes the
+core's bypass.
+
+===== ======== ===================================================================
+Edge  Level    Event
+===== ======== ===================================================================
+2     slice    FIFO read, counter decremented (decision in the cycle before)
+3     slice    check register
+4     slice    output register, ``ing_valid`` high
+5     core     core input register
+6     core     beat leaves the input buffer, ``ing_credit`` register high
+7     slice    boundary register holds the credit
+8     slice    counter incremented
+9     slice    the same credit is spent on the next read
+===== ======== ===================================================================
+
+The round trip is 7 cycles, and 8 through the buffer. The depth is 7 + 1 = 8,
+which equals ``CORE_IN_DEPTH`` in the package. The core input register is a
+pipeline stage and is not counted. It holds no beat when the buffer is full,
+because all 8 credits are then spent.
+
+5.2 Core to egress
+------------------
+
+The core keeps a credit counter for each egress port, set to ``EGRESS_DEPTH`` in
+reset. Each beat sent on ``egr_valid`` takes one. The top sends one registered
+``egr_credit`` pulse for each beat that leaves ``m_axis``. The loop is traced
+below.
+
+===== ======== ===================================================================
+Edge  Level    Event
+===== ======== ===================================================================
+6     core     crossbar output register loaded, counter decremented
+7     top      egress output register, ``m_axis_tvalid`` high
+8     top      transfer out, ``egr_credit`` register high
+9     core     boundary register holds the credit
+10    core     counter incremented
+11    core     the same credit is spent on the next send
+===== ======== ===================================================================
+
+The round trip is 5 cycles, and 6 through the buffer. The depth is 5 + 1 = 6,
+which equals ``EGRESS_DEPTH``. The egress buffer holds 6 beats, its output
+register included. With ``m_axis_tready`` held high at most 4 credits are out at
+any edge, so the counter does not fall below 2. A counter at 0 therefore means
+that the consumer has stopped taking beats, which the arbitration uses (section
+6.4).
+
+The testbench checks both loops in the workload run, where each port must
+sustain one beat per cycle.
+
+5.3 Ingress ready
+-----------------
+
+``s_axis_tready`` comes from a register. It is loaded high at an edge only if
+the FIFO level, as held in the cycle before that edge, is at most ``FIFO_DEPTH``
+- 3 = 29 words. Three beats can still arrive that this level does not count: the
+beat in the input register, the beat accepted at that edge and the beat accepted
+at the next. Reads are ignored, which is safe. At full rate the FIFO holds one
+or two words, so the threshold costs no throughput.
+
+6. Switch Core
+==============
+
+6.1 Ownership in effect
+-----------------------
+
+Each egress port is owned by a circuit (``ENABLE`` set in its ``CIRCUIT``
+register) or by packet traffic. The core keeps the ownership in effect for each
+port, readable in ``OWNER``. A change of ``CIRCUIT`` takes effect as soon as no
+started packet holds the port. While a change waits, ``OWNER`` bit 8 is set and
+the port starts no new packet, so the change takes effect once the current
+packet's last beat has moved, even under back-to-back packets.
+
+At every decision the core removes circuit-owned ports from the destination of
+each waiting header, which gives its effective destination. A header whose
+effective destination becomes empty is discarded with the rest of its packet and
+counted in ``CORE_DISCARDS``.
+
+6.2 Circuit beats
+-----------------
+
+A circuit beat at the head of input ``i`` goes to each egress port whose
+ownership in effect is a circuit from ``i``. It moves to all of them in one
+cycle, when all of them have a credit. The crossbar select of a circuit-owned
+port comes from the ownership register, so no arbitration lies in this path.
+While no port selects the input, its circuit beats wait. The exception is drain
+(section 6.6).
+
+6.3 Merge arbiters and registered grants
+----------------------------------------
+
+Each egress port has a merge arbiter that holds the port from a packet's header
+to its TLAST beat. Grants are registered. Arbitration, the multicast all-grant
+check and the crossbar select in one cycle take about 1,018 ps in LVT at SS
+(estimate), more than the 830 ps of section 4.1, so the chain is cut at the
+grant registers. The arbiters decide from registered requests, which hold the
+effective destination of each input's head header. A header moves in the cycle
+after all ports of its effective destination hold their grants. Each beat then
+moves only when all its targets have a credit.
+
+A header that finds its ports free is in the core input register at edge 5, sets
+its request register at edge 6, holds its grants at edge 7 and is loaded into
+the crossbar output register at edge 8. It leaves ``m_axis`` at edge 10, two
+edges after a circuit beat. Its following beats leave one per cycle.
+
+6.4 Rotating pointer and reservation
+------------------------------------
+
+Each egress port serves waiting unicast headers in round-robin order of input.
+It grants a unicast header only when it is free or its current packet's last
+beat moves in that cycle, when it is not reserved, and when it keeps a credit
+for the header. No other packet can then take that credit, so the granted header
+starts in the next cycle. No arbiter holds a grant for a header that has not
+started, except through the pointer.
+
+One rotating pointer, shared by all ports, visits in turn every input that has a
+waiting header, unicast or multicast. The header at the pointer reserves its
+effective destination. Each reserved port grants that header next, as soon as it
+is free, ahead of any round-robin choice and ahead of the next header of the
+input that it serves. A multicast header starts only through this reservation.
+The pointer moves on to the next input with a waiting header when one of the
+following occurs:
+
+a. the header at the pointer starts,
+b. it is discarded, or its effective destination becomes empty,
+c. any port in its destination has no egress credit.
+
+A header that is passed is visited again in a later turn. Rule (c) applies only
+to a consumer that has stopped, because a draining port keeps at least 2 credits
+(section 5.2). It keeps one stalled port from parking the pointer, so multicast
+headers that do not need that port keep starting.
+
+A reserved port stays idle until the pointer's header can start, even if a
+unicast header for it waits. This is the cost of starting multicast packets
+fairly. It does not arise in the workload run, whose mapping is one-to-one.
+
+6.5 Back-to-back packets
+------------------------
+
+The next owner of a port is decided in the cycle in which the current packet's
+last beat moves, from the headers already waiting. Each input also keeps a
+look-ahead register with the effective destination of the header behind the
+packet at its head, loaded while the current packet moves. The look-ahead header
+counts as waiting in the cycle in which the last beat ahead of it moves, for the
+round-robin arbiters and for the pointer alike. The example below shows input 3
+sending a packet to port 7 followed by a packet to port 9.
+
+============= ====================================================================
+Edge          Event
+============= ====================================================================
+``n``         last beat of the first packet loaded into port 7's output register,
+              port 9's grant register loaded for input 3 from the look-ahead
+``n+1``       header of the second packet loaded into port 9's output register
+============= ====================================================================
+
+While the ports are free and not reserved for another header, there is no idle
+cycle between packets from one input, whether they go to the same or to
+different ports, nor between packets from different inputs to one port. A
+multicast packet behind another still waits for the pointer.
+
+6.6 Discards and drain
+----------------------
+
+A header whose effective destination is empty is discarded in the core with the
+rest of its packet. When input ``i`` is in packet mode, as shown by its
+``ing_packet_mode`` wire, and no port selects it, each circuit beat at its head
+is discarded, counted in ``DRAIN_BEATS`` and its credit returned. This clears
+circuit beats that were left in the buffers when a circuit was torn down.
+``INPUT_STATUS`` shows the beats in the input buffer and whether the head is a
+circuit beat, so software can see when the input has drained. Each discarded
+beat sends its ``ing_credit`` pulse.
+
+``ing_packet_mode`` is a level wire from the slice's ``PORT_CTRL`` register,
+registered at both ends. It is the configured mode, not the mode of the beat.
+
+6.7 Status words and snapshot
+-----------------------------
+
+Each input of the core has a request-and-grant status word and a stream-ID word,
+as the status registers in *ATOLL: A Next Generation System Area Network*,
+section 4.1, are meant to show which message holds which port. ``REQUEST`` is
+the effective destination of the head packet, or 0. ``GRANT`` is the set of
+ports whose arbiter grants the input, whether for a started packet or for a
+reservation. ``STATUS_ID`` holds the stream ID of the started packet and a
+``STARTED`` bit. A write to ``SNAPSHOT`` captures the words of all 16 inputs in
+one cycle, through one clock gate, so software reads one consistent state of the
+ownership of all ports. Two inputs that request one port, with only one holding
+its grant, show a blocking.
+
+6.8 Freedom from deadlock and starvation
+----------------------------------------
+
+The arbitration is free of deadlock because nothing that waits holds anything
+that another waiter needs, apart from one header at a time. A started packet
+holds its ports and waits only for their credits and for the beats of its
+source. Credits return as the consumers take beats, and the slice delivers whole
+packets only, so a started packet ends once its source sends its last beat. A
+unicast grant is made only when the header can start in the next cycle, so it is
+not held while waiting. This includes a grant to a look-ahead header, which is
+made in the cycle in which the beat ahead of it leaves. The only grants held for
+a header that has not started are the reservations of the header at the pointer.
+With a single holder of unstarted grants, no cycle of waiting can form. The case
+of two multicast headers that each hold one of two ports cannot occur.
+
+The header at the pointer starts in bounded time while its ports drain. Each of
+its ports finishes its current packet, then grants the reserved header and no
+other. When the last one is free the header holds all its grants and starts in
+the next cycle. If one of its ports has a stopped consumer, rule (c) moves the
+pointer on at once and releases the reservations. A stalled port therefore
+blocks only the headers that need it, and multicast headers that do not need it
+keep starting. Rule (b) moves the pointer on from a header that is discarded.
+
+Let ``P`` be the longest time, in cycles, that any started packet holds a port,
+with all ``m_axis_tready`` high. A visit of the pointer lasts at most ``P`` + 2
+cycles, and one cycle when it passes a header under rule (b) or (c). The pointer
+reaches any input after at most 15 other visits, so any waiting header starts
+within 16 x (``P`` + 2) cycles. A unicast header may start earlier through its
+port's round robin. With packets of up to 8 beats sent at full rate, ``P`` is 8
+and the bound is 160 cycles.
+
+The testbench asserts these properties as follows.
+
+=================== ===================================================================
+Run                 Check
+=================== ===================================================================
+arbitration         Two multicast headers to {4, 5}, and three to {4, 5}, {5, 6} and
+                    {6, 4}, wait while all these ports are busy, and all of them start.
+arbitration         A unicast header to port 0 starts while two inputs send
+                    back-to-back multicast packets to {0, 1}.
+arbitration         A multicast header starts while a unicast header waits for a port
+                    whose consumer has stopped for good.
+arbitration         A header whose only port becomes circuit-owned is discarded, and
+                    multicast headers behind it start.
+arbitration         A watchdog fails the run if no header starts for
+                    16 x (``P`` + 2) cycles while headers wait and all consumers are
+                    ready.
+random              Each header starts within 16 x (``P`` + 2) cycles, with ``P``
+                    taken from the traffic of the run and all consumers ready.
+=================== ===================================================================
+
+6.9 A packet that does not end
+------------------------------
+
+A packet whose source stops before its TLAST beat keeps its ports for as long as
+the source waits. The block does not time out an open packet, because an
+AXI4-Stream source may pause. A ``CIRCUIT`` change on such a port waits, with
+``OWNER`` bit 8 set, and a header at the pointer that needs such a port keeps
+the pointer for the same time, because the port's credits stay full. The bound
+of section 6.8 then grows with the pause, since ``P`` includes it. The state
+shows in a snapshot, and it is cleared when the source ends the packet or by a
+main reset.
+
+7. Configuration Ring
+=====================
+
+7.1 Frames and nodes
+--------------------
+
+The ring carries one byte and a frame strobe on each ``ring_clk`` cycle. A frame
+has nine bytes, with the strobe high on all of them: hop count, command, address
+high and low, four data bytes and a trailing status byte (Interface
+Specification, section 7.1). The nodes are visited in the order below. The wires
+between nodes are plain connections.
+
+==== ================== ==================== ==========================
+Hop  Node               Instance             Registers
+==== ================== ==================== ==========================
+1    root               top, west end        ``ID``, ``SCRATCH``
+2    slice 0            ``u_slice0``         ports 0 to 3
+3    slice 1            ``u_slice1``         ports 4 to 7
+4    core               ``u_core``           core registers
+5    slice 2            ``u_slice2``         ports 8 to 11
+6    slice 3            ``u_slice3``         ports 12 to 15
+7    exit               top, east end        ``ID``, ``SCRATCH``, ``EGRESS_BEATS``
+==== ================== ==================== ==========================
+
+Each node is one ``ssw_ring_node``. A node that receives ``HOP`` 1 is the target
+and forwards 0, a node that receives more forwards one less, and a node that
+receives 0 forwards the frame unchanged. The twelve switches of a row thus form
+one ring without strap pins. Each node writes the register block of its level,
+which applies a write in the cycle of ``cfg_req`` and returns registered
+``cfg_rdata`` and ``cfg_error`` in the next cycle.
+
+7.2 Node delay
+--------------
+
+A node has an input register and an output register on its ring ports, and
+delays each byte by ``RING_NODE_DELAY`` = 6 ring cycles. A byte loaded into the
+input register at edge ``t`` is loaded into the output register at ``t`` + 5 and
+into the next node's input register at ``t`` + 6. A frame crosses the seven
+nodes in 42 cycles. The delay is the shortest that lets a write's status leave
+in byte 8 in the worst case of both synchronizers, as traced below. ``t8`` is
+the edge at which byte 8 enters the input register, and times in the clk domain
+are counted from the rise of the request.
+
+======================================================= =========== =========================
+Step                                                    Domain      Worst case
+======================================================= =========== =========================
+byte 8 in the input register, strobe still high         ring        ``t8``
+request register high                                   ring        ``t8`` + 1 (time 0)
+first synchronizer stage holds the request              clk         1,875 ps (2 periods)
+second stage                                            clk         2,812.5 ps
+``cfg_req`` register high                               clk         3,750 ps
+write applied, ``cfg_rdata`` and ``cfg_error`` held     clk         4,687.5 ps
+result held, acknowledge high                           clk         5,625 ps
+first synchronizer stage holds the acknowledge          ring        ``t8`` + 3
+second stage                                            ring        ``t8`` + 4
+status loaded into the output register                  ring        ``t8`` + 5
+status in the next node                                 ring        ``t8`` + 6
+======================================================= =========== =========================
+
+The first clk stage can take two periods, one of alignment and one for a sample
+that resolves low. The acknowledge rises between 3,750 ps and about 5,700 ps
+after the request, which straddles the ring edge at 5 ns, so the ring side holds
+it two flops later at ``t8`` + 4 at the latest. The output register loads the
+status at ``t8`` + 5 through a multiplexer from the synchronized acknowledge and
+the held result, which gives 6. A write waits for byte 8 because it may act only
+on a complete frame.
+
+A read has no side effect and is requested after byte 3. Its synchronized
+acknowledge is seen at ``t3`` + 4 at the latest, and byte 4 is loaded into the
+output register at ``t4`` + 5 = ``t3`` + 6. The read thus has one ring cycle
+more than the write, which a ring-side register for the 32 data bits takes.
+
+7.3 Handshake
+-------------
+
+A node crosses each access with a four-phase request and acknowledge on held
+address, data and result. The ring side raises the request, holds it until it
+sees the acknowledge high or declares a timeout, and then lowers it. The main
+side acts on a rising request, holds the result and raises the acknowledge, and
+lowers the acknowledge when it sees the request low. The main side keeps a
+record of the synchronized request and acts when the request is high, the record
+is low and its local reset is inactive.
+
+7.4 Reset rules of the handshake
+--------------------------------
+
+The rules below keep a reset of one domain from creating, repeating or losing an
+access.
+
+* During its local reset the main side acts on nothing, holds the acknowledge
+  low and keeps its record equal to the synchronized request. A request that
+  is high when the reset ends is therefore not acted on.
+* A ring reset lowers the request. The main side sees it fall and drops the
+  acknowledge.
+* After its local reset the ring side raises a request only while it sees the
+  acknowledge low, and ignores the ring until it has seen the strobe low.
+
+7.5 Timeout
+-----------
+
+If the synchronized acknowledge is still low when the result must be loaded, the
+ring side writes ``TIMEOUT`` into the status byte, and for a read 0 into the
+data bytes. It then lowers the request. The main side acts, if at all, within
+3,750 ps of the request and acknowledges within 5,700 ps, so an access that has
+timed out was not applied and is not applied later. An access that reaches a
+node during its main reset always times out.
+
+7.6 Cut and long frames
+-----------------------
+
+A node acts on a write only after all nine bytes have arrived with the strobe
+high, the first of them after a cycle with the strobe low. A frame whose strobe
+falls earlier is not acted on, and its bytes are forwarded with the strobe as
+they came. Bytes that left the node before the strobe fell may already carry the
+decremented hop count or read data, which a later node ignores because it also
+sees a cut frame. Bytes with the strobe still high after byte 8 are forwarded
+and not acted on.
+
+7.7 Spacing of frames
+---------------------
+
+The Interface Specification, section 7.1, asks for at least 3 cycles with the
+strobe low between frames. That gap is what a write followed by a read to the
+same node needs. The write lowers its request at ``t8`` + 5, the main side drops
+the acknowledge within 3,750 ps, and the ring side sees it low after ``t8`` + 7.
+The read's request comes at ``t8`` + 8 at the earliest. The acknowledge falls
+well clear of the ring edge, so this path has no synchronizer uncertainty.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+Scan is full. All flops become SDFH scan flops after the floorplan, and the
+chains are stitched by location after the first global placement. Scan ports
+stand in the RTL of all levels, with ``scan_out`` tied to 0, so that each
+partition's RTL and layout views have the same ports. The chain counts below
+keep each chain under about 1,500 flops. The flop counts are estimates for 16
+route-table entries.
+
+======== ============ ======== ============== ===================
+Level    Flops        Chains   Per chain      Top-level pins
+======== ============ ======== ============== ===================
+slice    3,100        4        about 780      ``scan_in[4k+3:4k]``
+core     10,000       8        about 1,250    ``scan_in[23:16]``
+top      4,100        4        about 1,030    ``scan_in[27:24]``
+======== ============ ======== ============== ===================
+
+The 28 chains reach ``scan_in`` and ``scan_out`` at the top, with ``scan_out``
+numbered like ``scan_in``. In the core the input buffers take about 6,400 of the
+flops, at 50 bits for each of 8 entries of 16 inputs.
+
+8.2 Lockup latches and segments
+-------------------------------
+
+The main and ring trees are balanced for function, not against each other. At FF
+they can differ by 40 to 80 ps (estimate), more than the shift hold slack
+between them. The ring-domain flops of each level therefore form a chain segment
+of their own, entered and left through a DLLx1 lockup latch, and shift hold is
+closed inside each level. The two stages of each synchronizer are stitched one
+after the other, and no chain ends on a first stage, so that a first stage
+drives only its second stage. Clock gates take their test enable from
+``scan_en``, which is distributed by a buffer tree.
+
+8.3 Shift timing
+----------------
+
+In ``shift`` all top ports have 2.0 ns each way, with a minimum of 0. Each
+``scan_in`` passes a DLLx1 lockup latch at the west edge, clocked near the root
+of the scan tree. Only the short paths from the pins to these latches then need
+hold delay, and the long routes to the slices and the core have half a shift
+period of hold margin. A partition's shift constraints therefore give its
+``scan_in`` pins a minimum input delay of 5.0 ns and a maximum of 7.0 ns, which
+leaves 3.0 ns inside. The ``scan_out`` routes go straight to the pins and have
+5.0 ns between the partition's 3.0 ns and the 2.0 ns outside. The 2.0 ns budget
+thus leaves ample room at 10 ns and mainly limits the chip's test wiring.
+
+9. Floorplan
+============
+
+9.1 Outline and pins
+--------------------
+
+The outline is a 2:1 rectangle with its long edges north and south. Its width is
+the pitch of four array columns, so each slice serves one column. The pins are
+placed as listed below.
+
+=============================================================== ======== ==================================================
+Pins                                                            Edge     Order
+=============================================================== ======== ==================================================
+``s_axis_*``                                                    south    by port, port 0 at the west end, 17.75 um each
+``m_axis_*``                                                    north    by port, port 0 at the west end, 17.75 um each
+``clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``    west
+``scan_in``, ``scan_out``                                       west
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``                     west
+``ring_out_*``                                                  east
+=============================================================== ======== ==================================================
+
+Each port's 35 pins lie within its 17.75 um, in the order of the neighbouring
+tile's columns.
+
+9.2 Placement of the levels
+---------------------------
+
+The regions below are the first estimates, taken from the cell estimates at 53%
+utilization. They are replaced by the figures of the first synthesis (section
+9.5). Coordinates are in micrometres from the south-west corner.
+
+=================== =================== ================ ==========================================
+Region              Size (estimate)     Lower-left       Contents
+=================== =================== ================ ==========================================
+die                 284 x 142           0, 0             whole block
+slice ``k``         67 x 72             2 + 71k, 2       ingress ports ``4k`` to ``4k+3``
+channel             284 x 12            0, 74            slice-to-core routes
+core                200 x 35            42, 86           switch core, centred above the slices
+west region         42 x 35             0, 86            ring root, clock muxes, reset synchronizers
+east region         42 x 35             242, 86          ring exit
+egress strip        284 x 21            0, 121           16 egress buffers, lateral egress routes
+=================== =================== ================ ==========================================
+
+The four slices stand in a row along the south edge, 4 um apart, all in
+orientation R0, so one pin placement and one budget set serve all four copies.
+The first estimate of a slice is about 66 x 73 um. Its width is set to 67 um so
+that the slices repeat at the 71 um column pitch, which puts each slice under
+its ingress pins with the same pin offsets. The core is about 200 x 35 um and
+the die about 284 x 142 um. The core's height is set by the data that its
+crossbar moves across its middle, about 800 wires against about 1,270 horizontal
+tracks on M4 and M6 in 35 um, which the first global route confirms.
+
+9.3 Inside a slice
+------------------
+
+Data flows from the south pins to the north pins. The four SRAMs (6.08 x 16.8
+um) stand in one row across the middle, one under each port's 16.75 um column,
+each at the east side of its column with its pin edge facing west into that
+port's logic. The input registers and encoders lie south of the row, and the
+check, lookup, route table and output registers lie north of it. The row
+segments between macros are about 9 um long after a 1 um halo. Standard tap
+insertion skips row segments under 14 um beside a macro, so the floorplan places
+taps in these segments itself. The ring input and the clock, reset and scan pins
+are on the west edge of the slice, the ring output on the east edge and the
+``ing_*`` pins on the north edge in port order.
+
+9.4 Channel and core pins
+-------------------------
+
+The plain channel between the slices and the core is 12 um, the specification's
+maximum. Slices 1 and 2 lie wholly under the core, and their ports route
+straight up. The two inner ports of slices 0 and 3 also route straight up, and
+the two outer ports of each, 106 wires per side, turn toward the core's ends in
+the channel and the regions beside the core. The 12 um channel holds about 250
+horizontal tracks on M4 and 187 on M6, so the turning wires take about a quarter
+of them. The core's ring pins are on its south edge at the middle, between
+slices 1 and 2. Its clock, reset and scan pins face the west region.
+
+The egress buffers stand in the north strip, each under its pins. The crossbar
+does the lateral movement, so the core places each port's ``egr_*`` pins as near
+as it can to that port's column. Ports 3 to 12 then route straight up, and ports
+0 to 2 and 13 to 15 turn in the strip.
+
+9.5 Outline from the first synthesis
+------------------------------------
+
+After the first synthesis each partition's outline is its cell area divided by
+0.53, plus its macros with their halos. The slice keeps the width set by the
+column pitch and takes the height that this area needs. The core keeps its width
+of 200 um. The die height is the sum of the south band (2 um), the slice, the
+channel (12 um), the core and the egress strip, and the pitch is then the
+smallest at which this sum fits in half the width. The core's flop count
+suggests about 9,100 um2 (10,000 scan flops at 0.3645 um2 and 12,000 other cells
+at about 0.1 um2, at 53%), which would make the core about 46 um high. In that
+case the pitch becomes 75 um, with slices of 71 x 68 um and a die of about 300 x
+150 um.
+
+10. Budgets
+===========
+
+10.1 Partition boundaries
+-------------------------
+
+Each partition budget gives the inside 30% of the period, from the clock edge to
+the output pin or from the input pin to setup. The top's route between two
+partitions gets the remaining 40%. The outer slices set the route length. The
+shares are listed below.
+
+============== ============ ============ ============ ===========
+Clock          Period       Inside (30%) Route (40%)  Inside (30%)
+============== ============ ============ ============ ===========
+``clk``        937.5 ps     281.25 ps    375 ps       281.25 ps
+``ring_clk``   5.0 ns       1.5 ns       2.0 ns       1.5 ns
+``scan_clk``   10.0 ns      3.0 ns       4.0 ns       3.0 ns
+============== ============ ============ ============ ===========
+
+The shares are counted from the ideal clock edge. A partition's constraints also
+carry the 28 ps setup uncertainty, so about 253 ps remain inside for ``clk``.
+The slice's south pins use the same 30%, which leaves the top 326.25 ps after
+the 330 ps outside for a route of a few micrometres. Paths between the core and
+the egress strip give the top 656.25 ps for its register or logic and the route.
+
+10.2 Top ports
+--------------
+
+The port budgets of the top are listed below. All ports are driven by a
+BUFx4_ASAP7_75t_R.
+
+=============================== ======== ============= ========= =========================
+Ports                           Mode     Delay (max)   Load      Inside the top
+=============================== ======== ============= ========= =========================
+``s_axis_*`` (south)            func     330 ps        4 fF      route to the slice pins
+``m_axis_*`` (north)            func     470 ps        10 fF     439.5 ps after uncertainty
+``ring_*``                      func     2.0 ns        10 fF     about 3.0 ns
+every port                      shift    2.0 ns        10 fF     8.0 ns less uncertainty
+=============================== ======== ============= ========= =========================
+
+``s_axis_tready`` and ``m_axis_tready`` take the budget of their edge. The
+minimum delay of all ports is 0.
+
+10.3 Hold at the boundaries
+---------------------------
+
+Each budget also sets a minimum delay at FF, so hold at all partition boundaries
+closes inside the partitions and the channels need no hold buffers. The clock
+trees of all partitions are balanced to one insertion delay at their registers.
+The budget is derived below.
+
+========================================================== ==========
+Item                                                       FF
+========================================================== ==========
+hold of the capturing scan flop                            9 ps
+hold uncertainty                                           8 ps
+5% OCV on the uncommon clock paths (about 200 ps)          10 ps
+skew between the registers of two partitions               20 ps
+**required from launch edge to capture input**             **47 ps**
+driving partition, register clock edge to output pin       at least 40 ps
+receiving partition, input pin to register                 at least 10 ps
+channel route                                              at least 0 ps
+**supplied**                                               **50 ps**
+========================================================== ==========
+
+A scan flop at FF gives about 30 ps from clock to output, and the output buffer
+that a long route needs anyway brings the driving side above 40 ps. The same
+minimums hold for ``ring_clk`` and, in shift, for ``scan_clk``.
+
+11. Power
+=========
+
+11.1 Layers
+-----------
+
+The routing and supply layers of each level are listed below. M6 and M8 run
+horizontally and M7 and M9 vertically.
+
+========== ======================= ========================= =================================
+Level      Signals                 Supply                    Supply pins
+========== ======================= ========================= =================================
+partitions M1 to M6                M1, M2 rails, M5, M6      M6 straps
+top        M1 to M7                M7, M8, M9                M9 straps (feed points)
+========== ======================= ========================= =================================
+
+M8 and M9 carry power only. M7 straps cross the M6 pins of all partitions with a
+via at each crossing and join them to the top's M8 grid, because M8 runs in the
+same direction as the M6 pins and cannot reach them alone. M7 is also the only
+signal layer of the top above a partition, so its straps leave tracks for the
+clock, reset and scan routes that cross the slices.
+
+11.2 Static IR drop
+-------------------
+
+The static drop limit of 3% per rail is shared between the levels, because their
+drops add. The shares are listed below for the 0.70 V typical supply.
+
+=============== ======== ==========
+Level           Share    Drop
+=============== ======== ==========
+top             2.0%     14 mV
+each partition  1.0%     7 mV
+total           3.0%     21 mV
+=============== ======== ==========
+
+Each SRAM is counted at 1.5 mW, which is 6 mW per slice and 24 mW in all. The
+activity comes from the workload run.
+
+11.3 Feed model
+---------------
+
+The top is fed at points on its M9 straps, where the chip's bump grid would land
+on it. The bumps are taken on a 71 um square grid, with VDD and VSS alternating
+in a checkerboard, and the grid is aligned with the slice columns. The pitch
+equals the array's column pitch, so all switches of the row and the columns
+above them see the same feed, wherever it stands in the row. The checkerboard
+gives each net two points in each row of bumps and one in each column. The
+points are listed below, each moved to the nearest M9 strap of its net.
+
+======= ===================================================================
+Net     Points (x, y in um)
+======= ===================================================================
+VDD     (35.5, 35.5), (177.5, 35.5), (106.5, 106.5), (248.5, 106.5)
+VSS     (106.5, 35.5), (248.5, 35.5), (35.5, 106.5), (177.5, 106.5)
+======= ===================================================================
+
+This model is an assumption of this specification. It is replaced by the chip's
+bump map once that is known, and the pitch scales with the die if the column
+pitch changes (section 9.5).
+
+11.4 Threshold voltages
+-----------------------
+
+SLVT cells are at most 35% of the cells of each level, counted by a project
+script. The other threshold flavours are not limited.
+
+12. Testbench Runs
+==================
+
+The self-checking top-level testbench has the runs below. The Paisley-SSW Design
+Review names them as the tests that cover its findings.
+
+=============== ======================================================================
+Run             Drives and checks
+=============== ======================================================================
+workload        full load on all ports, half circuit and half packets, one-to-one,
+                prints ``egress_beats_per_cycle`` and gives the activity for power
+latency         circuit beats with no contention from all ports, prints
+                ``circuit_latency_cycles``
+packets         unicast and multicast packets, back-to-back from one input to the
+                same and to changing ports, route misses beyond the core's depth
+ecc             single and double errors injected on header, body and last beats,
+                counters and the framing of later packets
+main_reset      main reset alone in mid-traffic, register read-back, a beat in the
+                first cycle after reset, no handshake in any reset cycle
+ring_reset      ring reset alone in mid-traffic and while a frame leaves, registers
+                unchanged, a frame in the first cycles after reset
+ring            all nodes and registers, status byte, cut and long frames, frames to
+                hop counts above 7, minimum frame spacing
+reconfig        ownership changes under traffic, waiting headers, circuit teardown and
+                drain
+arbitration     the deadlock and starvation cases of section 6.8
+random          random traffic, configuration and stalls against the reference model
+=============== ======================================================================
