@@ -83,6 +83,8 @@ module ssw_core
   logic [PORTS-1:0][PORTS-1:0]     status_request;
 
   logic [PORTS-1:0]                held;
+  logic [PORTS-1:0]                paused;
+  logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
   logic [PORTS-1:0][3:0]           owner;
   logic [PORTS-1:0]                change_waiting;
@@ -124,6 +126,10 @@ module ssw_core
   // New headers start only on outputs with room and no ownership change
   assign start_ok = credit_ok & ~change_waiting;
 
+  // An output is stalled while its consumer has stopped (no credit) or the
+  // packet that holds it has paused
+  assign output_stalled = ~credit_ok | paused;
+
   // ==========================================================================
   // Inputs
   // ==========================================================================
@@ -146,6 +152,7 @@ module ssw_core
       .held            (held),
       .circuit_select  (circuit_by_input[i]),
       .circuit_owned   (owned),
+      .output_stalled  (output_stalled),
       .head_data       (head_data[i]),
       .head_last       (head_last[i]),
       .move            (move[i]),
@@ -193,6 +200,7 @@ module ssw_core
       .circuit_enable (circuit_enable[o]),
       .circuit_source (circuit_source[o]),
       .credit_ok      (credit_ok[o]),
+      .moved          (egr_valid[o]),
       .request        (request_by_output[o]),
       .unicast        (unicast),
       .waiting        (waiting),
@@ -205,6 +213,7 @@ module ssw_core
       .target         (target_by_output[o]),
       .grant          (grant_by_output[o]),
       .held           (held[o]),
+      .paused         (paused[o]),
       .owned          (owned[o]),
       .owner          (owner[o]),
       .circuit_select (circuit_by_output[o]),
@@ -333,20 +342,33 @@ module ssw_core
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  logic checking;
+  // Checks start once local_rst_n has been seen low for 8 cycles, the shortest
+  // legal reset. A shorter low run can come out of a reset pipeline that
+  // starts unknown or random, and leaves the rest of the switch unreset.
+  logic       checking;
+  logic [3:0] reset_run;
 
-  initial checking = 1'b0;
+  initial begin
+    checking  = 1'b0;
+    reset_run = '0;
+  end
 
-  // Checks start with the first reset, because the state before it is random
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+  always @(posedge clk) begin
+    if (local_rst_n !== 1'b0) begin
+      reset_run <= '0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
       checking <= 1'b1;
     end
   end
 
   // Every beat of a packet reaches all its targets in the same cycle
   for (genvar i = 0; i < PORTS; i++) begin : g_check
-    a_all_targets : assert property (@(posedge clk) disable iff (!local_rst_n || !checking) !move[i] || (target_by_input[i] != '0 && (target_by_input[i] & ~taken) == '0));
+    a_all_targets : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) !move[i] || (target_by_input[i] != '0 && (target_by_input[i] & ~taken) == '0));
   end
 `endif
 

@@ -12,6 +12,7 @@ module ssw_core_arbiter
   input  logic             circuit_enable,
   input  logic [3:0]       circuit_source,
   input  logic             credit_ok,
+  input  logic             moved,
 
   // Requests, one bit per input
   input  logic [PORTS-1:0] request,
@@ -30,6 +31,7 @@ module ssw_core_arbiter
   // Grant and ownership in effect
   output logic [PORTS-1:0] grant,
   output logic             held,
+  output logic             paused,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -164,24 +166,57 @@ module ssw_core_arbiter
   end
 
   // ==========================================================================
+  // Pause of the holding packet
+  // ==========================================================================
+
+  // Beats are seen on the registered egress valid, a cycle after they move,
+  // to keep the move decision off this counter. A count of 15 therefore
+  // stands for 16 held cycles with no beat.
+  logic [3:0] idle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !held || moved) begin
+      idle_cycles <= '0;
+    end
+    else if (!paused) begin
+      idle_cycles <= idle_cycles + 4'd1;
+    end
+  end
+
+  assign paused = &idle_cycles;
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  logic checking;
+  // Checks start once rst_n has been seen low for 8 cycles, the shortest
+  // legal reset. A shorter low run can come out of a reset pipeline that
+  // starts unknown or random, and leaves the rest of the switch unreset.
+  logic       checking;
+  logic [3:0] reset_run;
 
-  initial checking = 1'b0;
+  initial begin
+    checking  = 1'b0;
+    reset_run = '0;
+  end
 
-  // Checks start with the first reset, because the state before it is random
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_run <= '0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
       checking <= 1'b1;
     end
   end
 
-  a_one_holder : assert property (@(posedge clk) disable iff (!rst_n || !checking) (grant & (grant - 1'b1)) == '0);
-  a_one_source : assert property (@(posedge clk) disable iff (!rst_n || !checking) (target & (target - 1'b1)) == '0);
-  a_circuit_free : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(owned && (granted || held)));
+  a_one_holder : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  a_one_source : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (target & (target - 1'b1)) == '0);
+  a_circuit_free : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(owned && (granted || held)));
 `endif
 
 endmodule

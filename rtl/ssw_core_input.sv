@@ -25,6 +25,7 @@ module ssw_core_input
   input  logic [PORTS-1:0]     held,
   input  logic [PORTS-1:0]     circuit_select,
   input  logic [PORTS-1:0]     circuit_owned,
+  input  logic [PORTS-1:0]     output_stalled,
 
   // Head beat
   output logic [DATA_BITS-1:0] head_data,
@@ -326,7 +327,7 @@ module ssw_core_input
   // the head decode off the unicast check.
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
-  assign stalled         = waiting & (|(dest & ~credit_ok));
+  assign stalled         = waiting & (|(dest & output_stalled));
 
   // ==========================================================================
   // Status
@@ -343,22 +344,35 @@ module ssw_core_input
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  logic checking;
+  // Checks start once rst_n has been seen low for 8 cycles, the shortest
+  // legal reset. A shorter low run can come out of a reset pipeline that
+  // starts unknown or random, and leaves the rest of the switch unreset.
+  logic       checking;
+  logic [3:0] reset_run;
 
-  initial checking = 1'b0;
+  initial begin
+    checking  = 1'b0;
+    reset_run = '0;
+  end
 
-  // Checks start with the first reset, because the state before it is random
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_run <= '0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
       checking <= 1'b1;
     end
   end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(push && !pop && count == 4'(DEPTH)));
-  a_header_framing : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(packet_open && head_valid && head_header));
-  a_open_holds : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(packet_open && hold == '0));
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(push && !pop && count == 4'(DEPTH)));
+  a_header_framing : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && head_valid && head_header));
+  a_open_holds : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && hold == '0));
 
-  // Watchdog on a header that waits while every target has room. The bound
+  // Watchdog on a header that waits while no target is stalled. The bound
   // allows each other input one packet of up to 62 beats ahead of it.
   localparam int WAIT_BOUND = 1024;
 
@@ -373,7 +387,7 @@ module ssw_core_input
     end
   end
 
-  a_wait_bound : assert property (@(posedge clk) disable iff (!rst_n || !checking) wait_cycles < 11'(WAIT_BOUND));
+  a_wait_bound : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) wait_cycles < 11'(WAIT_BOUND));
 `endif
 
 endmodule

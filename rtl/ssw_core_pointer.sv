@@ -56,18 +56,31 @@ module ssw_core_pointer
   end
 
 `ifndef SYNTHESIS
-  logic checking;
+  // Checks start once rst_n has been seen low for 8 cycles, the shortest
+  // legal reset. A shorter low run can come out of a reset pipeline that
+  // starts unknown or random, and leaves the rest of the switch unreset.
+  logic       checking;
+  logic [3:0] reset_run;
 
-  initial checking = 1'b0;
+  initial begin
+    checking  = 1'b0;
+    reset_run = '0;
+  end
 
-  // Checks start with the first reset, because the state before it is random
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_run <= '0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
       checking <= 1'b1;
     end
   end
 
-  a_one_pointer : assert property (@(posedge clk) disable iff (!rst_n || !checking) pointer != '0 && (pointer & (pointer - 1'b1)) == '0);
+  a_one_pointer : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) pointer != '0 && (pointer & (pointer - 1'b1)) == '0);
 `endif
 
 endmodule
