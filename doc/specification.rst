@@ -564,15 +564,17 @@ Each egress port has a merge arbiter that holds the port from a packet's header
 to its TLAST beat. Grants are registered. Arbitration, the multicast all-grant
 check and the crossbar select in one cycle take about 1,018 ps in LVT at SS
 (estimate), more than the 830 ps of section 4.1, so the chain is cut at the
-grant registers. The arbiters decide from registered requests, which hold the
-effective destination of each input's head header. A header moves in the cycle
-after all ports of its effective destination hold their grants. Each beat then
-moves only when all its targets have a credit.
+grant registers. The arbiters decide from registered requests: the core input
+register and the entries of the input buffer, which hold the effective
+destination of each input's head header and of the header behind it. A header
+moves in the cycle after all ports of its effective destination hold their
+grants. Each beat then moves only when all its targets have a credit.
 
-A header that finds its ports free is in the core input register at edge 5, sets
-its request register at edge 6, holds its grants at edge 7 and is loaded into
-the crossbar output register at edge 8. It leaves ``m_axis`` at edge 10, two
-edges after a circuit beat. Its following beats leave one per cycle.
+A header that finds its ports free is in the core input register at edge 5,
+holds its grants at edge 6 and is loaded into the crossbar output register at
+edge 7. It leaves ``m_axis`` at edge 9, one edge after a circuit beat. Its
+following beats leave one per cycle. A multicast header waits one more cycle if
+the pointer has to move to its input first.
 
 6.4 Rotating pointer and reservation
 ------------------------------------
@@ -594,12 +596,22 @@ following occurs:
 
 a. the header at the pointer starts,
 b. it is discarded, or its effective destination becomes empty,
-c. any port in its destination has no egress credit.
+c. any port in its destination is stalled.
 
-A header that is passed is visited again in a later turn. Rule (c) applies only
-to a consumer that has stopped, because a draining port keeps at least 2 credits
-(section 5.2). It keeps one stalled port from parking the pointer, so multicast
-headers that do not need that port keep starting.
+A port is stalled while it has no egress credit, because its consumer has
+stopped, and while it is held by a started packet that has moved no beat for 16
+cycles, because that packet's source has paused. Each port keeps a 4-bit idle
+count for the second case. It is cleared when a beat moves or the port is
+released, and it reads the registered ``egr_valid``, so the count of 15 stands
+for 16 cycles without a beat. A header that is passed is visited again in a
+later turn. The first part of rule (c) applies only to a consumer that has
+stopped, because a draining port keeps at least 2 credits (section 5.2). A
+packet whose beats arrive slowly but keep moving never makes its port stalled.
+Rule (c) keeps one stalled port from parking the pointer, so multicast headers
+that do not need that port keep starting.
+
+The pointer visits headers at the head of their input. A header behind a packet
+reaches the pointer once the packet's last beat has moved.
 
 A reserved port stays idle until the pointer's header can start, even if a
 unicast header for it waits. This is the cost of starting multicast packets
@@ -609,11 +621,11 @@ fairly. It does not arise in the workload run, whose mapping is one-to-one.
 ------------------------
 
 The next owner of a port is decided in the cycle in which the current packet's
-last beat moves, from the headers already waiting. Each input also keeps a
-look-ahead register with the effective destination of the header behind the
-packet at its head, loaded while the current packet moves. The look-ahead header
-counts as waiting in the cycle in which the last beat ahead of it moves, for the
-round-robin arbiters and for the pointer alike. The example below shows input 3
+last beat moves, from the headers already waiting. The round-robin arbiters also
+read the header behind the packet at the head of each input, from its entry in
+the input buffer, and count it as waiting in the cycle in which the last beat
+ahead of it is at the head. A grant made to it is dropped and decided afresh if
+that last beat does not move in the cycle, so nothing waits on such a grant. The example below shows input 3
 sending a packet to port 7 followed by a packet to port 9.
 
 ============= ====================================================================
@@ -676,9 +688,9 @@ of two multicast headers that each hold one of two ports cannot occur.
 The header at the pointer starts in bounded time while its ports drain. Each of
 its ports finishes its current packet, then grants the reserved header and no
 other. When the last one is free the header holds all its grants and starts in
-the next cycle. If one of its ports has a stopped consumer, rule (c) moves the
-pointer on at once and releases the reservations. A stalled port therefore
-blocks only the headers that need it, and multicast headers that do not need it
+the next cycle. If one of its ports has a stopped consumer, or is held by a
+paused packet, rule (c) moves the pointer on and releases the reservations. A
+stalled port therefore blocks only the headers that need it, and multicast headers that do not need it
 keep starting. Rule (b) moves the pointer on from a header that is discarded.
 
 Let ``P`` be the longest time, in cycles, that any started packet holds a port,
@@ -715,11 +727,12 @@ random              Each header starts within 16 x (``P`` + 2) cycles, with ``P`
 A packet whose source stops before its TLAST beat keeps its ports for as long as
 the source waits. The block does not time out an open packet, because an
 AXI4-Stream source may pause. A ``CIRCUIT`` change on such a port waits, with
-``OWNER`` bit 8 set, and a header at the pointer that needs such a port keeps
-the pointer for the same time, because the port's credits stay full. The bound
-of section 6.8 then grows with the pause, since ``P`` includes it. The state
-shows in a snapshot, and it is cleared when the source ends the packet or by a
-main reset.
+``OWNER`` bit 8 set. After 16 cycles without a beat the port counts as stalled,
+so a header at the pointer that needs it is passed (rule (c) of section 6.4),
+and multicast headers that do not need the port keep starting. Only the headers
+that need the port wait for the pause, and the bound of section 6.8 grows for
+them, since ``P`` includes it. The state shows in a snapshot, and it is cleared
+when the source ends the packet or by a main reset.
 
 7. Configuration Ring
 =====================
