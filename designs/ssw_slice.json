@@ -1,0 +1,57 @@
+{
+  "top": "ssw_slice",
+  "files": [
+    "rtl/ssw_pkg.sv",
+    "rtl/ssw_slice*.sv",
+    "rtl/ssw_ring_node.sv",
+    "rtl/ssw_sync.sv",
+    "rtl/ssw_clock_gate.sv",
+    "rtl/ssw_sram_2p.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "ring_clk", "period_ns": 5.0,    "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "ssw_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/ssw_core*.sv",
+      "rtl/ssw_clock_mux.sv",
+      "rtl/ssw_top*.sv",
+      "tb/ssw_ref_model.sv",
+      "tb/ssw_tb_*.sv",
+      "tb/ssw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=packets",
+      "+test=ecc",
+      "+test=main_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=reconfig",
+      "+test=arbitration",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ssw_ref_model.sv",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": ["constraints/ssw_slice.func.sdc"]
+  },
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,119 @@
+# ============================================================================
+# ssw_slice.toml : sign-off configuration of the ingress slice
+# ============================================================================
+
+include = "signoff/ssw_slice.limits.toml"
+design  = "designs/ssw_slice.json"
+
+# ============================================================================
+# Build results
+# ============================================================================
+
+[files]
+synth = "build/ssw_slice/synth/ssw_slice.v"
+def   = "build/ssw_slice/final/ssw_slice.def"
+gds   = "build/ssw_slice/final/ssw_slice.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ssw_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ssw_slice.shift.sdc"]
+
+# ============================================================================
+# Boundary budgets
+# ============================================================================
+
+# Both delays are 70% of the period from the mean clock arrival. The minimum
+# delays keep boundary hold inside the partitions: 40 ps from the clock to an
+# output pin (-32 ps plus the hold uncertainty) and 10 ps at an input. In
+# shift, scan_in comes through a lockup latch at the top's west edge and so
+# arrives no earlier than half the period.
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.010, 3.5]
+output_ns = [-0.032, 3.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.010, 0.65625]
+output_ns = [-0.032, 0.65625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [5.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.010, 7.0]
+output_ns = [-0.032, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches enter and leave the ring-domain scan segment"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode belongs to every level's scan interface, and only the top's clock muxes read it"
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request*"]
+reason = "ring access request, synchronized into clk by the node's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge*"]
+reason = "main-domain acknowledge, synchronized into ring_clk by the node's acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_addr*", "u_ring_node.held_write*", "u_ring_node.held_wdata*"]
+reason = "access held in the ring domain and captured on the rising synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.reply_data*", "u_ring_node.reply_error*"]
+reason = "reply held in the main domain and read once the synchronized acknowledge is seen"

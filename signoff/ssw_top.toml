@@ -1,0 +1,101 @@
+# ============================================================================
+# ssw_top.toml : sign-off configuration of the Paisley-SSW top level
+# ============================================================================
+
+include = "signoff/ssw_top.limits.toml"
+design  = "designs/ssw_top.json"
+
+# ============================================================================
+# Build results
+# ============================================================================
+
+[files]
+synth = "build/ssw_top/synth/ssw_top.v"
+def   = "build/ssw_top/final/ssw_top.def"
+gds   = "build/ssw_top/final/ssw_top.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ssw_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ssw_top.shift.sdc"]
+
+# ============================================================================
+# Macros and hardened partitions
+# ============================================================================
+
+# The FIFO SRAMs sit inside the slices
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "ssw_slice"
+lef  = "build/ssw_slice/views/ssw_slice.lef"
+gds  = "build/ssw_slice/final/ssw_slice.gds"
+lib  = { slow = "build/ssw_slice/views/ssw_slice_slow.lib", typical = "build/ssw_slice/views/ssw_slice_typical.lib", fast = "build/ssw_slice/views/ssw_slice_fast.lib" }
+
+[[macro]]
+name = "ssw_core"
+lef  = "build/ssw_core/views/ssw_core.lef"
+gds  = "build/ssw_core/final/ssw_core.gds"
+lib  = { slow = "build/ssw_core/views/ssw_core_slow.lib", typical = "build/ssw_core/views/ssw_core_typical.lib", fast = "build/ssw_core/views/ssw_core_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after the floorplan, and the RTL ties the top's own scan_out bits low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches enter and leave the ring-domain scan segment"
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous main reset pin, synchronized into clk by u_reset.u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous ring reset pin, synchronized into ring_clk by u_reset.u_ring_rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_root.request*", "u_ring_exit.request*"]
+reason = "ring access request, synchronized into clk by each node's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_root.acknowledge*", "u_ring_exit.acknowledge*"]
+reason = "main-domain acknowledge, synchronized into ring_clk by each node's acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_root.held_addr*", "u_ring_root.held_write*", "u_ring_root.held_wdata*",
+          "u_ring_exit.held_addr*", "u_ring_exit.held_write*", "u_ring_exit.held_wdata*"]
+reason = "access held in the ring domain and captured on the rising synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_root.reply_data*", "u_ring_root.reply_error*",
+          "u_ring_exit.reply_data*", "u_ring_exit.reply_error*"]
+reason = "reply held in the main domain and read once the synchronized acknowledge is seen"
