@@ -11,7 +11,7 @@ package ssw_pkg;
   localparam int DATA_BITS       = 32;
 
   // Route table, set from the first synthesis (8 to 32)
-  localparam int ROUTE_ENTRIES   = 16;
+  localparam int ROUTE_ENTRIES   = 32;
 
   // FIFO word: data, last, stream ID, header flag, check bits
   localparam int SID_BITS        = 5;

@@ -36,6 +36,7 @@ module ssw_top_egress
   logic               push;
   logic               out_load;
   logic               out_clk;
+  beat_t              head_beat;
 
   assign m_axis_tvalid = out_valid & rst_n;
   assign transfer = m_axis_tvalid & m_axis_tready;
@@ -66,7 +67,7 @@ module ssw_top_egress
 
   always_ff @(posedge out_clk) begin
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= queue[head];
+      {m_axis_tlast, m_axis_tdata} <= head_beat;
     end
     else begin
       {m_axis_tlast, m_axis_tdata} <= {egr_last, egr_data};
@@ -90,6 +91,16 @@ module ssw_top_egress
     end
 
     assign queue[e] = entry;
+  end
+
+  // Head entry, with no read past the last entry
+  always_comb begin
+    head_beat = queue[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (head == 3'(e)) begin
+        head_beat = queue[e];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
