@@ -140,7 +140,7 @@ The header is forwarded as the first beat of the packet.
 4.4 Route table
 ---------------
 
-Each ingress port has ``ROUTE_ENTRIES`` route-table entries (16). An entry
+Each ingress port has ``ROUTE_ENTRIES`` route-table entries (32). An entry
 holds ``VALID``, ``ID[4:0]``, ``MASK[4:0]`` and ``DEST[15:0]``. A header with
 stream ID ``sid`` matches a valid entry when ``((sid ^ ID) & MASK) == 0``. The
 lowest-numbered matching entry gives the packet's destination mask, bit ``o``

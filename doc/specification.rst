@@ -45,14 +45,22 @@ of the same ports.
 --------------------
 
 The number of route-table entries per port, ``ROUTE_ENTRIES`` in the package
-``ssw_pkg``, moves the slice size more than anything else. It is planned at 16
-and may be set from 8 to 32. It is a package constant, not a module parameter,
-because a hardened partition is instantiated without parameter overrides. Each
-entry adds 108 flops to a slice (27 per port) and about 320 cells with its
-lookup and read-back logic (estimate). The value is set once, after the first
-synthesis, to bring the slice nearest to 19,000 cells. Throughput does not
-depend on it, but the lookup may need a second station above 16 entries (section
-4.8).
+``ssw_pkg``, moves the slice size more than anything else. It was planned at
+16 and may be set from 8 to 32. It is a package constant, not a module
+parameter, because a hardened partition is instantiated without parameter
+overrides. Each entry adds 108 flops to a slice (27 per port) and about 290
+cells with its lookup and read-back logic. The first synthesis gave the slice
+the counts below, so ``ROUTE_ENTRIES`` is set to 32, which brings the slice
+nearest to 19,000 cells. Throughput does not depend on it.
+
+======= ====== =====
+Entries Cells  Flops
+======= ====== =====
+8       8,648  2,253
+16      10,955 3,117
+24      13,153 3,981
+32      15,527 4,845
+======= ====== =====
 
 1.3 Wrapped library cells
 -------------------------
@@ -157,7 +165,7 @@ counted at 1.5 mW per macro.
 Register banks that only the ring writes stand behind an ``ssw_clock_gate``,
 with the enable from the bank's write strobe and the test enable from
 ``scan_en``. There is one gate per register or per route-table entry, not one
-per bit. The slice has 72 such gates (16 entries, ``PORT_CTRL`` and
+per bit. The slice has 136 such gates (32 entries, ``PORT_CTRL`` and
 ``ERR_INJECT`` for each port), the core has 17 (16 ``CIRCUIT`` registers and the
 snapshot) and the top has 2.
 
@@ -414,14 +422,15 @@ header with no match is discarded with the rest of its packet, counted once in
 not know circuit ownership, so it sends ``DEST`` unchanged and the core removes
 circuit-owned outputs (section 6.1).
 
-4.8 Lookup above 16 entries
----------------------------
+4.8 Lookup at 32 entries
+------------------------
 
-At 16 entries the lookup closes in one station at SS with little slack, and at
-32 entries it does not (estimates). If ``ROUTE_ENTRIES`` is set above 16, the
-lookup takes a second station, the circuit latency becomes 9, one spare station
-remains, and the Interface Specification, sections 4.1 and 4.4, must be brought
-in line.
+The lowest matching entry is chosen by a tree of pairs, so the lookup's depth
+grows with the logarithm of the entry count. At 32 entries it closes in the one
+station between the check register and the slice output register, by the
+synthesis estimate at SS with 4 ps to spare, so the circuit latency stays at 8.
+Should placed timing show otherwise, the lookup takes a second station, the
+latency becomes 9 and one spare station remains.
 
 4.9 Hold at the SRAM inputs
 ---------------------------
