@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk : ingress slice layout settings
+# ============================================================================
+
+export DESIGN_NAME     = ssw_slice
+export DESIGN_NICKNAME = ssw_slice
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+include $(dir $(DESIGN_CONFIG))../outline.mk
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES = 4
+export OR_SEED   = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION = 53
+export DIE_AREA              = $(SLICE_DIE_AREA)
+export CORE_AREA             = $(SLICE_CORE_AREA)
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export PIN_LAYER_EDGE        = M5
+export PIN_LAYER_SIDE        = M4
+export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+# Rows stop 2 um short of each SRAM, which leaves its pin edge a lane for
+# the escaping M4 wires.
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : top level layout settings
+# ============================================================================
+
+export DESIGN_NAME     = ssw_top
+export DESIGN_NICKNAME = ssw_top
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+
+include $(dir $(DESIGN_CONFIG))../outline.mk
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# Partitions come in as the LEF and Liberty views of their placed layouts.
+ABSTRACTS = $(foreach block,ssw_slice ssw_core,$(FLOW_BUILD)/$(block)/flow/abstract/$(block))
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(ABSTRACTS))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ABSTRACTS))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ABSTRACTS))
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA              = $(TOP_DIE_AREA)
+export CORE_AREA             = $(TOP_CORE_AREA)
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PIN_LAYER_EDGE        = M5
+export PIN_LAYER_SIDE        = M4
+export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions, taps and power grid
+# ----------------------------------------------------------------------------
+
+# Rows stop 2.25 um short of each partition, so the 4.43 um channels
+# between slices keep no piece of row, and no end cap, at all.
+export PARTITION_CHANNEL_Y   = 12.0
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2.25
+export MACRO_ROWS_HALO_Y     = 2
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The egress strip and the end regions hold the top's cells at about 54%.
+# At the density that the flow derives (0.60) the cells spread until the
+# buffers drift up to 23 um from their pins, so they are packed at 0.8.
+export PLACE_DENSITY         = 0.80
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,0 +1,26 @@
+run,level,netlist_cells,stage,setup_ss_ps,tns_ss_ps,hold_ff_ps,gcells_over_capacity,cell_area_um2,cells,minutes,record
+top_first_1,ssw_top,15674,3_4_place_resized,,,,,,,0.7,top_first_placement.rst
+top_first_2,ssw_top,15674,3_place,-118.6,-1488.4,,,,,0.8,top_first_placement.rst
+top_first_3,ssw_top,15674,3_place,93.8,0,,,,,0.9,top_first_placement.rst
+core_scan_enable_1,ssw_core,39688,3_place,,,,,,,0.7,scan_enable_tree.rst
+core_scan_enable_2,ssw_core,39688,3_place,,,,,,,0.7,scan_enable_tree.rst
+core_wide_default,ssw_core,38610,3_place,-64.4,-491.5,10.1,6973,7340.3,44662,1.3,core_outline.rst
+core_wide_seed2,ssw_core,38610,3_place,-82.8,-7814.2,,10033,,,1.0,core_outline.rst
+core_wide_seed3,ssw_core,38610,3_place,-71.2,-12231.6,,9620,,,1.0,core_outline.rst
+core_wide_ring_pins,ssw_core,38610,3_place,-69.3,-21275.8,9.8,,,,1.0,core_outline.rst
+core_narrow_default,ssw_core,38610,3_place,-56.8,-9030.3,,2313,7296.0,44126,0.8,core_outline.rst
+core_narrow_seed2,ssw_core,38610,3_place,-14.5,-28.2,,3258,,,1.0,core_outline.rst
+core_narrow_seed3,ssw_core,38610,3_place,-21.9,-54.9,,2707,,,1.0,core_outline.rst
+slice_wide_layout,ssw_slice,11020,3_place,4.5,0,0.9,0,2044.9,11974,0.5,core_outline.rst
+top_wide_layout,ssw_top,10084,3_place,61.0,0,2.0,0,2218.0,11478,0.9,core_outline.rst
+slice_outline,ssw_slice,10955,3_place,3.4,0,0.1,0,2046.0,11898,0.5,floorplan_outline.rst
+core_outline,ssw_core,39362,3_place,-43.2,-1416.2,10.7,3226,7365.2,44767,1.0,floorplan_outline.rst
+top_outline,ssw_top,10064,3_place,70.3,0,2.7,0,2205.1,11425,0.9,top_egress_density.rst
+slice_16_entries,ssw_slice,10955,3_place,3.9,0,-0.6,0,2046.0,11898,0.5,floorplan_outline.rst
+core_16_entries,ssw_core,39362,3_place,-42.4,-1467.2,10.5,3301,7365.2,44767,1.0,floorplan_outline.rst
+top_16_entries,ssw_top,10064,3_place,105.5,0,2.6,0,2201.0,11388,0.9,top_egress_density.rst
+slice_32_first_chains,ssw_slice,15527,3_place,-24.1,-97.6,-1.6,,,,0.6,scan_outputs.rst
+slice_32_nearest_end,ssw_slice,15527,3_place,-17.7,-75.6,,,,,0.6,scan_outputs.rst
+slice_placed,ssw_slice,15527,3_place,-15.8,-51.0,-0.6,3,3043.4,16795,0.7,placed_timing.rst
+core_placed,ssw_core,39362,3_place,-55.3,-3512.3,9.5,4139,7390.2,45000,1.0,placed_timing.rst
+top_placed,ssw_top,10135,3_place,89.2,0,4.3,0,2190.7,11194,0.9,placed_timing.rst
