@@ -1,0 +1,1908 @@
+// ============================================================================
+// ssw_tb.sv : self-checking top-level testbench of Paisley-SSW
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ssw_tb;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+
+  real          period_ns;
+  logic         clk;
+  logic         ring_clk;
+  logic         scan_clk;
+
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [511:0] s_axis_tdata;
+  logic [15:0]  s_axis_tlast;
+  logic [15:0]  s_axis_tvalid;
+  logic [15:0]  s_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic [15:0]  m_axis_tlast;
+  logic [15:0]  m_axis_tvalid;
+  logic [15:0]  m_axis_tready;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_frame;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic         test_mode;
+  logic         scan_en;
+  logic [27:0]  scan_in;
+  logic [27:0]  scan_out;
+
+  initial begin
+    period_ns = 0.9375;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.4f ns", period_ns);
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    scan_clk = 0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  ssw_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ssw_tb_ring ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  ssw_ref_model model;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // Node hop counts
+  localparam int HOP_ROOT = 1;
+  localparam int HOP_CORE = 4;
+  localparam int HOP_EXIT = 7;
+
+  // Ring status values
+  localparam int ST_DONE      = 8'h01;
+  localparam int ST_TIMEOUT   = 8'h02;
+  localparam int ST_DECODE    = 8'h04;
+  localparam int ST_COMMAND   = 8'h08;
+  localparam int ST_AUTO      = -1;
+  localparam int ST_READ_ONLY = -2;
+  localparam int ST_NONE      = -3;
+
+  // Ingress driver
+  logic [32:0]  send_queue [16][$];
+  bit           accepted_last [16];
+  bit           paused        [16];
+  int           valid_pct     [16];
+  int           sequence_number [16];
+
+  // Generated traffic
+  bit           traffic_on    [16];
+  bit           traffic_packet[16];
+  int           traffic_max_length [16];
+  logic [4:0]   traffic_sid   [16];
+  int           traffic_sid_span [16];
+
+  // Egress ready
+  int           ready_pct     [16];
+
+  // Main reset request and tracking
+  bit           reset_request;
+  int           reset_low_run;
+  int           reset_high_run;
+  bit           reset_acting;
+  longint       reset_end_edge;
+  logic [15:0]  ready_after_reset;
+  bit           checks_on;
+  int           reset_count;
+
+  // Cycle and egress sampling
+  longint       edge_index;
+  logic [15:0]  hold_waiting;
+  logic [511:0] hold_data;
+  logic [15:0]  hold_last;
+
+  // Gap watches
+  bit           watch_source  [16];
+  longint       source_first  [16];
+  longint       source_last   [16];
+  longint       source_edges  [16];
+  bit           watch_output  [16];
+  longint       output_first  [16];
+  longint       output_last   [16];
+  longint       output_edges  [16];
+
+  // First beats after a main reset
+  longint       first_accept_edge [16];
+
+  // Random numbers
+  logic [31:0]  random_state;
+  int           seed;
+  string        test_name;
+
+  // ==========================================================================
+  // Random numbers, the same in every simulator
+  // ==========================================================================
+
+  function automatic logic [31:0] random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_next() % limit);
+  endfunction
+
+  // ==========================================================================
+  // Beat data: port in bits 31:28, sequence in 27:5, stream ID in 4:0
+  // ==========================================================================
+
+  function automatic logic [31:0] make_data(int port, logic [4:0] low);
+    logic [31:0] data;
+    data = {port[3:0], sequence_number[port][22:0], low};
+    sequence_number[port]++;
+    return data;
+  endfunction
+
+  function automatic void queue_packet(int port, logic [4:0] sid, int length);
+    for (int k = 0; k < length; k++) begin
+      logic [31:0] data;
+      data = make_data(port, (k == 0) ? sid : 5'(sequence_number[port]));
+      send_queue[port].push_back({(k == length - 1) ? 1'b1 : 1'b0, data});
+    end
+  endfunction
+
+  function automatic void queue_beats(int port, int count, bit last);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      data = make_data(port, 5'(sequence_number[port]));
+      send_queue[port].push_back({(last && k == count - 1) ? 1'b1 : 1'b0, data});
+    end
+  endfunction
+
+  function automatic void queue_stream(int port, int count);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      data = make_data(port, 5'(sequence_number[port]));
+      send_queue[port].push_back({(random_below(5) == 0) ? 1'b1 : 1'b0, data});
+    end
+  endfunction
+
+  function automatic void refill(int port);
+    if (traffic_packet[port])
+      queue_packet(port, traffic_sid[port] + 5'(random_below(traffic_sid_span[port])),
+                   1 + random_below(traffic_max_length[port]));
+    else
+      queue_stream(port, 8);
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle driver, monitor and checks
+  // ==========================================================================
+
+  // Everything runs on the falling edge: outputs are stable, and the inputs
+  // set here are what the design samples at the coming rising edge, whose
+  // handshakes are therefore known now.
+  always @(negedge clk) begin
+    logic [15:0] ready_now;
+    logic [15:0] valid_out;
+    logic [15:0] source_mask;
+    logic [15:0] ingress_hs;
+    logic [15:0] egress_hs;
+
+    edge_index++;
+    model.cycle = edge_index;
+    ready_now = s_axis_tready;
+    valid_out = m_axis_tvalid;
+
+    // Ingress: retire accepted beats, then offer
+    for (int i = 0; i < 16; i++) begin
+      if (accepted_last[i]) begin
+        void'(send_queue[i].pop_front());
+        s_axis_tvalid[i] = 0;
+        accepted_last[i] = 0;
+      end
+      if (traffic_on[i] && send_queue[i].size() < 4)
+        refill(i);
+      if (!s_axis_tvalid[i] && !paused[i] && send_queue[i].size() > 0 &&
+          random_below(100) < valid_pct[i]) begin
+        s_axis_tvalid[i] = 1;
+        s_axis_tdata[32*i +: 32] = send_queue[i][0][31:0];
+        s_axis_tlast[i] = send_queue[i][0][32];
+      end
+    end
+
+    // Egress ready
+    for (int o = 0; o < 16; o++) begin
+      m_axis_tready[o] = (random_below(100) < ready_pct[o]);
+      if (!m_axis_tready[o])
+        model.stalled_ever[o] = 1;
+    end
+
+    // Main reset as sampled at the coming edge
+    rst_n = !reset_request;
+    if (!rst_n) begin
+      reset_low_run++;
+      reset_high_run = 0;
+      if (reset_low_run == 1)
+        model.main_reset_begin();
+      if (reset_low_run == 5) begin
+        reset_acting = 1;
+        reset_count++;
+        model.main_reset_end();
+      end
+    end else begin
+      reset_high_run++;
+      reset_low_run = 0;
+      if (reset_high_run == 5 && reset_acting) begin
+        reset_acting = 0;
+        reset_end_edge = edge_index - 1;
+        ready_after_reset = 0;
+        for (int i = 0; i < 16; i++)
+          first_accept_edge[i] = 0;
+      end
+    end
+
+    ingress_hs = s_axis_tvalid & ready_now;
+    egress_hs = valid_out & m_axis_tready;
+
+    // No handshake and no valid while the main reset acts
+    if (reset_acting) begin
+      if (ready_now != 0)
+        model.fail($sformatf("s_axis_tready %04h during main reset", ready_now));
+      if (valid_out != 0)
+        model.fail($sformatf("m_axis_tvalid %04h during main reset", valid_out));
+    end
+
+    // Ready within 8 cycles after the reset
+    if (!reset_acting && reset_end_edge > 0 && edge_index <= reset_end_edge + 8) begin
+      ready_after_reset |= ready_now;
+      if (edge_index == reset_end_edge + 8 && ready_after_reset != 16'hFFFF)
+        model.fail($sformatf("s_axis_tready %04h not all high within 8 cycles of reset", ready_after_reset));
+    end
+
+    // Egress hold while not ready
+    if (checks_on && reset_low_run == 0 && !reset_acting) begin
+      for (int o = 0; o < 16; o++)
+        if (hold_waiting[o]) begin
+          if (!valid_out[o])
+            model.fail($sformatf("m_axis_tvalid[%0d] fell before the beat was taken", o));
+          else if (m_axis_tdata[32*o +: 32] != hold_data[32*o +: 32] || m_axis_tlast[o] != hold_last[o])
+            model.fail($sformatf("m_axis_tdata/tlast[%0d] changed while not ready", o));
+        end
+    end
+    hold_waiting = valid_out & ~m_axis_tready;
+    hold_data = m_axis_tdata;
+    hold_last = m_axis_tlast;
+
+    // Scoreboard
+    for (int i = 0; i < 16; i++)
+      if (ingress_hs[i]) begin
+        model.ingress(i, s_axis_tdata[32*i +: 32], s_axis_tlast[i]);
+        accepted_last[i] = 1;
+        if (first_accept_edge[i] == 0)
+          first_accept_edge[i] = edge_index;
+      end
+    source_mask = 0;
+    for (int o = 0; o < 16; o++)
+      if (egress_hs[o]) begin
+        int source;
+        source = model.egress(o, m_axis_tdata[32*o +: 32], m_axis_tlast[o]);
+        if (source >= 0)
+          source_mask[source] = 1;
+        if (watch_output[o]) begin
+          if (output_first[o] == 0)
+            output_first[o] = edge_index;
+          output_last[o] = edge_index;
+          output_edges[o]++;
+        end
+      end
+    for (int i = 0; i < 16; i++)
+      if (watch_source[i] && source_mask[i]) begin
+        if (source_first[i] == 0)
+          source_first[i] = edge_index;
+        source_last[i] = edge_index;
+        source_edges[i]++;
+      end
+    model.end_of_edge();
+  end
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit port_idle(int port);
+    return send_queue[port].size() == 0 && !s_axis_tvalid[port];
+  endfunction
+
+  task automatic wait_port_idle(int port, int bound);
+    int waited;
+    waited = 0;
+    while (!port_idle(port) && waited < bound) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!port_idle(port))
+      model.fail($sformatf("ingress %0d still has %0d beats to send after %0d cycles",
+                           port, send_queue[port].size(), bound));
+  endtask
+
+  task automatic wait_all_idle(int bound);
+    for (int i = 0; i < 16; i++)
+      wait_port_idle(i, bound);
+  endtask
+
+  // Every required beat out within the bound
+  task automatic drain(int bound);
+    int waited;
+    waited = 0;
+    while (model.pending_required() > 0 && waited < bound) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (model.pending_required() > 0) begin
+      model.fail($sformatf("%0d expected beats still missing after %0d cycles",
+                           model.pending_required(), bound));
+      model.report_missing(8);
+      model.clear_optional();
+      for (int o = 0; o < 16; o++)
+        for (int i = 0; i < 16; i++)
+          model.queue[o][i].delete();
+    end
+  endtask
+
+  task automatic quiesce(int bound);
+    wait_all_idle(bound);
+    drain(bound);
+    wait_cycles(32);
+    model.clear_optional();
+  endtask
+
+  task automatic stop_traffic();
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 0;
+  endtask
+
+  task automatic all_ready();
+    for (int o = 0; o < 16; o++)
+      ready_pct[o] = 100;
+  endtask
+
+  // ==========================================================================
+  // Gap watches
+  // ==========================================================================
+
+  task automatic watch_clear();
+    for (int k = 0; k < 16; k++) begin
+      watch_source[k] = 0;
+      watch_output[k] = 0;
+      source_first[k] = 0;
+      source_last[k] = 0;
+      source_edges[k] = 0;
+      output_first[k] = 0;
+      output_last[k] = 0;
+      output_edges[k] = 0;
+    end
+  endtask
+
+  task automatic check_source_gaps(int source, string what);
+    longint span;
+    span = source_last[source] - source_first[source] + 1;
+    if (source_edges[source] == 0)
+      model.fail($sformatf("%s: no beat seen from ingress %0d", what, source));
+    else if (span != source_edges[source])
+      model.fail($sformatf("%s: ingress %0d left %0d idle cycles between cycles %0d and %0d",
+                           what, source, span - source_edges[source], source_first[source], source_last[source]));
+    else
+      $display("%s: ingress %0d streamed %0d beats with no idle cycle", what, source, source_edges[source]);
+  endtask
+
+  task automatic check_output_gaps(int output_port, string what);
+    longint span;
+    span = output_last[output_port] - output_first[output_port] + 1;
+    if (output_edges[output_port] == 0)
+      model.fail($sformatf("%s: no beat seen on egress %0d", what, output_port));
+    else if (span != output_edges[output_port])
+      model.fail($sformatf("%s: egress %0d had %0d idle cycles between cycles %0d and %0d",
+                           what, output_port, span - output_edges[output_port], output_first[output_port],
+                           output_last[output_port]));
+    else
+      $display("%s: egress %0d carried %0d beats with no idle cycle", what, output_port, output_edges[output_port]);
+  endtask
+
+  // ==========================================================================
+  // Ring accesses
+  // ==========================================================================
+
+  typedef struct packed {
+    int          index;
+    logic [7:0]  hop;
+    logic [7:0]  command;
+    logic [15:0] address;
+    logic [31:0] data;
+    int          expect_status;
+    logic        quiet;
+    logic        check_data;
+    logic        applied;
+    logic        predicted;
+    logic [31:0] expect_value;
+    logic [31:0] expect_mask;
+    int          length;
+  } access_t;
+
+  access_t      access_list [$];
+  logic [31:0]  read_data   [int];
+  logic [7:0]   read_status [int];
+
+  function automatic int port_hop(int port);
+    case (port / 4)
+      0:       return 2;
+      1:       return 3;
+      2:       return 5;
+      default: return 6;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] port_address(int port, logic [7:0] offset);
+    return {6'd0, 2'(port % 4), offset};
+  endfunction
+
+  function automatic int ring_post(int hop, logic [7:0] command, logic [15:0] address,
+                                   logic [31:0] data, int expect_status, bit quiet,
+                                   int length = 9, int gap = 3);
+    access_t access;
+    access.index = ring.post(8'(hop), command, address, data, length, gap);
+    access.hop = 8'(hop);
+    access.command = command;
+    access.address = address;
+    access.data = data;
+    access.expect_status = expect_status;
+    access.quiet = quiet;
+    access.check_data = 1;
+    access.applied = 0;
+    access.predicted = 0;
+    access.expect_value = 0;
+    access.expect_mask = 0;
+    access.length = length;
+    access_list.push_back(access);
+    return access.index;
+  endfunction
+
+  function automatic void post_write(int hop, logic [15:0] address, logic [31:0] data);
+    void'(ring_post(hop, 8'h02, address, data, ST_AUTO, 1));
+  endfunction
+
+  function automatic void post_read(int hop, logic [15:0] address, bit quiet);
+    void'(ring_post(hop, 8'h01, address, 0, ST_AUTO, quiet));
+  endfunction
+
+  // Waits for every posted frame, then checks them in order, applying each
+  // completed write to the model before the accesses that follow it.
+  task automatic ring_settle();
+    int     waited;
+    int     bound;
+    int     last_index;
+    if (access_list.size() == 0)
+      return;
+    last_index = access_list[access_list.size() - 1].index;
+    bound = 20 * (access_list.size() + 8) * 6;
+    waited = 0;
+    while (!ring.returned(last_index) && waited < bound) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (access_list.size() > 0) begin
+      access_t access;
+      access = access_list.pop_front();
+      if (!ring.returned(access.index)) begin
+        model.fail($sformatf("ring frame %0d (hop %0d address %04h) did not come back",
+                             access.index, access.hop, access.address));
+        continue;
+      end
+      check_access(access);
+    end
+  endtask
+
+  task automatic check_access(access_t access);
+    logic [7:0]  back [16];
+    int          back_length;
+    longint      delay;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data_back;
+    logic [7:0]  status;
+    logic [7:0]  hop_out;
+    bit          exists;
+    int          expect_status;
+    string       where;
+
+    back_length = ring.result_length(access.index);
+    for (int k = 0; k < 16; k++)
+      back[k] = ring.result_byte(access.index, k);
+    delay = ring.result_edge(access.index) - ring.request_edge(access.index);
+    where = $sformatf("frame %0d hop %0d command %02h address %04h", access.index, access.hop,
+                      access.command, access.address);
+
+    // Cut frames come back as they went in
+    if (access.length < 9) begin
+      if (back_length != access.length)
+        model.fail($sformatf("%s: cut frame of %0d bytes left as %0d bytes", where, access.length, back_length));
+      return;
+    end
+    if (back_length != access.length) begin
+      model.fail($sformatf("%s: %0d bytes in, %0d bytes out", where, access.length, back_length));
+      return;
+    end
+    if (delay != 42)
+      model.fail($sformatf("%s: ring delay %0d cycles, expected 42", where, delay));
+    for (int k = 9; k < access.length && k < 16; k++)
+      if (back[k] != ring.request_byte(access.index, k))
+        model.fail($sformatf("%s: byte %0d after the frame changed", where, k));
+
+    data_back = {back[4], back[5], back[6], back[7]};
+    status = back[8];
+    read_data[access.index] = data_back;
+    read_status[access.index] = status;
+    hop_out = (access.hop > 7) ? access.hop - 8'd7 : 8'd0;
+    if (back[0] != hop_out || back[1] != access.command || {back[2], back[3]} != access.address)
+      model.fail($sformatf("%s: header bytes out %02h %02h %02h%02h", where, back[0], back[1], back[2], back[3]));
+
+    // Frames that no node of this switch takes
+    if (access.hop == 0 || access.hop > 7) begin
+      if (status != 0 || data_back != access.data)
+        model.fail($sformatf("%s: passed frame changed, status %02h data %08h", where, status, data_back));
+      return;
+    end
+
+    exists = model.predict_read(access.hop, access.address, access.quiet, value, mask);
+    if (access.predicted) begin
+      value = access.expect_value;
+      mask = access.expect_mask;
+    end
+    expect_status = access.expect_status;
+    if (expect_status == ST_AUTO || expect_status == ST_READ_ONLY) begin
+      if (access.command != 8'h01 && access.command != 8'h02)
+        expect_status = ST_COMMAND;
+      else if (!exists)
+        expect_status = ST_DECODE;
+      else if (expect_status == ST_AUTO)
+        expect_status = ST_DONE;
+    end
+
+    if (expect_status == ST_READ_ONLY) begin
+      if (status != ST_DONE && status != ST_DECODE)
+        model.fail($sformatf("%s: write to a read-only register gave status %02h", where, status));
+    end else if (expect_status != ST_NONE && status != expect_status) begin
+      model.fail($sformatf("%s: status %02h, expected %02h", where, status, expect_status));
+    end
+
+    if (access.command == 8'h02) begin
+      if (data_back != access.data)
+        model.fail($sformatf("%s: write data came back as %08h", where, data_back));
+      if (status == ST_DONE && !access.applied)
+        model.write_reg(access.hop, access.address, access.data);
+    end else if (access.command == 8'h01) begin
+      if (status == ST_TIMEOUT && data_back != 0)
+        model.fail($sformatf("%s: read with TIMEOUT returned %08h", where, data_back));
+      if (status == ST_DONE && exists && access.check_data && ((data_back ^ value) & mask) != 0)
+        model.fail($sformatf("%s: read %08h, expected %08h under mask %08h", where, data_back, value, mask));
+    end
+  endtask
+
+  // An access is resolved in the model once its frame has fully reached the
+  // target node, not when the status returns, because traffic can see a new
+  // value about 130 ns before the frame leaves ring_out. Reads are predicted
+  // at the same point, so later writes in the same batch do not leak in.
+  always @(negedge ring_clk) begin
+    for (int k = 0; k < access_list.size(); k++) begin
+      access_t     access;
+      logic [31:0] value;
+      logic [31:0] mask;
+      access = access_list[k];
+      if (access.applied || access.predicted || access.expect_status != ST_AUTO)
+        continue;
+      if (access.hop < 1 || access.hop > 7 || access.length < 9 || !ring.was_sent(access.index))
+        continue;
+      if (ring.ring_edge < ring.request_edge(access.index) + 6 * (access.hop - 1) + 8)
+        continue;
+      if (access.command == 8'h02) begin
+        model.write_reg(access.hop, access.address, access.data);
+        access_list[k].applied = 1;
+      end else if (access.command == 8'h01) begin
+        void'(model.predict_read(access.hop, access.address, access.quiet, value, mask));
+        access_list[k].expect_value = value;
+        access_list[k].expect_mask = mask;
+        access_list[k].predicted = 1;
+      end
+    end
+  end
+
+  task automatic reg_write(int hop, logic [15:0] address, logic [31:0] data);
+    post_write(hop, address, data);
+    ring_settle();
+  endtask
+
+  task automatic reg_read(int hop, logic [15:0] address, output logic [31:0] data);
+    int index;
+    index = ring_post(hop, 8'h01, address, 0, ST_AUTO, 0);
+    ring_settle();
+    data = read_data.exists(index) ? read_data[index] : 32'hDEAD_BEEF;
+  endtask
+
+  // Configuration helpers, posted and settled by the caller
+  function automatic void post_mode(int port, bit packet);
+    post_write(port_hop(port), port_address(port, 8'h00), {31'd0, packet});
+  endfunction
+
+  function automatic void post_route(int port, int entry, bit valid, logic [4:0] id, logic [4:0] mask,
+                                     logic [15:0] dest);
+    post_write(port_hop(port), port_address(port, 8'h80 + 8'(4 * entry)),
+               {valid, 2'd0, id, 3'd0, mask, dest});
+  endfunction
+
+  function automatic void post_circuit(int output_port, bit enable, int source);
+    post_write(HOP_CORE, 16'(4 * output_port), {27'd0, enable, 4'(source)});
+  endfunction
+
+  function automatic void post_inject(int port, int bit_a, bit enable_a, int bit_b, bit enable_b);
+    post_write(port_hop(port), port_address(port, 8'h08),
+               {17'd0, enable_b, 6'(bit_b), 1'b0, enable_a, 6'(bit_a)});
+  endfunction
+
+  // Counters and status of one port, of the core and of the exit
+  function automatic void post_port_reads(int port, bit quiet);
+    for (int offset = 0; offset <= 8'h20; offset += 4)
+      if (offset != 8'h0C)
+        post_read(port_hop(port), port_address(port, 8'(offset)), quiet);
+    post_read(HOP_CORE, 16'h0200 + 16'(4 * port), quiet);
+    post_read(HOP_CORE, 16'h0240 + 16'(4 * port), quiet);
+    post_read(HOP_CORE, 16'h02C0 + 16'(4 * port), quiet);
+    post_read(HOP_EXIT, 16'h0100 + 16'(4 * port), quiet);
+  endfunction
+
+  function automatic void post_all_reads(bit quiet);
+    post_read(HOP_ROOT, 16'h0000, quiet);
+    post_read(HOP_ROOT, 16'h0004, quiet);
+    for (int port = 0; port < 16; port++) begin
+      post_port_reads(port, quiet);
+      for (int entry = 0; entry < 16; entry++)
+        post_read(port_hop(port), port_address(port, 8'h80 + 8'(4 * entry)), quiet);
+    end
+    for (int o = 0; o < 16; o++) begin
+      post_read(HOP_CORE, 16'(4 * o), quiet);
+      post_read(HOP_CORE, 16'h0280 + 16'(4 * o), quiet);
+      post_read(HOP_CORE, 16'h0100 + 16'(8 * o), quiet);
+      post_read(HOP_CORE, 16'h0104 + 16'(8 * o), quiet);
+    end
+    post_read(HOP_CORE, 16'h0040, quiet);
+    post_read(HOP_EXIT, 16'h0000, quiet);
+    post_read(HOP_EXIT, 16'h0004, quiet);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic main_reset(int cycles);
+    reset_request = 1;
+    wait_cycles(cycles);
+    reset_request = 0;
+    wait_cycles(5);
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+  endtask
+
+  task automatic wait_ring_reset_over();
+    while (ring.reset_acting || ring.reset_high_run < 5)
+      @(posedge ring_clk);
+  endtask
+
+  // ==========================================================================
+  // Common configurations
+  // ==========================================================================
+
+  // Ingress port i to egress port 15 - i, even ports circuit and odd ports packet
+  task automatic configure_split(int max_length);
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0) begin
+        post_circuit(15 - i, 1, i);
+      end else begin
+        post_route(i, 0, 1, 5'd0, 5'd0, 16'(1 << (15 - i)));
+        post_mode(i, 1);
+      end
+      traffic_packet[i] = (i % 2 == 1);
+      traffic_max_length[i] = max_length;
+      traffic_sid[i] = 5'(i);
+      traffic_sid_span[i] = 1;
+    end
+    ring_settle();
+  endtask
+
+  // Holds an egress port with a packet whose last beat is kept back
+  task automatic open_packet(int port, logic [4:0] sid);
+    queue_packet(port, sid, 3);
+    void'(send_queue[port].pop_back());
+    queue_beats(port, 1, 0);
+  endtask
+
+  task automatic close_packet(int port);
+    queue_beats(port, 1, 1);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint start_edge;
+    int     start_total;
+    int     beats;
+    real    figure;
+
+    configure_split(8);
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 1;
+    wait_cycles(400);
+
+    watch_clear();
+    for (int o = 0; o < 16; o++)
+      watch_output[o] = 1;
+    start_edge = edge_index;
+    start_total = model.egress_total;
+    wait_cycles(2000);
+    beats = model.egress_total - start_total;
+    figure = real'(beats) / real'(edge_index - start_edge);
+    for (int o = 0; o < 16; o++)
+      watch_output[o] = 0;
+    stop_traffic();
+
+    for (int o = 0; o < 16; o++)
+      if (output_edges[o] != edge_index - start_edge)
+        model.fail($sformatf("workload: egress %0d carried %0d beats in %0d cycles", o, output_edges[o],
+                             edge_index - start_edge));
+    $display("FIGURE egress_beats_per_cycle %0.3f", figure);
+    if (figure < 16.0)
+      model.fail($sformatf("workload: %0.3f egress beats per cycle, goal 16.0", figure));
+    quiesce(4000);
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic run_latency();
+    model.max_circuit_latency = 0;
+    for (int mapping = 0; mapping < 3; mapping++) begin
+      for (int i = 0; i < 16; i++) begin
+        int o;
+        case (mapping)
+          0:       o = i;
+          1:       o = 15 - i;
+          default: o = (i + 6) % 16;
+        endcase
+        post_circuit(o, 1, i);
+      end
+      ring_settle();
+
+      // Single beats with gaps, then a burst
+      for (int i = 0; i < 16; i++) begin
+        valid_pct[i] = 25;
+        queue_stream(i, 12);
+      end
+      wait_all_idle(2000);
+      for (int i = 0; i < 16; i++) begin
+        valid_pct[i] = 100;
+        queue_stream(i, 16);
+      end
+      wait_all_idle(2000);
+      drain(500);
+    end
+    $display("FIGURE circuit_latency_cycles %0d", model.max_circuit_latency);
+    if (model.max_circuit_latency > 10)
+      model.fail($sformatf("circuit latency %0d cycles, limit 10", model.max_circuit_latency));
+    if (model.max_circuit_latency == 0)
+      model.fail("no circuit latency measured");
+  endtask
+
+  // ==========================================================================
+  // Run: packets
+  // ==========================================================================
+
+  task automatic run_packets();
+    // Unicast, multicast, masks, misses, DEST 0
+    for (int i = 0; i < 16; i++)
+      post_mode(i, 1);
+    post_route(2, 0, 1, 5'h01, 5'h1F, 16'h0020);
+    post_route(6, 0, 1, 5'h00, 5'h00, 16'h4202);
+    post_route(10, 0, 0, 5'h07, 5'h1F, 16'h0800);
+    post_route(10, 1, 1, 5'h10, 5'h10, 16'h0004);
+    post_route(10, 2, 1, 5'h05, 5'h1F, 16'h0008);
+    post_route(10, 3, 1, 5'h00, 5'h00, 16'h0010);
+    post_route(11, 0, 1, 5'h01, 5'h1F, 16'h2000);
+    post_route(11, 1, 1, 5'h03, 5'h1F, 16'h0000);
+    ring_settle();
+
+    for (int k = 0; k < 6; k++) begin
+      queue_packet(2, 5'h01, 1 + random_below(8));
+      queue_packet(6, 5'(k), 1 + random_below(8));
+    end
+    queue_packet(10, 5'h15, 3);
+    queue_packet(10, 5'h05, 2);
+    queue_packet(10, 5'h07, 4);
+    queue_packet(10, 5'h1A, 1);
+    queue_packet(10, 5'h0F, 5);
+    queue_packet(10, 5'h04, 2);
+    for (int k = 0; k < 12; k++)
+      queue_packet(11, 5'h02, 1 + random_below(3));
+    queue_packet(11, 5'h03, 2);
+    queue_packet(11, 5'h03, 1);
+    for (int k = 0; k < 4; k++)
+      queue_packet(11, 5'h01, 1 + random_below(4));
+    quiesce(3000);
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+
+    // Merge of three inputs on egress 0
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'h0001);
+    post_route(6, 0, 1, 5'h00, 5'h00, 16'h0001);
+    post_route(12, 0, 1, 5'h00, 5'h00, 16'h0001);
+    ring_settle();
+    watch_clear();
+    watch_output[0] = 1;
+    paused[3] = 1;
+    paused[6] = 1;
+    paused[12] = 1;
+    for (int k = 0; k < 10; k++) begin
+      queue_packet(3, 5'h00, 1 + random_below(8));
+      queue_packet(6, 5'h00, 1 + random_below(8));
+      queue_packet(12, 5'h00, 1 + random_below(8));
+    end
+    wait_cycles(1);
+    paused[3] = 0;
+    paused[6] = 0;
+    paused[12] = 0;
+    quiesce(3000);
+    check_output_gaps(0, "merge");
+
+    // Back-to-back 1- and 2-beat packets, one input to one output
+    watch_clear();
+    watch_output[5] = 1;
+    watch_source[2] = 1;
+    paused[2] = 1;
+    for (int k = 0; k < 40; k++)
+      queue_packet(2, 5'h01, 1 + random_below(2));
+    wait_cycles(1);
+    paused[2] = 0;
+    quiesce(2000);
+    check_output_gaps(5, "one input, one output");
+    check_source_gaps(2, "one input, one output");
+
+    // One input to changing outputs
+    for (int k = 0; k < 4; k++)
+      post_route(7, k, 1, 5'(k), 5'h1F, 16'(1 << (8 + k)));
+    ring_settle();
+    watch_clear();
+    watch_source[7] = 1;
+    paused[7] = 1;
+    for (int k = 0; k < 40; k++)
+      queue_packet(7, 5'(random_below(4)), 1 + random_below(4));
+    wait_cycles(1);
+    paused[7] = 0;
+    quiesce(2000);
+    check_source_gaps(7, "changing outputs");
+
+    // Two inputs exchanging two outputs after every packet
+    for (int i = 4; i <= 5; i++) begin
+      post_route(i, 0, 1, 5'h00, 5'h1F, 16'h1000);
+      post_route(i, 1, 1, 5'h01, 5'h1F, 16'h2000);
+    end
+    ring_settle();
+    watch_clear();
+    watch_source[4] = 1;
+    watch_source[5] = 1;
+    paused[4] = 1;
+    paused[5] = 1;
+    for (int k = 0; k < 30; k++) begin
+      int length;
+      length = 1 + random_below(4);
+      queue_packet(4, 5'(k % 2), length);
+      queue_packet(5, 5'((k + 1) % 2), length);
+    end
+    wait_cycles(1);
+    paused[4] = 0;
+    paused[5] = 0;
+    quiesce(2000);
+    check_source_gaps(4, "exchange");
+    check_source_gaps(5, "exchange");
+
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run: ecc
+  // ==========================================================================
+
+  task automatic inject_and_send(int port, int bit_a, bit enable_a, int bit_b, bit enable_b,
+                                 bit packet, int length);
+    wait_port_idle(port, 500);
+    post_inject(port, bit_a, enable_a, bit_b, enable_b);
+    ring_settle();
+    if (packet)
+      queue_packet(port, 5'h09, length);
+    else
+      queue_stream(port, length);
+    wait_port_idle(port, 500);
+  endtask
+
+  // The error lands on beat 'position' of a packet
+  task automatic packet_with_error(int port, int position, int length, int bit_a, int bit_b, bit double);
+    logic [32:0] beats [$];
+    queue_packet(port, 5'h09, length);
+    beats = {};
+    while (send_queue[port].size() > 0)
+      beats.push_back(send_queue[port].pop_back());
+    for (int k = 0; k < length; k++) begin
+      if (k == position) begin
+        wait_port_idle(port, 500);
+        post_inject(port, bit_a, 1, bit_b, double);
+        ring_settle();
+      end
+      send_queue[port].push_back(beats.pop_back());
+    end
+    wait_port_idle(port, 500);
+  endtask
+
+  task automatic run_ecc();
+    int single_bits [10] = '{0, 13, 31, 32, 33, 37, 38, 39, 44, 45};
+    int pair_a [6] = '{3, 32, 36, 38, 39, 0};
+    int pair_b [6] = '{20, 5, 40, 44, 45, 31};
+
+    post_circuit(9, 1, 1);
+    post_circuit(10, 1, 13);
+    post_route(13, 0, 1, 5'h00, 5'h00, 16'h0008);
+    post_mode(13, 1);
+    ring_settle();
+
+    // Circuit mode
+    foreach (single_bits[k])
+      inject_and_send(1, single_bits[k], 1, 0, 0, 0, 3);
+    foreach (pair_a[k])
+      inject_and_send(1, pair_a[k], 1, pair_b[k], 1, 0, 3);
+    inject_and_send(1, 50, 1, 0, 0, 0, 2);
+    inject_and_send(1, 46, 1, 2, 1, 0, 2);
+    drain(500);
+    post_port_reads(1, 1);
+    ring_settle();
+
+    // Packet mode, single errors on header and body
+    foreach (single_bits[k])
+      packet_with_error(13, k % 3, 3, single_bits[k], 0, 0);
+
+    // Double error on a header, then a clean packet
+    packet_with_error(13, 0, 4, 2, 38, 1);
+    queue_packet(13, 5'h09, 3);
+    packet_with_error(13, 0, 1, 40, 41, 1);
+    queue_packet(13, 5'h09, 2);
+
+    // Double error on a body beat: the packet ends there
+    packet_with_error(13, 1, 5, 10, 11, 1);
+    queue_packet(13, 5'h09, 4);
+    packet_with_error(13, 2, 4, 33, 34, 1);
+    queue_packet(13, 5'h09, 2);
+
+    // Double error on the last beat of A, B arrives whole
+    packet_with_error(13, 2, 3, 32, 7, 1);
+    queue_packet(13, 5'h09, 4);
+    packet_with_error(13, 1, 2, 45, 42, 1);
+    queue_packet(13, 5'h09, 1);
+    queue_packet(13, 5'h09, 3);
+    wait_port_idle(13, 500);
+    drain(500);
+    post_port_reads(13, 1);
+    ring_settle();
+
+    // Double-error discard ended by circuit beats after a mode change
+    begin
+      logic [32:0] beats [$];
+      queue_packet(13, 5'h09, 4);
+      beats = {};
+      while (send_queue[13].size() > 0)
+        beats.push_back(send_queue[13].pop_back());
+      send_queue[13].push_back(beats.pop_back());
+      wait_port_idle(13, 500);
+      post_inject(13, 12, 1, 13, 1);
+      ring_settle();
+      send_queue[13].push_back(beats.pop_back());
+      send_queue[13].push_back(beats.pop_back());
+      wait_port_idle(13, 500);
+      post_inject(13, 1, 1, 30, 1);
+      ring_settle();
+      send_queue[13].push_back(beats.pop_back());
+      wait_port_idle(13, 500);
+      post_mode(13, 0);
+      ring_settle();
+      queue_stream(13, 6);
+      wait_port_idle(13, 500);
+    end
+    quiesce(1000);
+    post_port_reads(13, 1);
+    post_port_reads(1, 1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run: main_reset
+  // ==========================================================================
+
+  task automatic run_main_reset();
+    logic [15:0] accepted_after;
+
+    // Reset alone in mid-traffic
+    configure_split(6);
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 1;
+    wait_cycles(300 + random_below(40));
+    main_reset(12);
+    wait_cycles(40);
+    stop_traffic();
+    accepted_after = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (first_accept_edge[i] > 0)
+        accepted_after[i] = 1;
+      if (first_accept_edge[i] > reset_end_edge + 8)
+        model.fail($sformatf("ingress %0d took its first beat %0d cycles after reset", i,
+                             first_accept_edge[i] - reset_end_edge));
+    end
+    if (accepted_after != 16'hFFFF)
+      model.fail($sformatf("ports %04h took no beat after reset", ~accepted_after));
+    for (int i = 0; i < 16; i++)
+      post_circuit(i, 1, i ^ 5);
+    ring_settle();
+    quiesce(3000);
+
+    // Odd number of writes, then a reset alone, then read everything
+    post_write(HOP_ROOT, 16'h0004, 32'h1357_9BDF);
+    post_circuit(3, 1, 12);
+    post_mode(6, 1);
+    post_route(6, 2, 1, 5'h0A, 5'h1F, 16'h00F0);
+    post_write(HOP_EXIT, 16'h0004, 32'h2468_ACE0);
+    ring_settle();
+    main_reset(10);
+    post_all_reads(1);
+    ring_settle();
+
+    // Ring accesses during reset time out and are never applied
+    for (int i = 0; i < 16; i++) begin
+      valid_pct[i] = 100;
+      queue_stream(i, 4);
+    end
+    reset_request = 1;
+    wait_cycles(12);
+    void'(ring_post(HOP_ROOT, 8'h02, 16'h0004, 32'h0BAD_0001, ST_TIMEOUT, 1));
+    void'(ring_post(HOP_EXIT, 8'h02, 16'h0004, 32'h0BAD_0002, ST_TIMEOUT, 1));
+    void'(ring_post(HOP_CORE, 8'h02, 16'h0008, 32'h0000_0015, ST_TIMEOUT, 1));
+    void'(ring_post(port_hop(9), 8'h02, port_address(9, 8'h00), 32'h1, ST_TIMEOUT, 1));
+    void'(ring_post(port_hop(14), 8'h02, port_address(14, 8'h80), 32'h8000_FFFF, ST_TIMEOUT, 1));
+    void'(ring_post(HOP_ROOT, 8'h01, 16'h0000, 32'h0, ST_TIMEOUT, 1));
+    void'(ring_post(HOP_CORE, 8'h01, 16'h0000, 32'h0, ST_TIMEOUT, 1));
+    ring_settle();
+    wait_cycles(20);
+    reset_request = 0;
+    wait_cycles(5);
+    post_read(HOP_ROOT, 16'h0004, 1);
+    post_read(HOP_EXIT, 16'h0004, 1);
+    post_read(HOP_CORE, 16'h0008, 1);
+    post_read(port_hop(9), port_address(9, 8'h00), 1);
+    post_read(port_hop(14), port_address(14, 8'h80), 1);
+    wait_cycles(200);
+    ring_settle();
+
+    // Beats taken after that reset are held until a circuit selects them
+    for (int i = 0; i < 16; i++)
+      post_circuit(i, 1, 15 - i);
+    ring_settle();
+    quiesce(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: ring_reset
+  // ==========================================================================
+
+  task automatic run_ring_reset();
+    int    cut_index;
+    int    received_before;
+    int    cut_length;
+
+    configure_split(6);
+    post_write(HOP_ROOT, 16'h0004, 32'hCAFE_0001);
+    post_write(HOP_EXIT, 16'h0004, 32'hCAFE_0007);
+    post_route(1, 5, 1, 5'h11, 5'h13, 16'h0102);
+    post_inject(5, 7, 0, 9, 0);
+    ring_settle();
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 1;
+    wait_cycles(100);
+    for (int i = 0; i < 16; i += 5)
+      post_port_reads(i, 0);
+    ring_settle();
+
+    // Reset the ring while a frame for the next switch is leaving
+    received_before = ring.received.size();
+    cut_index = ring.post(8'd8, 8'h02, 16'h0004, 32'hD00D_0008, 9, 3);
+    while (ring_out_frame !== 1'b1)
+      @(posedge ring_clk);
+    #1;
+    ring_rst_n = 0;
+    repeat (12) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    wait_cycles(200);
+    if (ring.received.size() != received_before + 1)
+      model.fail($sformatf("%0d frames left ring_out around the ring reset, expected 1 cut frame",
+                           ring.received.size() - received_before));
+    else begin
+      cut_length = ring.received[received_before].length;
+      if (cut_length >= 9)
+        model.fail($sformatf("frame leaving during the ring reset was not cut (%0d bytes)", cut_length));
+      else
+        $display("ring reset cut the leaving frame after %0d bytes", cut_length);
+    end
+    if (ring.next_writes != 0)
+      model.fail($sformatf("the next switch saw %0d writes", ring.next_writes));
+    ring.realign();
+
+    // An access in the first frame after the ring reset ends
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 1;
+    ring_reset(10);
+    while (ring.reset_high_run < 5)
+      @(posedge ring_clk);
+    #1;
+    ring.realign();
+    post_write(HOP_ROOT, 16'h0004, 32'hCAFE_1001);
+    post_read(HOP_ROOT, 16'h0004, 0);
+    post_read(HOP_CORE, 16'h0038, 0);
+    post_read(HOP_EXIT, 16'h0004, 0);
+    ring_settle();
+
+    // Everything unchanged after the traffic
+    stop_traffic();
+    quiesce(3000);
+    post_all_reads(1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run: ring
+  // ==========================================================================
+
+  task automatic run_ring();
+    logic [31:0] value;
+
+    // Identifiers, scratch registers and a frame for no node
+    post_read(HOP_ROOT, 16'h0000, 1);
+    post_read(HOP_EXIT, 16'h0000, 1);
+    post_write(HOP_ROOT, 16'h0004, 32'h0123_4567);
+    post_write(HOP_EXIT, 16'h0004, 32'h89AB_CDEF);
+    post_read(HOP_ROOT, 16'h0004, 1);
+    post_read(HOP_EXIT, 16'h0004, 1);
+    void'(ring_post(0, 8'h02, 16'h0004, 32'h5555_AAAA, ST_NONE, 1));
+    post_read(HOP_ROOT, 16'h0004, 1);
+
+    // Read-only registers keep their value
+    void'(ring_post(HOP_ROOT, 8'h02, 16'h0000, 32'hFFFF_FFFF, ST_READ_ONLY, 1));
+    void'(ring_post(HOP_EXIT, 8'h02, 16'h0000, 32'h0, ST_READ_ONLY, 1));
+    void'(ring_post(HOP_CORE, 8'h02, 16'h0280, 32'hFFFF_FFFF, ST_READ_ONLY, 1));
+    void'(ring_post(HOP_CORE, 8'h02, 16'h0100, 32'hFFFF_FFFF, ST_READ_ONLY, 1));
+    void'(ring_post(HOP_CORE, 8'h02, 16'h02C4, 32'hFFFF_FFFF, ST_READ_ONLY, 1));
+    void'(ring_post(2, 8'h02, 16'h0104, 32'hFFFF_FFFF, ST_READ_ONLY, 1));
+    post_read(HOP_ROOT, 16'h0000, 1);
+    post_read(HOP_EXIT, 16'h0000, 1);
+    post_read(HOP_CORE, 16'h0280, 1);
+    post_read(HOP_CORE, 16'h0100, 1);
+    post_read(HOP_CORE, 16'h02C4, 1);
+    post_read(2, 16'h0104, 1);
+    ring_settle();
+
+    // Every node: fields, counters, decode errors
+    for (int port = 0; port < 16; port++) begin
+      int hop;
+      hop = port_hop(port);
+      post_write(hop, port_address(port, 8'h00), 32'hFFFF_FFFF);
+      post_write(hop, port_address(port, 8'h08), 32'hFFFF_FFFF);
+      post_write(hop, port_address(port, 8'h80 + 8'(4 * (port % 16))), 32'hFFFF_FFFF);
+      post_write(hop, port_address(port, 8'hBC), 32'h7F_FF_12_34);
+      post_read(hop, port_address(port, 8'h00), 1);
+      post_read(hop, port_address(port, 8'h08), 1);
+      post_read(hop, port_address(port, 8'h80 + 8'(4 * (port % 16))), 1);
+      post_read(hop, port_address(port, 8'hBC), 1);
+      post_write(hop, port_address(port, 8'h10), 32'h1);
+      post_read(hop, port_address(port, 8'h10), 1);
+      post_write(hop, port_address(port, 8'h00), 32'h0);
+      post_write(hop, port_address(port, 8'h08), 32'h0);
+      post_read(hop, port_address(port, 8'h04), 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      int hop;
+      hop = port_hop(4 * k);
+      post_read(hop, 16'h000C, 1);
+      post_write(hop, 16'h0024, 32'h1);
+      post_read(hop, 16'h0040, 1);
+      post_read(hop, 16'h0400, 1);
+      post_write(hop, 16'h1000, 32'h1);
+      post_read(hop, 16'h007C, 1);
+    end
+    for (int o = 0; o < 16; o++) begin
+      post_write(HOP_CORE, 16'(4 * o), 32'hFFFF_FFFF);
+      post_read(HOP_CORE, 16'(4 * o), 1);
+      post_read(HOP_CORE, 16'h0200 + 16'(4 * o), 1);
+      post_read(HOP_CORE, 16'h0240 + 16'(4 * o), 1);
+      post_write(HOP_CORE, 16'(4 * o), 32'h0);
+    end
+    post_read(HOP_CORE, 16'h0040, 1);
+    post_read(HOP_CORE, 16'h0044, 1);
+    post_write(HOP_CORE, 16'h0180, 32'h1);
+    post_read(HOP_CORE, 16'h0300, 1);
+    post_read(HOP_CORE, 16'h8000, 1);
+    post_read(HOP_ROOT, 16'h0008, 1);
+    post_write(HOP_ROOT, 16'h0100, 32'h1);
+    post_read(HOP_EXIT, 16'h0008, 1);
+    post_read(HOP_EXIT, 16'h0140, 1);
+    post_write(HOP_EXIT, 16'h0200, 32'h1);
+    post_write(HOP_EXIT, 16'h0104, 32'h0);
+    post_read(HOP_EXIT, 16'h0104, 1);
+    ring_settle();
+
+    // Unknown commands do nothing
+    for (int hop = 1; hop <= 7; hop++) begin
+      void'(ring_post(hop, 8'h03, 16'h0004, 32'hFFFF_FFFF, ST_AUTO, 1));
+      void'(ring_post(hop, 8'h00, 16'h0000, 32'hFFFF_FFFF, ST_AUTO, 1));
+      void'(ring_post(hop, 8'h82, 16'h0000, 32'hFFFF_FFFF, ST_AUTO, 1));
+    end
+    post_read(HOP_ROOT, 16'h0004, 1);
+    post_read(HOP_EXIT, 16'h0004, 1);
+    post_read(2, 16'h0000, 1);
+    ring_settle();
+
+    // Values that a node acting on a cut frame would overwrite
+    post_write(HOP_ROOT, 16'h0004, 32'hA5A5_0001);
+    post_write(HOP_EXIT, 16'h0004, 32'hA5A5_0007);
+    post_circuit(0, 1, 3);
+    post_mode(0, 1);
+    post_route(0, 0, 1, 5'h03, 5'h1F, 16'h0001);
+    post_write(HOP_CORE, 16'h0000, 32'h13);
+    ring_settle();
+    void'(ring_post(1, 8'h02, 16'h0004, 32'h0, ST_NONE, 1, 3, 3));
+    void'(ring_post(4, 8'h02, 16'h0000, 32'h0, ST_NONE, 1, 3, 3));
+    void'(ring_post(2, 8'h02, 16'h0000, 32'h0, ST_NONE, 1, 3, 3));
+    void'(ring_post(8, 8'h02, 16'h0004, 32'h0, ST_NONE, 1, 3, 3));
+    void'(ring_post(7, 8'h02, 16'h0004, 32'h0, ST_NONE, 1, 3, 4));
+    post_read(HOP_ROOT, 16'h0004, 1);
+    post_read(HOP_EXIT, 16'h0004, 1);
+    post_read(HOP_CORE, 16'h0000, 1);
+    post_read(2, 16'h0000, 1);
+    post_read(2, 16'h0080, 1);
+    ring_settle();
+    if (ring.next_writes != 0 || ring.next_reads != 0)
+      model.fail($sformatf("the next switch acted on %0d writes and %0d reads of cut frames",
+                           ring.next_writes, ring.next_reads));
+
+    // Long frames: the first nine bytes act
+    void'(ring_post(HOP_EXIT, 8'h02, 16'h0004, 32'h7777_0012, ST_AUTO, 1, 12, 3));
+    void'(ring_post(HOP_ROOT, 8'h01, 16'h0004, 32'h0, ST_AUTO, 1, 16, 5));
+    void'(ring_post(HOP_CORE, 8'h02, 16'h0004, 32'h0000_001E, ST_AUTO, 1, 10, 3));
+    post_read(HOP_EXIT, 16'h0004, 1);
+    post_read(HOP_CORE, 16'h0004, 1);
+    ring_settle();
+
+    // Frames for the next switch pass through
+    void'(ring_post(8, 8'h02, 16'h0004, 32'h0808_0808, ST_NONE, 1));
+    void'(ring_post(9, 8'h02, 16'h0104, 32'h0909_0909, ST_NONE, 1));
+    void'(ring_post(14, 8'h02, 16'h0000, 32'h0E0E_0E0E, ST_NONE, 1));
+    void'(ring_post(10, 8'h01, 16'h0000, 32'h0, ST_NONE, 1));
+    void'(ring_post(255, 8'h01, 16'h0000, 32'h1234_5678, ST_NONE, 1));
+    post_read(HOP_ROOT, 16'h0004, 1);
+    ring_settle();
+    if (ring.next_writes != 3)
+      model.fail($sformatf("the next switch saw %0d writes, expected 3", ring.next_writes));
+    else if (ring.next_write_hop[0] != 1 || ring.next_write_hop[1] != 2 || ring.next_write_hop[2] != 7 ||
+             ring.next_write_data[1] != 32'h0909_0909 || ring.next_write_address[1] != 16'h0104)
+      model.fail("the next switch saw the passed writes with wrong hop, address or data");
+    if (ring.next_reads != 1)
+      model.fail($sformatf("the next switch saw %0d reads, expected 1", ring.next_reads));
+
+    // Frames at the minimum gap, back to back
+    for (int k = 0; k < 12; k++)
+      post_read(1 + k % 7, 16'h0000, 1);
+    ring_settle();
+    reg_read(HOP_ROOT, 16'h0000, value);
+    if (value != 32'h5353_5701)
+      model.fail($sformatf("root ID %08h", value));
+  endtask
+
+  // ==========================================================================
+  // Run: reconfig
+  // ==========================================================================
+
+  task automatic run_reconfig();
+    int          marked;
+    logic [31:0] value;
+    int          drained_expected;
+
+    // Circuit takes an egress port under back-to-back packets
+    post_mode(0, 1);
+    post_route(0, 0, 1, 5'h00, 5'h00, 16'h0040);
+    ring_settle();
+    traffic_packet[0] = 1;
+    traffic_max_length[0] = 8;
+    traffic_sid[0] = 0;
+    traffic_sid_span[0] = 1;
+    traffic_on[0] = 1;
+    queue_stream(1, 10);
+    wait_cycles(200);
+    model.take_policy = ssw_ref_model::TAKE_LOOSE;
+    model.open_window(0, 16'h0);
+    post_circuit(6, 1, 1);
+    ring_settle();
+    marked = model.loosen_source(0, 16'h0);
+    model.close_window(0);
+    model.take_policy = ssw_ref_model::TAKE_STRICT;
+    wait_cycles(300);
+    stop_traffic();
+    queue_stream(1, 10);
+    quiesce(2000);
+    post_read(HOP_CORE, 16'h0298, 1);
+    ring_settle();
+    reg_read(HOP_CORE, 16'h0200, value);
+    if (value == 0)
+      model.fail("CORE_DISCARDS[0] is 0 after packets lost egress 6 to a circuit");
+
+    // Multicast waiting on 3 and 7, with 7 held, when 3 becomes a circuit
+    post_mode(9, 1);
+    post_route(9, 0, 1, 5'h00, 5'h00, 16'h0080);
+    post_mode(5, 1);
+    post_route(5, 0, 1, 5'h00, 5'h00, 16'h0088);
+    ring_settle();
+    open_packet(9, 5'h00);
+    wait_port_idle(9, 200);
+    wait_cycles(30);
+    queue_packet(5, 5'h04, 4);
+    queue_stream(2, 6);
+    wait_port_idle(5, 200);
+    wait_cycles(30);
+    post_circuit(3, 1, 2);
+    ring_settle();
+    wait_cycles(30);
+    close_packet(9);
+    quiesce(1000);
+    post_read(HOP_CORE, 16'h028C, 1);
+    post_read(HOP_CORE, 16'h0214, 1);
+    ring_settle();
+
+    // Teardown with beats left behind, then packet mode on that port
+    post_circuit(1, 1, 14);
+    ring_settle();
+    ready_pct[1] = 0;
+    queue_stream(14, 30);
+    wait_cycles(120);
+    post_circuit(1, 0, 0);
+    ring_settle();
+    post_route(14, 0, 1, 5'h00, 5'h00, 16'h0002);
+    post_mode(14, 1);
+    ring_settle();
+    for (int k = 0; k < 20; k++) begin
+      reg_read(HOP_CORE, 16'h02C0 + 16'(4 * 14), value);
+      if (value[3:0] == 0 && !value[8])
+        break;
+    end
+    if (value[3:0] != 0 || value[8])
+      model.fail($sformatf("INPUT_STATUS[14] %08h after the drain", value));
+    ready_pct[1] = 100;
+    wait_cycles(100);
+    drained_expected = model.loose_marked[14] - model.loose_delivered[14] +
+                       model.counter[ssw_ref_model::CNT_DRAIN][14];
+    reg_read(HOP_CORE, 16'h0240 + 16'(4 * 14), value);
+    if (value != drained_expected)
+      model.fail($sformatf("DRAIN_BEATS[14] %0d, expected %0d (%0d stranded, %0d delivered)", value,
+                           drained_expected, model.loose_marked[14], model.loose_delivered[14]));
+    else
+      $display("teardown: %0d beats drained, %0d delivered", value, model.loose_delivered[14]);
+    model.counter[ssw_ref_model::CNT_DRAIN][14] = drained_expected;
+    for (int k = 0; k < 5; k++)
+      queue_packet(14, 5'h00, 1 + random_below(6));
+    quiesce(1000);
+
+    // Mode change inside an open packet waits for its last beat
+    post_mode(3, 1);
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'h0800);
+    post_circuit(12, 1, 3);
+    ring_settle();
+    queue_packet(3, 5'h02, 5);
+    void'(send_queue[3].pop_back());
+    void'(send_queue[3].pop_back());
+    wait_port_idle(3, 200);
+    post_mode(3, 0);
+    post_read(port_hop(3), port_address(3, 8'h04), 0);
+    ring_settle();
+    value = read_data[access_last_index()];
+    if (value[9:8] != 2'b11)
+      model.fail($sformatf("PORT_STATUS[3] %08h inside an open packet after a mode write", value));
+    queue_beats(3, 2, 1);
+    queue_stream(3, 6);
+    wait_port_idle(3, 200);
+    post_mode(3, 1);
+    ring_settle();
+    queue_packet(3, 5'h02, 3);
+    quiesce(1000);
+
+    // Route-table write under traffic
+    post_mode(15, 1);
+    post_route(15, 2, 1, 5'h05, 5'h1F, 16'h0010);
+    ring_settle();
+    traffic_packet[15] = 1;
+    traffic_max_length[15] = 6;
+    traffic_sid[15] = 5'h05;
+    traffic_sid_span[15] = 1;
+    traffic_on[15] = 1;
+    wait_cycles(200);
+    model.open_window(15, 16'h0810);
+    post_route(15, 2, 1, 5'h05, 5'h1F, 16'h0800);
+    ring_settle();
+    void'(model.loosen_source(15, 16'h0810));
+    model.close_window(15);
+    wait_cycles(300);
+    stop_traffic();
+    quiesce(2000);
+
+    // Status snapshots under merging and multicast traffic
+    for (int i = 8; i < 16; i++) begin
+      post_mode(i, 1);
+      post_route(i, 0, 1, 5'h00, 5'h18, 16'(1 << (i % 4)));
+      post_route(i, 1, 1, 5'h08, 5'h18, 16'h0003);
+      post_route(i, 2, 1, 5'h10, 5'h10, 16'(1 << (4 + i % 4)));
+    end
+    ring_settle();
+    for (int i = 8; i < 16; i++) begin
+      traffic_packet[i] = 1;
+      traffic_max_length[i] = 8;
+      traffic_sid[i] = 5'h00;
+      traffic_sid_span[i] = 24;
+      traffic_on[i] = 1;
+    end
+    for (int o = 0; o < 8; o++)
+      ready_pct[o] = 40;
+    wait_cycles(200);
+    for (int snapshot = 0; snapshot < 3; snapshot++)
+      check_snapshot();
+    stop_traffic();
+    all_ready();
+    quiesce(3000);
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+  endtask
+
+  function automatic int access_last_index();
+    return ring.posted() - 1;
+  endfunction
+
+  task automatic check_snapshot();
+    int          first;
+    logic [15:0] granted;
+    logic [15:0] owned;
+    owned = model.circuit_owned();
+    first = ring.posted();
+    post_write(HOP_CORE, 16'h0040, 32'h1);
+    for (int i = 0; i < 16; i++) begin
+      post_read(HOP_CORE, 16'h0100 + 16'(8 * i), 0);
+      post_read(HOP_CORE, 16'h0104 + 16'(8 * i), 0);
+    end
+    ring_settle();
+    granted = 0;
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] word;
+      word = read_data[first + 1 + 2 * i];
+      if ((word[31:16] & granted) != 0)
+        model.fail($sformatf("snapshot: egress %04h granted to ingress %0d and to another", word[31:16] & granted, i));
+      granted |= word[31:16];
+      if ((word[31:16] | word[15:0]) & owned)
+        model.fail($sformatf("snapshot: ingress %0d requests or holds circuit egress ports (%08h)", i, word));
+    end
+    $display("snapshot: grants %04h", granted);
+  endtask
+
+  // ==========================================================================
+  // Run: arbitration
+  // ==========================================================================
+
+  task automatic run_arbitration();
+    for (int i = 0; i < 16; i++)
+      post_mode(i, 1);
+    for (int o = 0; o < 8; o++)
+      post_route(o, 0, 1, 5'h00, 5'h00, 16'(1 << (o < 4 ? o + 4 : o)));
+    post_route(10, 0, 1, 5'h00, 5'h1F, 16'h0030);
+    post_route(10, 1, 1, 5'h01, 5'h1F, 16'h0400);
+    post_route(12, 0, 1, 5'h00, 5'h1F, 16'h0030);
+    post_route(12, 1, 1, 5'h01, 5'h1F, 16'h0060);
+    post_route(12, 2, 1, 5'h02, 5'h1F, 16'h0C00);
+    post_route(14, 0, 1, 5'h00, 5'h1F, 16'h0050);
+    post_route(14, 1, 1, 5'h01, 5'h1F, 16'h0C00);
+    ring_settle();
+
+    // Multicast {4,5} twice, with 4 and 5 held and freed at different times
+    open_packet(0, 5'h00);
+    open_packet(1, 5'h00);
+    wait_all_idle(200);
+    wait_cycles(20);
+    queue_packet(10, 5'h00, 3);
+    queue_packet(12, 5'h00, 5);
+    wait_all_idle(200);
+    wait_cycles(40);
+    close_packet(0);
+    wait_cycles(37);
+    close_packet(1);
+    model.wait_outputs = 16'hFFFF;
+    model.wait_bound = 300;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    quiesce(1000);
+    model.wait_check_on = 0;
+
+    // Rings of multicast: {4,5}, {5,6}, {6,4}
+    open_packet(0, 5'h00);
+    open_packet(1, 5'h00);
+    open_packet(2, 5'h00);
+    wait_all_idle(200);
+    wait_cycles(20);
+    for (int k = 0; k < 6; k++) begin
+      queue_packet(10, 5'h00, 1 + random_below(6));
+      queue_packet(12, 5'h01, 1 + random_below(6));
+      queue_packet(14, 5'h00, 1 + random_below(6));
+    end
+    wait_cycles(60);
+    close_packet(2);
+    wait_cycles(23);
+    close_packet(0);
+    wait_cycles(11);
+    close_packet(1);
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    quiesce(2000);
+    model.wait_check_on = 0;
+
+    // Back-to-back multicast {0,1} from two inputs; a unicast to 0 gets through
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'h0003);
+    post_route(4, 0, 1, 5'h00, 5'h00, 16'h0003);
+    post_route(6, 0, 1, 5'h00, 5'h00, 16'h0001);
+    ring_settle();
+    model.max_header_wait = 0;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    traffic_packet[3] = 1;
+    traffic_packet[4] = 1;
+    for (int i = 3; i <= 4; i++) begin
+      traffic_max_length[i] = 8;
+      traffic_sid[i] = 0;
+      traffic_sid_span[i] = 1;
+      traffic_on[i] = 1;
+    end
+    wait_cycles(100);
+    for (int k = 0; k < 8; k++) begin
+      queue_packet(6, 5'h00, 1 + random_below(4));
+      wait_cycles(60);
+    end
+    wait_port_idle(6, 500);
+    wait_cycles(300);
+    stop_traffic();
+    quiesce(2000);
+    model.wait_check_on = 0;
+    $display("arbitration: longest header wait %0d cycles", model.max_header_wait);
+
+    // One egress port stalled for good; a multicast to two ready ports starts
+    post_route(11, 0, 1, 5'h00, 5'h00, 16'h0200);
+    post_route(13, 0, 1, 5'h00, 5'h00, 16'h000C);
+    ring_settle();
+    ready_pct[9] = 0;
+    for (int k = 0; k < 6; k++)
+      queue_packet(11, 5'h00, 4);
+    wait_cycles(100);
+    model.wait_outputs = 16'hFDFF;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    for (int k = 0; k < 4; k++)
+      queue_packet(13, 5'h00, 1 + random_below(5));
+    wait_port_idle(13, 600);
+    wait_cycles(400);
+    if (model.pending_from(13, 2) + model.pending_from(13, 3) > 0)
+      model.fail("multicast to ready egress 2 and 3 did not pass the stalled egress 9");
+    model.wait_check_on = 0;
+    ready_pct[9] = 100;
+    quiesce(2000);
+
+    // A header whose only egress port becomes a circuit is dropped
+    post_mode(8, 0);
+    post_route(7, 0, 1, 5'h00, 5'h00, 16'h0100);
+    post_route(15, 0, 1, 5'h00, 5'h00, 16'h0100);
+    post_route(5, 0, 1, 5'h00, 5'h00, 16'h0400);
+    post_route(2, 0, 1, 5'h00, 5'h00, 16'h0800);
+    post_route(12, 3, 1, 5'h03, 5'h1F, 16'h0C00);
+    post_route(14, 2, 1, 5'h03, 5'h1F, 16'h0C00);
+    ring_settle();
+    open_packet(7, 5'h00);
+    open_packet(5, 5'h00);
+    open_packet(2, 5'h00);
+    wait_all_idle(200);
+    wait_cycles(20);
+    queue_packet(15, 5'h00, 3);
+    queue_packet(12, 5'h03, 4);
+    queue_packet(14, 5'h03, 2);
+    wait_all_idle(200);
+    wait_cycles(40);
+    post_circuit(8, 1, 8);
+    ring_settle();
+    close_packet(7);
+    wait_cycles(30);
+    close_packet(5);
+    close_packet(2);
+    queue_stream(8, 4);
+    model.wait_outputs = 16'hFFFF;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    quiesce(1000);
+    model.wait_check_on = 0;
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    logic [15:0] circuit_ports;
+
+    // Random modes, circuits and route tables
+    circuit_ports = 16'(random_next());
+    for (int i = 0; i < 16; i++) begin
+      if (!circuit_ports[i]) begin
+        post_mode(i, 1);
+        for (int e = 0; e < 4; e++)
+          post_route(i, e, random_below(8) != 0, 5'(random_next()), 5'(random_next()) | 5'h10,
+                     16'(random_next()) & 16'(random_next()));
+        if (random_below(2) == 0)
+          post_route(i, 15, 1, 5'h00, 5'h00, 16'(1 << random_below(16)));
+      end
+      traffic_packet[i] = !circuit_ports[i];
+      traffic_max_length[i] = 1 + random_below(8);
+      traffic_sid[i] = 5'(random_next());
+      traffic_sid_span[i] = 1 + random_below(32);
+      valid_pct[i] = 30 + random_below(71);
+    end
+    for (int o = 0; o < 16; o++)
+      if (random_below(3) == 0) begin
+        int source;
+        source = random_below(16);
+        if (circuit_ports[source])
+          post_circuit(o, 1, source);
+      end
+    for (int i = 0; i < 16; i++)
+      if (random_below(4) == 0) begin
+        int bit_a;
+        bit_a = random_below(48);
+        post_inject(i, bit_a, 1, (bit_a + 1 + random_below(44)) % 46, random_below(3) == 0);
+      end
+    ring_settle();
+
+    // Traffic with random back-pressure
+    for (int o = 0; o < 16; o++)
+      ready_pct[o] = 40 + random_below(61);
+    for (int i = 0; i < 16; i++)
+      traffic_on[i] = 1;
+    model.wait_outputs = 16'hFFFF;
+    model.wait_bound = 4000;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(600);
+      for (int o = 0; o < 16; o++)
+        ready_pct[o] = (random_below(6) == 0) ? 5 : 40 + random_below(61);
+    end
+    stop_traffic();
+    all_ready();
+    for (int i = 0; i < 16; i++)
+      if (model.mode_cfg[i] || model.circuit_dest(i) != 0)
+        wait_port_idle(i, 4000);
+    drain(4000);
+    model.wait_check_on = 0;
+
+    // Circuit ports that no egress port selects are given their own
+    for (int i = 0; i < 16; i++)
+      if (!model.mode_cfg[i] && model.circuit_dest(i) == 0)
+        post_circuit(i, 1, i);
+    ring_settle();
+    quiesce(2000);
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1);
+    ring_settle();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    int total;
+    stop_traffic();
+    all_ready();
+    for (int i = 0; i < 16; i++)
+      paused[i] = 0;
+    wait_all_idle(4000);
+    drain(4000);
+    ring_settle();
+    total = model.errors + ring.errors;
+    $display("run %s: %0d beats in, %0d beats out, %0d main resets, %0d ring resets, %0d mismatches",
+             test_name, sum_counter(ssw_ref_model::CNT_BEATS_IN), model.egress_total, reset_count, ring.reset_count, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic int sum_counter(int kind);
+    int total;
+    total = 0;
+    for (int i = 0; i < 16; i++)
+      total += model.counter[kind][i];
+    return total;
+  endfunction
+
+  initial begin
+    longint watchdog_ns;
+
+    model = new();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+
+    rst_n = 0;
+    ring_rst_n = 0;
+    reset_request = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    s_axis_tvalid = 0;
+    s_axis_tdata = 0;
+    s_axis_tlast = 0;
+    m_axis_tready = 0;
+    edge_index = 0;
+    reset_low_run = 0;
+    reset_high_run = 0;
+    reset_acting = 0;
+    reset_end_edge = 0;
+    reset_count = 0;
+    checks_on = 0;
+    hold_waiting = 0;
+    for (int i = 0; i < 16; i++) begin
+      accepted_last[i] = 0;
+      paused[i] = 0;
+      valid_pct[i] = 100;
+      ready_pct[i] = 100;
+      sequence_number[i] = 0;
+      traffic_on[i] = 0;
+      traffic_packet[i] = 0;
+      traffic_max_length[i] = 8;
+      traffic_sid[i] = 0;
+      traffic_sid_span[i] = 1;
+      first_accept_edge[i] = 0;
+    end
+    watch_clear();
+
+    case (test_name)
+      "workload":    watchdog_ns = 30_000;
+      "latency":     watchdog_ns = 30_000;
+      "ring":        watchdog_ns = 80_000;
+      "main_reset":  watchdog_ns = 120_000;
+      "ring_reset":  watchdog_ns = 120_000;
+      default:       watchdog_ns = 90_000;
+    endcase
+    fork
+      begin
+        #(watchdog_ns * 1ns);
+        $display("MISMATCH watchdog: run %s still going after %0d ns", test_name, watchdog_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Both resets together at the start
+    repeat (12) @(posedge ring_clk);
+    reset_request = 0;
+    #1;
+    ring_rst_n = 1;
+    wait_ring_reset_over();
+    wait_cycles(20);
+    checks_on = 1;
+    ring.monitor_on = 1;
+    ring.realign();
+    wait_cycles(10);
+
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "packets":     run_packets();
+      "ecc":         run_ecc();
+      "main_reset":  run_main_reset();
+      "ring_reset":  run_ring_reset();
+      "ring":        run_ring();
+      "reconfig":    run_reconfig();
+      "arbitration": run_arbitration();
+      "random":      run_random();
+      default:       model.fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
