@@ -81,11 +81,14 @@ module ssw_core
   logic [PORTS-1:0][PORTS-1:0]     next_by_input;
   logic [PORTS-1:0][PORTS-1:0]     next_by_output;
   logic [PORTS-1:0][PORTS-1:0]     status_request;
+  logic [PORTS-1:0][PORTS-1:0]     select_next_by_output;
+  logic [PORTS-1:0][PORTS-1:0]     select_next_by_input;
 
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                paused;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
+  logic [PORTS-1:0]                owned_next;
   logic [PORTS-1:0][3:0]           owner;
   logic [PORTS-1:0]                change_waiting;
   logic [PORTS-1:0]                credit_ok;
@@ -113,11 +116,12 @@ module ssw_core
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int i = 0; i < PORTS; i++) begin
-        grant_by_input[i][o]    = grant_by_output[o][i];
-        circuit_by_input[i][o]  = circuit_by_output[o][i];
-        target_by_output[o][i]  = target_by_input[i][o];
-        request_by_output[o][i] = request_by_input[i][o];
-        next_by_output[o][i]    = next_by_input[i][o];
+        grant_by_input[i][o]       = grant_by_output[o][i];
+        circuit_by_input[i][o]     = circuit_by_output[o][i];
+        target_by_output[o][i]     = target_by_input[i][o];
+        request_by_output[o][i]    = request_by_input[i][o];
+        next_by_output[o][i]       = next_by_input[i][o];
+        select_next_by_input[i][o] = select_next_by_output[o][i];
       end
       select_by_output[o] = grant_by_output[o] | circuit_by_output[o];
     end
@@ -150,8 +154,8 @@ module ssw_core
       .start_ok        (start_ok),
       .granted         (grant_by_input[i]),
       .held            (held),
-      .circuit_select  (circuit_by_input[i]),
-      .circuit_owned   (owned),
+      .owned_next      (owned_next),
+      .select_next     (select_next_by_input[i]),
       .output_stalled  (output_stalled),
       .head_data       (head_data[i]),
       .head_last       (head_last[i]),
@@ -182,6 +186,8 @@ module ssw_core
 
   logic [PORTS-1:0]      circuit_enable;
   logic [PORTS-1:0][3:0] circuit_source;
+  logic [PORTS-1:0]      enable_next;
+  logic [PORTS-1:0][3:0] source_next;
 
   ssw_core_pointer u_pointer (
     .clk            (clk),
@@ -199,6 +205,8 @@ module ssw_core
       .rst_n          (local_rst_n),
       .circuit_enable (circuit_enable[o]),
       .circuit_source (circuit_source[o]),
+      .enable_next    (enable_next[o]),
+      .source_next    (source_next[o]),
       .credit_ok      (credit_ok[o]),
       .moved          (egr_valid[o]),
       .request        (request_by_output[o]),
@@ -217,7 +225,9 @@ module ssw_core
       .owned          (owned[o]),
       .owner          (owner[o]),
       .circuit_select (circuit_by_output[o]),
-      .change_waiting (change_waiting[o])
+      .change_waiting (change_waiting[o]),
+      .owned_next     (owned_next[o]),
+      .select_next    (select_next_by_output[o])
     );
   end
 
@@ -294,6 +304,8 @@ module ssw_core
     .cfg_error       (cfg_error),
     .circuit_enable  (circuit_enable),
     .circuit_source  (circuit_source),
+    .enable_next     (enable_next),
+    .source_next     (source_next),
     .owned           (owned),
     .owner           (owner),
     .change_waiting  (change_waiting),
@@ -369,6 +381,7 @@ module ssw_core
   // Every beat of a packet reaches all its targets in the same cycle
   for (genvar i = 0; i < PORTS; i++) begin : g_check
     a_all_targets : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) !move[i] || (target_by_input[i] != '0 && (target_by_input[i] & ~taken) == '0));
+    a_owned_copy : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) g_input[i].u_input.circuit_owned == owned && g_input[i].u_input.circuit_select == circuit_by_input[i]);
   end
 `endif
 

@@ -11,6 +11,8 @@ module ssw_core_arbiter
   // CIRCUIT register and credit of this output
   input  logic             circuit_enable,
   input  logic [3:0]       circuit_source,
+  input  logic             enable_next,
+  input  logic [3:0]       source_next,
   input  logic             credit_ok,
   input  logic             moved,
 
@@ -35,7 +37,11 @@ module ssw_core_arbiter
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
-  output logic             change_waiting
+  output logic             change_waiting,
+
+  // Next ownership, for the copies in the inputs
+  output logic             owned_next,
+  output logic [PORTS-1:0] select_next
 );
 
   // Bits above the lowest set bit of a vector
@@ -56,20 +62,29 @@ module ssw_core_arbiter
   // Ownership in effect
   // ==========================================================================
 
-  // A CIRCUIT change waits while a started packet holds the output. While it
-  // waits no header may start here, and the output grants nobody.
-  assign change_waiting = (circuit_enable != owned) | (circuit_enable & (circuit_source != owner));
+  logic [3:0] owner_next;
 
+  assign owned_next  = held ? owned : circuit_enable;
+  assign owner_next  = held ? owner : circuit_source;
+  assign select_next = held ? circuit_select : (circuit_enable ? (PORTS'(1) << circuit_source) : '0);
+
+  // A CIRCUIT change waits while a started packet holds the output. While it
+  // waits no header may start here, and the output grants nobody. The wait is
+  // registered from the next CIRCUIT value and the next ownership, to keep
+  // the CIRCUIT compare off the header start. It equals the compare of the
+  // current values in every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned          <= 1'b0;
       owner          <= '0;
       circuit_select <= '0;
+      change_waiting <= 1'b0;
     end
-    else if (!held) begin
-      owned          <= circuit_enable;
-      owner          <= circuit_source;
-      circuit_select <= circuit_enable ? (PORTS'(1) << circuit_source) : '0;
+    else begin
+      owned          <= owned_next;
+      owner          <= owner_next;
+      circuit_select <= select_next;
+      change_waiting <= (enable_next != owned_next) | (enable_next & (source_next != owner_next));
     end
   end
 
@@ -216,6 +231,7 @@ module ssw_core_arbiter
 
   a_one_holder : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
   a_one_source : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (target & (target - 1'b1)) == '0);
+  a_change_waiting : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) change_waiting == ((circuit_enable != owned) | (circuit_enable & (circuit_source != owner))));
   a_circuit_free : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(owned && (granted || held)));
 `endif
 

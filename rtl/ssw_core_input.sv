@@ -23,8 +23,8 @@ module ssw_core_input
   input  logic [PORTS-1:0]     start_ok,
   input  logic [PORTS-1:0]     granted,
   input  logic [PORTS-1:0]     held,
-  input  logic [PORTS-1:0]     circuit_select,
-  input  logic [PORTS-1:0]     circuit_owned,
+  input  logic [PORTS-1:0]     owned_next,
+  input  logic [PORTS-1:0]     select_next,
   input  logic [PORTS-1:0]     output_stalled,
 
   // Head beat
@@ -53,8 +53,6 @@ module ssw_core_input
   output logic [3:0]           level,
   output logic                 circuit_at_head
 );
-
-  localparam int DEPTH = CORE_IN_DEPTH;
 
   function automatic logic single_bit(input logic [PORTS-1:0] value);
     logic seen;
@@ -100,13 +98,37 @@ module ssw_core_input
   end
 
   // ==========================================================================
+  // Ownership copies
+  // ==========================================================================
+
+  // Local copies of the arbiters' ownership and circuit-select registers,
+  // loaded from the same next values. They keep the ownership fan-out to
+  // every input off the request paths.
+  logic [PORTS-1:0] circuit_owned;
+  logic [PORTS-1:0] circuit_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      circuit_owned  <= '0;
+      circuit_select <= '0;
+    end
+    else begin
+      circuit_owned  <= owned_next;
+      circuit_select <= select_next;
+    end
+  end
+
+  // ==========================================================================
   // Beat buffer
   // ==========================================================================
 
-  // Every entry has its own clock gate. The input register is written into
-  // the entry at the write pointer whenever it holds a beat, and the pointer
-  // moves on only if the beat stays. This keeps the late move decision off
-  // the gate enable.
+  // The buffer holds the beats behind the head register, so it needs one
+  // entry less than the credits. Every entry has its own clock gate. The
+  // input register is written into the entry at the write pointer whenever
+  // it holds a beat, and the pointer moves on only if the beat stays. This
+  // keeps the late move decision off the entry gates.
+  localparam int DEPTH = CORE_IN_DEPTH - 1;
+
   logic [DEPTH-1:0][DATA_BITS-1:0] entry_data;
   logic [DEPTH-1:0]                entry_last;
   logic [DEPTH-1:0]                entry_header;
@@ -114,8 +136,8 @@ module ssw_core_input
   logic [DEPTH-1:0]                read_pointer;
   logic [DEPTH-1:0]                write_pointer;
   logic [3:0]                      count;
+  logic                            head_full;
   logic                            buffered;
-  logic                            buffered_two;
 
   logic leave;
   logic push;
@@ -148,21 +170,27 @@ module ssw_core_input
     assign entry_dest[k]   = dest_q;
   end
 
-  // With the buffer empty the input register is the head (bypass)
-  assign push = in_valid & ~(leave & ~buffered);
-  assign pop  = leave & buffered;
-
+  // The count covers the head register and the buffer. The input register
+  // goes to the buffer only behind a full head register that keeps its beat
+  // or is refilled from the buffer.
+  logic       enter;
+  logic       depart;
   logic [3:0] count_next;
 
-  assign count_next = count + 4'(push) - 4'(pop);
+  assign enter      = in_valid & ~(leave & ~head_full);
+  assign depart     = leave & head_full;
+  assign count_next = count + 4'(enter) - 4'(depart);
+
+  assign push = in_valid & head_full & (buffered | ~leave);
+  assign pop  = leave & buffered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= DEPTH'(1);
       write_pointer <= DEPTH'(1);
       count         <= '0;
+      head_full     <= 1'b0;
       buffered      <= 1'b0;
-      buffered_two  <= 1'b0;
     end
     else begin
       if (pop) begin
@@ -171,23 +199,69 @@ module ssw_core_input
       if (push) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      count        <= count_next;
-      buffered     <= count_next != '0;
-      buffered_two <= count_next > 4'd1;
+      count     <= count_next;
+      head_full <= count_next != '0;
+      buffered  <= count_next > 4'd1;
     end
+  end
+
+  // ==========================================================================
+  // Buffer read
+  // ==========================================================================
+
+  logic [DATA_BITS-1:0] read_data;
+  logic                 read_last;
+  logic                 read_header;
+  logic [PORTS-1:0]     read_dest;
+
+  always_comb begin
+    read_data   = '0;
+    read_last   = 1'b0;
+    read_header = 1'b0;
+    read_dest   = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      read_data   = read_data | (entry_data[k] & {DATA_BITS{read_pointer[k]}});
+      read_last   = read_last | (entry_last[k] & read_pointer[k]);
+      read_header = read_header | (entry_header[k] & read_pointer[k]);
+      read_dest   = read_dest | (entry_dest[k] & {PORTS{read_pointer[k]}});
+    end
+  end
+
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+
+  // The head register loads the oldest beat behind it whenever it is empty
+  // or its beat leaves. With the head register empty the input register is
+  // the head (bypass), which keeps a circuit beat at one cycle through the
+  // core.
+  logic                 head_clk;
+  logic                 head_load;
+  logic [DATA_BITS-1:0] stored_data;
+  logic                 stored_last;
+  logic                 stored_header;
+  logic [PORTS-1:0]     stored_dest;
+
+  assign head_load = leave | ~head_full;
+
+  ssw_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    stored_data   <= buffered ? read_data : in_data;
+    stored_last   <= buffered ? read_last : in_last;
+    stored_header <= buffered ? read_header : in_header;
+    stored_dest   <= buffered ? read_dest : in_dest;
   end
 
   // ==========================================================================
   // Head beat and the beat behind it
   // ==========================================================================
 
-  logic [DEPTH-1:0]     next_pointer;
-  logic [DATA_BITS-1:0] read_data;
-  logic                 read_last;
-  logic                 read_header;
-  logic [PORTS-1:0]     read_dest;
-  logic                 after_header;
-  logic [PORTS-1:0]     after_dest;
   logic                 head_valid;
   logic                 head_header;
   logic [PORTS-1:0]     head_dest;
@@ -195,34 +269,15 @@ module ssw_core_input
   logic                 next_header;
   logic [PORTS-1:0]     next_raw;
 
-  assign next_pointer = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+  assign head_valid  = head_full | in_valid;
+  assign head_data   = head_full ? stored_data : in_data;
+  assign head_last   = head_full ? stored_last : in_last;
+  assign head_header = head_full ? stored_header : in_header;
+  assign head_dest   = head_full ? stored_dest : in_dest;
 
-  always_comb begin
-    read_data    = '0;
-    read_last    = 1'b0;
-    read_header  = 1'b0;
-    read_dest    = '0;
-    after_header = 1'b0;
-    after_dest   = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      read_data    = read_data | (entry_data[k] & {DATA_BITS{read_pointer[k]}});
-      read_last    = read_last | (entry_last[k] & read_pointer[k]);
-      read_header  = read_header | (entry_header[k] & read_pointer[k]);
-      read_dest    = read_dest | (entry_dest[k] & {PORTS{read_pointer[k]}});
-      after_header = after_header | (entry_header[k] & next_pointer[k]);
-      after_dest   = after_dest | (entry_dest[k] & {PORTS{next_pointer[k]}});
-    end
-  end
-
-  assign head_valid  = buffered | in_valid;
-  assign head_data   = buffered ? read_data : in_data;
-  assign head_last   = buffered ? read_last : in_last;
-  assign head_header = buffered ? read_header : in_header;
-  assign head_dest   = buffered ? read_dest : in_dest;
-
-  assign next_valid  = buffered_two | (buffered & in_valid);
-  assign next_header = buffered_two ? after_header : in_header;
-  assign next_raw    = buffered_two ? after_dest : in_dest;
+  assign next_valid  = head_full & (buffered | in_valid);
+  assign next_header = buffered ? read_header : in_header;
+  assign next_raw    = buffered ? read_dest : in_dest;
 
   // ==========================================================================
   // Packet state at the head
@@ -368,7 +423,8 @@ module ssw_core_input
     end
   end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(push && !pop && count == 4'(DEPTH)));
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(push && !pop && count == 4'(CORE_IN_DEPTH)));
+  a_head_first : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(buffered && !head_full));
   a_header_framing : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && head_valid && head_header));
   a_open_holds : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && hold == '0));
 

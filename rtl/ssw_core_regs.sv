@@ -20,6 +20,8 @@ module ssw_core_regs
   // Circuit configuration, indexed by output
   output logic [PORTS-1:0]            circuit_enable,
   output logic [PORTS-1:0][3:0]       circuit_source,
+  output logic [PORTS-1:0]            enable_next,
+  output logic [PORTS-1:0][3:0]       source_next,
   input  logic [PORTS-1:0]            owned,
   input  logic [PORTS-1:0][3:0]       owner,
   input  logic [PORTS-1:0]            change_waiting,
@@ -120,6 +122,10 @@ module ssw_core_regs
 
     assign circuit_enable[o] = enable_q;
     assign circuit_source[o] = source_q;
+
+    // Next value, for the registered change_waiting of the arbiter
+    assign enable_next[o] = (circuit_write | ~rst_n) ? circuit_data[4] : enable_q;
+    assign source_next[o] = (circuit_write | ~rst_n) ? circuit_data[3:0] : source_q;
   end
 
   // ==========================================================================
