@@ -210,3 +210,4 @@ ci-place: netlist-ssw_core
 	$(call flow_make,ssw_core) $(call flow_results,ssw_core)/3_3_place_gp.odb
 	$(call place_checks,ssw_core,3_3_place_gp)
 	$(call check_floorplan,ssw_core,3_3_place_gp)
+	$(call export_defs,ssw_core)

@@ -1,0 +1,227 @@
+# ============================================================================
+# Makefile : Paisley-SSW build targets
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := help
+
+LEVELS     := ssw_slice ssw_core ssw_top
+BUILD      := build
+SYNTH_ROOT ?= $(BUILD)
+THREADS    ?= 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set, so the ASAP7 platform can't be found)
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_FLAVOURS  := RVT LVT SLVT
+
+# Slow corner of every flavour, SRAM view last (its time unit is ns)
+SS_LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIB_FILE   := $(LIB_DIR)/fakeregfile_32x46.lib
+SYNTH_LIB_FILES := $(SS_LIB_FILES) $(SRAM_LIB_FILE)
+
+SYNTH_LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(LEF_DIR)/fakeregfile_32x46.lef
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# Simulation models of the cells that the wrappers name
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+PKG       ?= rtl/ssw_pkg.sv
+RTL_FILES := $(PKG) $(filter-out rtl/ssw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS = $(sort $(wildcard models/*.v))
+TB_FILES   = $(sort $(wildcard tb/*.sv))
+
+# The partitions are hardened on their own, so the top sees them as boxes
+BLACKBOXES_ssw_top := ssw_slice ssw_core
+
+# The constraints source their helpers from the sign-off install
+SDC_HELPER_DIR ?= /opt/signoff
+SDC_MODE       ?= func
+SDC_ssw_slice  ?= constraints/ssw_slice.$(SDC_MODE).sdc
+SDC_ssw_core   ?= constraints/ssw_core.$(SDC_MODE).sdc
+SDC_ssw_top    ?= constraints/ssw_top.$(SDC_MODE).sdc
+
+%.sdc:
+	@echo "error: constraints $@ are missing (give SDC_<level>=FILE to use others)" >&2
+	@exit 1
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+.PHONY: help synth $(addprefix synth-,$(LEVELS)) eq $(addprefix eq-,$(LEVELS))
+
+help:
+	@echo "make synth [LEVEL=ssw_core]  synthesize every level, or one"
+	@echo "make synth-LEVEL             synthesize one level into $(BUILD)/LEVEL/synth"
+	@echo "make eq-LEVEL                prove that level's netlist equal to the RTL"
+	@echo "make eq-place-LEVEL          the same for the placed netlist with scan"
+	@echo "make bench [BENCH_RUNS=...]  run the testbench in the simulator"
+	@echo "make bench-verilator         the same runs in Verilator"
+	@echo "make lint                    lint the RTL"
+	@echo "levels: $(LEVELS)"
+
+synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $$(SYNTH_ROOT)/$$*/synth/$$*.v
+
+eq: $(addprefix eq-,$(or $(LEVEL),ssw_core))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+BENCH_TOP  ?= ssw_tb
+BENCH_RUNS ?= workload latency packets ecc main_reset ring_reset ring reconfig arbitration random
+SEED       ?= 1
+BENCH_DIR  := $(BUILD)/bench
+
+.PHONY: bench bench-verilator $(BENCH_DIR)/files.f
+
+$(BENCH_DIR)/files.f:
+	@test -n "$(TB_FILES)" || { echo "error: no testbench in tb/" >&2; exit 1; }
+	@test -n "$(SIM_MODELS)" || { echo "error: no SRAM model in models/" >&2; exit 1; }
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)) $(addprefix '-v ',$(CELL_MODELS)) > $@
+
+# A run passes only if the simulator exits with 0 and the bench says so
+define bench_verdict
+	if $(1) && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2); then \
+	    echo "pass $$run"; \
+	else \
+	    echo "FAIL $$run ($(2))"; failed=$$((failed + 1)); \
+	fi; \
+	grep -h '^FIGURE' $(2) || true
+endef
+
+bench: $(BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$$run.log; \
+	    $(call bench_verdict,$(call sim_run,$<,$(BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
+	done; \
+	test $$failed -eq 0
+
+bench-verilator: $(BENCH_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-MODDUP --top-module $(BENCH_TOP) -j $(THREADS) \
+	    --Mdir $(BENCH_DIR)/verilator -f $< > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/verilator_build.log >&2; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/$$run.verilator.log; \
+	    $(call bench_verdict,$(BENCH_DIR)/verilator/V$(BENCH_TOP) +test=$$run +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1,$$log); \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+LINT_DIR := $(BUILD)/lint
+
+.PHONY: lint $(addprefix lint-,$(LEVELS))
+
+lint: $(addprefix lint-,$(LEVELS))
+
+# Warnings inside the platform's cell models are not ours to fix. The
+# project's own models come first, so they win over the platform's.
+$(LINT_DIR)/cells.vlt:
+	@mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "$(PLATFORM_DIR)/*"\n' > $@
+
+$(addprefix lint-,$(LEVELS)): lint-%: $(RTL_FILES) $(LINT_DIR)/cells.vlt
+	@test -f rtl/$*.sv || { echo "error: rtl/$*.sv is missing" >&2; exit 1; }
+	@test -n "$(SIM_MODELS)" || { echo "error: no SRAM model in models/" >&2; exit 1; }
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	    -Wno-MODDUP --top-module $* \
+	    $(LINT_DIR)/cells.vlt $(RTL_FILES) $(SIM_MODELS) $(addprefix -v ,$(CELL_MODELS))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# Equivalence of a level after global placement, with its scan flops and
+# chains in place
+PLACED_STAGE ?= 3_3_place_gp
+
+.PHONY: $(addprefix eq-place-,$(LEVELS))
+
+ifneq ($(wildcard flow/flow.mk),)
+$(addprefix eq-place-,$(LEVELS)): eq-place-%:
+	@test -f $(call flow_results,$*)/$(PLACED_STAGE).odb \
+	    || { echo "error: $* has no $(PLACED_STAGE).odb, so it must be placed first" >&2; exit 1; }
+	@mkdir -p $(BUILD)/$*/placed
+	$(call netlist_of_db,$(call flow_results,$*)/$(PLACED_STAGE).odb,$(abspath $(BUILD))/$*/placed/$(PLACED_STAGE).v)
+	$(MAKE) --no-print-directory eq-$* EQ_NETLIST=$(BUILD)/$*/placed/$(PLACED_STAGE).v EQ_SCAN=1 EQ_NAME=eq_place
+endif
+
+ifeq ($(wildcard flow/flow.mk),)
+floorplan-% place-% cts-% route-% final-% eq-place-%:
+	@echo "error: flow/flow.mk is missing, so there are no layout targets yet" >&2
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_OUT     := $(BUILD)/ci
+CI_THREADS ?= 4
+CI_PLACED  := $(BUILD)/ssw_core/flow/results/asap7/ssw_core/base/3_3_place_gp.def
+
+.PHONY: ci ci-function ci-mutants ci-early
+
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-mutants
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory eq-place-ssw_core
+	$(MAKE) --no-print-directory ci-early
+	@echo "ci: every check passed"
+
+# Lock, design description and testbench, judged at every level
+ci-function:
+	signoff lock
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench \
+	        --out $(CI_OUT)/function_$$level -j $(CI_THREADS) || exit 1; \
+	done
+
+ci-mutants:
+	signoff run signoff/ssw_top.toml --only mutants --out $(CI_OUT)/mutants -j $(CI_THREADS)
+
+# Constraints and taps before routing: the core as placed, the others as synthesized
+ci-early: synth-ssw_slice synth-ssw_top
+	test -f $(CI_PLACED) || { echo "error: $(CI_PLACED) is missing" >&2; exit 1; }
+	signoff run signoff/ssw_core.toml --early $(CI_PLACED) --out $(CI_OUT)/early_ssw_core -j $(CI_THREADS)
+	for level in ssw_slice ssw_top; do \
+	    signoff run signoff/$$level.toml --early $(SYNTH_ROOT)/$$level/synth/$$level.v \
+	        --out $(CI_OUT)/early_$$level -j $(CI_THREADS) || exit 1; \
+	done
