@@ -934,56 +934,63 @@ placed as listed below.
 =============================================================== ======== ==================================================
 Pins                                                            Edge     Order
 =============================================================== ======== ==================================================
-``s_axis_*``                                                    south    by port, port 0 at the west end, 17.75 um each
-``m_axis_*``                                                    north    by port, port 0 at the west end, 17.75 um each
+``s_axis_*``                                                    south    by port, port 0 at the west end, 18.98 um each
+``m_axis_*``                                                    north    by port, port 0 at the west end, 18.98 um each
 ``clk``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``    west
 ``scan_in``, ``scan_out``                                       west
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``                     west
 ``ring_out_*``                                                  east
 =============================================================== ======== ==================================================
 
-Each port's 35 pins lie within its 17.75 um, in the order of the neighbouring
-tile's columns.
+Each port's 35 pins lie within its 18.98 um column, in the order of the
+neighbouring tile's columns. A column is a quarter of the slice's core width,
+and the four columns of each slice repeat at the 82.512 um slice pitch.
 
 9.2 Placement of the levels
 ---------------------------
 
-The regions below are the first estimates, taken from the cell estimates at 53%
-utilization. They are replaced by the figures of the first synthesis (section
-9.5). Coordinates are in micrometres from the south-west corner.
+The regions below were derived from the first synthesis at 53% utilization,
+with every flop counted as its SDFHx1 scan twin (section 9.5). Coordinates are
+in micrometres from the south-west corner of the die, and the plan's first
+estimates are given beside them.
 
-=================== =================== ================ ==========================================
-Region              Size (estimate)     Lower-left       Contents
-=================== =================== ================ ==========================================
-die                 284 x 142           0, 0             whole block
-slice ``k``         67 x 72             2 + 71k, 2       ingress ports ``4k`` to ``4k+3``
-channel             284 x 12            0, 74            slice-to-core routes
-core                200 x 35            42, 86           switch core, centred above the slices
-west region         42 x 35             0, 86            ring root, clock muxes, reset synchronizers
-east region         42 x 35             242, 86          ring exit
-egress strip        284 x 21            0, 121           16 egress buffers, lateral egress routes
-=================== =================== ================ ==========================================
+=================== ===================== ============== ================ ==========================================
+Region              Size                  First estimate Lower-left       Contents
+=================== ===================== ============== ================ ==========================================
+die                 329.940 x 164.970     284 x 142      0, 0             whole block
+slice ``k``         78.084 x 85.590       67 x 72        2.160 + 82.512k  ingress ports ``4k`` to ``4k+3``
+channel             325.620 x 11.994      284 x 12       2.160, 87.750    slice-to-core routes
+core                265.572 x 52.110      200 x 35       32.400, 99.744   switch core, centred above the slices
+west region         30.240 x 52.110       42 x 35        2.160, 99.744    ring root, clock muxes, reset synchronizers
+east region         29.808 x 52.110       42 x 35        297.972, 99.744  ring exit
+egress strip        325.620 x 10.956      284 x 21       2.160, 151.854   16 egress buffers, lateral egress routes
+=================== ===================== ============== ================ ==========================================
 
-The four slices stand in a row along the south edge, 4 um apart, all in
+The four slices stand in a row along the south edge, 4.428 um apart, all in
 orientation R0, so one pin placement and one budget set serve all four copies.
-The first estimate of a slice is about 66 x 73 um. Its width is set to 67 um so
-that the slices repeat at the 71 um column pitch, which puts each slice under
-its ingress pins with the same pin offsets. The core is about 200 x 35 um and
-the die about 284 x 142 um. The core's height is set by the data that its
-crossbar moves across its middle, about 800 wires against about 1,270 horizontal
-tracks on M4 and M6 in 35 um, which the first global route confirms.
+They repeat at 82.512 um, a multiple of 0.432 um, which is the common multiple
+of the 0.054 um site and the 0.048 um M4 and M5 track pitches, so a slice pin
+lands on the same top track in every copy. The width of the slice row fixes
+the die width, and so its height. The core is narrower than the slice row and
+taller than planned, because its netlist has 39,000 cells against the 22,000
+expected. Of the shapes tried, a core that spans the slice row and one that
+leaves about 30 um at each end, the narrower one placed with better slack and
+about a third of the congestion, at the cost of outer link wires that turn by
+up to 30 um in the channel.
 
 9.3 Inside a slice
 ------------------
 
 Data flows from the south pins to the north pins. The four SRAMs (6.08 x 16.8
-um) stand in one row across the middle, one under each port's 16.75 um column,
-each at the east side of its column with its pin edge facing west into that
-port's logic. The input registers and encoders lie south of the row, and the
-check, lookup, route table and output registers lie north of it. The row
-segments between macros are about 9 um long after a 1 um halo. Standard tap
-insertion skips row segments under 14 um beside a macro, so the floorplan places
-taps in these segments itself. The ring input and the clock, reset and scan pins
+um) stand in one row across the middle at y = 34.56 um, each under its own
+port's column, found by tracing its write-data pins back to the ingress pins
+that feed it. SRAM 0 (MY) sits flush with the west core edge, SRAMs 1 (R0) and
+2 (MY) abut at the middle, and SRAM 3 (R0) sits flush with the east core edge,
+each with its pin edge towards its own port's logic. The input registers and
+encoders lie south of the row, and the check, lookup, route table and output
+registers lie north of it. The row pieces between the SRAMs are 21.8 um long
+after a 2 um halo, so every piece holds a tap, which a row of SRAMs at the
+east side of each column would not give. The ring input and the clock, reset and scan pins
 are on the west edge of the slice, the ring output on the east edge and the
 ``ing_*`` pins on the north edge in port order.
 
@@ -1007,16 +1014,23 @@ as it can to that port's column. Ports 3 to 12 then route straight up, and ports
 9.5 Outline from the first synthesis
 ------------------------------------
 
-After the first synthesis each partition's outline is its cell area divided by
-0.53, plus its macros with their halos. The slice keeps the width set by the
-column pitch and takes the height that this area needs. The core keeps its width
-of 200 um. The die height is the sum of the south band (2 um), the slice, the
-channel (12 um), the core and the egress strip, and the pitch is then the
-smallest at which this sum fits in half the width. The core's flop count
-suggests about 9,100 um2 (10,000 scan flops at 0.3645 um2 and 12,000 other cells
-at about 0.1 um2, at 53%), which would make the core about 46 um high. In that
-case the pitch becomes 75 um, with slices of 71 x 68 um and a die of about 300 x
-150 um.
+Each partition's core area is its cell area, with flops counted as scan flops,
+plus its macros, over 0.53. The areas of the first synthesis are listed below.
+
+========= ======== ======= ============= ============= ========== ============
+Level     Cells    Flops   Cells (um2)   Scan (um2)    Macros     At 53%
+========= ======== ======= ============= ============= ========== ============
+slice     15,527   4,845   2,591.4       353.2         408.6      6,327 um2
+core      39,362   10,649  6,174.6       776.3         0          13,115 um2
+top       10,135   4,154   1,790.2       302.8         0          3,949 um2
+========= ======== ======= ============= ============= ========== ============
+
+The heights of the stack add up as follows: south margin 2.160 um, slice
+85.590 um, channel 11.994 um (the 12 um limit, snapped to the 0.048 um track
+grid), core 52.110 um, egress strip 10.956 um and north margin 2.160 um, which
+is 164.970 um, half the die width. The slice width was raised in site steps
+until this stack fitted. The top's own cells fill the strip and the end regions
+to about 36%.
 
 10. Budgets
 ===========
