@@ -77,7 +77,35 @@ flop.
 Top. Each ``m_axis_tready`` fans out through seven to nine stages of buffers
 to the registers of its egress buffer, within its 470 ps budget.
 
-4. Not checked
+4. Core after the RTL change
+============================
+
+The core's two groups of long paths were shortened in the RTL at commit
+``0d54332``. Each input now holds its head beat in a register of its own, so
+the crossbar starts from a flop, and each input keeps its own copy of the
+ownership in effect, loaded from the arbiters' next values, so the move
+decision no longer spans all sixteen arbiters. The behaviour is the same cycle
+for cycle, and the netlist is proved equal to the RTL. All three levels were
+then placed again from the netlists of that commit (runs ``slice_placed_0d54332``,
+``core_head_register`` and ``top_placed_0d54332``). The figures are compared
+below.
+
+========= ================ ================ ================ ================
+Level     Worst before     Worst after      TNS after        Hold at FF after
+========= ================ ================ ================ ================
+slice     -15.8            -15.8            -51.0            -0.6
+core      -55.3            +8.8             0                +14.7
+top       +89.2            +15.8            0                +4.3
+========= ================ ================ ================ ================
+
+The core's worst path is now the register read from ``local_rst_n`` to
+``u_regs.cfg_rdata[15]`` at +8.8 ps, depth 13. The top's worst path moved to
+``u_reset.egress_rst_n`` to ``m_axis_tvalid[1]`` at +15.8 ps, a reset register
+that fans out to the sixteen egress ports, which this placement put farther
+from port 1. The slice is unchanged, with the route lookup at 32 entries as its
+worst path.
+
+5. Not checked
 ==============
 
 Shift mode, clock skew and the port budgets against the clock tree were not

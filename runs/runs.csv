@@ -24,3 +24,6 @@ slice_32_nearest_end,ssw_slice,15527,3_place,-17.7,-75.6,,,,,0.6,scan_outputs.rs
 slice_placed,ssw_slice,15527,3_place,-15.8,-51.0,-0.6,3,3043.4,16795,0.7,placed_timing.rst
 core_placed,ssw_core,39362,3_place,-55.3,-3512.3,9.5,4139,7390.2,45000,1.0,placed_timing.rst
 top_placed,ssw_top,10135,3_place,89.2,0,4.3,0,2190.7,11194,0.9,placed_timing.rst
+slice_placed_0d54332,ssw_slice,15527,3_place,-15.8,-51.0,-0.6,3,3043.4,16795,0.7,placed_timing.rst
+core_head_register,ssw_core,39495,3_place,8.8,0,14.7,3384,7384.7,44941,1.0,placed_timing.rst
+top_placed_0d54332,ssw_top,10135,3_place,15.8,0,4.3,0,2186.8,11152,0.9,placed_timing.rst

@@ -33,21 +33,23 @@ run record.
 |---|---|---|---|
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
-| Setup at SS after placement, slice | within about 47 ps of 937.5 ps | -15.8 ps | `slice_placed`, `runs/placed_timing.rst` |
-| Setup at SS after placement, core | within about 47 ps of 937.5 ps | -55.3 ps (missed) | `core_placed`, `runs/placed_timing.rst` |
-| Setup at SS after placement, top | within about 47 ps of 937.5 ps | +89.2 ps | `top_placed`, `runs/placed_timing.rst` |
-| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 16,795 placed | `runs/cell_counts.rst`, `slice_placed` |
-| Core cells (limit 44,000) | about 22,000 planned | 39,362 synthesized, 45,000 placed | `runs/cell_counts.rst`, `core_placed` |
-| Top's own cells (limit 24,000) | about 12,000 planned | 10,064 synthesized | `runs/cell_counts.rst` |
+| Setup at SS after placement, slice | within about 47 ps of 937.5 ps | -15.8 ps | `slice_placed_0d54332`, `runs/placed_timing.rst` |
+| Setup at SS after placement, core | within about 47 ps of 937.5 ps | +8.8 ps | `core_head_register`, `runs/placed_timing.rst` |
+| Setup at SS after placement, top | within about 47 ps of 937.5 ps | +15.8 ps | `top_placed_0d54332`, `runs/placed_timing.rst` |
+| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 16,795 placed | `runs/cell_counts.rst`, `slice_placed_0d54332` |
+| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 44,941 placed | `core_head_register` |
+| Top's own cells (limit 24,000) | about 12,000 planned | 10,135 synthesized, 11,152 placed | `top_placed_0d54332` |
 | Partition utilization | 53% at the start | 53.0% slice, 52.8% core | `runs/floorplan_outline.rst` |
 | Channels between partitions | at most 12 um | 4.4 um between slices, 12.0 um below the core | `runs/floorplan_outline.rst` |
-| SLVT share | at most 35% of cells | 0.5% slice, 12.3% core, 1.3% top | `runs/cell_counts.rst` |
+| SLVT share | at most 35% of cells | 2.8% slice, 8.7% core, 8.0% top, placed | the three runs above |
 | Hold at FF, static IR drop, flat timing | see the specification | not measured yet | |
 
 The slice count is for 32 route-table entries; the placed counts include
-scan flops, taps and repair buffers. The core's placed setup misses the
-target by about 8 ps, and the cause is logic depth in its arbitration and
-crossbar paths (`runs/placed_timing.rst`, section 3).
+scan flops, taps and repair buffers. Placed timing uses estimated wires and
+ideal clocks, and the slice's figures rest on the SRAM's typical-only view, so
+they are estimates. The placement figures were made from the RTL at commit
+`0d54332`. The slice's worst paths are the 32-entry route lookup, which still
+closes in one station at this stage.
 
 Open items are listed in `signoff/pending`, with their figures.
 
