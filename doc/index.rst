@@ -16,4 +16,5 @@ Document                                                                Contents
 `Paisley-SSW Design Specification <specification.html>`__               levels, clocking, data path, arbitration, ring, test,
                                                                         floorplan, budgets and power
 `Paisley-SSW Design Review <design_review.html>`__                      findings against the architecture, their fixes and cover
+`Paisley-SSW Verification <verification.html>`__                        testbench, results and open checks
 ======================================================================= ==============================================================
