@@ -192,7 +192,7 @@ endif
 # ----------------------------------------------------------------------------
 
 CI_OUT     := $(BUILD)/ci
-CI_THREADS ?= 4
+CI_THREADS ?= 8
 CI_PLACED  := $(BUILD)/ssw_core/flow/results/asap7/ssw_core/base/3_3_place_gp.def
 
 .PHONY: ci ci-function ci-mutants ci-early
@@ -204,7 +204,7 @@ ci:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory eq-place-ssw_core
 	$(MAKE) --no-print-directory ci-early
-	@echo "ci: every check passed"
+	@echo "ci: no step failed; the open items are listed in signoff/pending"
 
 # Lock, design description and testbench, judged at every level
 ci-function:
