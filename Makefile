@@ -96,7 +96,7 @@ eq: $(addprefix eq-,$(or $(LEVEL),ssw_core))
 # ----------------------------------------------------------------------------
 
 BENCH_TOP  ?= ssw_tb
-BENCH_RUNS ?= workload latency packets ecc main_reset ring_reset ring reconfig arbitration random
+BENCH_RUNS ?= workload latency packets ecc main_reset ring_reset ring reconfig arbitration random test_mode
 SEED       ?= 1
 BENCH_DIR  := $(BUILD)/bench
 

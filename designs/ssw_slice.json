@@ -41,7 +41,8 @@
       "+test=reconfig",
       "+test=arbitration",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,7 +63,11 @@ at 0 and ``scan_out`` is not used.
 
 ``clk``, ``ring_clk`` and ``scan_clk`` are asynchronous to each other. With
 ``test_mode`` at 1, ``scan_clk`` drives every register of both the main and the
-ring domain.
+ring domain. The ring then forwards frames on ``scan_clk`` as usual, but it
+carries no register access: a node's answer window assumes ``clk`` at its
+functional rate, so an access made in test mode can end with ``TIMEOUT`` and
+still be applied, in full or in part. Registers are set up before
+``test_mode`` is raised.
 
 3.2 Main reset
 --------------

@@ -1195,4 +1195,6 @@ reconfig        ownership changes under traffic, waiting headers, circuit teardo
                 drain
 arbitration     the deadlock and starvation cases of section 6.8
 random          random traffic, configuration and stalls against the reference model
+test_mode       traffic and ring forwarding on ``scan_clk`` with the functional clocks
+                stopped, then functional mode again
 =============== ======================================================================

@@ -1,77 +1,135 @@
 .. ============================================================================
-.. verification.rst : testbench, results and open checks
+.. verification.rst : Paisley-SSW testbench runs and open checks
 .. ============================================================================
 
-===================================
+==================================
 Paisley-SSW Verification
-===================================
+==================================
 
 1. Testbench
 ============
 
-The self-checking testbench ``ssw_tb`` drives the ports of ``ssw_top`` as its
-neighbours would: sixteen AXI4-Stream sources on the ingress ports, sixteen
-sinks with programmable ready on the egress ports, and a ring master that
-writes and reads registers through ``ring_in`` and ``ring_out``. It was written
-from the Paisley-SSW Interface Specification, not from the RTL, and it never
-reaches inside the design. Its scoreboard is the SystemVerilog reference model
-``ssw_ref_model``, which predicts, for every egress port, the beats of every
-ingress stream in order, the packet framing after errors and discards, and
-every register and counter value. Data words carry their source port and a
-sequence number where the specification leaves them free, so each beat is
-traced to its source.
+The top-level testbench ``ssw_tb`` drives ``ssw_top`` (instance ``dut``)
+only through its ports. It was written from the Paisley-SSW Interface
+Specification. A reference model (``ssw_ref_model``) mirrors every register
+written over the ring. From each accepted ingress beat it predicts the beats
+that every egress port must carry, in order per ingress port, and it also
+predicts the counters. The ring driver (``ssw_tb_ring``) sends frames into
+``ring_in`` and collects what leaves ``ring_out``. It also acts as the next
+switch of the row, which takes complete frames only.
 
-Every run also asserts the following at every clock edge:
+Every beat carries its ingress port in ``data[31:28]`` and a sequence number
+in ``data[27:5]``. A header carries its stream ID in ``data[4:0]``. Because no
+two beats are equal, an egress beat is matched to exactly one expected beat.
 
-* no handshake completes on any port during a reset cycle, the first included,
-* ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold while not ready,
-* no beat of another source appears within a packet on an egress port,
-* every beat of a multicast packet leaves all its egress ports in one cycle,
-* every expected beat arrives before the run ends, within a bound.
+The checks below run in every run.
 
-Each run has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+* No handshake happens and every ``s_axis_tready`` and ``m_axis_tvalid`` is
+  low from the edge after the fourth low sample of ``rst_n`` to the fourth
+  high sample. Every ``s_axis_tready`` is high within 8 cycles after that.
+* ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold while not ready.
+* No beat of another ingress port appears on an egress port inside a packet.
+* Every beat of a multicast, circuit or packet, leaves all its egress ports in
+  one cycle. This is checked only on egress ports that were never held
+  not-ready during the run.
+* Every ring frame comes back after 42 ``ring_clk`` cycles with the expected
+  status byte and read data. ``ring_out_frame`` is low while the ring reset
+  acts.
+* Every expected beat arrives by the end of the run. The final drain is
+  bounded at 4,000 cycles.
 
-2. Runs and results
-===================
+2. Runs
+=======
 
-The runs are described in the Paisley-SSW Design Specification, section 12.
-Their results on the RTL of commit ``0d54332`` are listed below, from the
-sign-off bench (Verilator) and from the simulator (``make bench``).
+The runs are selected by plusargs and listed below, with their results on the
+RTL of this commit and their run times in the sign-off bench (Verilator).
 
-==================== =========== =========== =============================
-Run                  Sign-off    Simulator   Figure
-==================== =========== =========== =============================
-workload             pass        pass        ``egress_beats_per_cycle`` 16.0
-latency              pass        pass        ``circuit_latency_cycles`` 8
-packets              pass        pass
-ecc                  pass        pass
-main_reset           pass        pass
-ring_reset           pass        pass
-ring                 pass        pass
-reconfig             pass        pass
-arbitration          pass        pass
-random, seed 1       pass        pass
-random, seed 2       pass        not run
-==================== =========== =========== =============================
+=========================== ======= ===================================================
+Plusargs                    Result  Coverage
+=========================== ======= ===================================================
+``+test=workload``          pass    half circuit and half packet, one-to-one, full load,
+                                    ``FIGURE egress_beats_per_cycle``
+``+test=latency``           pass    circuit beats from all 16 ports under three mappings,
+                                    ``FIGURE circuit_latency_cycles``
+``+test=packets``           pass    unicast, multicast, masks, misses, DEST 0, merge,
+                                    back-to-back, changing and exchanged outputs, every
+                                    route entry of every port hit once, unicast beside a
+                                    reserved port, ports back to circuit mode
+``+test=ecc``               pass    single errors at all 46 bits in both modes and on
+                                    every port, double errors on every port, framing
+                                    after a double error, discard ended by circuit mode
+``+test=main_reset``        pass    reset in mid-traffic, odd writes then reset, TIMEOUT
+                                    during reset, every counter made nonzero and read
+                                    after a clearing write or a reset, drain after reset
+``+test=ring_reset``        pass    reset in mid-traffic and while a frame leaves,
+                                    first frame after reset, every register kept
+``+test=ring``              pass    every node, fields, decode and command errors,
+                                    cut and long frames, hop counts above 7, per-port
+                                    registers of every port
+``+test=reconfig``          pass    ownership, teardown and drain, mode and route
+                                    changes in traffic, status snapshots
+``+test=arbitration``       pass    multicast deadlock cases, starvation bound,
+                                    stalled egress port, header losing its port
+``+test=random +seed=1``    pass    random configuration, traffic and back-pressure
+``+test=random +seed=2``    pass    as above
+``+test=test_mode``         pass    traffic and ring forwarding on ``scan_clk`` with
+                                    ``clk`` and ``ring_clk`` stopped, then back to
+                                    functional mode through both resets
+=========================== ======= ===================================================
 
-The eleven runs take about 25 s together in Verilator, against the sign-off
-bound of 40 s.
+The printed figures are 16.000 egress beats per cycle (goal 16.0) and a
+circuit latency of 8 cycles (limit 10). The twelve runs take about 40 s
+together in Verilator, at the sign-off bound, most of it in ring frames.
 
-3. Open checks
-==============
+3. Interpretations
+==================
 
-The checks below are not met or not run yet.
+The points below are not stated in the specification. The testbench applies
+the reading given here.
 
-* Mutants. The sign-off draw caught 18 of 30 mutants over all modules (at
-  least 85% is required) and 15 of 20 in control logic. The survivors show
-  that the bench checks route-table writes, single-bit correction and
-  counters on a few ports only, never runs in test mode, and never saturates
-  a counter. The item is listed in ``signoff/pending``.
-* Coverage of lines and branches has not been measured.
-* Simulation of the synthesized and routed netlists, the scan shift
-  simulation and the four-state simulation of the control outputs after
-  reset have not been run.
-* The source that pauses in the middle of a packet while a header at the
+* A packet whose header has a double error is counted in ``DISCARD_BEATS``
+  with all its beats, the header included.
+* A packet-mode beat with a double error is delivered with TLAST set, and its
+  data is not compared.
+* A header that matches an entry with ``DEST`` 0 is counted in
+  ``CORE_DISCARDS``, not in ``ROUTE_MISS``.
+* A write to a read-only register may return ``DONE`` or ``DECODE``, but it
+  must not change the register.
+* Decode and command errors return exactly the one status bit.
+* The first frame after a ring reset starts two ``ring_clk`` cycles after the
+  fourth high sample of ``ring_rst_n``, so the node has seen the strobe low.
+
+4. Open Items
+=============
+
+The checks below are missing or weaker than asked.
+
+* Mutants. The sign-off draw catches too few of the mutants over all modules
+  (the figure is in ``signoff/pending``). The survivors are a unicast request
+  of one core input, the single-bit correction of one position on one port,
+  one bit value of the error-injection compare, the SRAM write clock and the
+  ring clock mux, which the test-mode run now reaches.
+* Only 32 of the 512 route-table entries are read back over the ring, two
+  per port, to keep within the run-time bound. Every entry is written and hit
+  by a lookup.
+* The runs are at the 40 s bound of the sign-off bench, so a new check must
+  replace ring traffic rather than add to it.
+* Coverage of lines and branches has not been measured. The synthesized and
+  routed netlists, the scan shift and the four-state control outputs after
+  reset have not been simulated.
+* Beats that may have passed a configuration change made in traffic are
+  optional in the scoreboard. If such a beat is lost, it is not reported.
+  Counters of the affected ports are not compared after such a change.
+* The deadlock and starvation bound is a fixed wait (300 cycles in
+  ``arbitration``, 4,000 in ``random``) for a header whose egress ports are
+  all ready. It does not follow draining under back-pressure.
+* A source that pauses in the middle of a packet while the header at the
   pointer needs its egress port (the stall rule of the Interface
-  Specification, section 5.3) is not checked by ``ssw_tb``. It was simulated
-  only in a unit bench of the core that is not kept in the repository.
+  Specification, section 5.3) is not driven by any run.
+* Snapshot checks cover grant exclusivity and circuit-owned ports only.
+  ``STATUS_ID`` is compared only after reset.
+* ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only
+  when traffic is quiet.
+* In test mode a register access over the ring can end with ``TIMEOUT`` and
+  still be applied (Interface Specification, section 3.1). The test-mode run
+  sends only frames that pass through.

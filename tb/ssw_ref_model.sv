@@ -7,6 +7,10 @@ class ssw_ref_model;
   localparam int ENTRIES   = ssw_pkg::ROUTE_ENTRIES;
   localparam int ROUTE_END = 8'h80 + 4 * ENTRIES;
 
+  // Beat sequence numbers are multiplied by an odd constant, modulo 2^23
+  localparam logic [22:0] SEQ_SCRAMBLE   = 23'h2D_5A93;
+  localparam logic [22:0] SEQ_UNSCRAMBLE = 23'h71_D39B;
+
   // ==========================================================================
   // Expected beat
   // ==========================================================================
@@ -129,7 +133,9 @@ class ssw_ref_model;
   endfunction
 
   function string beat_text(logic [31:0] data, logic last);
-    return $sformatf("data=%08h (port %0d seq %0d) last=%0b", data, data[31:28], data[27:5], last);
+    logic [22:0] number;
+    number = data[27:5] * SEQ_UNSCRAMBLE;
+    return $sformatf("data=%08h (port %0d seq %0d) last=%0b", data, data[31:28] ^ {4{data[5]}}, number, last);
   endfunction
 
   // ==========================================================================

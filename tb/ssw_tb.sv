@@ -34,17 +34,31 @@ module ssw_tb;
   logic [27:0]  scan_in;
   logic [27:0]  scan_out;
 
+  // The bench follows scan_clk in both domains while test_mode is set
+  bit           clocks_stopped;
+  logic         bench_clk;
+  logic         bench_ring_clk;
+
+  assign bench_clk = test_mode ? scan_clk : clk;
+  assign bench_ring_clk = test_mode ? scan_clk : ring_clk;
+
   initial begin
     period_ns = 0.9375;
     if ($value$plusargs("period_ns=%f", period_ns))
       $display("clk period %0.4f ns", period_ns);
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = clocks_stopped ? 1'b0 : ~clk;
+    end
   end
 
   initial begin
     ring_clk = 0;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever begin
+      #2.5;
+      ring_clk = clocks_stopped ? 1'b0 : ~ring_clk;
+    end
   end
 
   initial begin
@@ -77,7 +91,7 @@ module ssw_tb;
   );
 
   ssw_tb_ring ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (bench_ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
@@ -95,6 +109,8 @@ module ssw_tb;
   localparam int HOP_ROOT = 1;
   localparam int HOP_CORE = 4;
   localparam int HOP_EXIT = 7;
+
+  localparam int ENTRIES  = ssw_pkg::ROUTE_ENTRIES;
 
   // Ring status values
   localparam int ST_DONE      = 8'h01;
@@ -174,14 +190,16 @@ module ssw_tb;
   endfunction
 
   // ==========================================================================
-  // Beat data: port in bits 31:28, sequence in 27:5, stream ID in 4:0
+  // Beat data: port in bits 31:28, inverted on odd beats so that every data
+  // bit toggles on every port, a scrambled sequence number in 27:5 (its
+  // bit 5 is the sequence's bit 0) and the stream ID in 4:0
   // ==========================================================================
 
   function automatic logic [31:0] make_data(int port, logic [4:0] low);
-    logic [31:0] data;
-    data = {port[3:0], sequence_number[port][22:0], low};
+    logic [22:0] scrambled;
+    scrambled = 23'(sequence_number[port]) * ssw_ref_model::SEQ_SCRAMBLE;
     sequence_number[port]++;
-    return data;
+    return {port[3:0] ^ {4{scrambled[0]}}, scrambled, low};
   endfunction
 
   function automatic void queue_packet(int port, logic [4:0] sid, int length);
@@ -223,7 +241,7 @@ module ssw_tb;
   // Everything runs on the falling edge: outputs are stable, and the inputs
   // set here are what the design samples at the coming rising edge, whose
   // handshakes are therefore known now.
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     logic [15:0] ready_now;
     logic [15:0] valid_out;
     logic [15:0] source_mask;
@@ -352,7 +370,7 @@ module ssw_tb;
   // ==========================================================================
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge bench_clk);
   endtask
 
   function automatic bit port_idle(int port);
@@ -363,7 +381,7 @@ module ssw_tb;
     int waited;
     waited = 0;
     while (!port_idle(port) && waited < bound) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       waited++;
     end
     if (!port_idle(port))
@@ -532,7 +550,7 @@ module ssw_tb;
     bound = 20 * (access_list.size() + 8) * 6;
     waited = 0;
     while (!ring.returned(last_index) && waited < bound) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       waited++;
     end
     while (access_list.size() > 0) begin
@@ -637,7 +655,7 @@ module ssw_tb;
   // target node, not when the status returns, because traffic can see a new
   // value about 130 ns before the frame leaves ring_out. Reads are predicted
   // at the same point, so later writes in the same batch do not leak in.
-  always @(negedge ring_clk) begin
+  always @(negedge bench_ring_clk) begin
     for (int k = 0; k < access_list.size(); k++) begin
       access_t     access;
       logic [31:0] value;
@@ -735,17 +753,17 @@ module ssw_tb;
   endtask
 
   task automatic ring_reset(int cycles);
-    @(posedge ring_clk);
+    @(posedge bench_ring_clk);
     #1;
     ring_rst_n = 0;
-    repeat (cycles) @(posedge ring_clk);
+    repeat (cycles) @(posedge bench_ring_clk);
     #1;
     ring_rst_n = 1;
   endtask
 
   task automatic wait_ring_reset_over();
     while (ring.reset_acting || ring.reset_high_run < 5)
-      @(posedge ring_clk);
+      @(posedge bench_ring_clk);
   endtask
 
   // ==========================================================================
@@ -973,6 +991,9 @@ module ssw_tb;
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1);
     ring_settle();
+    check_route_tables();
+    check_reservations();
+    check_circuits_after_packets();
   endtask
 
   // ==========================================================================
@@ -1085,6 +1106,114 @@ module ssw_tb;
     post_port_reads(13, 1);
     post_port_reads(1, 1);
     ring_settle();
+    ecc_sweep();
+  endtask
+
+  // ==========================================================================
+  // Error sweep on every port
+  // ==========================================================================
+
+  logic [32:0]  staged [16][$];
+
+  // Beats are staged aside while ports are idle, then released in steps
+  function automatic void stage_all(int length);
+    for (int p = 0; p < 16; p++) begin
+      if (model.mode_cfg[p])
+        queue_packet(p, 5'h09, length);
+      else
+        queue_beats(p, length, 1);
+      while (send_queue[p].size() > 0)
+        staged[p].push_back(send_queue[p].pop_front());
+    end
+  endfunction
+
+  task automatic release_all(int count);
+    for (int p = 0; p < 16; p++)
+      for (int k = 0; k < count && staged[p].size() > 0; k++)
+        send_queue[p].push_back(staged[p].pop_front());
+    wait_all_idle(500);
+  endtask
+
+  // Single errors cover bits 0 to 45 in each mode, then bit 45 on every port
+  function automatic int single_bit(int port, int round);
+    int slot;
+    slot = 8 * round + port / 2;
+    if (round == 6 || slot == 45)
+      return 45;
+    if (slot > 45)
+      return (7 * port) % 32;
+    return slot;
+  endfunction
+
+  task automatic inject_all(int round, bit double);
+    for (int p = 0; p < 16; p++)
+      if (double)
+        post_inject(p, (3 * p + round) % 46, 1, (3 * p + round + 17) % 46, 1);
+      else
+        post_inject(p, single_bit(p, round), 1, 0, 0);
+    ring_settle();
+  endtask
+
+  task automatic ecc_sweep();
+    // Even ports in packet mode and odd ports in circuit mode
+    for (int p = 0; p < 16; p++) begin
+      if (p % 2 == 0) begin
+        post_circuit(p, 0, 0);
+        post_route(p, 0, 1, 5'h00, 5'h00, 16'(1 << p));
+        post_mode(p, 1);
+      end else begin
+        post_mode(p, 0);
+        post_circuit(p, 1, p);
+      end
+    end
+    ring_settle();
+
+    // Single errors on the header, a body beat and the last beat in turn
+    for (int round = 0; round < 7; round++) begin
+      stage_all(3);
+      release_all(round % 3);
+      inject_all(round, 0);
+      release_all(3);
+    end
+
+    // Double errors on circuit beats and on headers, then clean packets
+    stage_all(3);
+    inject_all(0, 1);
+    release_all(3);
+    stage_all(2);
+    release_all(2);
+
+    // Every port in packet mode
+    for (int p = 1; p < 16; p += 2) begin
+      post_circuit(p, 0, 0);
+      post_route(p, 0, 1, 5'h00, 5'h00, 16'(1 << p));
+      post_mode(p, 1);
+    end
+    ring_settle();
+
+    // Double error on a body beat: the discard ends with the clean last beat
+    stage_all(5);
+    release_all(1);
+    inject_all(1, 1);
+    release_all(4);
+    stage_all(3);
+    release_all(3);
+
+    // Double errors on a body beat and on the last beat: the clean header ends it
+    stage_all(5);
+    release_all(1);
+    inject_all(2, 1);
+    release_all(3);
+    inject_all(3, 1);
+    release_all(1);
+    stage_all(3);
+    release_all(3);
+    quiesce(1000);
+    for (int p = 0; p < 16; p++)
+      for (int kind = ssw_ref_model::CNT_SEC; kind <= ssw_ref_model::CNT_DISCARD; kind++)
+        if (kind != ssw_ref_model::CNT_ROUTE_MISS)
+          post_counter(kind, p, 0, 0);
+    ring_settle();
   endtask
 
   // ==========================================================================
@@ -1159,6 +1288,7 @@ module ssw_tb;
       post_circuit(i, 1, 15 - i);
     ring_settle();
     quiesce(2000);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1187,10 +1317,10 @@ module ssw_tb;
     received_before = ring.received.size();
     cut_index = ring.post(8'd8, 8'h02, 16'h0004, 32'hD00D_0008, 9, 3);
     while (ring_out_frame !== 1'b1)
-      @(posedge ring_clk);
+      @(posedge bench_ring_clk);
     #1;
     ring_rst_n = 0;
-    repeat (12) @(posedge ring_clk);
+    repeat (12) @(posedge bench_ring_clk);
     #1;
     ring_rst_n = 1;
     wait_cycles(200);
@@ -1213,7 +1343,7 @@ module ssw_tb;
       traffic_on[i] = 1;
     ring_reset(10);
     while (ring.reset_high_run < 5)
-      @(posedge ring_clk);
+      @(posedge bench_ring_clk);
     #1;
     ring.realign();
     post_write(HOP_ROOT, 16'h0004, 32'hCAFE_1001);
@@ -1375,6 +1505,7 @@ module ssw_tb;
     reg_read(HOP_ROOT, 16'h0000, value);
     if (value != 32'h5353_5701)
       model.fail($sformatf("root ID %08h", value));
+    check_port_registers();
   endtask
 
   // ==========================================================================
@@ -1785,6 +1916,345 @@ module ssw_tb;
   endtask
 
   // ==========================================================================
+  // Register, counter and route-table sweeps
+  // ==========================================================================
+
+  function automatic logic [15:0] rotate_left(logic [15:0] value, int shift);
+    logic [31:0] doubled;
+    doubled = {value, value} << (shift % 16);
+    return doubled[31:16];
+  endfunction
+
+  // One, two or six egress ports, distinct within a port
+  function automatic logic [15:0] route_dest(int port, int entry);
+    int shift;
+    shift = (port + entry) % 16;
+    if (entry < 16)
+      return rotate_left(16'h0001, shift);
+    if (entry < 24)
+      return rotate_left(16'h0081, shift);
+    return rotate_left(16'h0C31, shift);
+  endfunction
+
+  // Counter kinds in the model's order
+  function automatic void post_counter(int kind, int port, bit write, logic [31:0] data);
+    int          hop;
+    logic [15:0] address;
+    hop = port_hop(port);
+    address = port_address(port, 8'h10 + 8'(4 * kind));
+    if (kind == ssw_ref_model::CNT_CORE_DISCARDS || kind == ssw_ref_model::CNT_DRAIN) begin
+      hop = HOP_CORE;
+      address = ((kind == ssw_ref_model::CNT_DRAIN) ? 16'h0240 : 16'h0200) + 16'(4 * port);
+    end else if (kind == ssw_ref_model::CNT_EGRESS) begin
+      hop = HOP_EXIT;
+      address = 16'h0100 + 16'(4 * port);
+    end
+    if (write)
+      post_write(hop, address, data);
+    else
+      post_read(hop, address, 1);
+  endfunction
+
+  // A write that lands on another port leaves its own port at the old value
+  task automatic check_port_registers();
+    for (int p = 0; p < 16; p++) begin
+      post_mode(p, 1);
+      post_write(port_hop(p), port_address(p, 8'h08),
+                 {17'd0, p[0], 6'(4 * p + 1), 1'b0, !p[0], 6'(63 - 3 * p)});
+    end
+    for (int p = 0; p < 16; p++) begin
+      post_read(port_hop(p), port_address(p, 8'h00), 1);
+      post_read(port_hop(p), port_address(p, 8'h08), 1);
+    end
+    ring_settle();
+  endtask
+
+  // Circuit beats wait while no egress port selects them, and packet mode
+  // drains them
+  task automatic hold_and_drain(bit after_reset);
+    if (!after_reset) begin
+      for (int o = 0; o < 16; o++)
+        post_circuit(o, 0, 0);
+      for (int p = 0; p < 16; p++)
+        post_mode(p, 0);
+      ring_settle();
+    end
+    for (int p = 0; p < 16; p++)
+      queue_stream(p, 3);
+    wait_all_idle(500);
+    wait_cycles(40);
+    if (after_reset) begin
+      for (int p = 0; p < 16; p++)
+        post_counter(ssw_ref_model::CNT_DRAIN, p, 0, 0);
+      ring_settle();
+    end
+    for (int p = 0; p < 16; p++)
+      post_mode(p, 1);
+    ring_settle();
+    wait_cycles(40);
+    if (after_reset) begin
+      for (int p = 0; p < 16; p++)
+        post_counter(ssw_ref_model::CNT_DRAIN, p, 0, 0);
+      ring_settle();
+    end
+  endtask
+
+  // Every counter of every port above zero
+  task automatic exercise_counters();
+    hold_and_drain(0);
+
+    // Route misses, a corrected and a double error, with empty tables
+    for (int p = 0; p < 16; p++)
+      queue_packet(p, 5'(p), 2);
+    wait_all_idle(500);
+    for (int p = 0; p < 16; p++)
+      post_inject(p, (5 * p) % 46, 1, 0, 0);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      queue_packet(p, 5'(p), 1);
+    wait_all_idle(500);
+    for (int p = 0; p < 16; p++)
+      post_inject(p, (5 * p + 1) % 46, 1, (5 * p + 20) % 46, 1);
+    ring_settle();
+    for (int p = 0; p < 16; p++) begin
+      queue_packet(p, 5'(p), 2);
+      queue_packet(p, 5'(p), 1);
+    end
+    wait_all_idle(500);
+
+    // Core discards while every egress port is a circuit, then egress beats
+    for (int p = 0; p < 16; p++)
+      post_route(p, 0, 1, 5'h00, 5'h00, 16'(1 << ((p + 5) % 16)));
+    for (int o = 0; o < 16; o++)
+      post_circuit(o, 1, o);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      queue_packet(p, 5'(p), 2);
+    wait_all_idle(500);
+    wait_cycles(40);
+    for (int o = 0; o < 16; o++)
+      post_circuit(o, 0, 0);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      queue_packet(p, 5'(p), 2);
+    quiesce(2000);
+    for (int p = 0; p < 16; p++)
+      for (int kind = 0; kind < 8; kind++)
+        if (model.counter[kind][p] == 0)
+          model.fail($sformatf("counter %0d of port %0d was not exercised", kind, p));
+  endtask
+
+  // Half the counters cleared by a write, the other half by a main reset
+  task automatic check_counters();
+    exercise_counters();
+    for (int p = 0; p < 16; p++)
+      for (int kind = 0; kind < 8; kind++)
+        if ((p + kind) % 2 == 0)
+          post_counter(kind, p, 1, 32'(p * 8 + kind));
+    for (int p = 0; p < 16; p++)
+      for (int kind = 0; kind < 8; kind++)
+        post_counter(kind, p, 0, 0);
+    ring_settle();
+
+    main_reset(10);
+    for (int p = 0; p < 16; p++)
+      for (int kind = 0; kind < 8; kind++)
+        if ((p + kind) % 2 == 1)
+          post_counter(kind, p, 0, 0);
+    ring_settle();
+
+    // No PORT_CTRL write here, so the ports keep the mode that reset gave
+    hold_and_drain(1);
+  endtask
+
+  // Stream IDs that reach the lone-mask entries 23 to 31 of a port
+  function automatic bit mask_entry_sid(logic [4:0] base, logic [4:0] sid);
+    for (int b = 0; b < 5; b++)
+      if (sid == (base ^ 5'(1 << b)) || (b < 4 && sid == (base ^ 5'(1 << b) ^ 5'h10)))
+        return 1;
+    return 0;
+  endfunction
+
+  // Entries 0 to 22 match one ID exactly. Entries 23 to 27 clear one mask
+  // bit around the port's base ID, and 28 to 31 set one, so that every
+  // entry is the lowest match of exactly one stream ID.
+  task automatic check_route_tables();
+    for (int p = 0; p < 16; p++) begin
+      logic [4:0] base;
+      int         entry;
+      base = 5'(7 * p + 3);
+      entry = 0;
+      post_mode(p, 1);
+      for (int sid = 0; sid < 32; sid++)
+        if (!mask_entry_sid(base, 5'(sid))) begin
+          post_route(p, entry, 1, 5'(sid), 5'h1F, route_dest(p, entry));
+          entry++;
+        end
+      for (int b = 0; b < 5; b++)
+        post_route(p, 23 + b, 1, base, 5'h1F ^ 5'(1 << b), route_dest(p, 23 + b));
+      for (int b = 0; b < 4; b++)
+        post_route(p, 28 + b, 1, ~base, 5'(1 << b), route_dest(p, 28 + b));
+    end
+    for (int p = 0; p < 16; p++)
+      for (int k = 0; k < 2; k++)
+        post_read(port_hop(p), port_address(p, 8'h80 + 8'(4 * ((p + 16 * k) % ENTRIES))), 1);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      for (int k = 0; k < 32; k++)
+        queue_packet(p, 5'((k + 3 * p) % 32), 1 + k % 3);
+    quiesce(4000);
+  endtask
+
+  // Each input in turn holds the pointer with a multicast to egress ports
+  // 4 to 7, one of them busy. Unicast headers to free egress ports must
+  // start at once, and one to the reserved port must wait for the multicast.
+  function automatic int busy_port(int waiter);
+    return 4 + (waiter + 1) % 4;
+  endfunction
+
+  function automatic int reserved_port(int waiter);
+    return 4 + (waiter + 2) % 4;
+  endfunction
+
+  function automatic int free_target(int port);
+    return (port % 12 < 4) ? port % 12 : port % 12 + 4;
+  endfunction
+
+  task automatic check_reservations();
+    int          free_wait;
+    int          holder;
+    int          blocked;
+    int          waited;
+    logic [15:0] used;
+
+    // Stream IDs 0 free target, 1 multicast, 2 busy port, 3 reserved port
+    for (int p = 0; p < 16; p++) begin
+      post_route(p, 0, 1, 5'h00, 5'h1F, 16'(1 << free_target(p)));
+      post_route(p, 1, 1, 5'h01, 5'h1F, 16'(1 << busy_port(p)) | 16'(1 << reserved_port(p)));
+      post_route(p, 2, 1, 5'h02, 5'h1F, 16'(1 << busy_port((p + 11) % 16)));
+      post_route(p, 3, 1, 5'h03, 5'h1F, 16'(1 << reserved_port((p + 7) % 16)));
+    end
+    ring_settle();
+
+    // Reference wait with every egress port idle
+    model.max_header_wait = 0;
+    for (int p = 0; p < 12; p++)
+      queue_packet(p, 5'h00, 1);
+    quiesce(500);
+    free_wait = model.max_header_wait;
+
+    for (int waiter = 0; waiter < 16; waiter++) begin
+      holder = (waiter + 5) % 16;
+      blocked = (waiter + 9) % 16;
+      queue_packet(holder, 5'h02, 80);
+      wait_cycles(20);
+      queue_packet(waiter, 5'h01, 2);
+      wait_cycles(20);
+      model.max_header_wait = 0;
+      used = 0;
+      for (int p = 0; p < 16; p++)
+        if (p != holder && p != waiter && p != blocked && !used[free_target(p)]) begin
+          used[free_target(p)] = 1;
+          queue_packet(p, 5'h00, 1);
+        end
+      queue_packet(blocked, 5'h03, 1);
+      wait_cycles(free_wait + 20);
+
+      if (model.pending_from(waiter, reserved_port(waiter)) == 0)
+        model.fail($sformatf("multicast of ingress %0d left while egress %0d was held", waiter,
+                             busy_port(waiter)));
+      for (int p = 0; p < 16; p++)
+        if (used[free_target(p)] && p != holder && p != waiter && p != blocked &&
+            model.pending_from(p, free_target(p)) > 0)
+          model.fail($sformatf("unicast from ingress %0d to free egress %0d waited beside the multicast of ingress %0d",
+                               p, free_target(p), waiter));
+      if (model.max_header_wait > free_wait)
+        model.fail($sformatf("unicast headers waited %0d cycles beside the multicast of ingress %0d, %0d when alone",
+                             model.max_header_wait, waiter, free_wait));
+
+      // The reserved port carries the multicast first
+      waited = 0;
+      while (model.pending_from(waiter, reserved_port(waiter)) > 0 && waited < 300) begin
+        if (model.pending_from(blocked, reserved_port(waiter)) == 0) begin
+          model.fail($sformatf("unicast from ingress %0d took egress %0d reserved by ingress %0d",
+                               blocked, reserved_port(waiter), waiter));
+          break;
+        end
+        wait_cycles(1);
+        waited++;
+      end
+      quiesce(500);
+    end
+    $display("reservations: unicast headers started within %0d cycles beside every held multicast", free_wait);
+  endtask
+
+  // Ports back from packet mode: circuit beats reach their circuit outputs alone
+  task automatic check_circuits_after_packets();
+    for (int p = 0; p < 16; p++)
+      post_mode(p, 0);
+    for (int o = 0; o < 16; o++)
+      post_circuit(o, 1, (5 * o + 3) % 16);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      queue_stream(p, 12);
+    quiesce(2000);
+  endtask
+
+  // Both domains on scan_clk, then back to the functional clocks
+  task automatic check_test_mode();
+
+    clocks_stopped = 1;
+    #20ns;
+    @(negedge scan_clk);
+    test_mode = 1;
+    wait_cycles(4);
+    for (int p = 0; p < 16; p++)
+      queue_stream(p, 6);
+    quiesce(500);
+
+    // Register accesses need the main clock at its own rate, so only frames
+    // for the switches beyond this one are sent on the scan clock
+    void'(ring_post(8, 8'h02, 16'h0004, 32'h5C4E_0001, ST_NONE, 1));
+    void'(ring_post(9, 8'h01, 16'h0000, 32'h0, ST_NONE, 1));
+    void'(ring_post(11, 8'h02, 16'h003C, 32'h0000_0013, ST_NONE, 1));
+    void'(ring_post(14, 8'h01, 16'h0104, 32'h0, ST_NONE, 1));
+    ring_settle();
+    queue_stream(3, 4);
+    queue_stream(7, 4);
+    quiesce(500);
+
+    @(negedge scan_clk);
+    test_mode = 0;
+    clocks_stopped = 0;
+    reset_request = 1;
+    ring_reset(12);
+    reset_request = 0;
+    wait_ring_reset_over();
+    wait_cycles(20);
+    ring.realign();
+    for (int o = 0; o < 16; o++)
+      post_circuit(o, 1, 15 - o);
+    post_read(HOP_ROOT, 16'h0004, 1);
+    ring_settle();
+    for (int p = 0; p < 16; p++)
+      queue_stream(p, 10);
+    quiesce(1000);
+  endtask
+
+  // ==========================================================================
+  // Run: test_mode
+  // ==========================================================================
+
+  task automatic run_test_mode();
+    for (int o = 0; o < 16; o++)
+      post_circuit(o, 1, (o < 8) ? o : o - 8);
+    ring_settle();
+    queue_stream(2, 10);
+    quiesce(1000);
+    check_test_mode();
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -1878,7 +2348,7 @@ module ssw_tb;
     join_none
 
     // Both resets together at the start
-    repeat (12) @(posedge ring_clk);
+    repeat (12) @(posedge bench_ring_clk);
     reset_request = 0;
     #1;
     ring_rst_n = 1;
@@ -1900,6 +2370,7 @@ module ssw_tb;
       "reconfig":    run_reconfig();
       "arbitration": run_arbitration();
       "random":      run_random();
+      "test_mode":   run_test_mode();
       default:       model.fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
