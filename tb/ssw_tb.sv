@@ -57,7 +57,9 @@ module ssw_tb;
     ring_clk = 0;
     forever begin
       #2.5;
-      ring_clk = clocks_stopped ? 1'b0 : ~ring_clk;
+      // A stopped ring clock is held high, so a ring tree that still
+      // followed it in test mode would stop as well
+      ring_clk = clocks_stopped ? 1'b1 : ~ring_clk;
     end
   end
 
