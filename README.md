@@ -33,6 +33,7 @@ run record.
 |---|---|---|---|
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
+| Mutants caught | at least 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | sign-off mutants run at the top |
 | Setup at SS after placement, slice | within about 47 ps of 937.5 ps | -15.8 ps | `slice_placed_0d54332`, `runs/placed_timing.rst` |
 | Setup at SS after placement, core | within about 47 ps of 937.5 ps | +8.8 ps | `core_head_register`, `runs/placed_timing.rst` |
 | Setup at SS after placement, top | within about 47 ps of 937.5 ps | +15.8 ps | `top_placed_0d54332`, `runs/placed_timing.rst` |
@@ -51,7 +52,9 @@ they are estimates. The placement figures were made from the RTL at commit
 `0d54332`. The slice's worst paths are the 32-entry route lookup, which still
 closes in one station at this stage.
 
-Open items are listed in `signoff/pending`, with their figures.
+The sign-off runs made so far (lock, design description, testbench, mutants
+and the early checks of constraints and taps) pass, so `signoff/pending` lists
+nothing yet. The checks that need a routed layout have not been run.
 
 ## Documents
 
