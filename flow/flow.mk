@@ -49,7 +49,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
 .PHONY: $(addprefix netlist-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
-    $(addprefix place-,$(FLOW_LEVELS)) $(addprefix abstract-,$(PARTITIONS)) \
+    $(addprefix place-,$(FLOW_LEVELS)) $(addprefix layout-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) $(addprefix views-,$(PARTITIONS)) $(addprefix abstract-,$(PARTITIONS)) \
     $(addprefix check-,$(FLOW_LEVELS)) $(addprefix picture-,$(FLOW_LEVELS)) \
     $(addprefix defs-,$(FLOW_LEVELS)) $(addprefix timing-,$(FLOW_LEVELS)) \
     $(addprefix congestion-,$(FLOW_LEVELS)) $(addprefix place-checks-,$(FLOW_LEVELS)) ci-place
@@ -88,7 +88,7 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: netlist-%
 # DEF copies of the saved stages, for pictures and the early sign-off run
 define export_defs
 	@for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan \
-	    3_3_place_gp 3_4_place_resized 3_place; do \
+	    3_3_place_gp 3_4_place_resized 3_place 4_cts 5_route 6_final; do \
 	    test -f $(call flow_results,$(1))/$$stage.odb || continue; \
 	    FLOW_ODB=$(call flow_results,$(1))/$$stage.odb FLOW_DEF=$(call flow_results,$(1))/$$stage.def \
 	    $(call pnr_script,1,$(FLOW_ROOT)/flow/scripts/export_def.tcl,$(call flow_logs,$(1))/export_$$stage.log) \
@@ -111,11 +111,22 @@ $(addprefix place-,$(PARTITIONS)): place-%: netlist-%
 	$(call export_defs,$*)
 	$(call check_floorplan,$*,3_place)
 
-place-ssw_top: netlist-ssw_top abstract-ssw_slice abstract-ssw_core
+place-ssw_top: netlist-ssw_top
 	$(if $(FROM),$(call flow_make,ssw_top) clean_$(FROM))
 	$(call flow_make,ssw_top) place
 	$(call export_defs,ssw_top)
 	$(call check_floorplan,ssw_top,3_place)
+
+# Clock tree, routing and GDS
+$(addprefix layout-,$(PARTITIONS)): layout-%: netlist-%
+	$(if $(FROM),$(call flow_make,$*) clean_$(FROM))
+	$(call flow_make,$*) finish
+	$(call export_defs,$*)
+
+layout-ssw_top: netlist-ssw_top
+	$(if $(FROM),$(call flow_make,ssw_top) clean_$(FROM))
+	$(call flow_make,ssw_top) finish
+	$(call export_defs,ssw_top)
 
 $(addprefix defs-,$(FLOW_LEVELS)): defs-%:
 	$(call export_defs,$*)
@@ -130,12 +141,46 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	@mkdir -p $(call abstract_dir,$*)
 	@for view in lef slow fast; do \
 	    FLOW_ODB=$(call flow_results,$*)/3_place.odb FLOW_VIEW=$$view DESIGN_NAME=$* \
-	    FLOW_SDC=$(call flow_results,$*)/1_2_yosys.sdc FLOW_OUT=$(call abstract_dir,$*) \
+	    FLOW_SDC=$(call flow_results,$*)/1_2_yosys.sdc FLOW_SPEF= FLOW_OUT=$(call abstract_dir,$*) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_script,4,$(FLOW_ROOT)/flow/scripts/abstract.tcl,$(call abstract_dir,$*)/$$view.log) \
 	        || { echo "error: $* $$view view failed ($(call abstract_dir,$*)/$$view.log)" >&2; exit 1; }; \
 	done
 	@ls -l $(call abstract_dir,$*)
+
+# ----------------------------------------------------------------------------
+# Hand-off: final layout, netlist, parasitics and views
+# ----------------------------------------------------------------------------
+
+final_dir = $(abspath $(BUILD))/$(1)/final
+views_dir = $(abspath $(BUILD))/$(1)/views
+view_libs = $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS),$(call views_dir,$(p))/$(p)_slow.lib))
+
+$(addprefix final-,$(FLOW_LEVELS)): final-%:
+	@test -f $(call flow_results,$*)/6_final.odb || { echo "error: no finished layout of $*" >&2; exit 1; }
+	@mkdir -p $(call final_dir,$*)
+	cp $(call flow_results,$*)/6_final.def $(call final_dir,$*)/$*.def
+	cp $(call flow_results,$*)/6_final.gds $(call final_dir,$*)/$*.gds
+	cp $(call flow_results,$*)/6_final.sdc $(call final_dir,$*)/$*.sdc
+	FLOW_ODB=$(call flow_results,$*)/6_final.odb FLOW_OUT=$(call final_dir,$*) DESIGN_NAME=$* \
+	    FLOW_VIEW_LIBS="$(call view_libs,$*)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,4,$(FLOW_ROOT)/flow/scripts/final_export.tcl,$(call final_dir,$*)/export.log) \
+	    || { tail -5 $(call final_dir,$*)/export.log >&2; exit 1; }
+	@ls -l $(call final_dir,$*)
+
+# Each corner's timing view is written in a session of its own, so that
+# one corner's clock-to-output doesn't leak into another view. The views
+# come from the partition's own SDC, without its driving cells.
+$(addprefix views-,$(PARTITIONS)): views-%: final-%
+	@mkdir -p $(call views_dir,$*)
+	@for view in lef slow typical fast; do \
+	    FLOW_ODB=$(call flow_results,$*)/6_final.odb FLOW_VIEW=$$view DESIGN_NAME=$* \
+	    FLOW_SDC=$(call flow_sdc,$*) FLOW_SPEF=$(call final_dir,$*)/$*.spef \
+	    FLOW_OUT=$(call views_dir,$*) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_script,4,$(FLOW_ROOT)/flow/scripts/abstract.tcl,$(call views_dir,$*)/$$view.log) \
+	        || { echo "error: $* $$view view failed ($(call views_dir,$*)/$$view.log)" >&2; exit 1; }; \
+	done
+	@ls -l $(call views_dir,$*)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -151,7 +196,7 @@ $(addprefix check-,$(FLOW_LEVELS)): check-%:
 # Before the clock tree, hold is read with ideal clocks.
 TIMING_STAGE ?= 3_place
 TIMING_PATHS ?= 20
-timing_views = $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_$(2).lib))
+timing_views = $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS),$(call views_dir,$(p))/$(p)_$(2).lib))
 
 $(addprefix timing-,$(FLOW_LEVELS)): timing-%:
 	@test -f $(call flow_results,$*)/$(TIMING_STAGE).odb || { echo "error: no $(TIMING_STAGE).odb for $*" >&2; exit 1; }
@@ -179,15 +224,19 @@ PICTURE_PIXELS_ssw_slice := 130000
 PICTURE_PIXELS_ssw_core  := 110000
 PICTURE_PIXELS_ssw_top   := 400000
 
-picture_lefs = $(CELL_LEFS) $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef))
+picture_lefs = $(CELL_LEFS) $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS),$(call views_dir,$(p))/$(p).lef))
+
+# PICTURE_STAGE=6_final draws the routed layout
+PICTURE_STAGE ?= 3_place
+picture_name = $(if $(filter 3_place,$(PICTURE_STAGE)),placed,$(if $(filter 6_final,$(PICTURE_STAGE)),routed,$(PICTURE_STAGE)))
 
 $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
-	@test -f $(call flow_results,$*)/3_place.def || { echo "error: no placed DEF for $*" >&2; exit 1; }
-	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(call picture_lefs,$*)" FLOW_DEF=$(call flow_results,$*)/3_place.def \
-	    FLOW_PNG=$(FLOW_ROOT)/runs/$*_placed.png FLOW_PIXELS=$(PICTURE_PIXELS_$*) \
+	@test -f $(call flow_results,$*)/$(PICTURE_STAGE).def || { echo "error: no $(PICTURE_STAGE) DEF for $*" >&2; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(call picture_lefs,$*)" FLOW_DEF=$(call flow_results,$*)/$(PICTURE_STAGE).def \
+	    FLOW_PNG=$(FLOW_ROOT)/runs/$*_$(picture_name).png FLOW_PIXELS=$(PICTURE_PIXELS_$*) \
 	    openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/picture.tcl > $(call flow_logs,$*)/picture.log 2>&1 \
 	    || { tail -5 $(call flow_logs,$*)/picture.log >&2; exit 1; }
-	@ls -l $(FLOW_ROOT)/runs/$*_placed.png
+	@ls -l $(FLOW_ROOT)/runs/$*_$(picture_name).png
 
 # ----------------------------------------------------------------------------
 # CI: the core through global placement

@@ -430,6 +430,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
             $tie disconnect
         }
         odb::dbNet_destroy $old_net
+    } elseif {$old_net ne "NULL"} {
+        # Synthesis may share the tie net with other constant inputs. It
+        # keeps the port's name, which would read as a second driver of
+        # the port in a flat netlist, so it is renamed.
+        $old_net rename "scan_tie_net_[dict get $chain index]"
     }
     if {$tie ne "NULL"} {
         set tie_inst [$tie getInst]

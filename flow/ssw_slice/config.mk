@@ -62,3 +62,18 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair runs in the post-tree hook, after the SDC is read again on the
+# built tree. Skew is bounded because registers on port paths must stay
+# within 30 ps of the mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ARGS               = -max_skew 30
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+

@@ -14,8 +14,8 @@ include $(dir $(DESIGN_CONFIG))../outline.mk
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-# Partitions come in as the LEF and Liberty views of their placed layouts.
-ABSTRACTS = $(foreach block,ssw_slice ssw_core,$(FLOW_BUILD)/$(block)/flow/abstract/$(block))
+# Partitions come in as the LEF, Liberty and GDS of their finished layouts
+ABSTRACTS = $(foreach block,ssw_slice ssw_core,$(FLOW_BUILD)/$(block)/views/$(block))
 
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
@@ -23,6 +23,8 @@ export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(ABSTRACTS))
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ABSTRACTS))
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ABSTRACTS))
+export ADDITIONAL_GDS  = $(foreach block,ssw_slice ssw_core,$(FLOW_BUILD)/$(block)/final/$(block).gds)
+export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
 # Run
@@ -66,3 +68,22 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 # buffers drift up to 23 um from their pins, so they are packed at 0.8.
 export PLACE_DENSITY         = 0.80
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The partitions' views carry their insertion delays, which the tree
+# balances against the top's own registers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ARGS               = -max_skew 30
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
