@@ -83,6 +83,11 @@ help:
 	@echo "make bench [BENCH_RUNS=...]  run the testbench in the simulator"
 	@echo "make bench-verilator         the same runs in Verilator"
 	@echo "make lint                    lint the RTL"
+	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
+	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
+	@echo "make views-PARTITION         LEF and slow, typical and fast Liberty of a partition"
+	@echo "make measure-LEVEL           utilization, SLVT share, clock skew, channels at the top"
+	@echo "make measure                 every level, then the whole block"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -165,6 +170,7 @@ $(addprefix lint-,$(LEVELS)): lint-%: $(RTL_FILES) $(LINT_DIR)/cells.vlt
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include mk/measure.mk
 
 # Equivalence of a level after global placement, with its scan flops and
 # chains in place
