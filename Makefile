@@ -88,6 +88,9 @@ help:
 	@echo "make views-PARTITION         LEF and slow, typical and fast Liberty of a partition"
 	@echo "make measure-LEVEL           utilization, SLVT share, clock skew, channels at the top"
 	@echo "make measure                 every level, then the whole block"
+	@echo "make scan-shift-LEVEL        shift every chain of a layout netlist (SCAN_STAGE=6_final)"
+	@echo "make xcheck-LEVEL            control outputs known after reset, netlist and RTL"
+	@echo "make flat-timing             all levels timed as one, func and shift, SS and FF"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -171,6 +174,8 @@ $(addprefix lint-,$(LEVELS)): lint-%: $(RTL_FILES) $(LINT_DIR)/cells.vlt
 
 -include flow/flow.mk
 -include mk/measure.mk
+include mk/gatesim.mk
+include mk/flat.mk
 
 # Equivalence of a level after global placement, with its scan flops and
 # chains in place

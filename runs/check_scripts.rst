@@ -132,3 +132,10 @@ per-level skew limit was not met on good layouts either (the core at SS, the
 top in shift mode), so that item is also seen to fail on real input. The
 channel limit of 12 um was not crossed on its own, because any move of a
 partition first shows as a gap off the floorplan.
+
+5. Other Records
+================
+
+The scan shift and reset checks on bad inputs are recorded in
+``runs/scan_checks.rst``, and the flat timing session in
+``runs/flat_checks.rst``.
