@@ -61,8 +61,9 @@ set_load 10 $shift_outputs
 # arrival, with the same hold split at the boundary.
 #
 # The top passes each scan_in through a lockup latch at its west edge, which
-# opens only in the low half of scan_clk. Nothing reaches these pins before
-# 5.0 ns, so their minimum delay is half the period.
+# opens only in the low half of scan_clk. The latch is clocked at the root
+# of the top's tree, ahead of this partition's own insertion delay, so the
+# minimum delay is taken 1.0 ns short of half the period.
 source /opt/signoff/sdc.tcl
 
 set scan_edge [at_mean_arrival scan_clk]
@@ -73,4 +74,4 @@ set_output_delay {*}$scan_edge -max 7000 $shift_outputs
 set_output_delay {*}$scan_edge -min -32  $shift_outputs
 
 set_input_delay  {*}$scan_edge -max 7000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$scan_edge -min 5000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_edge -min 4000 [get_ports {scan_in[*]}]

@@ -118,7 +118,9 @@ ready, every ingress port that feeds it alone sustains one beat per cycle.
 When an egress port is not ready, the beats for it are buffered, and
 ``s_axis_tready`` of the ports feeding it falls once their FIFOs are full.
 Beats are never dropped for lack of room. ``m_axis_tvalid``, once high, stays
-high with the same data until the beat is taken.
+high with the same data until the beat is taken. ``m_axis_tlast`` is low
+whenever ``m_axis_tvalid`` is low, so it is known from reset on, while
+``m_axis_tdata`` is unknown until the first beat leaves the port.
 
 4.3 Port modes
 --------------

@@ -915,8 +915,9 @@ In ``shift`` all top ports have 2.0 ns each way, with a minimum of 0. Each
 ``scan_in`` passes a DLLx1 lockup latch at the west edge, clocked near the root
 of the scan tree. Only the short paths from the pins to these latches then need
 hold delay, and the long routes to the slices and the core have half a shift
-period of hold margin. A partition's shift constraints therefore give its
-``scan_in`` pins a minimum input delay of 5.0 ns and a maximum of 7.0 ns, which
+period of hold margin. The latches open ahead of the partitions' own clock
+insertion (up to about 0.5 ns), so a partition's shift constraints give its
+``scan_in`` pins a minimum input delay of 4.0 ns and a maximum of 7.0 ns, which
 leaves 3.0 ns inside. The ``scan_out`` routes go straight to the pins and have
 5.0 ns between the partition's 3.0 ns and the 2.0 ns outside. The 2.0 ns budget
 thus leaves ample room at 10 ns and mainly limits the chip's test wiring.
@@ -1149,7 +1150,8 @@ in a checkerboard, and the grid is aligned with the slice columns. The pitch
 equals the array's column pitch, so all switches of the row and the columns
 above them see the same feed, wherever it stands in the row. The checkerboard
 gives each net two points in each row of bumps and one in each column. The
-points are listed below, each moved to the nearest M9 strap of its net.
+bump centres are listed below. For the drop analysis each is moved along x
+to the centre line of the nearest M9 strap of its net (at most 11.6 um).
 
 ======= ===================================================================
 Net     Points (x, y in um)

@@ -30,6 +30,7 @@ flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 flow_logs    = $(call flow_work,$(1))/logs/asap7/$(1)/base
 flow_netlist = $(abspath $(SYNTH_ROOT))/$(1)/synth/$(1).v
 flow_sdc     = $(abspath $(or $(SDC_$(1)),constraints/$(1).$(SDC_MODE).sdc))
+shift_sdc    = $(abspath constraints/$(1).shift.sdc)
 abstract_dir = $(call flow_work,$(1))/abstract
 
 # The stock flow's stages depend on each other in ways its makefile doesn't
@@ -67,6 +68,7 @@ $(addprefix netlist-,$(FLOW_LEVELS)): netlist-%:
 	@test -f $(call flow_sdc,$*) || { echo "error: no constraints $(call flow_sdc,$*)" >&2; exit 1; }
 	@if ! cmp -s $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v \
 	    || ! cmp -s $(call flow_sdc,$*) $(call flow_results,$*)/1_2_yosys.sdc \
+	    || ! cmp -s $(call shift_sdc,$*) $(call flow_results,$*)/shift.sdc \
 	    || ! cat $(call flow_settings,$*) | cmp -s - $(call flow_results,$*)/settings.mk; then \
 	    echo "flow: new netlist, constraints or settings for $*, results cleared"; \
 	    rm -rf $(call flow_work,$*)/results $(call flow_work,$*)/logs \
@@ -74,6 +76,7 @@ $(addprefix netlist-,$(FLOW_LEVELS)): netlist-%:
 	    mkdir -p $(call flow_results,$*); \
 	    cp -p $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v; \
 	    cp -p $(call flow_sdc,$*) $(call flow_results,$*)/1_2_yosys.sdc; \
+	    cp -p $(call shift_sdc,$*) $(call flow_results,$*)/shift.sdc; \
 	    cat $(call flow_settings,$*) > $(call flow_results,$*)/settings.mk; \
 	fi
 

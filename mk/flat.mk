@@ -57,19 +57,21 @@ FLAT_DERATE_SDCS_shift ?= constraints/ssw_slice.shift.sdc constraints/ssw_core.s
 # As the partitions' constraints set them: input and output delays of 70%
 # of the period from the mean clock arrival, minimum input delay 10 ps and
 # minimum output delay -32 ps, clock uncertainty 28 ps setup and 8 ps hold.
-# In shift, scan_in may not change before half the period.
+# In shift, scan_in comes from the top's entry lockup latches and may not
+# change before 4.0 ns.
 FLAT_BUDGET_SHARE             ?= 0.70
 FLAT_BUDGET_SETUP_UNCERTAINTY ?= 28
 FLAT_BUDGET_HOLD_UNCERTAINTY  ?= 8
 FLAT_BUDGET_INPUT_MIN         ?= 10
 FLAT_BUDGET_OUTPUT_MIN        ?= -32
-FLAT_HALF_PERIOD_INPUTS_func  ?=
-FLAT_HALF_PERIOD_INPUTS_shift ?= scan_in*
+FLAT_LATCHED_INPUTS_func      ?=
+FLAT_LATCHED_INPUTS_shift     ?= scan_in*
+FLAT_LATCHED_INPUT_MIN        ?= 4000
 
 flat_budget = share $(FLAT_BUDGET_SHARE) \
     setup_uncertainty $(FLAT_BUDGET_SETUP_UNCERTAINTY) hold_uncertainty $(FLAT_BUDGET_HOLD_UNCERTAINTY) \
     input_min $(FLAT_BUDGET_INPUT_MIN) output_min $(FLAT_BUDGET_OUTPUT_MIN) \
-    half_period_inputs {$(FLAT_HALF_PERIOD_INPUTS_$(1))}
+    latched_inputs {$(FLAT_LATCHED_INPUTS_$(1))} latched_input_min $(FLAT_LATCHED_INPUT_MIN)
 
 # ----------------------------------------------------------------------------
 # Targets

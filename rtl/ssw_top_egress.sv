@@ -36,9 +36,12 @@ module ssw_top_egress
   logic               push;
   logic               out_load;
   logic               out_clk;
+  logic               out_last;
   beat_t              head_beat;
 
+  // The last flag is gated like tvalid, so it is never unknown after reset
   assign m_axis_tvalid = out_valid & rst_n;
+  assign m_axis_tlast = out_last & m_axis_tvalid;
   assign transfer = m_axis_tvalid & m_axis_tready;
   assign out_free = ~out_valid | m_axis_tready;
   assign queue_empty = (count == 3'd0);
@@ -67,10 +70,10 @@ module ssw_top_egress
 
   always_ff @(posedge out_clk) begin
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= head_beat;
+      {out_last, m_axis_tdata} <= head_beat;
     end
     else begin
-      {m_axis_tlast, m_axis_tdata} <= {egr_last, egr_data};
+      {out_last, m_axis_tdata} <= {egr_last, egr_data};
     end
   end
 

@@ -206,7 +206,8 @@ set setup_uncertainty  [dict get $budget setup_uncertainty]
 set hold_uncertainty   [dict get $budget hold_uncertainty]
 set input_min          [dict get $budget input_min]
 set output_min         [dict get $budget output_min]
-set half_period_inputs [dict get $budget half_period_inputs]
+set latched_inputs [dict get $budget latched_inputs]
+set latched_input_min [dict get $budget latched_input_min]
 
 # Mean arrival of a clock at the partition's own registers, midway between
 # early and late, as the constraints' helper takes it. Macros and clock
@@ -261,7 +262,7 @@ proc pin_time {pin kind side} {
 # the partition, and an input's limit is the required time at its loads
 # inside, so the wire of a boundary net is left to the top's route.
 proc port_budget {pin instance check} {
-    global share setup_uncertainty hold_uncertainty input_min output_min half_period_inputs
+    global share setup_uncertainty hold_uncertainty input_min output_min latched_inputs latched_input_min
     set side [dict get {setup max hold min} $check]
     set slack [get_property $pin slack_$side]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
@@ -302,9 +303,9 @@ proc port_budget {pin instance check} {
         return [list [expr {$share * $period}] [tcl::mathfunc::min {*}$limits]]
     }
     set arrival $input_min
-    foreach pattern $half_period_inputs {
+    foreach pattern $latched_inputs {
         if {[string match $pattern [get_property $pin name]]} {
-            set arrival [expr {$period / 2.0}]
+            set arrival $latched_input_min
         }
     }
     return [list $arrival [tcl::mathfunc::max {*}$limits]]

@@ -33,8 +33,8 @@ sdc  = ["constraints/ssw_slice.shift.sdc"]
 # Both delays are 70% of the period from the mean clock arrival. The minimum
 # delays keep boundary hold inside the partitions: 40 ps from the clock to an
 # output pin (-32 ps plus the hold uncertainty) and 10 ps at an input. In
-# shift, scan_in comes through a lockup latch at the top's west edge and so
-# arrives no earlier than half the period.
+# shift, scan_in comes through a lockup latch at the top's west edge, clocked
+# at the root of the top's tree, and so arrives no earlier than 4.0 ns.
 
 [[timing.port]]
 name      = ["ring_*"]
@@ -55,7 +55,7 @@ load_ff   = 10
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [5.0, 7.0]
+input_ns  = [4.0, 7.0]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

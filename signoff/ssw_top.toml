@@ -48,6 +48,17 @@ gds  = "build/ssw_core/final/ssw_core.gds"
 lib  = { slow = "build/ssw_core/views/ssw_core_slow.lib", typical = "build/ssw_core/views/ssw_core_typical.lib", fast = "build/ssw_core/views/ssw_core_fast.lib" }
 
 # ============================================================================
+# Power feed
+# ============================================================================
+
+# Bump feed model of the design specification (section 11.3): each point is
+# moved along x to the centre line of the nearest M9 strap of its net.
+
+[power]
+sources.VDD = [["M9", 30.16, 35.5], ["M9", 181.36, 35.5], ["M9", 116.56, 106.5], ["M9", 246.16, 106.5]]
+sources.VSS = [["M9", 114.16, 35.5], ["M9", 243.76, 35.5], ["M9", 27.76, 106.5], ["M9", 178.96, 106.5]]
+
+# ============================================================================
 # Scan
 # ============================================================================
 
@@ -59,8 +70,8 @@ reason = "scan flops and chains are put in after the floorplan, and the RTL ties
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches enter and leave the ring-domain scan segment"
+names  = ["scan_lockup_*", "scan_entry_lockup_*"]
+reason = "DLLx1 lockup latches enter and leave the ring-domain scan segment, and one stands behind each scan_in pin"
 
 # ============================================================================
 # Clock crossings

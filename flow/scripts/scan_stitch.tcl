@@ -49,6 +49,30 @@ proc chain_entry {bterm} {
     return NULL
 }
 
+# Inputs under case analysis get no port buffer from the flow, so a scan
+# input that meets logic directly gets one here. Returns the net behind it.
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    set sinks [sinks_of $net]
+    if {[llength $sinks] == 1 && [is_buffer [[lindex $sinks 0] getInst]]} {
+        return [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
+    }
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_port_buffer"]
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $inner
+}
+
 # A scan output is free while a tie cell drives it, maybe through port
 # buffers. Returns the sink (a buffer input or the port itself), the tie pin
 # that drives it, and whether the sink is the port.
@@ -391,6 +415,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 
     set net [dict get $chain entry]
+    set entry_port [$block findBTerm "scan_in\[[dict get $chain index]\]"]
+    if {[$net getBTerms] ne ""} {
+        set net [port_buffered $entry_port]
+    }
     set length 0
     for {set i 0} {$i < [llength $order]} {incr i} {
         set inst [lindex $order $i]
@@ -450,6 +478,52 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
     lappend report [format "scan: chain %2d  scan_in\[%d\] -> %5d cells (%d ring) -> scan_out\[%d\]" \
         $k [dict get $chain index] $length [llength $ring_segment] [dict get $chain index]]
+}
+
+# ----------------------------------------------------------------------------
+# Entry lockups of the top
+# ----------------------------------------------------------------------------
+
+# Each scan_in of the top passes a lockup latch beside the partition pin or
+# scan cell that it feeds, on that cell's clock. The latch opens half a shift
+# period after the edge, so the partition sees no change before then. In
+# func the latch passes the held 0 of scan_in, but the timer can't carry a
+# constant through it, and a latch at the west edge left a half-cycle path
+# of 400 ps across the die.
+set entry_lockups 0
+if {[$block findInst u_slice0] ne "NULL"} {
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set net [port_buffered $bterm]
+        set sinks [sinks_of $net]
+        if {[llength $sinks] == 0} {
+            utl::error FLW 932 "scan_in\[$index\] reaches no scan cell or partition"
+        }
+        set first [[lindex $sinks 0] getInst]
+        set clock_pin [$first findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set clock_pin [$first findITerm clk]
+        }
+        set master [$db findMaster DLLx1_ASAP7_75t_R]
+        set latch [odb::dbInst_create $block $master "scan_entry_lockup_$index"]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [$clock_pin getNet]
+        set latched [odb::dbNet_create $block "scan_entry_$index"]
+        [$latch findITerm Q] connect $latched
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $latched
+        }
+        set box [[lindex $sinks 0] getBBox]
+        $latch setLocation [$box xMin] [$box yMin]
+        $latch setPlacementStatus PLACED
+        incr entry_lockups
+    }
+}
+if {$entry_lockups > 0} {
+    lappend report "scan: $entry_lockups entry lockup latches on the top's scan_in pins"
 }
 
 global_connect

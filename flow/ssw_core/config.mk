@@ -60,11 +60,13 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Repair runs in the post-tree hook, after the SDC is read again on the
 # built tree. Skew is bounded because registers on port paths must stay
-# within 30 ps of the mean arrival.
+# within 30 ps of the mean arrival. The core's input paths from its
+# south edge ended 5 ps short with no setup margin, and 15 ps of hold
+# margin took 6,900 buffers, so the margins are 10 ps each.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ARGS               = -max_skew 30
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
 

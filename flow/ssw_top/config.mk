@@ -74,11 +74,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # The partitions' views carry their insertion delays, which the tree
-# balances against the top's own registers.
+# balances against the top's own registers. With 30 ps of skew allowed the
+# core's registers came 34 ps after the slices', against the 20 ps that the
+# levels may differ, so the top takes a tighter bound.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
-export CTS_ARGS               = -max_skew 30
+export CTS_ARGS               = -max_skew 15
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 
