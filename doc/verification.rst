@@ -42,46 +42,77 @@ The checks below run in every run.
 =======
 
 The runs are selected by plusargs and listed below, with their results on the
-RTL of this commit and their run times in the sign-off bench (Verilator).
+RTL of this commit and the simulated time at which each one ends.
 
-=========================== ======= ===================================================
-Plusargs                    Result  Coverage
-=========================== ======= ===================================================
-``+test=workload``          pass    half circuit and half packet, one-to-one, full load,
-                                    ``FIGURE egress_beats_per_cycle``
-``+test=latency``           pass    circuit beats from all 16 ports under three mappings,
-                                    ``FIGURE circuit_latency_cycles``
-``+test=packets``           pass    unicast, multicast, masks, misses, DEST 0, merge,
-                                    back-to-back, changing and exchanged outputs, every
-                                    route entry of every port hit once, unicast beside a
-                                    reserved port, ports back to circuit mode
-``+test=ecc``               pass    single errors at all 46 bits in both modes and on
-                                    every port, double errors on every port, framing
-                                    after a double error, discard ended by circuit mode
-``+test=main_reset``        pass    reset in mid-traffic, odd writes then reset, TIMEOUT
-                                    during reset, every counter made nonzero and read
-                                    after a clearing write or a reset, drain after reset
-``+test=ring_reset``        pass    reset in mid-traffic and while a frame leaves,
-                                    first frame after reset, every register kept
-``+test=ring``              pass    every node, fields, decode and command errors,
-                                    cut and long frames, hop counts above 7, per-port
-                                    registers of every port
-``+test=reconfig``          pass    ownership, teardown and drain, mode and route
-                                    changes in traffic, status snapshots
-``+test=arbitration``       pass    multicast deadlock cases, starvation bound,
-                                    stalled egress port, header losing its port
-``+test=random +seed=1``    pass    random configuration, traffic and back-pressure
-``+test=random +seed=2``    pass    as above
-``+test=test_mode``         pass    traffic and ring forwarding on ``scan_clk`` with
-                                    ``clk`` and ``ring_clk`` stopped, then back to
-                                    functional mode through both resets
-=========================== ======= ===================================================
+=========================== ======= ====== ===================================================
+Plusargs                    Result  Time   Stimulus
+                                    (us)
+=========================== ======= ====== ===================================================
+``+test=workload``          pass    16     half circuit and half packet, one-to-one, full load,
+                                           ``FIGURE egress_beats_per_cycle``
+``+test=latency``           pass    4      circuit beats from all 16 ports under three mappings,
+                                           ``FIGURE circuit_latency_cycles``
+``+test=packets``           pass    70     unicast, multicast, masks, misses, DEST 0, merge,
+                                           back-to-back, changing and exchanged outputs, every
+                                           route entry of every port hit once, unicast beside a
+                                           reserved port, ports back to circuit mode
+``+test=ecc``               pass    34     single errors at all 46 bits in both modes and on
+                                           every port, double errors on every port, framing
+                                           after a double error, discard ended by circuit mode
+``+test=main_reset``        pass    66     reset in mid-traffic, odd writes then reset, TIMEOUT
+                                           during reset, every counter made nonzero and read
+                                           after a clearing write or a reset, drain after reset
+``+test=ring_reset``        pass    38     reset in mid-traffic and while a frame leaves,
+                                           first frame after reset, every register kept
+``+test=ring``              pass    30     every node, fields, decode and command errors,
+                                           cut and long frames, hop counts above 7, per-port
+                                           registers of every port
+``+test=reconfig``          pass    27     ownership, teardown and drain, mode and route
+                                           changes in traffic, status snapshots
+``+test=arbitration``       pass    18     multicast deadlock cases, starvation bound, egress
+                                           port stalled by its consumer and by a paused source,
+                                           header losing its port
+``+test=random +seed=1``    pass    17     random configuration, traffic and back-pressure
+``+test=random +seed=2``    pass    18     as above
+``+test=test_mode``         pass    5      traffic and ring forwarding on ``scan_clk`` with
+                                           ``clk`` and ``ring_clk`` stopped, then back to
+                                           functional mode through both resets
+=========================== ======= ====== ===================================================
 
 The printed figures are 16.000 egress beats per cycle (goal 16.0) and a
-circuit latency of 8 cycles (limit 10). The twelve runs take about 40 s
-together in Verilator, at the sign-off bound, most of it in ring frames.
+circuit latency of 8 cycles (limit 10). In the sign-off bench the twelve runs
+took between 27 s and 35 s of wall time together, depending on the load of
+the machine, against a bound of 40 s. Most of that time is spent in ring
+frames.
 
-3. Interpretations
+3. Coverage
+===========
+
+Line and branch coverage is measured by the sign-off coverage check over all
+twelve runs, in Verilator. The slice and core configurations run the same top
+testbench and count only their own modules, and the top counts its whole
+hierarchy. The instances of a module are counted as one, so a branch that is
+taken on one port counts for all sixteen. The bar is 90% of lines and 90% of
+branches at every level.
+
+The figures measured on the RTL of this commit are listed below.
+
+====== ================== ==================== ============================
+Level  Lines              Branches             Branches, watchdog excluded
+====== ================== ==================== ============================
+slice  100% (334 of 334)  100% (127 of 127)    100% (127 of 127)
+core   100% (426 of 426)  99.5% (184 of 185)   100% (183 of 183)
+top    100% (730 of 730)  99.7% (295 of 296)   100% (294 of 294)
+====== ================== ==================== ============================
+
+The one branch that no run takes is in the simulation watchdog of
+``ssw_core_input``, which counts the cycles that a header waits while none of
+its egress ports is stalled. The arm that holds the count at its bound of
+1,024 cycles is reached only when assertion ``a_wait_bound`` fails, so a
+passing run never takes it. Its line, with both arms, is excluded from the
+core and top figures for that reason.
+
+4. Interpretations
 ==================
 
 The points below are not stated in the specification. The testbench applies
@@ -99,7 +130,7 @@ the reading given here.
 * The first frame after a ring reset starts two ``ring_clk`` cycles after the
   fourth high sample of ``ring_rst_n``, so the node has seen the strobe low.
 
-4. Open Items
+5. Open Items
 =============
 
 The checks below are missing or weaker than asked.
@@ -112,9 +143,10 @@ The checks below are missing or weaker than asked.
 * Only 32 of the 512 route-table entries are read back over the ring, two
   per port, to keep within the run-time bound. Every entry is written and hit
   by a lookup.
-* The runs are at the 40 s bound of the sign-off bench, so a new check must
-  replace ring traffic rather than add to it.
-* Coverage of lines and branches has not been measured. The synthesized and
+* The runs use up to 35 s of the 40 s bound of the sign-off bench, so a new
+  check should replace ring traffic rather than add to it.
+* Coverage is measured on lines and branches only. Toggles, conditions and
+  the ports on which a branch is taken are not counted. The synthesized and
   routed netlists, the scan shift and the four-state control outputs after
   reset have not been simulated.
 * Beats that may have passed a configuration change made in traffic are
@@ -123,9 +155,9 @@ The checks below are missing or weaker than asked.
 * The deadlock and starvation bound is a fixed wait (300 cycles in
   ``arbitration``, 4,000 in ``random``) for a header whose egress ports are
   all ready. It does not follow draining under back-pressure.
-* A source that pauses in the middle of a packet while the header at the
-  pointer needs its egress port (the stall rule of the Interface
-  Specification, section 5.3) is not driven by any run.
+* A source that pauses in the middle of a packet (the stall rule of the
+  Interface Specification, section 5.3) is checked only with pauses far
+  longer than 16 cycles, so the threshold itself is not checked.
 * Snapshot checks cover grant exclusivity and circuit-owned ports only.
   ``STATUS_ID`` is compared only after reset.
 * ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only

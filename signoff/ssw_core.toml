@@ -118,3 +118,12 @@ reason = "access held in the ring domain and captured on the rising synchronized
 scheme = "qualified"
 from   = ["u_ring_node.reply_data*", "u_ring_node.reply_error*"]
 reason = "reply held in the main domain and read once the synchronized acknowledge is seen"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "ssw_core_input"
+text   = ["else if (wait_cycles != 11'(WAIT_BOUND))"]
+reason = "the simulation watchdog of a waiting header stops at its bound only when assertion a_wait_bound fails, so no passing run takes that arm"

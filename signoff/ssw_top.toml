@@ -110,3 +110,12 @@ scheme = "qualified"
 from   = ["u_ring_root.reply_data*", "u_ring_root.reply_error*",
           "u_ring_exit.reply_data*", "u_ring_exit.reply_error*"]
 reason = "reply held in the main domain and read once the synchronized acknowledge is seen"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "ssw_core_input"
+text   = ["else if (wait_cycles != 11'(WAIT_BOUND))"]
+reason = "the simulation watchdog of a waiting header stops at its bound only when assertion a_wait_bound fails, so no passing run takes that arm"

@@ -1809,6 +1809,28 @@ module ssw_tb;
     ready_pct[9] = 100;
     quiesce(2000);
 
+    // The same with egress 9 held by a packet whose source has paused
+    post_route(9, 0, 1, 5'h00, 5'h00, 16'h0200);
+    ring_settle();
+    open_packet(11, 5'h00);
+    wait_port_idle(11, 200);
+    queue_packet(9, 5'h00, 2);
+    wait_cycles(40);
+    model.wait_outputs = 16'hFDFF;
+    model.wait_start = edge_index;
+    model.wait_check_on = 1;
+    for (int k = 0; k < 4; k++)
+      queue_packet(13, 5'h00, 1 + random_below(5));
+    wait_port_idle(13, 600);
+    wait_cycles(400);
+    if (model.pending_from(13, 2) + model.pending_from(13, 3) > 0)
+      model.fail("multicast to ready egress 2 and 3 did not pass egress 9 held by a paused source");
+    if (model.pending_from(9, 9) == 0)
+      model.fail("the header from ingress 9 did not wait for egress 9, so no paused source was tested");
+    model.wait_check_on = 0;
+    close_packet(11);
+    quiesce(2000);
+
     // A header whose only egress port becomes a circuit is dropped
     post_mode(8, 0);
     post_route(7, 0, 1, 5'h00, 5'h00, 16'h0100);
