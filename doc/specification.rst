@@ -958,16 +958,18 @@ estimates are given beside them.
 =================== ===================== ============== ================ ==========================================
 Region              Size                  First estimate Lower-left       Contents
 =================== ===================== ============== ================ ==========================================
-die                 329.940 x 164.970     284 x 142      0, 0             whole block
-slice ``k``         78.084 x 85.590       67 x 72        2.160 + 82.512k  ingress ports ``4k`` to ``4k+3``
-channel             325.620 x 11.994      284 x 12       2.160, 87.750    slice-to-core routes
-core                265.572 x 52.110      200 x 35       32.400, 99.744   switch core, centred above the slices
-west region         30.240 x 52.110       42 x 35        2.160, 99.744    ring root, clock muxes, reset synchronizers
-east region         29.808 x 52.110       42 x 35        297.972, 99.744  ring exit
-egress strip        325.620 x 10.956      284 x 21       2.160, 151.854   16 egress buffers, lateral egress routes
+die                 329.940 x 168.210     284 x 142      0, 0             whole block
+port buffer strip   325.620 x 3.264       none           2.160, 2.160     buffers of the ingress inputs
+slice ``k``         78.084 x 85.590       67 x 72        see below        ingress ports ``4k`` to ``4k+3``
+channel             325.620 x 11.994      284 x 12       2.160, 91.014    slice-to-core routes
+core                265.572 x 52.110      200 x 35       32.400, 103.008  switch core, centred above the slices
+west region         30.240 x 52.110       42 x 35        2.160, 103.008   ring root, clock muxes, reset synchronizers
+east region         29.808 x 52.110       42 x 35        297.972, 103.008 ring exit
+egress strip        325.620 x 10.932      284 x 21       2.160, 155.118   16 egress buffers, lateral egress routes
 =================== ===================== ============== ================ ==========================================
 
-The four slices stand in a row along the south edge, 4.428 um apart, all in
+Slice ``k`` has its lower-left corner at (2.160 + 82.512k, 5.424). The four
+slices stand in a row along the south edge, 4.428 um apart, all in
 orientation R0, so one pin placement and one budget set serve all four copies.
 They repeat at 82.512 um, a multiple of 0.432 um, which is the common multiple
 of the 0.054 um site and the 0.048 um M4 and M5 track pitches, so a slice pin
@@ -1026,11 +1028,14 @@ core      39,362   10,649  6,174.6       776.3         0          13,115 um2
 top       10,135   4,154   1,790.2       302.8         0          3,949 um2
 ========= ======== ======= ============= ============= ========== ============
 
-The heights of the stack add up as follows: south margin 2.160 um, slice
-85.590 um, channel 11.994 um (the 12 um limit, snapped to the 0.048 um track
-grid), core 52.110 um, egress strip 10.956 um and north margin 2.160 um, which
-is 164.970 um, half the die width. The slice width was raised in site steps
-until this stack fitted. The top's own cells fill the strip and the end regions
+The heights of the stack add up as follows: south margin 2.160 um, port
+buffer strip 3.264 um, slice 85.590 um, channel 11.994 um (the 12 um limit,
+snapped to the 0.048 um track grid), core 52.110 um, egress strip 10.932 um
+and north margin 2.160 um, which is 168.210 um. The slice width was raised in
+site steps until the stack fitted in half the die width. The port buffer
+strip was added after the first routed pass, because the 544 ingress inputs
+reached the slice pins with no buffer between, and its four rows leave the
+usual 2 um halo below the slices. The top's own cells fill the strip and the end regions
 to about 36%.
 
 10. Budgets

@@ -2,8 +2,9 @@
 # layout.tcl : partition arrangement of the top level
 # ============================================================================
 
-# Slices stand in a row along the south edge at SLICE_PITCH, all R0, and the
-# core is centred above them. Origins sit on 0.432 um in x and 0.048 um in y,
+# Slices stand in a row along the south edge at SLICE_PITCH, all R0, above
+# a strip of rows for the input port buffers, and the core is centred above
+# them. Origins sit on 0.432 um in x and 0.048 um in y,
 # the common multiples of the site and M4/M5 track pitches, so partition pins
 # land on the top's tracks.
 proc partition_placements {block} {
@@ -14,7 +15,7 @@ proc partition_placements {block} {
     set area [$block getCoreArea]
     set x [expr {round([ord::dbu_to_microns [$area xMin]] / 0.432) * 0.432}]
     set centre [expr {([ord::dbu_to_microns [$area xMin]] + [ord::dbu_to_microns [$area xMax]]) / 2.0}]
-    set y [expr {ceil([ord::dbu_to_microns [$area yMin]] / 0.048 - 1e-6) * 0.048}]
+    set y [expr {ceil(([ord::dbu_to_microns [$area yMin]] + $::env(PARTITION_SOUTH_Y)) / 0.048 - 1e-6) * 0.048}]
 
     set placements {}
     for {set k 0} {$k < 4} {incr k} {

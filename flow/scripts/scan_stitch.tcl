@@ -59,6 +59,10 @@ proc port_buffered {bterm} {
     }
     set block [ord::get_db_block]
     set name [string map {[ _ ] {}} [$bterm getName]]
+
+    # The router reads a net between a port and a partition pin as fixed.
+    # The buffer splits it, and repair may then work on the inner half.
+    $net setDoNotTouch 0
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_port_buffer"]
     set inner [odb::dbNet_create $block "${name}_buffered"]
     foreach sink $sinks {
@@ -524,6 +528,31 @@ if {[$block findInst u_slice0] ne "NULL"} {
 }
 if {$entry_lockups > 0} {
     lappend report "scan: $entry_lockups entry lockup latches on the top's scan_in pins"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers of the top
+# ----------------------------------------------------------------------------
+
+# The flow's port buffering passes over inputs that reach only partition
+# pins, and sign-off wants a buffer at every port that switches.
+if {[$block findInst u_slice0] ne "NULL"} {
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$bterm getName] in {clk ring_clk scan_clk} || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set sinks [sinks_of [$bterm getNet]]
+        if {[llength $sinks] == 1 && [is_buffer [[lindex $sinks 0] getInst]]} {
+            continue
+        }
+        port_buffered $bterm
+        incr port_buffers
+    }
+    lappend report "scan: $port_buffers input ports given a buffer"
 }
 
 global_connect

@@ -53,6 +53,10 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 # Rows stop 2.25 um short of each partition, so the 4.43 um channels
 # between slices keep no piece of row, and no end cap, at all.
 export PARTITION_CHANNEL_Y   = 12.0
+
+# The south strip holds four rows under the slices for the buffers of the
+# 544 ingress inputs, which would otherwise meet the slice pins directly.
+export PARTITION_SOUTH_Y     = 3.264
 export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2.25
