@@ -154,7 +154,7 @@ proc cone_ports {net levels} {
             continue
         }
         set inst [$iterm getInst]
-        set cost [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] ? 0 : 1}]
+        set cost [expr {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] ? 0 : 1}]
         foreach input [$inst getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
                 lappend ports {*}[cone_ports [$input getNet] [expr {$levels - $cost}]]
@@ -179,7 +179,7 @@ proc tree_root {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV|ICG)} $master -> kind]} {
+        if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master -> kind]} {
             set input [$inst findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]]
             lassign [tree_root [$input getNet]] name depth
             set found [list $name [expr {$kind eq "ICG" ? $depth : $depth + 1}]]

@@ -343,9 +343,11 @@ module ssw_tb;
         if (first_accept_edge[i] == 0)
           first_accept_edge[i] = edge_index;
       end
+    // The egress ports are defined only once the first main reset has
+    // acted, so beats seen before then come from the power-up state.
     source_mask = 0;
     for (int o = 0; o < 16; o++)
-      if (egress_hs[o]) begin
+      if (egress_hs[o] && reset_count > 0) begin
         int source;
         source = model.egress(o, m_axis_tdata[32*o +: 32], m_axis_tlast[o]);
         if (source >= 0)

@@ -28,12 +28,16 @@ if {$design ne "ssw_top"} {
     add_pdn_connect -grid core_grid -layers {M2 M5}
     add_pdn_connect -grid core_grid -layers {M5 M6}
 
-    # The SRAM supply pins run along M4, so the M5 straps that cross them
-    # take vias down to them.
+    # The SRAM supply pins run along M4. With only the core's M5 straps, one
+    # pair crossed each SRAM and the drop at its pins was 3.4%, so each SRAM
+    # gets M5 straps of its own at a fifth of the pitch, joined to the M4
+    # pins below and the M6 straps above.
     if {$design eq "ssw_slice"} {
         define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
             -cells fakeregfile_32x46 -halo {0 0 0 0}
+        add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
         add_pdn_connect -grid sram_grid -layers {M4 M5}
+        add_pdn_connect -grid sram_grid -layers {M5 M6}
     }
 }
 

@@ -74,7 +74,33 @@ proc port_buffered {bterm} {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+
+    # Timing repair takes out a buffer that no constraint needs, as it did
+    # on the scan inputs, so the port buffer is kept.
+    $buffer setDoNotTouch 1
     return $inner
+}
+
+# The same for an output that a partition pin drives directly
+proc port_driver_buffered {bterm} {
+    set net [$bterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_port_buffer"]
+    set inner [odb::dbNet_create $block "${name}_unbuffered"]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 }
 
 # A scan output is free while a tie cell drives it, maybe through port
@@ -534,11 +560,15 @@ if {$entry_lockups > 0} {
 # Port buffers of the top
 # ----------------------------------------------------------------------------
 
-# The flow's port buffering passes over inputs that reach only partition
+# The flow's port buffering passes over ports that meet only partition
 # pins, and sign-off wants a buffer at every port that switches.
 if {[$block findInst u_slice0] ne "NULL"} {
     set port_buffers 0
     foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            port_driver_buffered $bterm
+            continue
+        }
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
             continue
         }
