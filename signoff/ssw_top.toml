@@ -55,7 +55,7 @@ lib  = { slow = "build/ssw_core/views/ssw_core_slow.lib", typical = "build/ssw_c
 # moved along x to the centre line of the nearest M9 strap of its net.
 
 [power]
-sources.VDD = [["M9", 30.16, 35.5], ["M9", 181.36, 35.5], ["M9", 116.56, 106.5], ["M9", 246.16, 106.5]]
+sources.VDD = [["M9", 30.56, 35.5], ["M9", 181.76, 35.5], ["M9", 116.96, 106.5], ["M9", 246.56, 106.5]]
 sources.VSS = [["M9", 114.16, 35.5], ["M9", 243.76, 35.5], ["M9", 27.76, 106.5], ["M9", 178.96, 106.5]]
 
 # ============================================================================

@@ -46,7 +46,9 @@ if {$design ne "ssw_top"} {
 # ----------------------------------------------------------------------------
 
 # Via pitches of 0.078 um (M6 to M7) and 0.114 um (M8 to M9) keep the cuts
-# apart by the deck's spacing. Without them pdngen packs V6 at 34 nm.
+# apart by the deck's spacing. Without them pdngen packs V6 at 34 nm. M8
+# and M9 wires of 1 um and wider need 1 um to a parallel neighbour, so the
+# straps of the two nets stand 1.2 um apart.
 if {$design eq "ssw_top"} {
     define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -54,8 +56,8 @@ if {$design eq "ssw_top"} {
     add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
     add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
     add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core_grid -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
-    add_pdn_stripe -grid core_grid -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+    add_pdn_stripe -grid core_grid -layer M8 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 4.0
+    add_pdn_stripe -grid core_grid -layer M9 -width 1.6   -spacing 1.2   -pitch 21.6 -offset 4.0
     add_pdn_connect -grid core_grid -layers {M1 M2}
     add_pdn_connect -grid core_grid -layers {M2 M5}
     add_pdn_connect -grid core_grid -layers {M5 M6}
