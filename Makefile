@@ -91,6 +91,7 @@ help:
 	@echo "make scan-shift-LEVEL        shift every chain of a layout netlist (SCAN_STAGE=6_final)"
 	@echo "make xcheck-LEVEL            control outputs known after reset, netlist and RTL"
 	@echo "make flat-timing             all levels timed as one, func and shift, SS and FF"
+	@echo "make signoff                 every level to GDS, then sign-off and the project's checks"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -199,6 +200,46 @@ floorplan-% place-% cts-% route-% final-% eq-place-%:
 endif
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# make signoff builds every level from the RTL to GDS and views, runs the
+# whole sign-off of each level and the project's own checks, and fails at
+# the end if any of them failed. Every step runs, so one miss doesn't hide
+# the others. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_OUT     ?= $(BUILD)/signoff_runs
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RECORD  ?=
+
+.PHONY: signoff signoff-build signoff-runs
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-build:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout-ssw_slice layout-ssw_core
+	$(MAKE) --no-print-directory views-ssw_slice views-ssw_core
+	$(MAKE) --no-print-directory layout-ssw_top
+	$(MAKE) --no-print-directory final-ssw_top
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level \
+	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed="$$failed signoff-$$level"; \
+	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	for step in measure flat-timing scan-shift xcheck; do \
+	    $(MAKE) --no-print-directory $$step SCAN_STAGE=6_final > $(SIGNOFF_OUT)/$$step.log 2>&1 \
+	        && echo "$$step: pass" || { echo "$$step: FAIL ($(SIGNOFF_OUT)/$$step.log)"; failed="$$failed $$step"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -212,16 +253,19 @@ ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-mutants
 	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory eq-place-ssw_core
+	$(MAKE) --no-print-directory scan-shift-ssw_core SCAN_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory ci-early
 	@echo "ci: no step failed; the open items are listed in signoff/pending"
 
-# Lock, design description and testbench, judged at every level
+# Lock, design description, testbench and, since the RTL freeze, coverage,
+# judged at every level
 ci-function:
 	signoff lock
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage \
 	        --out $(CI_OUT)/function_$$level -j $(CI_THREADS) || exit 1; \
 	done
 
