@@ -64,9 +64,9 @@ sources.VSS = [["M9", 114.16, 35.5], ["M9", 243.76, 35.5], ["M9", 27.76, 106.5],
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*", "u_core/scan_in*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after the floorplan, and the RTL ties the top's own scan_out bits low"
+reason = "scan flops and chains are put in after the floorplan, the RTL ties the top's own scan_out bits low, and the partitions' scan_in pins are fed through the entry lockup latches"
 
 [[allow]]
 what   = "latch"

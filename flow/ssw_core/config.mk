@@ -70,3 +70,7 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# The shift mode is read again ahead of global routing, so that the repair
+# on routed wires keeps both modes too.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
+

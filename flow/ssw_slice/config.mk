@@ -77,3 +77,7 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 
+# The shift mode is read again ahead of global routing, so that the repair
+# on routed wires keeps both modes too.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
+
