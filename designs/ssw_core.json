@@ -23,6 +23,7 @@
       "rtl/ssw_slice*.sv",
       "rtl/ssw_sram_2p.sv",
       "rtl/ssw_clock_mux.sv",
+    "rtl/ssw_scan_lockup.sv",
       "rtl/ssw_top*.sv",
       "tb/ssw_ref_model.sv",
       "tb/ssw_tb_*.sv",

@@ -5,6 +5,7 @@
     "rtl/ssw_sync.sv",
     "rtl/ssw_clock_gate.sv",
     "rtl/ssw_clock_mux.sv",
+    "rtl/ssw_scan_lockup.sv",
     "rtl/ssw_sram_2p.sv",
     "rtl/ssw_ring_node.sv",
     "rtl/ssw_slice*.sv",

@@ -112,6 +112,18 @@ module ssw_top
   assign scan_out[TOP_SCAN_LSB +: TOP_CHAINS] = '0;
   assign scan_unused = ^scan_in[TOP_SCAN_LSB +: TOP_CHAINS];
 
+  // The partitions' chains enter through lockup latches on the main tree,
+  // so no partition sees a new scan bit before half a shift period
+  logic [TOP_SCAN_LSB-1:0] scan_entry;
+
+  for (genvar k = 0; k < TOP_SCAN_LSB; k++) begin : g_scan_entry
+    ssw_scan_lockup u_lockup (
+      .clk (main_clk),
+      .d   (scan_in[k]),
+      .q   (scan_entry[k])
+    );
+  end
+
   // ==========================================================================
   // Ring root, hop 1
   // ==========================================================================
@@ -178,7 +190,7 @@ module ssw_top
     .ring_out_frame  (ring_link_frame[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in         (scan_entry[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
@@ -204,7 +216,7 @@ module ssw_top
     .ring_out_frame  (ring_link_frame[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in         (scan_entry[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
@@ -234,7 +246,7 @@ module ssw_top
     .ring_out_frame  (ring_link_frame[4]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[CORE_SCAN_LSB +: CORE_CHAINS]),
+    .scan_in         (scan_entry[CORE_SCAN_LSB +: CORE_CHAINS]),
     .scan_out        (scan_out[CORE_SCAN_LSB +: CORE_CHAINS])
   );
 
@@ -264,7 +276,7 @@ module ssw_top
     .ring_out_frame  (ring_link_frame[5]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in         (scan_entry[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
@@ -290,7 +302,7 @@ module ssw_top
     .ring_out_frame  (ring_link_frame[6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_in         (scan_entry[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out        (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 

@@ -64,13 +64,13 @@ sources.VSS = [["M9", 114.16, 35.5], ["M9", 243.76, 35.5], ["M9", 27.76, 106.5],
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*", "u_core/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after the floorplan, the RTL ties the top's own scan_out bits low, and the partitions' scan_in pins are fed through the entry lockup latches"
+reason = "scan flops and chains are put in after the floorplan, and the RTL ties the top's own scan_out bits low"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*", "scan_entry_lockup_*"]
+names  = ["scan_lockup_*", "scan_entry_lockup_*", "g_scan_entry*"]
 reason = "DLLx1 lockup latches enter and leave the ring-domain scan segment, and one stands behind each scan_in pin"
 
 # ============================================================================

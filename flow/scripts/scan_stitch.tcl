@@ -515,7 +515,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # ----------------------------------------------------------------------------
 
 # Each scan_in of the top passes a lockup latch beside the partition pin or
-# scan cell that it feeds, on that cell's clock. The latch opens half a shift
+# scan cell that it feeds, on that cell's clock. The partitions' latches
+# stand in the RTL, so only the top's own chains get theirs here. The latch opens half a shift
 # period after the edge, so the partition sees no change before then. In
 # func the latch passes the held 0 of scan_in, but the timer can't carry a
 # constant through it, and a latch at the west edge left a half-cycle path
@@ -532,6 +533,9 @@ if {[$block findInst u_slice0] ne "NULL"} {
             utl::error FLW 932 "scan_in\[$index\] reaches no scan cell or partition"
         }
         set first [[lindex $sinks 0] getInst]
+        if {[string match DLL* [[$first getMaster] getName]]} {
+            continue
+        }
         set clock_pin [$first findITerm CLK]
         if {$clock_pin eq "NULL"} {
             set clock_pin [$first findITerm clk]
@@ -572,7 +576,7 @@ if {[$block findInst u_slice0] ne "NULL"} {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
             continue
         }
-        if {[$bterm getName] in {clk ring_clk scan_clk} || [$bterm getNet] eq "NULL"} {
+        if {[$bterm getNet] eq "NULL"} {
             continue
         }
         set sinks [sinks_of [$bterm getNet]]
