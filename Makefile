@@ -206,7 +206,9 @@ endif
 # make signoff builds every level from the RTL to GDS and views, runs the
 # whole sign-off of each level and the project's own checks, and fails at
 # the end if any of them failed. Every step runs, so one miss doesn't hide
-# the others. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# the others. SIGNOFF_RECORD=--record renews runs/signoff.csv. Each level's
+# run stays in build/signoff/LEVEL, where the top's run finds the verdicts
+# of its partitions, so the partitions run first.
 SIGNOFF_OUT     ?= $(BUILD)/signoff_runs
 SIGNOFF_THREADS ?= 8
 SIGNOFF_RECORD  ?=
@@ -228,7 +230,7 @@ signoff-runs:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$$level \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed="$$failed signoff-$$level"; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \

@@ -912,11 +912,14 @@ drives only its second stage. Clock gates take their test enable from
 ----------------
 
 In ``shift`` all top ports have 2.0 ns each way, with a minimum of 0. Each
-``scan_in`` passes a DLLx1 lockup latch at the west edge, clocked near the root
-of the scan tree. Only the short paths from the pins to these latches then need
-hold delay, and the long routes to the slices and the core have half a shift
-period of hold margin. The latches open ahead of the partitions' own clock
-insertion (up to about 0.5 ns), so a partition's shift constraints give its
+``scan_in`` passes a DLLx1 lockup latch on the main tree, placed beside the
+partition pin or scan cell that it feeds. The 24 latches of the partitions'
+chains stand in the top's RTL (``ssw_scan_lockup``), so that the synthesized
+and the routed netlists agree, and the flow adds the four of the top's own
+chains. A latch opens half a shift period after the edge, so the partitions
+see no new bit before then. It is clocked by the top's tree, ahead of the
+partitions' own clock insertion (up to about 0.5 ns), so a partition's shift
+constraints give its
 ``scan_in`` pins a minimum input delay of 4.0 ns and a maximum of 7.0 ns, which
 leaves 3.0 ns inside. The ``scan_out`` routes go straight to the pins and have
 5.0 ns between the partition's 3.0 ns and the 2.0 ns outside. The 2.0 ns budget
