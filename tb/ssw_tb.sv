@@ -715,10 +715,12 @@ module ssw_tb;
                {17'd0, enable_b, 6'(bit_b), 1'b0, enable_a, 6'(bit_a)});
   endfunction
 
-  // Counters and status of one port, of the core and of the exit
-  function automatic void post_port_reads(int port, bit quiet);
+  // Counters and status of one port, of the core and of the exit. Runs
+  // that inject no errors leave out PORT_CTRL, ERR_INJECT, SEC_COUNT and
+  // DED_COUNT, which the ring, ecc and random runs read.
+  function automatic void post_port_reads(int port, bit quiet, bit errors = 1);
     for (int offset = 0; offset <= 8'h20; offset += 4)
-      if (offset != 8'h0C)
+      if (offset != 8'h0C && (errors || !(offset inside {8'h00, 8'h08, 8'h14, 8'h18})))
         post_read(port_hop(port), port_address(port, 8'(offset)), quiet);
     post_read(HOP_CORE, 16'h0200 + 16'(4 * port), quiet);
     post_read(HOP_CORE, 16'h0240 + 16'(4 * port), quiet);
@@ -726,14 +728,35 @@ module ssw_tb;
     post_read(HOP_EXIT, 16'h0100 + 16'(4 * port), quiet);
   endfunction
 
-  function automatic void post_all_reads(bit quiet);
+  // Local port k of slice k, so that the four probe ports cover every local
+  // port index once
+  function automatic int probe_port(int slice);
+    return 5 * slice;
+  endfunction
+
+  function automatic bit is_probe_port(int port);
+    return port % 5 == 0;
+  endfunction
+
+  function automatic void post_entry_reads(bit quiet);
+    for (int slice = 0; slice < 4; slice++)
+      for (int entry = 0; entry < ENTRIES; entry++)
+        post_read(port_hop(probe_port(slice)), port_address(probe_port(slice), 8'h80 + 8'(4 * entry)), quiet);
+  endfunction
+
+  // With every_counter at 0 only the probe ports have their counters read
+  function automatic void post_all_reads(bit quiet, bit every_counter = 1);
     post_read(HOP_ROOT, 16'h0000, quiet);
     post_read(HOP_ROOT, 16'h0004, quiet);
     for (int port = 0; port < 16; port++) begin
-      post_port_reads(port, quiet);
-      for (int entry = 0; entry < 16; entry++)
-        post_read(port_hop(port), port_address(port, 8'h80 + 8'(4 * entry)), quiet);
+      if (every_counter || is_probe_port(port)) begin
+        post_port_reads(port, quiet);
+      end else begin
+        post_read(port_hop(port), port_address(port, 8'h00), quiet);
+        post_read(port_hop(port), port_address(port, 8'h08), quiet);
+      end
     end
+    post_entry_reads(quiet);
     for (int o = 0; o < 16; o++) begin
       post_read(HOP_CORE, 16'(4 * o), quiet);
       post_read(HOP_CORE, 16'h0280 + 16'(4 * o), quiet);
@@ -838,7 +861,7 @@ module ssw_tb;
       model.fail($sformatf("workload: %0.3f egress beats per cycle, goal 16.0", figure));
     quiesce(4000);
     for (int i = 0; i < 16; i++)
-      post_port_reads(i, 1);
+      post_port_reads(i, 1, 0);
     ring_settle();
   endtask
 
@@ -915,8 +938,10 @@ module ssw_tb;
     for (int k = 0; k < 4; k++)
       queue_packet(11, 5'h01, 1 + random_below(4));
     quiesce(3000);
-    for (int i = 0; i < 16; i++)
-      post_port_reads(i, 1);
+    post_port_reads(2, 1, 0);
+    post_port_reads(6, 1, 0);
+    post_port_reads(10, 1, 0);
+    post_port_reads(11, 1, 0);
     ring_settle();
 
     // Merge of three inputs on egress 0
@@ -992,13 +1017,39 @@ module ssw_tb;
     check_source_gaps(4, "exchange");
     check_source_gaps(5, "exchange");
 
+    // Back-to-back multicast packets, each input to its own pair of outputs,
+    // eight inputs at a time
     for (int i = 0; i < 16; i++)
-      post_port_reads(i, 1);
+      post_route(i, 0, 1, 5'h00, 5'h00, pair_dest(i));
+    ring_settle();
+    for (int half = 0; half < 2; half++) begin
+      watch_clear();
+      for (int i = 8 * half; i < 8 * half + 8; i++) begin
+        watch_source[i] = 1;
+        paused[i] = 1;
+        for (int k = 0; k < 12; k++)
+          queue_packet(i, 5'h00, 1 + random_below(4));
+      end
+      wait_cycles(1);
+      for (int i = 8 * half; i < 8 * half + 8; i++)
+        paused[i] = 0;
+      quiesce(1000);
+      for (int i = 8 * half; i < 8 * half + 8; i++)
+        check_source_gaps(i, "multicast stream");
+    end
+
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1, 0);
     ring_settle();
     check_route_tables();
     check_reservations();
     check_circuits_after_packets();
   endtask
+
+  // Inputs i and i + 8 share a pair, so each half uses all sixteen outputs
+  function automatic logic [15:0] pair_dest(int port);
+    return 16'h0003 << (2 * ((port + 1) % 8));
+  endfunction
 
   // ==========================================================================
   // Run: ecc
@@ -1111,6 +1162,37 @@ module ssw_tb;
     post_port_reads(1, 1);
     ring_settle();
     ecc_sweep();
+    inject_in_traffic();
+  endtask
+
+  // ==========================================================================
+  // Error injection armed while the probe ports stream
+  // ==========================================================================
+
+  // Each write arms the injection once, so exactly one word per port is hit
+  // and SEC_COUNT rises by one, whichever beat takes it
+  task automatic inject_in_traffic();
+    for (int slice = 0; slice < 4; slice++) begin
+      int port;
+      port = probe_port(slice);
+      traffic_packet[port] = 1;
+      traffic_max_length[port] = 8;
+      traffic_sid[port] = 5'h00;
+      traffic_sid_span[port] = 1;
+      traffic_on[port] = 1;
+    end
+    wait_cycles(50);
+    for (int slice = 0; slice < 4; slice++)
+      post_inject(probe_port(slice), 20 + slice, 1, 0, 0);
+    ring_settle();
+    wait_cycles(50);
+    stop_traffic();
+    quiesce(1000);
+    for (int slice = 0; slice < 4; slice++) begin
+      post_counter(ssw_ref_model::CNT_SEC, probe_port(slice), 0, 0);
+      post_read(port_hop(probe_port(slice)), port_address(probe_port(slice), 8'h08), 1);
+    end
+    ring_settle();
   endtask
 
   // ==========================================================================
@@ -1292,7 +1374,44 @@ module ssw_tb;
       post_circuit(i, 1, 15 - i);
     ring_settle();
     quiesce(2000);
+
+    // Reset ends while write requests wait at every node
+    release_on_requests(7);
+    release_on_requests(6);
+    for (int hop = 1; hop <= 7; hop++)
+      post_read(hop, request_address(hop), 1);
+    ring_settle();
     check_counters();
+  endtask
+
+  function automatic logic [15:0] request_address(int hop);
+    case (hop)
+      HOP_ROOT, HOP_EXIT: return 16'h0004;
+      HOP_CORE:           return 16'h0018;
+      default:            return 16'h03FC;
+    endcase
+  endfunction
+
+  // Frames to every second hop, from first_hop down, are spaced so that
+  // all their write requests rise on one ring edge. The main reset ends at
+  // the nodes about one ring cycle later, while the requests still wait, so
+  // every access must end with TIMEOUT and leave its register unchanged.
+  task automatic release_on_requests(int first_hop);
+    int     first;
+    longint raised;
+    reset_request = 1;
+    wait_cycles(12);
+    first = ring.posted();
+    for (int hop = first_hop; hop >= 1; hop -= 2)
+      void'(ring_post(hop, 8'h02, request_address(hop), 32'h9F1F_FFFF, ST_TIMEOUT, 1));
+    while (!ring.was_sent(first))
+      @(posedge bench_ring_clk);
+    raised = ring.request_edge(first) + 6 * (first_hop - 1) + 9;
+    while (ring.ring_edge < raised + 1)
+      @(posedge bench_ring_clk);
+    reset_request = 0;
+    ring_settle();
+    wait_cycles(5);
   endtask
 
   // ==========================================================================
@@ -1359,7 +1478,7 @@ module ssw_tb;
     // Everything unchanged after the traffic
     stop_traffic();
     quiesce(3000);
-    post_all_reads(1);
+    post_all_reads(1, 0);
     ring_settle();
   endtask
 
@@ -1670,7 +1789,7 @@ module ssw_tb;
     all_ready();
     quiesce(3000);
     for (int i = 0; i < 16; i++)
-      post_port_reads(i, 1);
+      post_port_reads(i, 1, 0);
     ring_settle();
   endtask
 
@@ -1865,7 +1984,7 @@ module ssw_tb;
     quiesce(1000);
     model.wait_check_on = 0;
     for (int i = 0; i < 16; i++)
-      post_port_reads(i, 1);
+      post_port_reads(i, 1, 0);
     ring_settle();
   endtask
 
@@ -1951,15 +2070,20 @@ module ssw_tb;
     return doubled[31:16];
   endfunction
 
-  // One, two or six egress ports, distinct within a port
+  // One, two or six egress ports, distinct within a port. The probe ports
+  // take the complement, so that their read-back sees nearly every DEST bit
+  // set, while the reset read-back sees them all clear.
   function automatic logic [15:0] route_dest(int port, int entry);
-    int shift;
+    int          shift;
+    logic [15:0] dest;
     shift = (port + entry) % 16;
     if (entry < 16)
-      return rotate_left(16'h0001, shift);
-    if (entry < 24)
-      return rotate_left(16'h0081, shift);
-    return rotate_left(16'h0C31, shift);
+      dest = rotate_left(16'h0001, shift);
+    else if (entry < 24)
+      dest = rotate_left(16'h0081, shift);
+    else
+      dest = rotate_left(16'h0C31, shift);
+    return is_probe_port(port) ? ~dest : dest;
   endfunction
 
   // Counter kinds in the model's order
@@ -2121,9 +2245,11 @@ module ssw_tb;
       for (int b = 0; b < 4; b++)
         post_route(p, 28 + b, 1, ~base, 5'(1 << b), route_dest(p, 28 + b));
     end
+    post_entry_reads(1);
     for (int p = 0; p < 16; p++)
-      for (int k = 0; k < 2; k++)
-        post_read(port_hop(p), port_address(p, 8'h80 + 8'(4 * ((p + 16 * k) % ENTRIES))), 1);
+      if (!is_probe_port(p))
+        for (int k = 0; k < 2; k++)
+          post_read(port_hop(p), port_address(p, 8'h80 + 8'(4 * ((p + 16 * k) % ENTRIES))), 1);
     ring_settle();
     for (int p = 0; p < 16; p++)
       for (int k = 0; k < 32; k++)
