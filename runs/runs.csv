@@ -27,3 +27,6 @@ top_placed,ssw_top,10135,3_place,89.2,0,4.3,0,2190.7,11194,0.9,placed_timing.rst
 slice_placed_0d54332,ssw_slice,15527,3_place,-15.8,-51.0,-0.6,3,3043.4,16795,0.7,placed_timing.rst
 core_head_register,ssw_core,39495,3_place,8.8,0,14.7,3384,7384.7,44941,1.0,placed_timing.rst
 top_placed_0d54332,ssw_top,10135,3_place,15.8,0,4.3,0,2186.8,11152,0.9,placed_timing.rst
+slice_routed_dcd59fc,ssw_slice,15527,6_final,33.3,0,13.1,3,3283.3,18998,1.8,first_signoff_pass.rst
+core_routed_dcd59fc,ssw_core,39495,6_final,21.6,0,8.3,5737,8115.8,52013,5.9,first_signoff_pass.rst
+top_routed_dcd59fc,ssw_top,10209,6_final,8.0,0,12.7,37,2997.4,20665,1.6,first_signoff_pass.rst

@@ -14,47 +14,55 @@ core (`ssw_core`, merge arbiters and a registered 16x16 crossbar) and the top
 level (`ssw_top`, egress buffers, configuration-ring root and exit, clock
 muxes and reset synchronizers).
 
-![Placed top level](runs/ssw_top_placed.png)
+![Routed top level](runs/ssw_top_routed.png)
 
-The picture shows the top after placement (run `top_placed` in
-`runs/runs.csv`): four slices along the south edge, the core above them and
-the egress strip along the north edge.
+The picture shows the routed top of the first full pass (record
+`runs/first_signoff_pass.rst`): four slices along the south edge over a
+strip of port buffers, the core above them, and the egress strip along the
+north edge.
 
 ## Status
 
-The design is at its first layout: every level is synthesized at full size
-and placed. Clock trees, routing, GDS and a whole sign-off run are not done
-yet, so nothing is signed off. The targets and the figures measured so far
-are listed below. Each figure names the run that made it; all were made from
-the RTL at the commit that added this table or an earlier one named in the
-run record.
+Every level has been taken to GDS and run through the whole sign-off. The
+slice and the core are signed off (SIGNOFF PASS in their whole runs). The
+top passes every check but the static IR drop: 43.5% against its 2.0% share
+once the partitions' power is counted, so its top-metal grid and feed model
+must be reworked. That item and the two that the project's own checks leave
+open (the clock balance between levels and the partitions' hold budgets in
+place) are listed in `signoff/pending`, and the record of the pass is
+`runs/first_signoff_pass.rst`. The targets and the
+figures measured so far are listed below. Each figure names the run that
+made it; the layouts are those of commit `dcd59fc`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
-| Mutants caught | at least 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | sign-off mutants run at the top |
-| Setup at SS after placement, slice | within about 47 ps of 937.5 ps | -15.8 ps | `slice_placed_0d54332`, `runs/placed_timing.rst` |
-| Setup at SS after placement, core | within about 47 ps of 937.5 ps | +8.8 ps | `core_head_register`, `runs/placed_timing.rst` |
-| Setup at SS after placement, top | within about 47 ps of 937.5 ps | +15.8 ps | `top_placed_0d54332`, `runs/placed_timing.rst` |
-| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 16,795 placed | `runs/cell_counts.rst`, `slice_placed_0d54332` |
-| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 44,941 placed | `core_head_register` |
-| Top's own cells (limit 24,000) | about 12,000 planned | 10,135 synthesized, 11,152 placed | `top_placed_0d54332` |
-| Partition utilization | 53% at the start | 53.0% slice, 52.8% core | `runs/floorplan_outline.rst` |
-| Channels between partitions | at most 12 um | 4.4 um between slices, 12.0 um below the core | `runs/floorplan_outline.rst` |
-| SLVT share | at most 35% of cells | 2.8% slice, 8.7% core, 8.0% top, placed | the three runs above |
-| Hold at FF, static IR drop, flat timing | see the specification | not measured yet | |
+| Setup at SS, routed, each level alone | at least 0 | slice +33.3 ps, core +21.6 ps, top +8.0 ps (func); shift +2.46 ns or more | sign-off `slack`, whole runs |
+| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +13.1 ps, core +8.1 ps, top +12.7 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
+| Flat setup at SS, func and shift | at least 0 | +9.5 ps, +2,450 ps | `make flat-timing`, `runs/first_signoff_pass.rst` |
+| Flat hold at SS and FF, func and shift | at least 0 | +23.5 ps and +9.0 ps in both modes | `make flat-timing` |
+| Partition hold budgets in place | 10 ps in, 40 ps out | up to 9.6 ps short at the core's outputs | `make flat-timing` |
+| Clock balance between levels | 20 ps | clk 42.8 ps at SS, 16.9 ps at FF; ring_clk 37.9 ps | `make measure` |
+| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.26% core; top 43.5% VDD, 37.4% VSS, **missed** | sign-off `ir`, whole runs |
+| SLVT share | at most 35% of cells | 0.9% slice, 15.0% core, 4.8% top, 6.4% overall | `make measure` |
+| Partition utilization | 53% at the start | 56.0% slice, 62.0% core, routed | `make measure` |
+| Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 27 of 30 and 19 of 20, top 26 of 30 and 20 of 20 | sign-off `mutants` |
+| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,998 routed | sign-off `size`, `make measure` |
+| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 52,013 routed | sign-off `size`, `make measure` |
+| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 20,665 routed | sign-off `size`, `make measure` |
 
-The slice count is for 32 route-table entries; the placed counts include
-scan flops, taps and repair buffers. Placed timing uses estimated wires and
-ideal clocks, and the slice's figures rest on the SRAM's typical-only view, so
-they are estimates. The placement figures were made from the RTL at commit
-`0d54332`. The slice's worst paths are the 32-entry route lookup, which still
-closes in one station at this stage.
+Routed cell counts include scan flops, clock trees, port and hold buffers,
+and leave out taps, fillers and decaps. Every scan chain of every level
+shifts in gate-level simulation (`make scan-shift SCAN_STAGE=6_final`), and
+no control output is unknown after reset (`make xcheck`).
 
-The sign-off runs made so far (lock, design description, testbench, mutants
-and the early checks of constraints and taps) pass, so `signoff/pending` lists
-nothing yet. The checks that need a routed layout have not been run.
+### RTL freeze
+
+The RTL is frozen at commit `dcd59fc`. From then on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit, and
+CI checks coverage at every level.
 
 ## Documents
 
@@ -75,9 +83,16 @@ command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It checks the locked limits, the design description and the testbench at
-every level, runs the mutants, synthesizes every level, takes the core
-through global placement with its floorplan and scan checks, proves the
-placed core equal to the RTL and runs the early sign-off on every level.
-Other targets are listed by `make help`. Every result is built under
+It checks the locked limits, the design description, the testbench and
+coverage at every level, runs the mutants at the top, synthesizes every
+level, checks that no control output is unknown after reset, takes the core
+through global placement with its floorplan and scan checks, shifts its
+chains, proves the placed core equal to the RTL and runs the early sign-off
+on every level.
+
+`make signoff` rebuilds every level from the RTL through synthesis to GDS and views
+(`make signoff-build`), then runs the whole sign-off of each level and the
+project's own checks (`make signoff-runs`): measurements, flat timing, scan
+shift and the reset X check. It runs every step and fails at the end if any
+failed. Other targets are listed by `make help`. Every result is built under
 `build/`.
