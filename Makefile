@@ -92,6 +92,8 @@ help:
 	@echo "make xcheck-LEVEL            control outputs known after reset, netlist and RTL"
 	@echo "make flat-timing             all levels timed as one, func and shift, SS and FF"
 	@echo "make signoff                 every level to GDS, then sign-off and the project's checks"
+	@echo "make ci                      the CI steps side by side, one verdict line each"
+	@echo "make cases                   the project's checks on their kept bad inputs"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -245,40 +247,5 @@ signoff-runs:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_OUT     := $(BUILD)/ci
-CI_THREADS ?= 8
-CI_PLACED  := $(BUILD)/ssw_core/flow/results/asap7/ssw_core/base/3_3_place_gp.def
-
-.PHONY: ci ci-function ci-mutants ci-early
-
-ci:
-	$(MAKE) --no-print-directory ci-function
-	$(MAKE) --no-print-directory ci-mutants
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory ci-place
-	$(MAKE) --no-print-directory eq-place-ssw_core
-	$(MAKE) --no-print-directory scan-shift-ssw_core SCAN_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory ci-early
-	@echo "ci: no step failed; the open items are listed in signoff/pending"
-
-# Lock, design description, testbench and, since the RTL freeze, coverage,
-# judged at every level
-ci-function:
-	signoff lock
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage \
-	        --out $(CI_OUT)/function_$$level -j $(CI_THREADS) || exit 1; \
-	done
-
-ci-mutants:
-	signoff run signoff/ssw_top.toml --only mutants --out $(CI_OUT)/mutants -j $(CI_THREADS)
-
-# Constraints and taps before routing: the core as placed, the others as synthesized
-ci-early: synth-ssw_slice synth-ssw_top
-	test -f $(CI_PLACED) || { echo "error: $(CI_PLACED) is missing" >&2; exit 1; }
-	signoff run signoff/ssw_core.toml --early $(CI_PLACED) --out $(CI_OUT)/early_ssw_core -j $(CI_THREADS)
-	for level in ssw_slice ssw_top; do \
-	    signoff run signoff/$$level.toml --early $(SYNTH_ROOT)/$$level/synth/$$level.v \
-	        --out $(CI_OUT)/early_$$level -j $(CI_THREADS) || exit 1; \
-	done
+include mk/ci.mk
+include mk/cases.mk

@@ -1,0 +1,37 @@
+# ============================================================================
+# cases.mk : flat timing on a cut period and bad parasitics
+# ============================================================================
+
+# Handed-off netlists and SPEF of every level, functional mode at SS
+case_flat_needs = $(foreach level,$(LEVELS),$(CASES_FROM)/$(level)/final/$(level).v $(CASES_FROM)/$(level)/final/$(level).spef)
+case_flat_check = $(CASES_MAKE) flat-timing BUILD=$(CASES_FROM) FLAT_FROM=final FLAT_MODES=func FLAT_CORNERS=slow \
+    FLAT_DIR=$$dir/run
+
+# The top's clk period cut from 937.5 to 850.0 ps
+CASES += flat-cut-period
+case_needs_flat-cut-period := $(case_flat_needs)
+case_input_flat-cut-period  = sed -f $(CASES_SRC)/flat_timing/cut_period.sed constraints/ssw_top.func.sdc \
+    > $$dir/ssw_top.func.cut.sdc && grep -q 'period 850.0 ' $$dir/ssw_top.func.cut.sdc
+case_check_flat-cut-period  = $(case_flat_check) FLAT_SDC_func=$$dir/ssw_top.func.cut.sdc
+case_expect_flat-cut-period := ^flat func slow: FAIL \(setup -
+
+# The core's SPEF named by a file that doesn't exist
+CASES += flat-missing-spef
+case_needs_flat-missing-spef := $(case_flat_needs)
+case_input_flat-missing-spef  = true
+case_check_flat-missing-spef  = $(case_flat_check) FLAT_SPEF_ssw_core=$$dir/ssw_core.spef
+case_expect_flat-missing-spef := ^error: input .*/ssw_core.spef is missing
+
+# The slice's SPEF read into the core
+CASES += flat-wrong-spef
+case_needs_flat-wrong-spef := $(case_flat_needs)
+case_input_flat-wrong-spef  = true
+case_check_flat-wrong-spef  = $(case_flat_check) FLAT_SPEF_ssw_core=$(CASES_FROM)/ssw_slice/final/ssw_slice.spef
+case_expect_flat-wrong-spef := ^error: .*ssw_slice.spef can.t be read into u_core
+
+# The core's netlist left out, so u_core links as an empty box
+CASES += flat-no-core-netlist
+case_needs_flat-no-core-netlist := $(case_flat_needs)
+case_input_flat-no-core-netlist  = true
+case_check_flat-no-core-netlist  = $(case_flat_check) FLAT_LEVELS="ssw_slice ssw_top"
+case_expect_flat-no-core-netlist := ^error: u_core is not linked to a netlist of its own

@@ -90,6 +90,22 @@ through global placement with its floorplan and scan checks, shifts its
 chains, proves the placed core equal to the RTL and runs the early sign-off
 on every level.
 
+The steps run side by side on the machine's 15 cores (`mk/ci.mk`). The
+function runs of the three levels and the mutants start at once. The core's
+synthesis, placement and placed checks follow one another in one lane, and
+the other syntheses with the reset and early checks in another. Each step
+writes its own log in `build/ci/logs/` and prints one verdict line. A step
+whose inputs failed is not run and counts as failed, and `make ci` fails if
+any step failed. The run ends with a table of each step's start and length
+(`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
+the steps whose results they need.
+
+`make cases` runs the project's own checks on the bad inputs kept in
+`tests/cases/`, and passes only if each check fails with the message that
+its case expects. Most cases read layouts and netlists of a full build,
+and a case whose input is missing fails. The cases and the files that they
+need are listed in `tests/cases/README.rst`.
+
 `make signoff` rebuilds every level from the RTL through synthesis to GDS and views
 (`make signoff-build`), then runs the whole sign-off of each level and the
 project's own checks (`make signoff-runs`): measurements, flat timing, scan
