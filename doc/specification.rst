@@ -961,17 +961,17 @@ estimates are given beside them.
 =================== ===================== ============== ================ ==========================================
 Region              Size                  First estimate Lower-left       Contents
 =================== ===================== ============== ================ ==========================================
-die                 329.940 x 168.210     284 x 142      0, 0             whole block
-port buffer strip   325.620 x 3.264       none           2.160, 2.160     buffers of the ingress inputs
+die                 329.940 x 164.970     284 x 142      0, 0             whole block
+port buffer strip   325.620 x 3.096       none           2.160, 1.080     buffers of the ingress inputs
 slice ``k``         78.084 x 85.590       67 x 72        see below        ingress ports ``4k`` to ``4k+3``
-channel             325.620 x 11.994      284 x 12       2.160, 91.014    slice-to-core routes
-core                265.572 x 52.110      200 x 35       32.400, 103.008  switch core, centred above the slices
-west region         30.240 x 52.110       42 x 35        2.160, 103.008   ring root, clock muxes, reset synchronizers
-east region         29.808 x 52.110       42 x 35        297.972, 103.008 ring exit
-egress strip        325.620 x 10.932      284 x 21       2.160, 155.118   16 egress buffers, lateral egress routes
+channel             325.620 x 11.994      284 x 12       2.160, 89.766    slice-to-core routes
+core                265.572 x 52.110      200 x 35       32.400, 101.760  switch core, centred above the slices
+west region         30.240 x 52.110       42 x 35        2.160, 101.760   ring root, clock muxes, reset synchronizers
+east region         29.808 x 52.110       42 x 35        297.972, 101.760 ring exit
+egress strip        325.620 x 10.020      284 x 21       2.160, 153.870   16 egress buffers, lateral egress routes
 =================== ===================== ============== ================ ==========================================
 
-Slice ``k`` has its lower-left corner at (2.160 + 82.512k, 5.424). The four
+Slice ``k`` has its lower-left corner at (2.160 + 82.512k, 4.176). The four
 slices stand in a row along the south edge, 4.428 um apart, all in
 orientation R0, so one pin placement and one budget set serve all four copies.
 They repeat at 82.512 um, a multiple of 0.432 um, which is the common multiple
@@ -1031,15 +1031,19 @@ core      39,362   10,649  6,174.6       776.3         0          13,115 um2
 top       10,135   4,154   1,790.2       302.8         0          3,949 um2
 ========= ======== ======= ============= ============= ========== ============
 
-The heights of the stack add up as follows: south margin 2.160 um, port
-buffer strip 3.264 um, slice 85.590 um, channel 11.994 um (the 12 um limit,
-snapped to the 0.048 um track grid), core 52.110 um, egress strip 10.932 um
-and north margin 2.160 um, which is 168.210 um. The slice width was raised in
-site steps until the stack fitted in half the die width. The port buffer
+The heights of the stack add up as follows: south margin 1.080 um, port
+buffer strip 3.096 um (four rows and the 2 um halo below the slices), slice
+85.590 um, channel 11.994 um (the 12 um limit, snapped to the 0.048 um track
+grid), core 52.110 um, egress strip 10.020 um and north margin 1.080 um, which
+is 164.970 um, half the width, so the outline is 2:1. The slice width was raised
+in site steps until the stack fitted in half the die width. The port buffer
 strip was added after the first routed pass, because the 544 ingress inputs
-reached the slice pins with no buffer between, and its four rows leave the
-usual 2 um halo below the slices. The top's own cells fill the strip and the end regions
-to about 36%.
+reached the slice pins with no buffer between. It first made the die 168.210 um
+tall, and the north and south margins were then cut from 2.160 um to the
+partitions' own 1.080 um, with the egress strip 0.912 um lower, to bring the
+outline back to 2:1. The west and east margins stay at 2.160 um, since the
+slice row sets the width. The top's own cells fill the strip and the end
+regions to about 36%.
 
 10. Budgets
 ===========
@@ -1146,33 +1150,98 @@ each partition  1.0%     7 mV
 total           3.0%     21 mV
 =============== ======== ==========
 
-Each SRAM is counted at 1.5 mW, which is 6 mW per slice and 24 mW in all. The
-activity comes from the workload run.
+The activity comes from the workload run. The requirement counts each SRAM at
+1.5 mW. The sign-off analysis counts each SRAM at its Liberty power at the
+workload's activity, about 5.9 mW (mostly the internal energy of its clock
+pins), plus those 1.5 mW, so about 7.4 mW. That is the condition signed off,
+and it is stricter than the requirement's. Under it the levels draw the power
+below, which is 212 mA on each rail.
+
+=============== ========== ===========
+Level           Power      Of which
+=============== ========== ===========
+each slice      32.9 mW    29.5 mW in its four SRAMs
+core            13.2 mW
+top cells       3.8 mW
+block           148.7 mW
+=============== ========== ===========
 
 11.3 Feed model
 ---------------
 
-The top is fed at points on its M9 straps, where the chip's bump grid would land
-on it. The bumps are taken on a 71 um square grid, with VDD and VSS alternating
-in a checkerboard, and the grid is aligned with the slice columns. The pitch
-equals the array's column pitch, so all switches of the row and the columns
-above them see the same feed, wherever it stands in the row. The checkerboard
-gives each net two points in each row of bumps and one in each column. The
-bump centres are listed below. For the drop analysis each is moved along x
-to the centre line of the nearest M9 strap of its net (at most 11.6 um).
+The top is fed from the chip's bumps, which land on its M9 straps. The bumps
+stand on a square grid at the array's column pitch, a quarter of the outline
+width (82.485 um, which matches the 82.512 um slice pitch within 0.03 um),
+with VDD and VSS alternating in a checkerboard. The grid is aligned with the
+slice columns, so a bump stands over the middle of each slice and of each
+quarter of the core. Because the pitch is the column pitch, every switch of
+the row and the columns above it see the same feed wherever the switch stands
+in the row. The 2:1 outline is exactly four pitches by two, so eight bump
+sites fall on the die, two rows of four, and each net has four.
 
 ======= ===================================================================
-Net     Points (x, y in um)
+Net     Bump centres (x, y in um)
 ======= ===================================================================
-VDD     (35.5, 35.5), (177.5, 35.5), (106.5, 106.5), (248.5, 106.5)
-VSS     (106.5, 35.5), (248.5, 35.5), (35.5, 106.5), (177.5, 106.5)
+VDD     (41.24, 41.24), (206.21, 41.24), (123.73, 123.73), (288.70, 123.73)
+VSS     (123.73, 41.24), (288.70, 41.24), (41.24, 123.73), (206.21, 123.73)
 ======= ===================================================================
 
-This model is an assumption of this specification. It is replaced by the chip's
-bump map once that is known, and the pitch scales with the die if the column
-pitch changes (section 9.5).
+Each bump sits on a round pad of half the bump pitch (41.2 um), as usual for
+flip-chip bumps, and the pad's via array joins every M9 strap of its net
+that passes under it. The drop analysis therefore feeds each bump at points
+4 um apart along each such strap, inside the pad's outline. The points are
+generated from the top's layout by the project's feed-point script, which
+fails when the outline is not four by two pitches or a pad covers no strap
+of its net.
 
-11.4 Threshold voltages
+This model is an assumption of this specification. It is replaced by the
+chip's bump map once that is known.
+
+11.4 Top power grid
+-------------------
+
+The grid of the top is derived from a budget of the 14 mV share, taken along
+the path of the worst load. That is a slice with no bump of the net above it
+(slices 1 and 3 on VDD, 0 and 2 on VSS). Its 47 mA arrive partly from the
+bump over the core, 82.5 um to the north along M9 and M7, and partly from the
+bump over the neighbouring slice, 82.5 um away along M8. The outer slices have
+one such neighbour only, so they are the worst. The straps and the budget of
+each part of the path are listed below, with the drop along the worst path of
+each net in the sign-off analysis of the layout (run ``t3`` of the top's drop
+record in runs/). The parts were found by following the largest currents of
+that analysis back from the worst node to the pads.
+
+============================ ===================================== ========== ======== ========
+Part of the path             Grid                                  Budget     VDD      VSS
+============================ ===================================== ========== ======== ========
+M9 from the pads             0.48 um straps, 1.04 um pitch a net   3.5 mV     2.4 mV   4.0 mV
+M8 across the slice row      0.48 um straps, 1.04 um pitch a net   3.0 mV     2.6 mV   0.9 mV
+V7 and V8                    every crossing of two straps of a net 0.5 mV     0.3 mV   0.2 mV
+M7 down to the partitions    0.544 um straps, a pair every         4.5 mV     3.1 mV   4.6 mV
+                             1.232 um above the partitions
+V6 and the partitions' M6    M7 pair on each partition's centre    2.5 mV     4.1 mV   2.5 mV
+**sum along the path**                                             **14 mV**  12.4 mV  12.3 mV
+**worst drop, sign-off**                                                      12.7 mV  12.8 mV
+============================ ===================================== ========== ======== ========
+
+The VDD path runs partly along the core's own M6 pins, which is why its last
+part is over its budget while the total is met. The sum along the path falls
+0.3 to 0.5 mV short of the sign-off figure, because the path leaves out the
+currents that reach the worst node along other routes.
+
+M8 and M9 carry power only, so their straps fill them: 0.48 um is the widest
+strap that needs no wide-metal spacing, and 0.04 um apart they give each net
+46% of both layers, an effective sheet resistance of 0.87 ohm per square at
+the sign-off's 0.4 ohm per square. The top routes no signal above a
+partition, so there M7 is filled with straps of alternating nets, 0.072 um
+apart. Over the top's own rows and the channel they stay a pair every 10.8 um,
+which leaves M7 to the routes there. The sign-off analysis draws a partition's current from its M6 pins at the
+partition's centre line, so one M7 pair stands on that line, with the VDD strap
+0.31 um west of it. The top's own cells draw 3.8 mW through their M1 and M2
+rails and their M5 and M6 straps, and the worst node of neither net lies in the
+top's own rows.
+
+11.5 Threshold voltages
 -----------------------
 
 SLVT cells are at most 35% of the cells of each level, counted by a project

@@ -28,5 +28,8 @@ CORE_CORE_AREA  = 1.080 1.080 264.492 51.030
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_DIE_AREA    = 0 0 329.940 168.210
-TOP_CORE_AREA   = 2.160 2.160 327.780 166.050
+# The die is the slice row's width by half of it (a 2:1 outline). The top
+# keeps the partitions' four rows at the north and south pin edges, and the
+# row's own 2.16 um margin at the west and east ends.
+TOP_DIE_AREA    = 0 0 329.940 164.970
+TOP_CORE_AREA   = 2.160 1.080 327.780 163.890

@@ -30,3 +30,6 @@ top_placed_0d54332,ssw_top,10135,3_place,15.8,0,4.3,0,2186.8,11152,0.9,placed_ti
 slice_routed_dcd59fc,ssw_slice,15527,6_final,33.3,0,13.1,3,3283.3,18998,1.8,first_signoff_pass.rst
 core_routed_dcd59fc,ssw_core,39495,6_final,21.6,0,8.3,5737,8115.8,52013,5.9,first_signoff_pass.rst
 top_routed_dcd59fc,ssw_top,10209,6_final,8.0,0,12.7,37,2997.4,20665,1.6,first_signoff_pass.rst
+top_ir_t1,ssw_top,10209,6_final,-4.7,-6.8,,8,,,3.2,top_ir_drop.rst
+top_ir_t2,ssw_top,10209,6_final,9.8,0,,2,,,3.6,top_ir_drop.rst
+top_ir_t3,ssw_top,10209,6_final,5.2,0,,2,,,3.5,top_ir_drop.rst

@@ -9,10 +9,15 @@ design  = "designs/ssw_core.json"
 # Build results
 # ============================================================================
 
+# Layouts are read from the build folder. A trial layout in another
+# folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/ssw_core/synth/ssw_core.v"
-def   = "build/ssw_core/final/ssw_core.def"
-gds   = "build/ssw_core/final/ssw_core.gds"
+synth = "$build/ssw_core/synth/ssw_core.v"
+def   = "$build/ssw_core/final/ssw_core.def"
+gds   = "$build/ssw_core/final/ssw_core.gds"
 
 # ============================================================================
 # Modes

@@ -9,10 +9,15 @@ design  = "designs/ssw_slice.json"
 # Build results
 # ============================================================================
 
+# Layouts are read from the build folder. A trial layout in another
+# folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/ssw_slice/synth/ssw_slice.v"
-def   = "build/ssw_slice/final/ssw_slice.def"
-gds   = "build/ssw_slice/final/ssw_slice.gds"
+synth = "$build/ssw_slice/synth/ssw_slice.v"
+def   = "$build/ssw_slice/final/ssw_slice.def"
+gds   = "$build/ssw_slice/final/ssw_slice.gds"
 
 # ============================================================================
 # Modes

@@ -84,3 +84,11 @@ max = 10
 [[goal]]
 figure = "bench_egress_beats_per_cycle"
 min = 16.0
+
+# Outline at RTL freeze: the 2:1 die that holds the partitions at their
+# starting 53% utilization under the 12 um channel rule, 329.94 x 164.97 um
+# (the width of the four-slice row, 611 rows tall)
+
+[[goal]]
+figure = "die_area_um2"
+max = 54431

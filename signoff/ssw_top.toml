@@ -2,17 +2,22 @@
 # ssw_top.toml : sign-off configuration of the Paisley-SSW top level
 # ============================================================================
 
-include = "signoff/ssw_top.limits.toml"
+include = ["signoff/ssw_top.limits.toml", "signoff/ssw_top.feed.toml"]
 design  = "designs/ssw_top.json"
 
 # ============================================================================
 # Build results
 # ============================================================================
 
+# Layouts are read from the build folder. A trial layout in another
+# folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/ssw_top/synth/ssw_top.v"
-def   = "build/ssw_top/final/ssw_top.def"
-gds   = "build/ssw_top/final/ssw_top.gds"
+synth = "$build/ssw_top/synth/ssw_top.v"
+def   = "$build/ssw_top/final/ssw_top.def"
+gds   = "$build/ssw_top/final/ssw_top.gds"
 
 # ============================================================================
 # Modes
@@ -37,26 +42,22 @@ model = ["models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "ssw_slice"
-lef  = "build/ssw_slice/views/ssw_slice.lef"
-gds  = "build/ssw_slice/final/ssw_slice.gds"
-lib  = { slow = "build/ssw_slice/views/ssw_slice_slow.lib", typical = "build/ssw_slice/views/ssw_slice_typical.lib", fast = "build/ssw_slice/views/ssw_slice_fast.lib" }
+lef  = "$build/ssw_slice/views/ssw_slice.lef"
+gds  = "$build/ssw_slice/final/ssw_slice.gds"
+lib  = { slow = "$build/ssw_slice/views/ssw_slice_slow.lib", typical = "$build/ssw_slice/views/ssw_slice_typical.lib", fast = "$build/ssw_slice/views/ssw_slice_fast.lib" }
 
 [[macro]]
 name = "ssw_core"
-lef  = "build/ssw_core/views/ssw_core.lef"
-gds  = "build/ssw_core/final/ssw_core.gds"
-lib  = { slow = "build/ssw_core/views/ssw_core_slow.lib", typical = "build/ssw_core/views/ssw_core_typical.lib", fast = "build/ssw_core/views/ssw_core_fast.lib" }
+lef  = "$build/ssw_core/views/ssw_core.lef"
+gds  = "$build/ssw_core/final/ssw_core.gds"
+lib  = { slow = "$build/ssw_core/views/ssw_core_slow.lib", typical = "$build/ssw_core/views/ssw_core_typical.lib", fast = "$build/ssw_core/views/ssw_core_fast.lib" }
 
 # ============================================================================
 # Power feed
 # ============================================================================
 
-# Bump feed model of the design specification (section 11.3): each point is
-# moved along x to the centre line of the nearest M9 strap of its net.
-
-[power]
-sources.VDD = [["M9", 30.56, 35.5], ["M9", 181.76, 35.5], ["M9", 116.96, 106.5], ["M9", 246.56, 106.5]]
-sources.VSS = [["M9", 114.16, 35.5], ["M9", 243.76, 35.5], ["M9", 27.76, 106.5], ["M9", 178.96, 106.5]]
+# The bump feed points of the design specification (section 11.3) stand in
+# ssw_top.feed.toml, generated from the layout.
 
 # ============================================================================
 # Scan

@@ -55,8 +55,9 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 export PARTITION_CHANNEL_Y   = 12.0
 
 # The south strip holds four rows under the slices for the buffers of the
-# 544 ingress inputs, which would otherwise meet the slice pins directly.
-export PARTITION_SOUTH_Y     = 3.264
+# 544 ingress inputs, which would otherwise meet the slice pins directly,
+# and the 2 um halo above them.
+export PARTITION_SOUTH_Y     = 3.096
 export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
 export MACRO_ROWS_HALO_X     = 2.25
