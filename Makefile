@@ -86,6 +86,7 @@ help:
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
 	@echo "make views-PARTITION         LEF and slow, typical and fast Liberty of a partition"
+	@echo "make handoff                 every level's views into $(BUILD)/handoff, then read back"
 	@echo "make measure-LEVEL           utilization, SLVT share, clock skew, channels at the top"
 	@echo "make measure                 every level, then the whole block"
 	@echo "make scan-shift-LEVEL        shift every chain of a layout netlist (SCAN_STAGE=6_final)"
@@ -179,6 +180,7 @@ $(addprefix lint-,$(LEVELS)): lint-%: $(RTL_FILES) $(LINT_DIR)/cells.vlt
 -include mk/measure.mk
 include mk/gatesim.mk
 include mk/flat.mk
+include mk/handoff.mk
 
 # Equivalence of a level after global placement, with its scan flops and
 # chains in place

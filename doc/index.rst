@@ -17,4 +17,8 @@ Document                                                                Contents
                                                                         floorplan, budgets and power
 `Paisley-SSW Design Review <design_review.html>`__                      findings against the architecture, their fixes and cover
 `Paisley-SSW Verification <verification.html>`__                        testbench, results and open checks
+`Paisley-SSW Integration Notes <integration.html>`__                    hand-off views, outline, pins, clocks, test, budgets and
+                                                                        power for the chip integrator
+`Paisley-SSW Pin and Budget Tables <partition_pins.html>`__             every level's pins, supply pins and port budgets, generated
+                                                                        from the hand-off
 ======================================================================= ==============================================================

@@ -1,0 +1,352 @@
+.. ============================================================================
+.. integration.rst : Paisley-SSW notes for the chip integrator
+.. ============================================================================
+
+==================================
+Paisley-SSW Integration Notes
+==================================
+
+1. Design
+=========
+
+Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 at 1,066.7 MHz
+(937.5 ps). It is delivered as one hard block, ``ssw_top``, that contains four
+copies of the ingress slice (``ssw_slice``) and one switch core
+(``ssw_core``). The interface row of the chip carries twelve switches side by
+side. Ingress streams enter from the interface tiles that abut the south edge,
+egress streams leave into the array tiles above the north edge, and the
+configuration ring runs from each switch to its east neighbour.
+
+Figures that depend on the layout are taken from the current build and are
+marked as such. They are the layouts of commit ``dcd59fc`` (record First Pass
+to GDS and Sign-off), read by ``make handoff`` and ``make measure``, and the
+whole sign-off runs of those layouts. They are kept in tables so that they can
+be refreshed from the next build. Figures that rest on the typical-only SRAM
+view or on estimates are marked as estimates.
+
+2. Hand-off Views
+=================
+
+2.1 Files
+---------
+
+``make handoff`` builds the views of every level from its last routed
+database into ``build/handoff/LEVEL/``. Nothing it builds is committed. The
+files of each level are listed below, with ``ssw_top`` as the example.
+
+=============================== ==================================================================
+File                            Contents
+=============================== ==================================================================
+``ssw_top.gds``                 layout, with the GDS of both partitions merged
+``ssw_top.lef``                 outline, signal pins, supply pins and obstructions
+``ssw_top_slow.lib``            timing model at SS (0.63 V, 100 C)
+``ssw_top_typical.lib``         timing model at TT (0.70 V, 25 C)
+``ssw_top_fast.lib``            timing model at FF (0.77 V, 0 C)
+``ssw_top.v``                   netlist, with the partitions as cells and the fill, decap and
+                                tap cells included
+``ssw_top.spef``                parasitics of the routed level
+``ssw_top.func.sdc``            constraints of the functional mode
+``ssw_top.shift.sdc``           constraints of the scan shift mode
+=============================== ==================================================================
+
+Each timing model is written in a session of its own from the level's
+functional constraints, without their driving cells, so that no corner leaks
+into another and the port driver does not enter the arcs. The top's models are
+written with the partitions' models of the same corner loaded. The models
+cover the functional mode only. Scan shift is timed on the netlist, the SPEF
+and the shift SDC. The models also leave out the exceptions of the SDC that
+end at a point or pass through one, such as the false path to ``scan_out``,
+so they can be tighter than the SDC at such ports.
+
+One SPEF serves all three corners, because ASAP7 has one set of extraction
+rules. It is therefore delivered once and not under corner names. The SDC
+files are written from the routed level, so the port budgets name their
+reference pins and need no procedures of the sign-off install.
+``build/handoff/MANIFEST`` holds the SHA-256 of every file.
+
+The kit has no layout of the SRAM ``fakeregfile_32x46``. Its cell is empty in
+the GDS of the slice and of the top, and the chip must merge the SRAM layout
+before tape-out. Timing through the SRAM rests on its typical-only view with a
+10% derate at every corner (Paisley-SSW Design Specification, section 2.4),
+so it is an estimate.
+
+2.2 Read-back
+-------------
+
+``make handoff-readback`` reads every view back with the open tools. KLayout
+reads each GDS and checks its top cell, outline, layers and empty cells, and
+that the partitions merged into the top equal their own GDS. The timer reads
+each level's netlist with the LEF and Liberty of its cells and partitions,
+checks that every instance is linked to a cell with timing, reads both SDC
+files and the SPEF, and runs ``report_checks`` at every corner. The top's own
+LEF and Liberty are read on a netlist that instantiates the block once. A
+missing file, an error or an unexpected warning fails the read-back. The
+results on the current build are listed below.
+
+=============================== =============== ==================================================
+Run                             Result          Notes
+=============================== =============== ==================================================
+``make handoff-readback``       77 of 77 pass   219 adder carry outputs in a slice and 14 in the
+                                                top drive no load and have no parasitics
+``make handoff-cases``          4 of 4 fail     truncated Liberty, LEF without its macro, missing
+                                                shift SDC, GDS with a renamed top cell
+=============================== =============== ==================================================
+
+3. Outline and Placement
+========================
+
+3.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long edges north and south. Its width
+is the array's four-column pitch, so the column pitch is a quarter of it. The
+current build is 3.24 um taller than half its width, and the outline is being
+brought back to 2:1, so both the current and the target figures are listed
+below.
+
+============================ ====================== ====================== ==========
+Item                         Current build          Target                 Unit
+============================ ====================== ====================== ==========
+width                        329.940                329.940                um
+height                       168.210                164.970                um
+area                         55,499                 54,430                 um2
+array column pitch           82.485                 82.485                 um
+row of twelve switches       3,959.28 x 168.210     3,959.28 x 164.970     um
+============================ ====================== ====================== ==========
+
+The origin of every position in this document is the south-west corner of the
+outline. The block is placed in orientation R0 only, because the ingress and
+egress columns follow the port order of the neighbouring tiles.
+
+3.2 Neighbours
+--------------
+
+The switches of a row abut. The ring output of each switch, on its east edge,
+meets the ring input of the next switch on its west edge, and a frame whose
+hop count is above 7 passes on to the next switch (Paisley-SSW Interface
+Specification, section 7.2). A pair of ring pins connects by abutment only if
+both stand at the same height on the same layer. The interface tiles abut the
+south edge and must place their pins at the positions of the ingress columns.
+The array tiles above the north edge take the egress columns, whose
+``m_axis`` pins stand straight above the ``s_axis`` pins of the same port.
+
+3.3 Keep-outs and routing over the block
+----------------------------------------
+
+The LEF obstructs M1 to M9 over the whole outline. The block routes its
+signals on M1 to M7 and carries its supply on M8 and M9, so no chip wire may
+cross it on any layer of the kit. The chip reaches the block only at the pins
+on its edges and at the M9 supply straps, which are the landing points of the
+bumps (section 6.2).
+
+4. Pins
+=======
+
+All signal pins are 0.024 um wide and reach 0.084 um into the outline. Their
+edges and layers are listed below. Every pin with its position is listed in
+the Paisley-SSW Pin and Budget Tables, section 3.1, which is generated from
+the LEF of the hand-off.
+
+=========== ========================================================= ======= ==========================
+Edge        Pins                                                      Layer   Position (current build)
+=========== ========================================================= ======= ==========================
+south       ``s_axis_*`` of ports 0 to 15, 35 pins per port           M5      x 3.756 to 326.172
+north       ``m_axis_*`` of ports 0 to 15, 35 pins per port           M5      x 3.756 to 326.172
+west        ``scan_in[27:0]``, ``scan_out[27:0]``                     M4      y 91.596 to 102.396
+west        ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,         M4      y 105.564 to 152.556
+            ``scan_clk``, ``test_mode``, ``scan_en``,
+            ``ring_in_frame``, ``ring_in_data[7:0]``
+east        ``ring_out_frame``, ``ring_out_data[7:0]``                M4      y 106.812 to 151.356
+=========== ========================================================= ======= ==========================
+
+The 35 pins of a port stand in one column at a 0.528 um pitch, from west to
+east in the order ``tvalid``, ``tready``, ``tlast`` and ``tdata`` from bit 0
+upwards. Each slice holds four port columns, and the slices repeat at
+82.512 um, a multiple of 0.432 um, so a pin lands on the same track in every
+slice. The slice pitch is 0.027 um wider than the array's column pitch, so
+from the first slice to the fourth the columns drift 0.081 um east against
+the array columns.
+
+5. Clocks, Modes and Test
+=========================
+
+5.1 Clocks and modes
+--------------------
+
+The block has three clocks, asynchronous to each other. Their pins are listed
+below.
+
+============== =========== ======= ======== ================== ==========================================
+Pin            Period      Layer   Edge     y (current build)  Use
+============== =========== ======= ======== ================== ==========================================
+``clk``        937.5 ps    M4      west     105.564            main clock, ``func``
+``ring_clk``   5.0 ns      M4      west     111.852            configuration ring, ``func``
+``scan_clk``   10.0 ns     M4      west     118.092            both trees in ``shift``
+============== =========== ======= ======== ================== ==========================================
+
+Two clock multiplexers at the root of the top, one ahead of the main tree and
+one ahead of the ring tree, select ``scan_clk`` when ``test_mode`` is 1. In
+``func``, ``test_mode`` and ``scan_en`` are held at 0, and in ``shift`` both
+are held at 1. Both pins are static, so the multiplexers need no glitch
+protection. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not a
+timed mode.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The insertion delay from each clock pin to the registers of all levels is
+listed below, as ``make measure`` reads it on extracted wires of the current
+build with propagated clocks. Skew is the spread over the registers of all
+six partition and top instances. The spread of the levels' mean arrivals is
+the balance that the Paisley-SSW Design Specification limits to 20 ps
+(section 10.3).
+
+=============== =========== ======== ================== ========== =================
+Clock           Tree        Corner   Insertion (ps)     Skew (ps)  Level means apart
+=============== =========== ======== ================== ========== =================
+``clk``         main        SS       451.9 to 532.6     80.7       42.8 ps
+``clk``         main        FF       236.7 to 282.8     46.1       16.9 ps
+``ring_clk``    ring        SS       352.1 to 405.5     53.4       37.9 ps
+``ring_clk``    ring        FF       193.1 to 230.7     37.7       26.6 ps
+``scan_clk``    main        SS       485.0 to 566.8     81.8       43.9 ps
+``scan_clk``    main        FF       256.3 to 302.8     46.5       17.3 ps
+``scan_clk``    ring        SS       451.7 to 505.2     53.4       37.9 ps
+``scan_clk``    ring        FF       236.0 to 273.7     37.7       26.6 ps
+=============== =========== ======== ================== ========== =================
+
+``make measure`` reads SS and FF only. The port budgets of section 6.1 count
+from the mean ``clk`` arrival at the top's own registers, which the sign-off
+run of the top reads as 484.2 ps at SS, 343.5 ps at TT and 263.6 ps at FF.
+
+5.3 Scan
+--------
+
+Scan is full, with 28 chains between ``scan_in`` and ``scan_out`` of the same
+index. The chains are listed below, with their lengths in the current build as
+the stitching step reported them.
+
+================== ============ ================ =======================================
+Chains             Level        Cells per chain  Ring-domain segment
+================== ============ ================ =======================================
+``[4k+3:4k]``      slice ``k``  1,209 to 1,212   112 cells on chain ``4k+3``
+``[23:16]``        core         1,387 to 1,394   90 cells on chain 22
+``[27:24]``        top          1,037 to 1,039   237 cells on chain 24
+================== ============ ================ =======================================
+
+The ring-domain flops of each level form a segment of their own, entered and
+left through a DLLx1 lockup latch, because the main and ring trees are not
+balanced against each other. Each ``scan_in`` pin also passes a DLLx1 lockup
+latch on the main tree, 28 in all, placed beside the partition pin or scan
+cell that it feeds. A latch opens half a shift period after the edge. The
+``scan_out`` routes go straight to their pins. Clock gates take their test
+enable from ``scan_en``.
+
+5.4 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Each
+is synchronized by two flops at the root of the top and then acts as a
+synchronous reset of its own domain, from the fourth edge at which it is
+sampled low to the fourth edge at which it is sampled high. The minimum pulse
+and the behaviour of the ports in reset are given in the Paisley-SSW Interface
+Specification, section 3. In ``shift`` both resets are timed like data against
+``scan_clk``, so the tester holds them still while it shifts.
+
+6. Port Budgets and Power
+=========================
+
+6.1 Port budgets
+----------------
+
+The budgets of the top's ports are listed below. Each maximum is the time that
+the chip uses outside the block, and each minimum is the earliest change that
+the block allows. Every input is driven by a BUFx4_ASAP7_75t_R in the
+constraints.
+
+======== ============== ====================================== ========= ========= ===========
+Mode     Clock          Ports                                  Max (ps)  Min (ps)  Output load
+======== ============== ====================================== ========= ========= ===========
+func     ``clk``        ``s_axis_tdata``, ``s_axis_tlast``,    330       0         4 fF
+                        ``s_axis_tvalid``, ``s_axis_tready``
+func     ``clk``        ``m_axis_tdata``, ``m_axis_tlast``,    470       0         10 fF
+                        ``m_axis_tvalid``, ``m_axis_tready``
+func     ``ring_clk``   ``ring_in_*``, ``ring_out_*``          2,000     0         10 fF
+shift    ``scan_clk``   every data, scan and reset port        2,000     0         10 fF
+======== ============== ====================================== ========= ========= ===========
+
+The delays count from the mean clock arrival at the top's own registers, not
+from the clock pin. The chip must therefore launch and capture at the
+neighbouring tiles with its clock balanced to that arrival (section 5.2). In
+``func``, ``rst_n`` and ``ring_rst_n`` reach their first synchronizer stage
+within one period of their clock, with no hold check, and ``scan_out`` is not
+timed. The partitions' own budgets are listed in the Paisley-SSW Pin and
+Budget Tables, sections 1.3 and 2.3.
+
+6.2 Supply pins and feed
+------------------------
+
+The supply pins are straps on M9 that run from south to north over the whole
+core of the block. They are listed below.
+
+======= ======= ======== ============= ====================== ============
+Net     Layer   Straps   Width (um)    Centres (um)           Pitch (um)
+======= ======= ======== ============= ====================== ============
+VDD     M9      15       1.600         x 8.960 to 311.360     21.600
+VSS     M9      15       1.600         x 6.160 to 308.560     21.600
+======= ======= ======== ============= ====================== ============
+
+The straps reach from y 2.151 to y 166.059 in the current build. The block is
+fed as the chip's bumps would feed it (Paisley-SSW Design Specification,
+section 11.3), at four points of each net on a 71 um grid, each moved along x
+to the nearest strap of its net. That grid came from the first outline
+estimate and does not equal the current column pitch of 82.485 um, so the
+bumps fall at a different offset on each switch of the row. The feed points
+will be taken from the chip's bump map once it is known.
+
+6.3 Current and static drop
+---------------------------
+
+Power is read at TT (0.70 V, 25 C) with the activity of the testbench's
+``workload`` run, each level on its own layout. The figures of the whole
+sign-off runs are listed below.
+
+=================== ============ ============ ============ ========= ============
+Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
+=================== ============ ============ ============ ========= ============
+each slice          32.93        0.724%       0.726%       1.0%      met
+core                13.20        0.224%       0.262%       1.0%      met
+top, whole block    148.7        43.5%        37.4%        2.0%      **missed**
+=================== ============ ============ ============ ========= ============
+
+The block draws 212 mA on each of VDD and VSS at 0.70 V (estimate). Of each
+slice's power, 29.49 mW is counted for its four SRAMs, which rests on the
+SRAM's typical-only view and is an estimate. The Paisley-SSW Design
+Specification counts 1.5 mW for each SRAM (section 11.2), so the SRAM figure
+has yet to be settled. The top's drop is far above its share, because its M8
+and M9 straps are too sparse for four feed points of each net. The top's grid
+and feed are being reworked, and the figures of this table change with them.
+
+7. Open Items
+=============
+
+The items below are not final in the current build. The static drop and the
+clock balance are also listed in ``signoff/pending``.
+
+=============================================== =============================================================
+Item                                            State in the current build
+=============================================== =============================================================
+outline height                                  168.210 um, being brought back to 164.970 um
+ring pins of abutting switches                  each ``ring_out`` bit stands 1.2 to 20.7 um lower than the
+                                                ``ring_in`` bit that it meets, so the pairs do not connect
+                                                by abutment (Paisley-SSW Pin and Budget Tables, section 3.4)
+west pins in an abutted row                     the clock, reset, test and scan pins face the previous
+                                                switch's east edge, which has no pins there, and the block
+                                                is obstructed on every layer, so the chip cannot reach them
+                                                without a channel between switches
+static drop of the top                          43.5% on VDD and 37.4% on VSS against a 2.0% share
+clock balance between levels                    means 42.8 ps apart for ``clk`` at SS against 20 ps
+feed model                                      71 um bump grid against an 82.485 um column pitch
+SRAM layout and power                           empty SRAM cell in the GDS, and 29.49 mW of SRAM power in
+                                                each slice against the 6 mW of the Paisley-SSW Design
+                                                Specification (estimate)
+=============================================== =============================================================
