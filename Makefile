@@ -84,6 +84,7 @@ help:
 	@echo "make bench-verilator         the same runs in Verilator"
 	@echo "make lint                    lint the RTL"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
+	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
 	@echo "make views-PARTITION         LEF and slow, typical and fast Liberty of a partition"
 	@echo "make handoff                 every level's views into $(BUILD)/handoff, then read back"
@@ -214,7 +215,8 @@ endif
 # run stays in build/signoff/LEVEL, where the top's run finds the verdicts
 # of its partitions, so the partitions run first.
 SIGNOFF_OUT     ?= $(BUILD)/signoff_runs
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
+SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_RECORD  ?=
 
 .PHONY: signoff signoff-build signoff-runs
@@ -225,19 +227,41 @@ signoff:
 
 signoff-build:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory layout-ssw_slice layout-ssw_core
-	$(MAKE) --no-print-directory views-ssw_slice views-ssw_core
+	$(MAKE) --no-print-directory -j 2 layout-ssw_slice layout-ssw_core
+	$(MAKE) --no-print-directory -j 2 eco-ssw_slice eco-ssw_core
+	$(MAKE) --no-print-directory -j 2 views-ssw_slice views-ssw_core
 	$(MAKE) --no-print-directory layout-ssw_top
+	$(MAKE) --no-print-directory eco-ssw_top
 	$(MAKE) --no-print-directory final-ssw_top
+	$(MAKE) --no-print-directory feed-points
 
+# The bump feed points follow the top's layout. A changed file is a changed
+# sign-off input, so it is written into signoff/ for the next commit.
+.PHONY: feed-points
+feed-points:
+	python3 scripts/feed_points.py $(BUILD)/ssw_top/final/ssw_top.def signoff/ssw_top.feed.toml
+	@git diff --quiet -- signoff/ssw_top.feed.toml 2>/dev/null \
+	    || echo "feed-points: signoff/ssw_top.feed.toml changed with the layout"
+
+# The two partitions are judged side by side, then the top, whose levels
+# check reads their verdicts.
 signoff-runs:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
-	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed="$$failed signoff-$$level"; \
-	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	for level in ssw_slice ssw_core; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_PARTITION_THREADS) $(SIGNOFF_RECORD) \
+	        > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
 	done; \
+	for level in ssw_slice ssw_core; do \
+	    wait -n || failed="$$failed signoff-partition"; \
+	done; \
+	for level in ssw_slice ssw_core; do \
+	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	    tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-$$level"; \
+	done; \
+	signoff run signoff/ssw_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
+	    > $(SIGNOFF_OUT)/ssw_top.log 2>&1 || failed="$$failed signoff-ssw_top"; \
+	tail -1 $(SIGNOFF_OUT)/ssw_top.log; \
 	for step in measure flat-timing scan-shift xcheck; do \
 	    $(MAKE) --no-print-directory $$step SCAN_STAGE=6_final > $(SIGNOFF_OUT)/$$step.log 2>&1 \
 	        && echo "$$step: pass" || { echo "$$step: FAIL ($(SIGNOFF_OUT)/$$step.log)"; failed="$$failed $$step"; }; \

@@ -152,6 +152,77 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	@ls -l $(call abstract_dir,$*)
 
 # ----------------------------------------------------------------------------
+# Repair of the routed layout
+# ----------------------------------------------------------------------------
+
+# eco-LEVEL times the routed level on extracted wires in both modes at both
+# corners and, where a check fails, repairs it in place and routes the
+# changes. It reads 5_route.odb, which it never writes, and puts its results
+# over the level's 6_final files, so the final, views and sign-off targets
+# read the repaired layout. A clean level keeps the flow's own results.
+ECO_THREADS ?= 4
+ECO_ROUNDS  ?= 3
+
+eco_results = $(call flow_work,$(1))/results/asap7/$(1)/eco
+eco_log     = $(call flow_work,$(1))/logs/asap7/$(1)/eco/eco.log
+eco_files   = odb def v spef gds
+eco_make    = $(call flow_make,$(1)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=$(ECO_ROUNDS)
+
+# The stage reruns when the content of any of these changes. The top also
+# depends on its partitions' views and GDS.
+eco_inputs = $(addprefix $(call flow_results,$(1))/,5_route.odb 5_route.sdc 1_2_yosys.sdc shift.sdc) \
+    $(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl modes.tcl) $(call flow_settings,$(1)) \
+    $(if $(filter ssw_top,$(1)),$(foreach p,$(PARTITIONS), \
+        $(addprefix $(call views_dir,$(p))/$(p),.lef _slow.lib _fast.lib) $(call final_dir,$(p))/$(p).gds))
+
+.PHONY: $(addprefix eco-,$(FLOW_LEVELS))
+
+$(addprefix eco-,$(FLOW_LEVELS)): eco-%:
+	@test -f $(call flow_results,$*)/5_route.odb || { echo "error: no routed database of $*" >&2; exit 1; }
+	@mkdir -p $(call eco_results,$*)
+	@{ for file in $(call eco_inputs,$*); do \
+	    md5sum < $$file || { echo "error: no $$file for the repair of $*" >&2; exit 1; }; \
+	done; echo "rounds $(ECO_ROUNDS)"; } > $(call eco_results,$*)/stamp.new
+	@if cmp -s $(call eco_results,$*)/stamp.new $(call eco_results,$*)/stamp; then \
+	    echo "eco: inputs of $* unchanged since the last repair, not rerun"; \
+	else \
+	    rm -f $(call eco_results,$*)/stamp $(call eco_results,$*)/eco_clean \
+	        $(addprefix $(call eco_results,$*)/6_final.,$(eco_files)); \
+	    cp $(call flow_results,$*)/1_2_yosys.sdc $(call flow_results,$*)/shift.sdc $(call eco_results,$*)/; \
+	    echo "eco: repair of $* ($(call eco_log,$*))"; \
+	    $(call eco_make,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	        FLOW_ODB=$(call flow_results,$*)/5_route.odb > /dev/null 2>&1; \
+	    status=$$?; \
+	    grep '^eco:' $(call eco_log,$*); \
+	    test $$status -eq 0 || { echo "error: repair of $* failed" >&2; exit 1; }; \
+	    if [ ! -f $(call eco_results,$*)/eco_clean ]; then \
+	        $(call eco_make,$*) do-gds > $(call eco_results,$*)/gds.log 2>&1 \
+	            || { tail -5 $(call eco_results,$*)/gds.log >&2; exit 1; }; \
+	    fi; \
+	    mv $(call eco_results,$*)/stamp.new $(call eco_results,$*)/stamp; \
+	fi
+
+# A repaired layout that an earlier run put in place goes back to the
+# flow's own results once the level is clean.
+	@if [ -f $(call eco_results,$*)/eco_clean ]; then \
+	    if [ -f $(call eco_results,$*)/installed ] \
+	        && md5sum < $(call flow_results,$*)/6_final.odb | cmp -s - $(call eco_results,$*)/installed; then \
+	        $(call flow_make,$*) NUM_CORES=$(ECO_THREADS) do-6_1_fill do-6_report do-gds > $(call eco_results,$*)/restore.log 2>&1 \
+	            || { tail -5 $(call eco_results,$*)/restore.log >&2; exit 1; }; \
+	        echo "eco: earlier repair of $* replaced by the flow's own final results"; \
+	    fi; \
+	    rm -f $(call eco_results,$*)/installed; \
+	    echo "eco: $* has no violations, its final results are the routed layout"; \
+	else \
+	    for ext in $(eco_files); do \
+	        cmp -s $(call eco_results,$*)/6_final.$$ext $(call flow_results,$*)/6_final.$$ext \
+	            || cp $(call eco_results,$*)/6_final.$$ext $(call flow_results,$*)/6_final.$$ext || exit 1; \
+	    done; \
+	    md5sum < $(call flow_results,$*)/6_final.odb > $(call eco_results,$*)/installed; \
+	    echo "eco: final results of $* are the repaired layout"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Hand-off: final layout, netlist, parasitics and views
 # ----------------------------------------------------------------------------
 

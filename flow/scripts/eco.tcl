@@ -1,0 +1,366 @@
+# ============================================================================
+# eco.tcl : timing and limit repair of a routed level
+# ============================================================================
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block_name $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Design, modes and extracted wires
+# ----------------------------------------------------------------------------
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(FLOW_ODB)
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+
+# The port budgets count from the mean clock arrival, which the constraints
+# find on the wires at hand, so the wires are extracted before they are read.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco_before.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/eco_before.spef
+}
+source [file join [file dirname [info script]] modes.tcl]
+
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set scenes [lmap scene [sta::scenes] {$scene name}]
+foreach scene $scenes {
+    read_spef -corner $scene $results/eco_before.spef
+}
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every scene. It
+# is read for each scene by name, so that every scene times the new wires.
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach scene $::scenes {
+        read_spef -corner $scene $spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Violation counts
+# ----------------------------------------------------------------------------
+
+# Failing endpoints and worst slack of one scene
+proc path_figures {scene delay} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set failing [dict create]
+    foreach end $ends {
+        if {[get_property $end slack] < 0} {
+            dict set failing [get_full_name [get_property $end endpoint]] 1
+        }
+    }
+    set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    list [dict size $failing] $slack
+}
+
+proc format_slack {slack} {
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        return none
+    }
+    format %.2f $slack
+}
+
+# Writes the table to the report and the log, and returns the failing
+# counts by kind. Electrical limits are counted over all scenes.
+proc report_violations {label file} {
+    set lines {}
+    set counts [dict create setup 0 hold 0 slew 0 capacitance 0 fanout 0]
+    foreach scene $::scenes {
+        foreach {check delay} {setup max hold min} {
+            lassign [path_figures $scene $delay] count worst
+            dict incr counts $check $count
+            lappend lines [format "eco: %-6s %-10s %-11s %6d failing  worst %s" \
+                $label $scene $check $count [format_slack $worst]]
+        }
+    }
+    foreach {check count worst} [list \
+        slew [sta::max_slew_violation_count] [sta::max_slew_check_slack] \
+        capacitance [sta::max_capacitance_violation_count] [sta::max_capacitance_check_slack] \
+        fanout [sta::max_fanout_violation_count] [sta::max_fanout_check_slack]] {
+        dict incr counts $check $count
+        lappend lines [format "eco: %-6s %-10s %-11s %6d failing  worst %s" \
+            $label all $check $count [format_slack $worst]]
+    }
+    set report [open $file w]
+    puts $report [join $lines "\n"]
+    close $report
+    puts [join $lines "\n"]
+    return $counts
+}
+
+proc total {counts} {
+    tcl::mathop::+ {*}[dict values $counts]
+}
+
+# Violations in a report of the router or of the rule check
+proc count_violations {file} {
+    if {![file exists $file]} {
+        utl::error FLW 942 "no violation report $file"
+    }
+    set report [open $file]
+    set count 0
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Cells and nets
+# ----------------------------------------------------------------------------
+
+proc routed_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+
+set counts [report_violations before $reports/eco_before.rpt]
+set failing [total $counts]
+set failing_before $failing
+
+if {$failing == 0} {
+    set marker [open $results/eco_clean w]
+    puts $marker "no violations on [file tail $::env(FLOW_ODB)]"
+    close $marker
+    puts "eco: $block_name has no violations, the routed layout stays as it is"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# A round repairs the kinds of check that fail, on extracted wires, and
+# routes its changes. Legalizing new cells can cost a path a few ps, so a
+# level that still fails gets another round on its new wires, as long as
+# each round leaves fewer failing checks.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+
+set previous [expr {$failing + 1}]
+for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {incr round} {
+    set previous $failing
+
+    # Snapshot
+    remove_fillers
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    set pins_before [dict create]
+    foreach net [routed_nets $block] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    set cells_before [llength [$block getInsts]]
+
+    # Repair
+    global_route -start_incremental
+    if {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {[dict get $counts setup] > 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[dict get $counts hold] > 0} {
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    }
+
+    # Legalization
+    # Cells that repair left as they were are locked, so that only new,
+    # resized and moved cells are legalized and every other wire stays valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            continue
+        }
+        lassign [dict get $placed $name] master location orient status
+        if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master
+            && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    set shifted 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+        lassign [dict get $placed [$inst getName]] master location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            incr shifted
+        }
+    }
+    check_placement -verbose
+    if {$shifted > 0} {
+        utl::error FLW 941 "$shifted locked cells were moved by legalization"
+    }
+
+    # Changed cells
+    set added 0
+    set resized 0
+    set moved 0
+    set changed_cells [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            dict set changed_cells $name 1
+            incr added
+            continue
+        }
+        lassign [dict get $placed $name] master location orient
+        if {[[$inst getMaster] getName] ne $master} {
+            dict set changed_cells $name 1
+            incr resized
+        } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            dict set changed_cells $name 1
+            incr moved
+        }
+    }
+    set removed [expr {$cells_before + $added - [llength [$block getInsts]]}]
+
+    # Touched nets
+    # A net is touched when its pins changed or one of its cells changed.
+    # Its old wires are dropped, so the router draws it afresh.
+    set touched 0
+    set dropped 0
+    foreach net [routed_nets $block] {
+        set name [$net getName]
+        set hit [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$hit} {
+                break
+            }
+            set hit [dict exists $changed_cells [[$iterm getInst] getName]]
+        }
+        if {!$hit} {
+            continue
+        }
+        incr touched
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    puts "eco: round $round: $added cells added, $removed removed, $resized resized, $moved moved,\
+        [llength $locked] locked in place"
+    puts "eco: round $round: $touched touched nets, $dropped of them still with wires to drop"
+
+    # Routing
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+    if {[info exists ::env(OR_SEED)]} {
+        lappend route_args -or_seed $::env(OR_SEED)
+    }
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+        lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$route_args
+    set route_violations [count_violations $reports/eco_route_drc.rpt]
+    set unrouted 0
+    foreach net [routed_nets $block] {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+
+    # Fill, supplies and rule check
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    drt::check_drc -output_file $reports/eco_drc.rpt
+    set drc_violations [count_violations $reports/eco_drc.rpt]
+    puts "eco: round $round: router left $route_violations violations and $unrouted unrouted nets,\
+        $antennas antenna violations, rule check of the filled layout $drc_violations violations"
+    if {$route_violations > 0 || $unrouted > 0 || $antennas > 0 || $drc_violations > 0} {
+        utl::error FLW 943 "the repaired layout of $block_name is not routed clean"
+    }
+
+    # Timing on the new wires
+    extract_wires $results/6_final.spef
+    set counts [report_violations after$round $reports/eco_after$round.rpt]
+    set failing [total $counts]
+}
+
+if {$failing > 0} {
+    puts "eco: $failing_before failing checks before, $failing after round [expr {$round - 1}], left to\
+        sign-off"
+} else {
+    puts "eco: $failing_before failing checks before, none after round [expr {$round - 1}]"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $results/6_final.odb
+
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+write_def $results/6_final.def
+
+# Fill and tap cells have no signal pins and stay out of the netlist
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                set signal 1
+            }
+        }
+        if {!$signal} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $results/6_final.v
+puts "eco: $block_name repaired"

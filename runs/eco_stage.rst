@@ -1,0 +1,228 @@
+.. ============================================================================
+.. eco_stage.rst : repair stage on the routed layout
+.. ============================================================================
+
+=================================
+Repair Stage on the Routed Layout
+=================================
+
+1. Stage
+========
+
+``make eco-LEVEL`` times a routed level on extracted wires and repairs what
+still fails before the level is handed off. The router runs
+``flow/scripts/eco.tcl`` through the stock flow's ``run`` target in a flow
+variant of its own (``eco``), so the libraries, margins, fill cells and
+routing settings are those that laid the level out. The steps are listed
+below.
+
+#. The routed database ``5_route.odb`` is read with the libraries of both
+   corners, and its wires are extracted with the platform's rules.
+#. The functional and shift constraints are read as two modes, as in the
+   layout flow, with propagated clocks. They are read after the extraction
+   because the port budgets count from the mean clock arrival, which the
+   constraints find on the wires at hand. The SPEF is then read for each of
+   the four scenes (func and shift at SS and FF).
+#. Failing setup and hold endpoints are counted by scene, and failing slew,
+   capacitance and fanout pins over all scenes, each with its worst slack. A
+   level with no failing check is left as the flow finished it.
+#. A repair round removes the fill, opens an incremental global route and
+   runs ``repair_design``, ``repair_timing -setup`` and ``repair_timing
+   -hold`` for the kinds of check that fail, with the level's
+   ``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``. Every cell that repair
+   left as it was is set LOCKED for ``detailed_placement`` and PLACED again
+   after it, so only new, resized and moved cells are legalized.
+#. Each net whose pins changed, or that reaches a changed cell, loses its
+   wires (``odb::dbWire_destroy``). The incremental global route is closed,
+   ``detailed_route`` runs with the flow's seed and iteration limit, fill is
+   placed again and ``global_connect`` joins the new cells to the supplies.
+#. The router's violation report, the unrouted nets, the antenna check and a
+   rule check of the filled layout (``drt::check_drc``) must all be clean, or
+   the stage stops with an error and changes nothing.
+#. The wires are extracted again and the counts are reported once more. A
+   level that still fails gets another round, up to ``ECO_ROUNDS`` (3), as
+   long as each round leaves fewer failing checks.
+#. The database, DEF, netlist and SPEF are written, and the stock flow's GDS
+   merge (``do-gds``) runs in the same variant.
+
+The results are copied over the level's ``6_final`` files, which
+``final-LEVEL``, ``views-PARTITION``, the measurements and sign-off read. The
+stage reads ``5_route.odb`` rather than ``6_final.odb`` because it writes the
+latter, and a stage that read its own output would repair its last repair on
+every rerun. Both databases hold the same cells and wires, since the flow's
+last steps only copy the routed database and join supply pins. The stock
+flow merges the GDS from ``6_final.def`` each time its ``finish`` target runs,
+so a later ``make layout-LEVEL`` merges the repaired DEF.
+
+2. Reruns
+=========
+
+The stage keeps the MD5 sum of each input in
+``results/asap7/LEVEL/eco/stamp`` and reruns only when one differs, so a new
+date alone changes nothing. The inputs are listed below.
+
+=========================================== ==================================
+Input                                       Contents
+=========================================== ==================================
+``5_route.odb``, ``5_route.sdc``            routed database and its SDC
+``1_2_yosys.sdc``, ``shift.sdc``            functional and shift constraints
+``flow/scripts/eco.tcl``, ``modes.tcl``     the stage's scripts
+``flow/LEVEL/config.mk``, ``outline.mk``    margins, corners, fill, layers
+partitions' LEF, SS and FF Liberty and GDS  top level only
+``ECO_ROUNDS``                              limit on repair rounds
+=========================================== ==================================
+
+A run that fails leaves no stamp, so the next call repairs again. When a
+repaired layout of an earlier run is in place and the new run finds the
+level clean, the flow's own ``6_1_fill``, ``6_report`` and GDS steps are run
+again, which puts the flow's results back.
+
+3. Test on Degraded Layouts
+===========================
+
+Copies of the routed slice, core and top (``build/h_eco/degraded``,
+``degraded_core`` and ``degraded_top``) were degraded in a short router
+session that changes only threshold flavours, which keeps every wire and pin
+valid. On the worst setup paths at SS (300 in the slice and core, 100 at the
+top), one logic cell per path was made one flavour slower (SLVT to LVT, LVT
+to RVT). Every cell on the 300 worst hold paths at FF, the launching flops
+included, was made SLVT. The
+flow's own ``6_1_fill`` and ``6_report`` steps were then run on each degraded
+database, and the slice's report agreed with the stage's setup count (49
+endpoints, worst -73.04 ps). A fourth copy (``build/h_eco/weak``) had the
+drivers of the slice's eight widest buffered nets (BUFx12f and BUFx16f, each
+on 65 loads) swapped for BUFx2 and those nets routed again, which broke the
+slew limit at 520 pins.
+
+The results of the stage on these copies are listed below. Setup is at SS in
+func, hold counts add up the four scenes, and the worst hold is the least
+over all scenes.
+
+==================== ============== ============== ============== ==============
+Figure               Slice, slower  Core, slower   Top, slower    Slice, weak
+                     cells          cells          cells          drivers
+==================== ============== ============== ============== ==============
+setup before         49, -73.04 ps  0, +9.73 ps    140, -102.07   0, +7.07 ps
+hold before          80, -2.03 ps   672, -8.12 ps  8, -9.37 ps    0, +13.32 ps
+slew before          0              0              0              520, -261.43
+setup after          0, +0.54 ps    0, +8.13 ps    0, +0.23 ps    0, +7.07 ps
+hold after           0, +8.42 ps    0, +10.01 ps   0, +4.69 ps    0, +13.32 ps
+slew after           0              0              0              0, +27.51 ps
+rounds               1              1              2              1
+cells added          624            1,301          565            8
+cells resized        147            381            105            8
+cells moved          0              0              219            0
+touched nets         1,522          3,115          1,820          23
+router violations    0              0              0              0
+rule check           0              0              0              0
+run time             17 s           39 s           45 s           21 s
+==================== ============== ============== ============== ==============
+
+Most of the added cells are hold buffers, since the hold repair pads
+endpoints that meet hold narrowly as well as those that fail. It stopped
+short of the 15 ps margin (at +8.4 ps in the slice and +5.0 ps at the top),
+with no endpoint failing. At the top, the first round left three setup
+endpoints at up to -0.71 ps after its new cells were legalized, and the
+second round closed them by resizing one cell. The last lines of the top's
+run were:
+
+.. code-block:: text
+
+   eco: round 2: 0 cells added, 0 removed, 1 resized, 0 moved, 21229 locked in place
+   eco: round 2: 2 touched nets, 2 of them still with wires to drop
+   eco: round 2: router left 0 violations and 0 unrouted nets, 0 antenna violations, rule check of the filled layout 0 violations
+   eco: after2 slow       setup            0 failing  worst 0.23
+   eco: after2 fast       hold             0 failing  worst 4.69
+   eco: 148 failing checks before, none after round 2
+
+Sign-off's slack and electrical checks (``--only slack,electrical`` with
+``-D build=`` the copy) were run on the three repaired copies after ``make
+final-LEVEL``. The slice and core passed. The top failed setup in func at SS
+by 0.5 ps at two endpoints (``m_axis_tready[14]`` to ``m_axis_tdata[6]`` of
+egress port 14), where the stage had read +0.23 ps. The top's setup margin
+is 0, which leaves no room for that difference between the two timers. The
+slacks are compared below.
+
+========= ================ ================= =============== ================
+Level     Setup, stage     Setup, sign-off   Hold, stage     Hold, sign-off
+========= ================ ================= =============== ================
+ssw_slice +0.54 ps         +6.5 ps           +8.42 ps        +8.3 ps
+ssw_core  +8.13 ps         +20.1 ps          +10.01 ps       +9.6 ps
+ssw_top   +0.23 ps         -0.5 ps           +4.69 ps        +4.5 ps
+========= ================ ================= =============== ================
+
+4. Runs on the Routed Levels
+============================
+
+The stage was run on copies of the three levels as the flow routed them for
+the first pass (``build/h_eco``). No check failed at any level, so the stage
+changed nothing, and every ``6_final`` file stayed byte for byte the flow's
+own. The worst slacks that it read are listed below.
+
+========= ============ =========== ============ ============ ============ ========
+Level     Setup, SS    Hold, SS    Hold, FF     Slew slack   Cap slack    Time
+========= ============ =========== ============ ============ ============ ========
+ssw_slice +7.54 ps     +26.38 ps   +13.32 ps    117.3 ps     15.1 fF      9 s
+ssw_core  +15.34 ps    +12.31 ps   +8.01 ps     79.7 ps      11.5 fF      16 s
+ssw_top   +7.19 ps     +25.23 ps   +13.22 ps    174.0 ps     18.6 fF      7 s
+========= ============ =========== ============ ============ ============ ========
+
+The core's hold at FF (+8.97 ps in func, +8.01 ps in shift) is inside its
+10 ps margin. The stage repairs failing checks only, so it leaves that
+margin to the flow's own repairs.
+
+A first version of the stage read the constraints before the extraction, so
+that the mean clock arrivals came from estimated wires. The table below
+compares both versions with the whole sign-off runs of the first pass on
+the same layouts. Hold now agrees with sign-off to 0.6 ps at every level.
+Setup reads below sign-off's on these layouts, but 0.7 ps above it on the
+repaired top of section 3, so the stage's setup is no safe bound.
+
+========= ============= ============= ============== ============ ============ ============
+Level     Setup, first  Setup, stage  Setup,         Hold, first  Hold, stage  Hold,
+          version                     sign-off       version                   sign-off
+========= ============= ============= ============== ============ ============ ============
+ssw_slice +11.94 ps     +7.54 ps      +33.3 ps       +13.32 ps    +13.32 ps    +13.1 ps
+ssw_core  +5.96 ps      +15.34 ps     +21.6 ps       +4.99 ps     +8.01 ps     +8.1 ps
+ssw_top   +4.89 ps      +7.19 ps      +8.0 ps        +13.00 ps    +13.22 ps    +12.7 ps
+========= ============= ============= ============== ============ ============ ============
+
+5. Bad Inputs and Reruns
+========================
+
+The stage was given the inputs below to see each of its checks fail or
+hold.
+
+=========================================== ===========================================
+Input                                       Outcome
+=========================================== ===========================================
+degraded slice with a 40 x 40 nm VDD scrap  router 1 violation, rule check 1 (Min Area
+on M7 in ``5_route.odb``                    on M7), error, ``6_final`` unchanged, no
+                                            stamp
+degraded slice with a VDD stripe over an    extraction refused the layout, error
+M1 pin                                      before any repair
+no ``5_route.odb``                          ``error: no routed database of ssw_core``
+a later date on ``5_route.odb`` and the     ``inputs of ssw_slice unchanged since the
+SDCs                                        last repair, not rerun``
+``ECO_ROUNDS=2`` on the command line        rerun
+a clean level whose ``6_final`` held an     flow's results restored, ``6_final.odb``
+earlier repair                              equal to the flow's own
+=========================================== ===========================================
+
+6. Not Done or Not Checked
+==========================
+
+* ``make signoff`` does not run the stage yet. It belongs in
+  ``signoff-build`` after the partitions' layouts and before their views,
+  and after the top's layout and before its hand-off.
+* No input broke a capacitance or fanout limit. Neither Liberty nor the SDC
+  limits fanout, and the weakened drivers broke slew only.
+* The router never stopped on a pin that it could not reach, and the stage
+  has no second attempt for that case. Such a stop fails the stage.
+* The repaired top misses sign-off's setup by 0.5 ps (section 3). A small
+  setup margin for the stage at the top, or a second look at the top's
+  setup margin of 0, would cover the difference between the two timers.
+* Only sign-off's slack and electrical checks were run on the repaired
+  layouts. Its rule check, LVS and equivalence were not.
+* The degrading sessions live in the build folder and are not part of the
+  project.
