@@ -46,12 +46,12 @@ MEASURE_GAPS ?= \
     slice_pitch   82.512 \
     slice_channel 4.428 \
     core_channel  11.994 \
-    slice_south   5.424 \
+    slice_south   4.176 \
     slice_west    2.160 \
     slice_east    2.160 \
     core_west     32.400 \
     core_east     31.968 \
-    core_north    13.092
+    core_north    11.100
 
 # Measurements of each level
 MEASURE_ITEMS_ssw_slice := utilization vt clocks

@@ -154,6 +154,7 @@ set expected_edges {
     {^egr_}                                         north
     {^ring_out_}                                    {ssw_slice east ssw_core south ssw_top east}
     {^ring_in_}                                     {ssw_slice west ssw_core south ssw_top west}
+    {^(clk|ring_clk)$}                              {ssw_slice west ssw_core north ssw_top west}
     {^(clk|rst_n|ring_clk|ring_rst_n|scan_|test_mode)} west
 }
 

@@ -5,7 +5,7 @@
 read_db $::env(FLOW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# The database keeps the layer adjustments of the level's own placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_route -allow_congestion -critical_nets_percentage 0 \

@@ -163,6 +163,14 @@ if {$design eq "ssw_core"} {
 
     set middle [expr {($core_lly + $core_ury) / 2.0}]
     place_side [concat [control_pins 0] [scan_pins 8]] west $middle [expr {$core_ury - 1.0}] $side_layer
+
+    # clk and ring_clk stand at the middle of the north edge, in the gap
+    # between egress ports 7 and 8, so that the trees start at the centre of
+    # their registers. Their west slots stay empty, and the other pins keep
+    # their places.
+    set clock_gap [list [lindex $spans 7 1] [lindex $spans 8 0]]
+    set clock_middle [expr {([lindex $clock_gap 0] + [lindex $clock_gap 1]) / 2.0}]
+    place_row {clk ring_clk} north [expr {$clock_middle - 1.2}] [expr {$clock_middle + 1.2}] $edge_layer
 }
 
 # ----------------------------------------------------------------------------
@@ -199,9 +207,20 @@ if {$design eq "ssw_top"} {
         + [ord::dbu_to_microns [$slice_master getHeight]]}]
     set core_y [lindex [dict get $placements u_core] 1]
     set core_top [expr {$core_y + [ord::dbu_to_microns [[[ord::get_db] findMaster ssw_core] getHeight]]}]
-    place_side [concat [control_pins 1] $ring_in_pins] west [expr {$core_y + 1.0}] [expr {$core_top - 1.0}] $side_layer
+    set west_pins [concat [control_pins 1] $ring_in_pins]
+    set west_from [expr {$core_y + 1.0}]
+    set west_to [expr {$core_top - 1.0}]
+    place_side $west_pins west $west_from $west_to $side_layer
     place_side [scan_pins 28] west [expr {$slice_top + 0.5}] [expr {$core_y - 0.5}] $side_layer
-    place_side $ring_out_pins east [expr {$core_y + 1.0}] [expr {$core_top - 1.0}] $side_layer
+
+    # Each ring output stands at the height of the ring input bit that it
+    # drives on the next switch, so the two meet when switches abut.
+    set step [expr {($west_to - $west_from) / [llength $west_pins]}]
+    set east_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    foreach in_pin $ring_in_pins out_pin $ring_out_pins {
+        set y [expr {$west_from + ([lsearch -exact $west_pins $in_pin] + 0.5) * $step}]
+        place_pin -pin_name $out_pin -layer $side_layer -location [list $east_x $y] -force_to_die_boundary
+    }
 }
 
 # ----------------------------------------------------------------------------
