@@ -52,27 +52,28 @@ Plusargs                    Result  Time   Stimulus
                                            ``FIGURE egress_beats_per_cycle``
 ``+test=latency``           pass    4      circuit beats from all 16 ports under three mappings,
                                            ``FIGURE circuit_latency_cycles``
-``+test=packets``           pass    65     unicast, multicast, masks, misses, DEST 0, merge,
-                                           back-to-back unicast and multicast, changing and
-                                           exchanged outputs, every route entry of every port
-                                           hit once, route entries of the probe ports read
-                                           back, unicast beside a reserved port, ports back to
-                                           circuit mode
-``+test=ecc``               pass    35     single errors at all 46 bits in both modes and on
+``+test=packets``           pass    58     unicast, multicast, masks, misses, DEST 0, merges
+                                           on every egress port, back-to-back unicast and
+                                           multicast, changing and exchanged outputs, every
+                                           route entry of every port hit once, route entries
+                                           of the probe ports read back, every egress port
+                                           reserved once, multicasts away from the pointer,
+                                           ports back to circuit mode
+``+test=ecc``               pass    27     single errors at all 46 bits in both modes and on
                                            every port, double errors on every port, framing
                                            after a double error, discard ended by circuit mode,
                                            injection armed while the probe ports stream
-``+test=main_reset``        pass    60     reset in mid-traffic, odd writes then reset, TIMEOUT
+``+test=main_reset``        pass    52     reset in mid-traffic, odd writes then reset, TIMEOUT
                                            during reset, reset ended while write requests wait
                                            at every node, every counter made nonzero and read
                                            after a clearing write or a reset, drain after reset
-``+test=ring_reset``        pass    23     reset in mid-traffic and while a frame leaves,
+``+test=ring_reset``        pass    14     reset in mid-traffic and while a frame leaves,
                                            first frame after reset, the settings of every
                                            node and the probe ports' counters kept
-``+test=ring``              pass    30     every node, fields, decode and command errors,
+``+test=ring``              pass    21     every node, fields, decode and command errors,
                                            cut and long frames, hop counts above 7, per-port
                                            registers of every port
-``+test=reconfig``          pass    24     ownership, teardown and drain, mode and route
+``+test=reconfig``          pass    22     ownership, teardown and drain, mode and route
                                            changes in traffic, status snapshots
 ``+test=arbitration``       pass    14     multicast deadlock cases, starvation bound, egress
                                            port stalled by its consumer and by a paused source,
@@ -93,7 +94,10 @@ port are read back twice. The read after the second reset of ``main_reset``
 expects every entry at 0. The read in ``packets`` follows the writes of the
 route-table sweep, which gives every entry its own value and gives the probe
 ports the complement of the usual ``DEST`` pattern, so that nearly every
-``DEST`` bit is read once as 1 and once as 0.
+``DEST`` bit is read once as 1 and once as 0. The entries that stream IDs 0
+to 11 reach carry the destinations of the arbitration checks that follow the
+sweep and are not complemented. Their ``DEST`` bits are still checked by the
+sweep's traffic, which hits every entry.
 
 The checks added for the mutant survivors are listed below, with the rule of
 the Paisley-SSW Interface Specification that each one applies.
@@ -116,22 +120,99 @@ Run             Stimulus and check                               Specification
 ``ecc``         ``ERR_INJECT`` written while the probe ports     sections 6.2, 9
                 stream, after which ``SEC_COUNT`` must have
                 risen by exactly one
+``packets``     two inputs merge on each egress port, eight      sections 5.2, 5.3
+                ports at a time, with no idle cycle, and no
+                egress port carries a third packet in a row
+                from one input while the other waits
+``packets``     each input in turn holds the pointer with a      section 5.3
+                multicast to a busy and a free port of one
+                group of four, the group moving on every four
+                inputs, so that every egress port is reserved
+                once and a unicast header to it must wait
+``packets``     thirteen inputs wait with multicasts to egress   section 5.3
+                0 and 1 while egress 1 is busy and the pointer
+                is at another input, and a unicast header to
+                egress 0 must start at once
+``ecc``         single errors of the sweep at other bit          sections 6.1, 6.2
+                positions on each slice for the same local port
+                index
 =============== ================================================ ==================
+
+Round robin at one egress port alternates between two waiting inputs. A
+grant to the header at the pointer does not advance it, so it can add one
+more packet of the same input, but never two. A multicast header away from
+the pointer holds no port.
 
 In the reset check the frames go to hops 7, 5, 3 and 1 in one reset and to
 hops 6, 4 and 2 in a second one. Frames are 12 ring cycles apart and each
 node delays the ring by 6 cycles, so the write requests of one group rise on
 the same ring edge.
 
-Ring frames take most of the simulated time, so some reads were trimmed to
-make room. ``ring_reset`` reads the counters of the probe ports alone, and
-the runs that inject no errors no longer read ``PORT_CTRL``, ``ERR_INJECT``,
-``SEC_COUNT`` and ``DED_COUNT`` at their end. The route entries read after a
-reset are the 128 of the probe ports, in place of entries 0 to 15 of
-every port. The simulated time of the twelve runs fell from 343 us to
-307 us. In the sign-off bench they took 33 s to 39 s of wall time together
-(bound 40 s), in the sign-off runs of the three levels on a loaded machine.
-On the same machine they took 42 s to 44 s before these changes.
+2.1 Run time
+------------
+
+Ring frames take most of the simulated time. A frame and its gap take 12
+cycles of ``ring_clk``, or 60 ns, and the whole design is evaluated on every
+``clk`` edge of that time, busy or idle, so the wall time follows the
+simulated time. Edges of a clock that nothing follows cost little. Holding
+``scan_clk`` still outside the test-mode run saved only 0.5% of the
+instructions executed in the latency run. The runs therefore save frames
+and the time spent waiting for them.
+
+* The bench waits for a written register to reach its node, not for its
+  frame to come back, before it sends traffic that depends on the write.
+  Reads go on beside the traffic that follows them, as the read-back of
+  the route-table sweep does. Frames are checked at the next point where a
+  check needs their status or data.
+* ``ring_reset`` reads back what it wrote before its ring resets and the
+  counters of the probe ports. Entries and status words that it never wrote
+  hold their reset values, which ``main_reset`` reads.
+* The first read after a reset in ``main_reset`` leaves out the counters of
+  the other ports that held no count, and those that ``check_counters``
+  reads after its own reset. Writes that would not change a register are
+  not sent.
+* ``ring`` writes ``PORT_CTRL`` and ``ERR_INJECT`` of every port once, with
+  their unused bits set, and reads them back after all ports are written. It
+  no longer reads the core's counters, which every run reads at its end.
+* The counter reads in the middle of ``packets`` and ``ecc`` are covered by
+  the reads at the end of the same part, where the counts are final.
+* The route-table sweep writes the entries of the reservation checks, which
+  wrote 64 entries of their own before.
+* The packet-mode cases of ``ecc`` use port 5 in slice 1 in place of port 13
+  in slice 3, whose writes reach their node later.
+
+The simulated time of the twelve runs fell from 307 us to 264 us, and the
+instructions executed, counted under callgrind with the same build of both
+benches, from 100.9 to 86.4 billion (14% less). The wall times
+below are from the sign-off bench check of the top level (``signoff run
+signoff/ssw_top.toml --only bench -j 3``), before with the bench of commit
+``db1b5d2`` and after with the bench of this commit. Both runs were made on
+the same shared machine, at a load average of about 8 before and 2 after.
+
+======================== ============ ============ =========== ===========
+Run                      Simulated    Simulated    Wall time   Wall time
+                         before (us)  after (us)   before (s)  after (s)
+======================== ============ ============ =========== ===========
+``test=workload``        12           12           1.64        1.30
+``test=latency``         4            4            0.52        0.38
+``test=packets``         65           58           10.30       6.82
+``test=ecc``             35           27           4.28        3.20
+``test=main_reset``      60           52           7.83        7.29
+``test=ring_reset``      23           14           3.06        1.40
+``test=ring``            30           21           3.40        1.85
+``test=reconfig``        24           22           3.11        2.13
+``test=arbitration``     14           14           2.16        1.40
+``test=random,seed=1``   17           17           2.37        1.97
+``test=random,seed=2``   18           18           2.25        1.82
+``test=test_mode``       5            5            0.43        0.53
+all                      307          264          41.2        30.0
+======================== ============ ============ =========== ===========
+
+The wall time of one run varies by up to a third from one sign-off run to
+the next on the shared machine. An earlier run of the same bench, at a load
+average of about 5, took 28.1 s. Run one after the other, alternating
+between the two benches on one machine, the twelve runs took 35.1 s before
+and 31.1 s after.
 
 3. Coverage
 ===========
@@ -171,44 +252,39 @@ core and top figures for that reason.
 
 The sign-off mutants check runs the twelve runs on mutants of each level's
 own modules. A mutant of a module is applied to every instance of it, so at
-the slice level it acts in all four slices. The bar is 26 of 30 mutants drawn
-over all modules and 14 of 20 in control logic. The figures before and after
-the checks of section 2 were added are listed below. Both were measured on the
-slice and core RTL of this commit, with the same draw. The figures before
-were made with the bench of commit ``cac6ad3``.
+the slice level it acts in all four slices. At the top a mutant acts in one
+instance only, such as one port of one slice. The bar is 26 of 30 mutants
+drawn over all modules and 14 of 20 in control logic. The figures below were
+measured on the RTL of this commit with the same draw, before with the bench
+of commit ``db1b5d2`` and after with the bench of this commit
+(``signoff run signoff/LEVEL.toml --only mutants -j 3``).
 
 ====== ============= ============= ==================== ====================
 Level  All, before   All, after    Control, before      Control, after
 ====== ============= ============= ==================== ====================
-slice  22 of 30      28 of 30      20 of 20             20 of 20
-core   24 of 30      27 of 30      19 of 20             19 of 20
+slice  28 of 30      28 of 30      20 of 20             20 of 20
+core   27 of 30      28 of 30      19 of 20             20 of 20
+top    26 of 30      29 of 30      20 of 20             20 of 20
 ====== ============= ============= ==================== ====================
 
-At the top a mutant acts in one instance only. There the bench catches 26 of
-30 and 20 of 20 in control logic, as it did before, and the same four
-survive: the unicast decode of one core input, the single-bit correction of
-one position on one port, one bit value of the error-injection compare on one
-port, and an inverted SRAM write clock, which a simulation without delays
-can't see. Each of the first three is tied to one port and one input, bit
-position or injection index, and a sweep that reaches all of them does not
-fit in the bound on run time.
+At the core one mutant of each draw is proved equivalent and replaced. The
+mutants that the checks of section 2 catch are the following.
 
-The mutants that the new checks catch at the slice and core levels are the
-following.
-
-* Slice: a stuck ``DEST`` bit of one route entry, the reset value of one
-  ``MASK`` bit of two entries and the read decode of route entries (two
-  mutants), all seen in the read-back of the probe ports. The request record
-  of the ring node inverted, which applies a write on every cycle of its
-  request, so ``ERR_INJECT`` hits many words in a stream.
-* Core: the same request record, seen in ``reconfig`` as unexpected beats on
-  the egress port that a ``CIRCUIT`` write takes under traffic, and in the
-  reset check as a changed ``CIRCUIT`` register. Two mutants that keep a
-  multicast packet from following the one before it, seen as idle cycles in
-  the multicast streams.
+* Top: the unicast decode of core input 2, which takes a multicast request
+  within egress ports 0 to 3 for a unicast one. The multicast packets of
+  input 2 to egress 0 and 1 then hold one of the two ports away from the
+  pointer while the multicast at the pointer holds the other, and
+  ``packets`` stops in a deadlock. The single-bit correction of bit 19 on
+  port 2 and the compare of ``BIT_A`` with 19 on port 15, both reached by
+  the new bit positions of the error sweep.
+* Core: the keep-input condition of egress 9 inverted, which leaves the
+  round robin of that port where it was, seen when egress 9 carries a third
+  packet of input 9 in a row while input 1 waits. ``keep_waiting`` of egress
+  13 held low, so that a reserved grant is given up again, seen when the
+  unicast header of input 8 takes egress 13 while it is reserved by input 15.
 
 The survivors are listed below with the reason that the bench can't reach
-them or has not.
+them.
 
 =============================================== ==========================================
 Survivor                                        Reason
@@ -223,16 +299,21 @@ forwarded before the node is armed              same edge, and the node ahead of
                                                 keeps its strobe low through the reset and
                                                 for several cycles after, so a slice node is
                                                 always armed first
-core, ``ssw_core_arbiter`` line 158: the        not caught: multicast streams through
-keep-input condition of egress 9 inverted       egress 9 still leave no idle cycle, and
-                                                the merge gap check watches egress 0 only
 core, ``ssw_core_input`` line 279: the beat     the beat behind a last beat is a header or
 behind the head always taken as a header        a circuit beat, and a circuit beat carries
                                                 ``DEST`` 0, so the request formed is empty
 core, ``ssw_core_status`` line 81:              needs 65,535 drained beats on one port
 ``DRAIN_BEATS`` counts on past ``0xFFFF``
-core, control, ``ssw_core_arbiter`` line 115:   not analyzed
-``keep_waiting`` of egress 13
+top, ``ssw_sram_2p`` line 17: write clock of    every write input comes from a register of
+the SRAM of port 12 inverted                    the same clock, so the falling edge writes
+                                                the word that the next rising edge would
+                                                write, half a cycle early. A read sees the
+                                                difference only at the row written in the
+                                                same cycle, which the FIFO never reads
+                                                (Paisley-SSW Design Specification, section
+                                                4.3). A simulation without delays sees no
+                                                output change, and none of the twelve runs
+                                                fails on it
 =============================================== ==========================================
 
 4. Interpretations
@@ -258,16 +339,18 @@ the reading given here.
 
 The checks below are missing or weaker than asked.
 
-* Mutants. The sign-off draws catch 28 of 30 mutants at the slice, 27 of 30
-  at the core and 26 of 30 at the top, and 20, 19 and 20 of 20 in control
-  logic, which meets both bars at every level (section 3.2). The top is at
-  its bar with no margin.
+* Mutants. The sign-off draws catch 28 of 30 mutants at the slice, 28 of 30
+  at the core and 29 of 30 at the top, and 20 of 20 in control logic at
+  every level (section 3.2). The survivors are out of reach of the bench.
+  Four need a state or a count that no run reaches, and the inverted SRAM
+  write clock shows only in a simulation with delays.
 * Only the 32 route-table entries of the four probe ports (ingress 0, 5, 10
   and 15) are read back over the ring, after reset and after the sweep, to
   keep within the run-time bound. Every entry is written and hit by a lookup.
-* The runs take 33 to 39 s of the 40 s bound of the sign-off bench on a
-  loaded machine, so a new check should replace ring traffic rather than add
-  to it.
+* The runs took 28 s to 30 s of the 40 s bound in the sign-off bench check
+  of the top on a loaded machine (section 2.1), and more under a heavier
+  load. Ring frames still take most of the time, so a new check should
+  replace ring traffic rather than add to it.
 * Coverage is measured on lines and branches only. Toggles, conditions and
   the ports on which a branch is taken are not counted.
 * Beats that may have passed a configuration change made in traffic are

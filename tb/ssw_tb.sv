@@ -63,9 +63,12 @@ module ssw_tb;
     end
   end
 
+  // scan_clk runs in the test-mode run only, as nothing else uses it
+  bit           scan_clock_on;
+
   initial begin
     scan_clk = 0;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever #5.0 scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
   end
 
   ssw_top dut (
@@ -165,6 +168,15 @@ module ssw_tb;
   longint       output_first  [16];
   longint       output_last   [16];
   longint       output_edges  [16];
+
+  // Packets of one ingress port in a row on a watched egress port. Round
+  // robin alternates, and a grant to the header at the pointer, which does
+  // not advance the round robin, adds at most one more.
+  bit           packet_open_out [16];
+  int           run_source    [16];
+  int           run_length    [16];
+  int           run_excess    [16];
+  int           run_waiting   [16];
 
   // First beats after a main reset
   longint       first_accept_edge [16];
@@ -357,6 +369,17 @@ module ssw_tb;
             output_first[o] = edge_index;
           output_last[o] = edge_index;
           output_edges[o]++;
+          if (!packet_open_out[o] && source >= 0) begin
+            run_length[o] = (source == run_source[o]) ? run_length[o] + 1 : 1;
+            run_source[o] = source;
+            if (run_length[o] > 2)
+              for (int k = 0; k < 16; k++)
+                if (k != source && model.pending_from(k, o) > 0) begin
+                  run_excess[o]++;
+                  run_waiting[o] = k;
+                end
+          end
+          packet_open_out[o] = !m_axis_tlast[o];
         end
       end
     for (int i = 0; i < 16; i++)
@@ -448,6 +471,10 @@ module ssw_tb;
       output_first[k] = 0;
       output_last[k] = 0;
       output_edges[k] = 0;
+      packet_open_out[k] = 0;
+      run_source[k] = -1;
+      run_length[k] = 0;
+      run_excess[k] = 0;
     end
   endtask
 
@@ -474,6 +501,9 @@ module ssw_tb;
                            output_last[output_port]));
     else
       $display("%s: egress %0d carried %0d beats with no idle cycle", what, output_port, output_edges[output_port]);
+    if (run_excess[output_port] > 0)
+      model.fail($sformatf("%s: egress %0d served a third packet of one ingress port in a row %0d times while ingress %0d waited",
+                           what, output_port, run_excess[output_port], run_waiting[output_port]));
   endtask
 
   // ==========================================================================
@@ -683,6 +713,38 @@ module ssw_tb;
     end
   end
 
+  // Waits until every posted write has passed its node's status slot, so
+  // that traffic from here on sees the new values. Reads go on beside the
+  // traffic, and the returned frames are checked by the next ring_settle.
+  // This also saves the trip back through the later nodes, up to 29 ring
+  // cycles for a slice-0 access.
+  task automatic ring_wait_applied();
+    longint done_edge;
+    int     waited;
+    if (access_list.size() == 0)
+      return;
+    waited = 0;
+    done_edge = 0;
+    foreach (access_list[k]) begin
+      longint answered;
+      if (access_list[k].command != 8'h02 || access_list[k].hop < 1 || access_list[k].hop > 7)
+        continue;
+      while (!ring.was_sent(access_list[k].index) && waited < 20 * (access_list.size() + 8) * 6) begin
+        @(posedge bench_clk);
+        waited++;
+      end
+      if (!ring.was_sent(access_list[k].index))
+        break;
+      answered = ring.request_edge(access_list[k].index) + 6 * int'(access_list[k].hop) + 9;
+      if (answered > done_edge)
+        done_edge = answered;
+    end
+    while (ring.ring_edge < done_edge && waited < 20 * (access_list.size() + 8) * 6) begin
+      @(posedge bench_clk);
+      waited++;
+    end
+  endtask
+
   task automatic reg_write(int hop, logic [15:0] address, logic [31:0] data);
     post_write(hop, address, data);
     ring_settle();
@@ -744,16 +806,25 @@ module ssw_tb;
         post_read(port_hop(probe_port(slice)), port_address(probe_port(slice), 8'h80 + 8'(4 * entry)), quiet);
   endfunction
 
-  // With every_counter at 0 only the probe ports have their counters read
-  function automatic void post_all_reads(bit quiet, bit every_counter = 1);
+  // Every register after a main reset. On the ports other than the probe
+  // ports the counters that held no count before the reset are left out,
+  // and so are BEATS_IN of the odd ports and EGRESS_BEATS of the even ones,
+  // which check_counters reads after its own reset.
+  function automatic void post_all_reads(bit quiet);
     post_read(HOP_ROOT, 16'h0000, quiet);
     post_read(HOP_ROOT, 16'h0004, quiet);
     for (int port = 0; port < 16; port++) begin
-      if (every_counter || is_probe_port(port)) begin
+      if (is_probe_port(port)) begin
         post_port_reads(port, quiet);
       end else begin
         post_read(port_hop(port), port_address(port, 8'h00), quiet);
+        post_read(port_hop(port), port_address(port, 8'h04), quiet);
         post_read(port_hop(port), port_address(port, 8'h08), quiet);
+        post_read(HOP_CORE, 16'h02C0 + 16'(4 * port), quiet);
+        if (port % 2 == 0)
+          post_read(port_hop(port), port_address(port, 8'h10), quiet);
+        else
+          post_read(HOP_EXIT, 16'h0100 + 16'(4 * port), quiet);
       end
     end
     post_entry_reads(quiet);
@@ -811,7 +882,7 @@ module ssw_tb;
       traffic_sid[i] = 5'(i);
       traffic_sid_span[i] = 1;
     end
-    ring_settle();
+    ring_wait_applied();
   endtask
 
   // Holds an egress port with a packet whose last beat is kept back
@@ -938,11 +1009,6 @@ module ssw_tb;
     for (int k = 0; k < 4; k++)
       queue_packet(11, 5'h01, 1 + random_below(4));
     quiesce(3000);
-    post_port_reads(2, 1, 0);
-    post_port_reads(6, 1, 0);
-    post_port_reads(10, 1, 0);
-    post_port_reads(11, 1, 0);
-    ring_settle();
 
     // Merge of three inputs on egress 0
     post_route(3, 0, 1, 5'h00, 5'h00, 16'h0001);
@@ -1017,6 +1083,27 @@ module ssw_tb;
     check_source_gaps(4, "exchange");
     check_source_gaps(5, "exchange");
 
+    // Two inputs merging on each egress port, eight ports at a time
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < 16; i++)
+        post_route(i, 0, 1, 5'h00, 5'h00, 16'(1 << (8 * half + i % 8)));
+      ring_settle();
+      watch_clear();
+      for (int o = 8 * half; o < 8 * half + 8; o++)
+        watch_output[o] = 1;
+      for (int i = 0; i < 16; i++) begin
+        paused[i] = 1;
+        for (int k = 0; k < 6; k++)
+          queue_packet(i, 5'h00, 1 + random_below(8));
+      end
+      wait_cycles(1);
+      for (int i = 0; i < 16; i++)
+        paused[i] = 0;
+      quiesce(2000);
+      for (int o = 8 * half; o < 8 * half + 8; o++)
+        check_output_gaps(o, "merge");
+    end
+
     // Back-to-back multicast packets, each input to its own pair of outputs,
     // eight inputs at a time
     for (int i = 0; i < 16; i++)
@@ -1040,7 +1127,6 @@ module ssw_tb;
 
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1, 0);
-    ring_settle();
     check_route_tables();
     check_reservations();
     check_circuits_after_packets();
@@ -1059,7 +1145,7 @@ module ssw_tb;
                                  bit packet, int length);
     wait_port_idle(port, 500);
     post_inject(port, bit_a, enable_a, bit_b, enable_b);
-    ring_settle();
+    ring_wait_applied();
     if (packet)
       queue_packet(port, 5'h09, length);
     else
@@ -1078,12 +1164,16 @@ module ssw_tb;
       if (k == position) begin
         wait_port_idle(port, 500);
         post_inject(port, bit_a, 1, bit_b, double);
-        ring_settle();
+        ring_wait_applied();
       end
       send_queue[port].push_back(beats.pop_back());
     end
     wait_port_idle(port, 500);
   endtask
+
+  // The packet-mode cases use a port of slice 1, whose writes are applied
+  // early in the ring, so the bench waits less before each error beat
+  localparam int ECC_PACKET_PORT = 5;
 
   task automatic run_ecc();
     int single_bits [10] = '{0, 13, 31, 32, 33, 37, 38, 39, 44, 45};
@@ -1091,9 +1181,9 @@ module ssw_tb;
     int pair_b [6] = '{20, 5, 40, 44, 45, 31};
 
     post_circuit(9, 1, 1);
-    post_circuit(10, 1, 13);
-    post_route(13, 0, 1, 5'h00, 5'h00, 16'h0008);
-    post_mode(13, 1);
+    post_circuit(10, 1, ECC_PACKET_PORT);
+    post_route(ECC_PACKET_PORT, 0, 1, 5'h00, 5'h00, 16'h0008);
+    post_mode(ECC_PACKET_PORT, 1);
     ring_settle();
 
     // Circuit mode
@@ -1104,63 +1194,58 @@ module ssw_tb;
     inject_and_send(1, 50, 1, 0, 0, 0, 2);
     inject_and_send(1, 46, 1, 2, 1, 0, 2);
     drain(500);
-    post_port_reads(1, 1);
-    ring_settle();
 
     // Packet mode, single errors on header and body
     foreach (single_bits[k])
-      packet_with_error(13, k % 3, 3, single_bits[k], 0, 0);
+      packet_with_error(ECC_PACKET_PORT, k % 3, 3, single_bits[k], 0, 0);
 
     // Double error on a header, then a clean packet
-    packet_with_error(13, 0, 4, 2, 38, 1);
-    queue_packet(13, 5'h09, 3);
-    packet_with_error(13, 0, 1, 40, 41, 1);
-    queue_packet(13, 5'h09, 2);
+    packet_with_error(ECC_PACKET_PORT, 0, 4, 2, 38, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 3);
+    packet_with_error(ECC_PACKET_PORT, 0, 1, 40, 41, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 2);
 
     // Double error on a body beat: the packet ends there
-    packet_with_error(13, 1, 5, 10, 11, 1);
-    queue_packet(13, 5'h09, 4);
-    packet_with_error(13, 2, 4, 33, 34, 1);
-    queue_packet(13, 5'h09, 2);
+    packet_with_error(ECC_PACKET_PORT, 1, 5, 10, 11, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 4);
+    packet_with_error(ECC_PACKET_PORT, 2, 4, 33, 34, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 2);
 
     // Double error on the last beat of A, B arrives whole
-    packet_with_error(13, 2, 3, 32, 7, 1);
-    queue_packet(13, 5'h09, 4);
-    packet_with_error(13, 1, 2, 45, 42, 1);
-    queue_packet(13, 5'h09, 1);
-    queue_packet(13, 5'h09, 3);
-    wait_port_idle(13, 500);
+    packet_with_error(ECC_PACKET_PORT, 2, 3, 32, 7, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 4);
+    packet_with_error(ECC_PACKET_PORT, 1, 2, 45, 42, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 1);
+    queue_packet(ECC_PACKET_PORT, 5'h09, 3);
+    wait_port_idle(ECC_PACKET_PORT, 500);
     drain(500);
-    post_port_reads(13, 1);
-    ring_settle();
 
     // Double-error discard ended by circuit beats after a mode change
     begin
       logic [32:0] beats [$];
-      queue_packet(13, 5'h09, 4);
+      queue_packet(ECC_PACKET_PORT, 5'h09, 4);
       beats = {};
-      while (send_queue[13].size() > 0)
-        beats.push_back(send_queue[13].pop_back());
-      send_queue[13].push_back(beats.pop_back());
-      wait_port_idle(13, 500);
-      post_inject(13, 12, 1, 13, 1);
-      ring_settle();
-      send_queue[13].push_back(beats.pop_back());
-      send_queue[13].push_back(beats.pop_back());
-      wait_port_idle(13, 500);
-      post_inject(13, 1, 1, 30, 1);
-      ring_settle();
-      send_queue[13].push_back(beats.pop_back());
-      wait_port_idle(13, 500);
-      post_mode(13, 0);
-      ring_settle();
-      queue_stream(13, 6);
-      wait_port_idle(13, 500);
+      while (send_queue[ECC_PACKET_PORT].size() > 0)
+        beats.push_back(send_queue[ECC_PACKET_PORT].pop_back());
+      send_queue[ECC_PACKET_PORT].push_back(beats.pop_back());
+      wait_port_idle(ECC_PACKET_PORT, 500);
+      post_inject(ECC_PACKET_PORT, 12, 1, 13, 1);
+      ring_wait_applied();
+      send_queue[ECC_PACKET_PORT].push_back(beats.pop_back());
+      send_queue[ECC_PACKET_PORT].push_back(beats.pop_back());
+      wait_port_idle(ECC_PACKET_PORT, 500);
+      post_inject(ECC_PACKET_PORT, 1, 1, 30, 1);
+      ring_wait_applied();
+      send_queue[ECC_PACKET_PORT].push_back(beats.pop_back());
+      wait_port_idle(ECC_PACKET_PORT, 500);
+      post_mode(ECC_PACKET_PORT, 0);
+      ring_wait_applied();
+      queue_stream(ECC_PACKET_PORT, 6);
+      wait_port_idle(ECC_PACKET_PORT, 500);
     end
     quiesce(1000);
-    post_port_reads(13, 1);
+    post_port_reads(ECC_PACKET_PORT, 1);
     post_port_reads(1, 1);
-    ring_settle();
     ecc_sweep();
     inject_in_traffic();
   endtask
@@ -1220,24 +1305,31 @@ module ssw_tb;
     wait_all_idle(500);
   endtask
 
-  // Single errors cover bits 0 to 45 in each mode, then bit 45 on every port
+  // Single errors cover bits 0 to 45 in each mode, then bit 45 on every
+  // port. Each port takes the bits of one residue modulo 8, the even
+  // (packet-mode) ports in rising order and the odd ones in falling order,
+  // so that each local port index keeps the same residues while the slices
+  // take different ones.
   function automatic int single_bit(int port, int round);
+    int residue;
     int slot;
-    slot = 8 * round + port / 2;
+    residue = (port % 2 == 0) ? (port / 2 + 2) % 8 : (10 - port / 2) % 8;
+    slot = 8 * round + residue;
     if (round == 6 || slot == 45)
       return 45;
     if (slot > 45)
-      return (7 * port) % 32;
+      return (7 * (port % 4) + 20) % 32;
     return slot;
   endfunction
 
+  // Slice 0 is written last, as it answers earliest in the ring
   task automatic inject_all(int round, bit double);
-    for (int p = 0; p < 16; p++)
+    for (int p = 15; p >= 0; p--)
       if (double)
         post_inject(p, (3 * p + round) % 46, 1, (3 * p + round + 17) % 46, 1);
       else
         post_inject(p, single_bit(p, round), 1, 0, 0);
-    ring_settle();
+    ring_wait_applied();
   endtask
 
   task automatic ecc_sweep();
@@ -1329,7 +1421,7 @@ module ssw_tb;
       model.fail($sformatf("ports %04h took no beat after reset", ~accepted_after));
     for (int i = 0; i < 16; i++)
       post_circuit(i, 1, i ^ 5);
-    ring_settle();
+    ring_wait_applied();
     quiesce(3000);
 
     // Odd number of writes, then a reset alone, then read everything
@@ -1372,7 +1464,7 @@ module ssw_tb;
     // Beats taken after that reset are held until a circuit selects them
     for (int i = 0; i < 16; i++)
       post_circuit(i, 1, 15 - i);
-    ring_settle();
+    ring_wait_applied();
     quiesce(2000);
 
     // Reset ends while write requests wait at every node
@@ -1428,6 +1520,10 @@ module ssw_tb;
     post_write(HOP_EXIT, 16'h0004, 32'hCAFE_0007);
     post_route(1, 5, 1, 5'h11, 5'h13, 16'h0102);
     post_inject(5, 7, 0, 9, 0);
+    for (int slice = 0; slice < 4; slice++)
+      for (int k = 0; k < 2; k++)
+        post_route(probe_port(slice), kept_entry(slice, k), 1, 5'(3 * slice + k + 16), 5'h1F,
+                   16'h8421 << (slice + k));
     ring_settle();
     for (int i = 0; i < 16; i++)
       traffic_on[i] = 1;
@@ -1478,9 +1574,41 @@ module ssw_tb;
     // Everything unchanged after the traffic
     stop_traffic();
     quiesce(3000);
-    post_all_reads(1, 0);
+    post_kept_reads();
     ring_settle();
   endtask
+
+  // Entries of the probe ports written before the ring resets, one in each
+  // half of the table
+  function automatic int kept_entry(int slice, int k);
+    return 4 * slice + 16 * k + 3;
+  endfunction
+
+  // What the ring resets could have changed: every register written in this
+  // run and the counters of the probe ports. Unwritten route entries and
+  // status words hold their reset values, which main_reset reads.
+  function automatic void post_kept_reads();
+    post_read(HOP_ROOT, 16'h0000, 1);
+    post_read(HOP_ROOT, 16'h0004, 1);
+    for (int port = 0; port < 16; port++)
+      if (is_probe_port(port))
+        post_port_reads(port, 1);
+      else
+        post_read(port_hop(port), port_address(port, 8'h00), 1);
+    for (int slice = 0; slice < 4; slice++) begin
+      post_read(port_hop(probe_port(slice)), port_address(probe_port(slice), 8'h80), 1);
+      for (int k = 0; k < 2; k++)
+        post_read(port_hop(probe_port(slice)),
+                  port_address(probe_port(slice), 8'h80 + 8'(4 * kept_entry(slice, k))), 1);
+    end
+    post_read(port_hop(1), port_address(1, 8'h80 + 8'(4 * 5)), 1);
+    for (int o = 0; o < 16; o++) begin
+      post_read(HOP_CORE, 16'(4 * o), 1);
+      post_read(HOP_CORE, 16'h0280 + 16'(4 * o), 1);
+    end
+    post_read(HOP_EXIT, 16'h0000, 1);
+    post_read(HOP_EXIT, 16'h0004, 1);
+  endfunction
 
   // ==========================================================================
   // Run: ring
@@ -1512,25 +1640,18 @@ module ssw_tb;
     post_read(HOP_CORE, 16'h0100, 1);
     post_read(HOP_CORE, 16'h02C4, 1);
     post_read(2, 16'h0104, 1);
-    ring_settle();
 
-    // Every node: fields, counters, decode errors
+    // Every node: fields, counters, decode errors. PORT_CTRL and ERR_INJECT
+    // are written with their unused bits set in check_port_registers.
     for (int port = 0; port < 16; port++) begin
       int hop;
       hop = port_hop(port);
-      post_write(hop, port_address(port, 8'h00), 32'hFFFF_FFFF);
-      post_write(hop, port_address(port, 8'h08), 32'hFFFF_FFFF);
       post_write(hop, port_address(port, 8'h80 + 8'(4 * (port % 16))), 32'hFFFF_FFFF);
       post_write(hop, port_address(port, 8'hBC), 32'h7F_FF_12_34);
-      post_read(hop, port_address(port, 8'h00), 1);
-      post_read(hop, port_address(port, 8'h08), 1);
       post_read(hop, port_address(port, 8'h80 + 8'(4 * (port % 16))), 1);
       post_read(hop, port_address(port, 8'hBC), 1);
       post_write(hop, port_address(port, 8'h10), 32'h1);
       post_read(hop, port_address(port, 8'h10), 1);
-      post_write(hop, port_address(port, 8'h00), 32'h0);
-      post_write(hop, port_address(port, 8'h08), 32'h0);
-      post_read(hop, port_address(port, 8'h04), 1);
     end
     for (int k = 0; k < 4; k++) begin
       int hop;
@@ -1545,8 +1666,6 @@ module ssw_tb;
     for (int o = 0; o < 16; o++) begin
       post_write(HOP_CORE, 16'(4 * o), 32'hFFFF_FFFF);
       post_read(HOP_CORE, 16'(4 * o), 1);
-      post_read(HOP_CORE, 16'h0200 + 16'(4 * o), 1);
-      post_read(HOP_CORE, 16'h0240 + 16'(4 * o), 1);
       post_write(HOP_CORE, 16'(4 * o), 32'h0);
     end
     post_read(HOP_CORE, 16'h0040, 1);
@@ -1561,7 +1680,6 @@ module ssw_tb;
     post_write(HOP_EXIT, 16'h0200, 32'h1);
     post_write(HOP_EXIT, 16'h0104, 32'h0);
     post_read(HOP_EXIT, 16'h0104, 1);
-    ring_settle();
 
     // Unknown commands do nothing
     for (int hop = 1; hop <= 7; hop++) begin
@@ -1572,7 +1690,6 @@ module ssw_tb;
     post_read(HOP_ROOT, 16'h0004, 1);
     post_read(HOP_EXIT, 16'h0004, 1);
     post_read(2, 16'h0000, 1);
-    ring_settle();
 
     // Values that a node acting on a cut frame would overwrite
     post_write(HOP_ROOT, 16'h0004, 32'hA5A5_0001);
@@ -1581,7 +1698,6 @@ module ssw_tb;
     post_mode(0, 1);
     post_route(0, 0, 1, 5'h03, 5'h1F, 16'h0001);
     post_write(HOP_CORE, 16'h0000, 32'h13);
-    ring_settle();
     void'(ring_post(1, 8'h02, 16'h0004, 32'h0, ST_NONE, 1, 3, 3));
     void'(ring_post(4, 8'h02, 16'h0000, 32'h0, ST_NONE, 1, 3, 3));
     void'(ring_post(2, 8'h02, 16'h0000, 32'h0, ST_NONE, 1, 3, 3));
@@ -1603,7 +1719,6 @@ module ssw_tb;
     void'(ring_post(HOP_CORE, 8'h02, 16'h0004, 32'h0000_001E, ST_AUTO, 1, 10, 3));
     post_read(HOP_EXIT, 16'h0004, 1);
     post_read(HOP_CORE, 16'h0004, 1);
-    ring_settle();
 
     // Frames for the next switch pass through
     void'(ring_post(8, 8'h02, 16'h0004, 32'h0808_0808, ST_NONE, 1));
@@ -1624,7 +1739,6 @@ module ssw_tb;
     // Frames at the minimum gap, back to back
     for (int k = 0; k < 12; k++)
       post_read(1 + k % 7, 16'h0000, 1);
-    ring_settle();
     reg_read(HOP_ROOT, 16'h0000, value);
     if (value != 32'h5353_5701)
       model.fail($sformatf("root ID %08h", value));
@@ -1643,7 +1757,7 @@ module ssw_tb;
     // Circuit takes an egress port under back-to-back packets
     post_mode(0, 1);
     post_route(0, 0, 1, 5'h00, 5'h00, 16'h0040);
-    ring_settle();
+    ring_wait_applied();
     traffic_packet[0] = 1;
     traffic_max_length[0] = 8;
     traffic_sid[0] = 0;
@@ -1663,7 +1777,6 @@ module ssw_tb;
     queue_stream(1, 10);
     quiesce(2000);
     post_read(HOP_CORE, 16'h0298, 1);
-    ring_settle();
     reg_read(HOP_CORE, 16'h0200, value);
     if (value == 0)
       model.fail("CORE_DISCARDS[0] is 0 after packets lost egress 6 to a circuit");
@@ -1673,7 +1786,7 @@ module ssw_tb;
     post_route(9, 0, 1, 5'h00, 5'h00, 16'h0080);
     post_mode(5, 1);
     post_route(5, 0, 1, 5'h00, 5'h00, 16'h0088);
-    ring_settle();
+    ring_wait_applied();
     open_packet(9, 5'h00);
     wait_port_idle(9, 200);
     wait_cycles(30);
@@ -1682,17 +1795,16 @@ module ssw_tb;
     wait_port_idle(5, 200);
     wait_cycles(30);
     post_circuit(3, 1, 2);
-    ring_settle();
+    ring_wait_applied();
     wait_cycles(30);
     close_packet(9);
     quiesce(1000);
     post_read(HOP_CORE, 16'h028C, 1);
     post_read(HOP_CORE, 16'h0214, 1);
-    ring_settle();
 
     // Teardown with beats left behind, then packet mode on that port
     post_circuit(1, 1, 14);
-    ring_settle();
+    ring_wait_applied();
     ready_pct[1] = 0;
     queue_stream(14, 30);
     wait_cycles(120);
@@ -1727,7 +1839,7 @@ module ssw_tb;
     post_mode(3, 1);
     post_route(3, 0, 1, 5'h00, 5'h00, 16'h0800);
     post_circuit(12, 1, 3);
-    ring_settle();
+    ring_wait_applied();
     queue_packet(3, 5'h02, 5);
     void'(send_queue[3].pop_back());
     void'(send_queue[3].pop_back());
@@ -1742,14 +1854,14 @@ module ssw_tb;
     queue_stream(3, 6);
     wait_port_idle(3, 200);
     post_mode(3, 1);
-    ring_settle();
+    ring_wait_applied();
     queue_packet(3, 5'h02, 3);
     quiesce(1000);
 
     // Route-table write under traffic
     post_mode(15, 1);
     post_route(15, 2, 1, 5'h05, 5'h1F, 16'h0010);
-    ring_settle();
+    ring_wait_applied();
     traffic_packet[15] = 1;
     traffic_max_length[15] = 6;
     traffic_sid[15] = 5'h05;
@@ -1772,7 +1884,7 @@ module ssw_tb;
       post_route(i, 1, 1, 5'h08, 5'h18, 16'h0003);
       post_route(i, 2, 1, 5'h10, 5'h10, 16'(1 << (4 + i % 4)));
     end
-    ring_settle();
+    ring_wait_applied();
     for (int i = 8; i < 16; i++) begin
       traffic_packet[i] = 1;
       traffic_max_length[i] = 8;
@@ -1838,7 +1950,7 @@ module ssw_tb;
     post_route(12, 2, 1, 5'h02, 5'h1F, 16'h0C00);
     post_route(14, 0, 1, 5'h00, 5'h1F, 16'h0050);
     post_route(14, 1, 1, 5'h01, 5'h1F, 16'h0C00);
-    ring_settle();
+    ring_wait_applied();
 
     // Multicast {4,5} twice, with 4 and 5 held and freed at different times
     open_packet(0, 5'h00);
@@ -1885,7 +1997,7 @@ module ssw_tb;
     post_route(3, 0, 1, 5'h00, 5'h00, 16'h0003);
     post_route(4, 0, 1, 5'h00, 5'h00, 16'h0003);
     post_route(6, 0, 1, 5'h00, 5'h00, 16'h0001);
-    ring_settle();
+    ring_wait_applied();
     model.max_header_wait = 0;
     model.wait_start = edge_index;
     model.wait_check_on = 1;
@@ -1912,7 +2024,7 @@ module ssw_tb;
     // One egress port stalled for good; a multicast to two ready ports starts
     post_route(11, 0, 1, 5'h00, 5'h00, 16'h0200);
     post_route(13, 0, 1, 5'h00, 5'h00, 16'h000C);
-    ring_settle();
+    ring_wait_applied();
     ready_pct[9] = 0;
     for (int k = 0; k < 6; k++)
       queue_packet(11, 5'h00, 4);
@@ -1932,7 +2044,7 @@ module ssw_tb;
 
     // The same with egress 9 held by a packet whose source has paused
     post_route(9, 0, 1, 5'h00, 5'h00, 16'h0200);
-    ring_settle();
+    ring_wait_applied();
     open_packet(11, 5'h00);
     wait_port_idle(11, 200);
     queue_packet(9, 5'h00, 2);
@@ -1960,7 +2072,7 @@ module ssw_tb;
     post_route(2, 0, 1, 5'h00, 5'h00, 16'h0800);
     post_route(12, 3, 1, 5'h03, 5'h1F, 16'h0C00);
     post_route(14, 2, 1, 5'h03, 5'h1F, 16'h0C00);
-    ring_settle();
+    ring_wait_applied();
     open_packet(7, 5'h00);
     open_packet(5, 5'h00);
     open_packet(2, 5'h00);
@@ -1972,7 +2084,7 @@ module ssw_tb;
     wait_all_idle(200);
     wait_cycles(40);
     post_circuit(8, 1, 8);
-    ring_settle();
+    ring_wait_applied();
     close_packet(7);
     wait_cycles(30);
     close_packet(5);
@@ -2025,7 +2137,7 @@ module ssw_tb;
         bit_a = random_below(48);
         post_inject(i, bit_a, 1, (bit_a + 1 + random_below(44)) % 46, random_below(3) == 0);
       end
-    ring_settle();
+    ring_wait_applied();
 
     // Traffic with random back-pressure
     for (int o = 0; o < 16; o++)
@@ -2053,7 +2165,7 @@ module ssw_tb;
     for (int i = 0; i < 16; i++)
       if (!model.mode_cfg[i] && model.circuit_dest(i) == 0)
         post_circuit(i, 1, i);
-    ring_settle();
+    ring_wait_applied();
     quiesce(2000);
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1);
@@ -2105,12 +2217,13 @@ module ssw_tb;
       post_read(hop, address, 1);
   endfunction
 
-  // A write that lands on another port leaves its own port at the old value
+  // A write that lands on another port leaves its own port at the old
+  // value. The unused bits are written as 1 and must read as 0.
   task automatic check_port_registers();
     for (int p = 0; p < 16; p++) begin
-      post_mode(p, 1);
+      post_write(port_hop(p), port_address(p, 8'h00), {31'h7FFF_FFFF, p[0]});
       post_write(port_hop(p), port_address(p, 8'h08),
-                 {17'd0, p[0], 6'(4 * p + 1), 1'b0, !p[0], 6'(63 - 3 * p)});
+                 {17'h1_FFFF, p[0], 6'(4 * p + 1), 1'b1, !p[0], 6'(63 - 3 * p)});
     end
     for (int p = 0; p < 16; p++) begin
       post_read(port_hop(p), port_address(p, 8'h00), 1);
@@ -2122,12 +2235,16 @@ module ssw_tb;
   // Circuit beats wait while no egress port selects them, and packet mode
   // drains them
   task automatic hold_and_drain(bit after_reset);
+    // Registers already at these values, as after the resets of
+    // main_reset, are not written again
     if (!after_reset) begin
       for (int o = 0; o < 16; o++)
-        post_circuit(o, 0, 0);
+        if (model.circuit[o] != 0)
+          post_circuit(o, 0, 0);
       for (int p = 0; p < 16; p++)
-        post_mode(p, 0);
-      ring_settle();
+        if (model.mode_cfg[p])
+          post_mode(p, 0);
+      ring_wait_applied();
     end
     for (int p = 0; p < 16; p++)
       queue_stream(p, 3);
@@ -2140,7 +2257,7 @@ module ssw_tb;
     end
     for (int p = 0; p < 16; p++)
       post_mode(p, 1);
-    ring_settle();
+    ring_wait_applied();
     wait_cycles(40);
     if (after_reset) begin
       for (int p = 0; p < 16; p++)
@@ -2159,13 +2276,13 @@ module ssw_tb;
     wait_all_idle(500);
     for (int p = 0; p < 16; p++)
       post_inject(p, (5 * p) % 46, 1, 0, 0);
-    ring_settle();
+    ring_wait_applied();
     for (int p = 0; p < 16; p++)
       queue_packet(p, 5'(p), 1);
     wait_all_idle(500);
     for (int p = 0; p < 16; p++)
       post_inject(p, (5 * p + 1) % 46, 1, (5 * p + 20) % 46, 1);
-    ring_settle();
+    ring_wait_applied();
     for (int p = 0; p < 16; p++) begin
       queue_packet(p, 5'(p), 2);
       queue_packet(p, 5'(p), 1);
@@ -2177,14 +2294,14 @@ module ssw_tb;
       post_route(p, 0, 1, 5'h00, 5'h00, 16'(1 << ((p + 5) % 16)));
     for (int o = 0; o < 16; o++)
       post_circuit(o, 1, o);
-    ring_settle();
+    ring_wait_applied();
     for (int p = 0; p < 16; p++)
       queue_packet(p, 5'(p), 2);
     wait_all_idle(500);
     wait_cycles(40);
     for (int o = 0; o < 16; o++)
       post_circuit(o, 0, 0);
-    ring_settle();
+    ring_wait_applied();
     for (int p = 0; p < 16; p++)
       queue_packet(p, 5'(p), 2);
     quiesce(2000);
@@ -2228,98 +2345,137 @@ module ssw_tb;
   // Entries 0 to 22 match one ID exactly. Entries 23 to 27 clear one mask
   // bit around the port's base ID, and 28 to 31 set one, so that every
   // entry is the lowest match of exactly one stream ID.
+  function automatic int sweep_entry(int port, logic [4:0] sid);
+    logic [4:0] base;
+    int         entry;
+    base = 5'(7 * port + 3);
+    for (int b = 0; b < 5; b++)
+      if (sid == (base ^ 5'(1 << b)))
+        return 23 + b;
+    for (int b = 0; b < 4; b++)
+      if (sid == (base ^ 5'(1 << b) ^ 5'h10))
+        return 28 + b;
+    entry = 0;
+    for (int lower = 0; lower < int'(sid); lower++)
+      if (!mask_entry_sid(base, 5'(lower)))
+        entry++;
+    return entry;
+  endfunction
+
+  // The entries that stream IDs 0 to 11 reach carry the destinations of the
+  // reservation checks, which follow the sweep
+  function automatic logic [15:0] sweep_dest(int port, logic [4:0] sid);
+    if (sid < 12)
+      return reservation_dest(port, int'(sid));
+    return route_dest(port, sweep_entry(port, sid));
+  endfunction
+
   task automatic check_route_tables();
     for (int p = 0; p < 16; p++) begin
       logic [4:0] base;
-      int         entry;
       base = 5'(7 * p + 3);
-      entry = 0;
       post_mode(p, 1);
       for (int sid = 0; sid < 32; sid++)
-        if (!mask_entry_sid(base, 5'(sid))) begin
-          post_route(p, entry, 1, 5'(sid), 5'h1F, route_dest(p, entry));
-          entry++;
-        end
+        if (!mask_entry_sid(base, 5'(sid)))
+          post_route(p, sweep_entry(p, 5'(sid)), 1, 5'(sid), 5'h1F, sweep_dest(p, 5'(sid)));
       for (int b = 0; b < 5; b++)
-        post_route(p, 23 + b, 1, base, 5'h1F ^ 5'(1 << b), route_dest(p, 23 + b));
+        post_route(p, 23 + b, 1, base, 5'h1F ^ 5'(1 << b), sweep_dest(p, base ^ 5'(1 << b)));
       for (int b = 0; b < 4; b++)
-        post_route(p, 28 + b, 1, ~base, 5'(1 << b), route_dest(p, 28 + b));
+        post_route(p, 28 + b, 1, ~base, 5'(1 << b), sweep_dest(p, base ^ 5'(1 << b) ^ 5'h10));
     end
+    ring_wait_applied();
     post_entry_reads(1);
     for (int p = 0; p < 16; p++)
       if (!is_probe_port(p))
         for (int k = 0; k < 2; k++)
           post_read(port_hop(p), port_address(p, 8'h80 + 8'(4 * ((p + 16 * k) % ENTRIES))), 1);
-    ring_settle();
     for (int p = 0; p < 16; p++)
       for (int k = 0; k < 32; k++)
         queue_packet(p, 5'((k + 3 * p) % 32), 1 + k % 3);
     quiesce(4000);
   endtask
 
-  // Each input in turn holds the pointer with a multicast to egress ports
-  // 4 to 7, one of them busy. Unicast headers to free egress ports must
-  // start at once, and one to the reserved port must wait for the multicast.
+  // Each input in turn holds the pointer with a multicast to two egress
+  // ports of one group of four, one of them busy. The group moves on every
+  // four inputs, so every egress port is reserved once. Unicast headers to
+  // free egress ports must start at once, and one to the reserved port must
+  // wait for the multicast.
   function automatic int busy_port(int waiter);
-    return 4 + (waiter + 1) % 4;
+    return 4 * (waiter / 4) + (waiter + 1) % 4;
   endfunction
 
   function automatic int reserved_port(int waiter);
-    return 4 + (waiter + 2) % 4;
+    return 4 * (waiter / 4) + (waiter + 2) % 4;
   endfunction
 
-  function automatic int free_target(int port);
-    return (port % 12 < 4) ? port % 12 : port % 12 + 4;
+  // Twelve targets outside the group, ports 12 apart sharing one
+  function automatic int free_target(int port, int group);
+    int slot;
+    slot = port % 12;
+    return (slot < 4 * group) ? slot : slot + 4;
+  endfunction
+
+  // Stream IDs 0 to 3 free targets of each group, 4 the waiter's multicast,
+  // 5 the busy port and 6 the reserved port. IDs 8 to 11 serve
+  // check_waiting_multicasts.
+  function automatic logic [15:0] reservation_dest(int port, int sid);
+    case (sid)
+      0, 1, 2, 3: return 16'(1 << free_target(port, sid));
+      4:          return 16'(1 << busy_port(port)) | 16'(1 << reserved_port(port));
+      5:          return 16'(1 << busy_port((port + 11) % 16));
+      6:          return 16'(1 << reserved_port((port + 7) % 16));
+      8:          return 16'h0002;
+      9:          return 16'h0006;
+      10:         return 16'h0003;
+      11:         return 16'h0001;
+      default:    return 16'h0080;
+    endcase
   endfunction
 
   task automatic check_reservations();
     int          free_wait;
+    int          group;
     int          holder;
     int          blocked;
     int          waited;
     logic [15:0] used;
-
-    // Stream IDs 0 free target, 1 multicast, 2 busy port, 3 reserved port
-    for (int p = 0; p < 16; p++) begin
-      post_route(p, 0, 1, 5'h00, 5'h1F, 16'(1 << free_target(p)));
-      post_route(p, 1, 1, 5'h01, 5'h1F, 16'(1 << busy_port(p)) | 16'(1 << reserved_port(p)));
-      post_route(p, 2, 1, 5'h02, 5'h1F, 16'(1 << busy_port((p + 11) % 16)));
-      post_route(p, 3, 1, 5'h03, 5'h1F, 16'(1 << reserved_port((p + 7) % 16)));
-    end
-    ring_settle();
+    bit          sent [16];
 
     // Reference wait with every egress port idle
     model.max_header_wait = 0;
     for (int p = 0; p < 12; p++)
-      queue_packet(p, 5'h00, 1);
+      queue_packet(p, 5'h01, 1);
     quiesce(500);
     free_wait = model.max_header_wait;
 
     for (int waiter = 0; waiter < 16; waiter++) begin
+      group = waiter / 4;
       holder = (waiter + 5) % 16;
       blocked = (waiter + 9) % 16;
-      queue_packet(holder, 5'h02, 80);
+      queue_packet(holder, 5'h05, 80);
       wait_cycles(20);
-      queue_packet(waiter, 5'h01, 2);
+      queue_packet(waiter, 5'h04, 2);
       wait_cycles(20);
       model.max_header_wait = 0;
       used = 0;
-      for (int p = 0; p < 16; p++)
-        if (p != holder && p != waiter && p != blocked && !used[free_target(p)]) begin
-          used[free_target(p)] = 1;
-          queue_packet(p, 5'h00, 1);
+      for (int p = 0; p < 16; p++) begin
+        sent[p] = 0;
+        if (p != holder && p != waiter && p != blocked && !used[free_target(p, group)]) begin
+          used[free_target(p, group)] = 1;
+          sent[p] = 1;
+          queue_packet(p, 5'(group), 1);
         end
-      queue_packet(blocked, 5'h03, 1);
+      end
+      queue_packet(blocked, 5'h06, 1);
       wait_cycles(free_wait + 20);
 
       if (model.pending_from(waiter, reserved_port(waiter)) == 0)
         model.fail($sformatf("multicast of ingress %0d left while egress %0d was held", waiter,
                              busy_port(waiter)));
       for (int p = 0; p < 16; p++)
-        if (used[free_target(p)] && p != holder && p != waiter && p != blocked &&
-            model.pending_from(p, free_target(p)) > 0)
+        if (sent[p] && model.pending_from(p, free_target(p, group)) > 0)
           model.fail($sformatf("unicast from ingress %0d to free egress %0d waited beside the multicast of ingress %0d",
-                               p, free_target(p), waiter));
+                               p, free_target(p, group), waiter));
       if (model.max_header_wait > free_wait)
         model.fail($sformatf("unicast headers waited %0d cycles beside the multicast of ingress %0d, %0d when alone",
                              model.max_header_wait, waiter, free_wait));
@@ -2338,6 +2494,40 @@ module ssw_tb;
       quiesce(500);
     end
     $display("reservations: unicast headers started within %0d cycles beside every held multicast", free_wait);
+    check_waiting_multicasts(free_wait);
+  endtask
+
+  // A multicast header away from the pointer holds no egress port. Egress 1
+  // is busy and the header at the pointer waits for egress 1 and 2, while
+  // the other inputs but one wait with multicasts to egress 0 and 1. A
+  // unicast header to egress 0 must start at once.
+  task automatic check_waiting_multicasts(int free_wait);
+    for (int round = 0; round < 2; round++) begin
+      int holder;
+      int waiter;
+      int sender;
+      holder = 13 * (1 - round);
+      waiter = holder + 1;
+      sender = holder + 2;
+      queue_packet(holder, 5'h08, 80);
+      wait_cycles(20);
+      queue_packet(waiter, 5'h09, 2);
+      wait_cycles(20);
+      for (int p = 0; p < 16; p++)
+        if (p != holder && p != waiter && p != sender)
+          queue_packet(p, 5'h0A, 2);
+      wait_cycles(20);
+      model.max_header_wait = 0;
+      queue_packet(sender, 5'h0B, 1);
+      wait_cycles(free_wait + 20);
+      if (model.pending_from(sender, 0) > 0 || model.max_header_wait > free_wait)
+        model.fail($sformatf("unicast from ingress %0d to egress 0 waited beside multicasts away from the pointer",
+                             sender));
+      for (int p = 0; p < 16; p++)
+        if (p != holder && p != waiter && p != sender && model.pending_from(p, 0) == 0)
+          model.fail($sformatf("multicast of ingress %0d left while egress 1 was held", p));
+      quiesce(2000);
+    end
   endtask
 
   // Ports back from packet mode: circuit beats reach their circuit outputs alone
@@ -2481,6 +2671,8 @@ module ssw_tb;
       first_accept_edge[i] = 0;
     end
     watch_clear();
+
+    scan_clock_on = (test_name == "test_mode");
 
     case (test_name)
       "workload":    watchdog_ns = 30_000;
