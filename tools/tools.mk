@@ -16,8 +16,11 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # The router takes OpenROAD's command line and Tcl, so the stock flow runs
 # on it unchanged. flow/flow.mk passes these on to the flow's make call.
 LAYPNR_EXE     := $(shell command -v $(LAYPNR))
-FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYPNR_EXE) \
-    FLOW_ESTIMATE_TCL=$(abspath $(TOOLS_DIR))/hooks/estimates.tcl
+FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYPNR_EXE)
+
+# The flow's repair hooks read this from the environment, which the stock
+# flow passes on to its steps.
+export FLOW_ESTIMATE_TCL := $(abspath $(TOOLS_DIR))/hooks/estimates.tcl
 
 # $(call netlist_of_db,ODB,VERILOG)
 netlist_of_db = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && \
