@@ -1010,7 +1010,11 @@ the two outer ports of each, 106 wires per side, turn toward the core's ends in
 the channel and the regions beside the core. The 12 um channel holds about 250
 horizontal tracks on M4 and 187 on M6, so the turning wires take about a quarter
 of them. The core's ring pins are on its south edge at the middle, between
-slices 1 and 2. Its clock, reset and scan pins face the west region.
+slices 1 and 2. Its ``clk`` and ``ring_clk`` pins stand at the middle of its
+north edge, between the egress pins of ports 7 and 8, so that its trees start
+at the centre of its registers and the top's tree reaches them from the egress
+strip. With them at the west end, the core's registers were clocked 125 ps
+after the slices' at SS. Its reset, test and scan pins face the west region.
 
 The egress buffers stand in the north strip, each under its pins. The crossbar
 does the lateral movement, so the core places each port's ``egr_*`` pins as near
@@ -1113,6 +1117,22 @@ channel route                                              at least 0 ps
 A scan flop at FF gives about 30 ps from clock to output, and the output buffer
 that a long route needs anyway brings the driving side above 40 ps. The same
 minimums hold for ``ring_clk`` and, in shift, for ``scan_clk``.
+
+The 20 ps between two partitions is kept by the top's tree. Each partition's
+view carries its mean insertion per clock, and after the tree is built the
+top delays each partition's clock pin until the pin's arrival plus that
+insertion meets the latest level's mean at SS. The balance is made on the tree
+builder's estimated wires. On the routed layout of the last sign-off build
+the levels' ``clk`` means lie 24.9 ps apart at SS and 11.0 ps at FF, and the
+``ring_clk`` means 34.5 ps and 18.9 ps, so the 20 ps is met at FF only. The
+budgets were not changed for it; the shortfall at SS is an open item.
+
+In shift both trees of a partition carry ``scan_clk``, and each partition
+closes its shift hold with its two clock pins reached at the same time. At the
+top the two trees reach the pins at different times, and the inter-tree
+difference of the levels' own insertions (129 ps in a slice, 197 ps in the
+core) then appears at the partition boundaries and between the ring nodes,
+which flat timing in shift shows as hold misses. This is open.
 
 11. Power
 =========
@@ -1218,7 +1238,8 @@ M9 from the pads             0.48 um straps, 1.04 um pitch a net   3.5 mV     2.
 M8 across the slice row      0.48 um straps, 1.04 um pitch a net   3.0 mV     2.6 mV   0.9 mV
 V7 and V8                    every crossing of two straps of a net 0.5 mV     0.3 mV   0.2 mV
 M7 down to the partitions    0.544 um straps, a pair every         4.5 mV     3.1 mV   4.6 mV
-                             1.232 um above the partitions
+                             1.232 um above the slices and 1.62
+                             um above the core
 V6 and the partitions' M6    M7 pair on each partition's centre    2.5 mV     4.1 mV   2.5 mV
 **sum along the path**                                             **14 mV**  12.4 mV  12.3 mV
 **worst drop, sign-off**                                                      12.7 mV  12.8 mV
@@ -1232,10 +1253,14 @@ currents that reach the worst node along other routes.
 M8 and M9 carry power only, so their straps fill them: 0.48 um is the widest
 strap that needs no wide-metal spacing, and 0.04 um apart they give each net
 46% of both layers, an effective sheet resistance of 0.87 ohm per square at
-the sign-off's 0.4 ohm per square. The top routes no signal above a
-partition, so there M7 is filled with straps of alternating nets, 0.072 um
-apart. Over the top's own rows and the channel they stay a pair every 10.8 um,
-which leaves M7 to the routes there. The sign-off analysis draws a partition's current from its M6 pins at the
+the sign-off's 0.4 ohm per square. The top routes no signal above a slice,
+so there M7 is filled with straps of alternating nets, 0.072 um apart. Above
+the core the pairs stand 1.62 um apart, because the top's clock tree crosses
+the core on M7 between the egress strip and the channel. With the core
+covered as well, the tree ran round the core's ends and the channel's
+registers were clocked up to 130 ps after the others. Over the top's own rows
+and the channel the straps stay a pair every 10.8 um, which leaves M7 to the
+routes there. The sign-off analysis draws a partition's current from its M6 pins at the
 partition's centre line, so one M7 pair stands on that line, with the VDD strap
 0.31 um west of it. The top's own cells draw 3.8 mW through their M1 and M2
 rails and their M5 and M6 straps, and the worst node of neither net lies in the

@@ -38,3 +38,28 @@ if {$::env(FLOW_SPEF) ne ""} {
 }
 
 write_timing_model -library_name ${design}_$view $out/${design}_$view.lib
+
+# ----------------------------------------------------------------------------
+# Mean insertion of each clock
+# ----------------------------------------------------------------------------
+
+# The top balances the levels' mean clock arrivals, so each view comes with
+# the mean late arrival at the partition's registers from its clock pin.
+# Clock gates pass the clock on and SRAMs are no registers of the mean.
+set insertion [open $out/${design}_$view.insertion w]
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        utl::error FLW 921 "clock [get_name $clock] of $design reaches no register"
+    }
+    puts $insertion [format "%s %.2f %d" [get_name $clock] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+close $insertion

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] modes.tcl]
 
+# A level with hardened partitions delays their clock pins to its mean
+if {[info exists ::env(BALANCE_INSERTION_FILES)] && $::env(BALANCE_INSERTION_FILES) ne ""} {
+    source [file join [file dirname [info script]] cts_balance.tcl]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

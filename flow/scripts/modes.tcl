@@ -2,6 +2,13 @@
 # modes.tcl : functional and shift constraints as two modes
 # ============================================================================
 
+# Wire estimates
+# Where the router can calibrate its wire estimates, its own hook does so,
+# so that the repairs below see the delays that extraction will give.
+if {[info exists ::env(FLOW_ESTIMATE_TCL)] && $::env(FLOW_ESTIMATE_TCL) ne ""} {
+    source $::env(FLOW_ESTIMATE_TCL)
+}
+
 # Port budgets count from the mean clock arrival, which the SDC can only
 # find once the tree is built, so the SDC is read again on the tree.
 set ::clock_tree_built 1

@@ -67,15 +67,19 @@ if {$design eq "ssw_top"} {
     add_pdn_connect -grid core_grid -layers {M7 M8}
     add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-    # The top routes no signal above a partition, so there M7 is filled
-    # with straps of alternating nets that join the partitions' M6 pins to
-    # the mesh. The sign-off analysis draws each partition's current from
-    # its M6 pins at the partition's centre line, so one pair stands on that
-    # line. The offsets count from the partition's west edge.
-    foreach {partition offset} {ssw_slice 1.158 ssw_core 0.038} {
+    # The top routes no signal above a slice, so there M7 is filled with
+    # straps of alternating nets that join the slices' M6 pins to the mesh.
+    # Above the core the pairs stand 1.62 um apart, since the top's clock
+    # tree crosses the core on M7 between the egress strip and the channel;
+    # filled there too, it ran round the core's ends and reached the
+    # channel's registers 130 ps late. The sign-off analysis draws each
+    # partition's current from its M6 pins at the partition's centre line,
+    # so one pair stands on that line. Offsets count from the partition's
+    # west edge.
+    foreach {partition pitch offset} {ssw_slice 1.232 1.158 ssw_core 1.62 0.642} {
         define_pdn_grid -name ${partition}_grid -voltage_domains CORE -macro \
             -cells $partition -halo {0 0 0 0}
-        add_pdn_stripe -grid ${partition}_grid -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 -offset $offset
+        add_pdn_stripe -grid ${partition}_grid -layer M7 -width 0.544 -spacing 0.072 -pitch $pitch -offset $offset
         add_pdn_connect -grid ${partition}_grid -layers {M6 M7} -cut_pitch 0.078
         add_pdn_connect -grid ${partition}_grid -layers {M7 M8}
     }

@@ -70,12 +70,16 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Repair runs in the post-tree hook, after the SDC is read again on the
 # built tree. Skew is bounded because registers on port paths must stay
 # within 30 ps of the mean arrival.
+#
+# Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty. At 15 ps
+# the slice held 1,932 hold buffers, and most buffered scan hops between
+# clock leaves would have met with 7 to 11 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 5
 
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.

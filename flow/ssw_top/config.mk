@@ -81,13 +81,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # The partitions' views carry their insertion delays, which the tree
 # balances against the top's own registers. With 30 ps of skew allowed the
 # core's registers came 34 ps after the slices', against the 20 ps that the
-# levels may differ, so the top takes a tighter bound.
+# levels may differ, so the top takes a tighter bound. After the tree each
+# partition's clock pin is delayed until the pin's arrival plus the
+# partition's own mean insertion, read from its view, meets the latest
+# level's mean (flow/scripts/cts_balance.tcl).
+#
+# Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty, on
+# estimates calibrated to extraction. At 15 ps on the uncalibrated estimates
+# the top held 5,573 hold buffers, of which extraction needed about 2,100.
+# Setup keeps 5 ps, since a repair to 0 ps after routing read 0.5 ps short
+# in sign-off.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ARGS               = -max_skew 15
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+export BALANCE_INSERTION_FILES = $(addsuffix _slow.insertion,$(ABSTRACTS))
+
+# In two trial layouts the tree split at clones of the test clock muxes at
+# its root, and the channel's registers were clocked up to 115 ps after the
+# others. The tree builder makes those clones; timing repair is kept from
+# cloning gates as well.
+export SKIP_GATE_CLONING      = 1
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 5
 
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.

@@ -1,0 +1,114 @@
+# ============================================================================
+# cts_balance.tcl : partition clock pins delayed to the top's mean arrival
+# ============================================================================
+
+# The tree builder gives a partition's clock pin the arrival of a top
+# register, but the partition's own tree then adds its insertion, so the
+# levels' mean arrivals differ by the partitions' insertions. Each partition
+# pin gets buffers until the pin's arrival plus the partition's mean
+# insertion (from its view) meets the latest level's mean, at the slow
+# corner and with the constraints' derates.
+set balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+proc own_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# A partition's clock pins carry the names of the top's clocks
+proc partition_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set pin_name [get_property $pin lib_pin_name]
+        if {[[$inst getMaster] isBlock] && $pin_name eq [get_name $clock]} {
+            lappend pins [list $pin [$inst getName] [[$inst getMaster] getName] $pin_name]
+        }
+    }
+    return $pins
+}
+
+# Mean insertions of the partitions' views
+set insertion {}
+foreach file $::env(BALANCE_INSERTION_FILES) {
+    set master [regsub {_slow\.insertion$} [file tail $file] {}]
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line clock_name mean
+        dict set insertion $master $clock_name $mean
+    }
+    close $channel
+}
+
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [partition_pins $clock]
+    if {[llength $pins] == 0} {
+        continue
+    }
+
+    # Target: the latest of the levels' means
+    set target [own_mean $clock]
+    set top_mean $target
+    foreach entry $pins {
+        lassign $entry pin inst master pin_name
+        if {![dict exists $insertion $master $pin_name]} {
+            utl::error FLW 922 "the view of $master gives no insertion for its pin $pin_name"
+        }
+        set level [expr {[get_property $pin arrival_max_rise] + [dict get $insertion $master $pin_name]}]
+        set target [tcl::mathfunc::max $target $level]
+    }
+    puts [format "balance: %s top registers %.1f ps, target %.1f ps" $name $top_mean $target]
+
+    foreach entry $pins {
+        lassign $entry pin inst master pin_name
+        set inner [dict get $insertion $master $pin_name]
+        set before [expr {[get_property $pin arrival_max_rise] + $inner}]
+        set pin_box [[[[ord::get_db_block] findInst $inst] findITerm $pin_name] getBBox]
+        set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
+        set added 0
+        while {$added < 8} {
+            set level [expr {[get_property [get_pins $inst/$pin_name] arrival_max_rise] + $inner}]
+            set error [expr {abs($target - $level)}]
+            if {$target - $level < 5.0} {
+                break
+            }
+
+            # One more buffer, of the size that lands nearest the target
+            set buffer_name balance_${inst}_${pin_name}_$added
+            set buffer [insert_buffer -buffer_cell [lindex $balance_cells 0] \
+                -load_pins [get_pins $inst/$pin_name] -location $location \
+                -buffer_name $buffer_name -net_name $buffer_name]
+            set best_cell ""
+            set best_error $error
+            foreach cell $balance_cells {
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+                estimate_parasitics -placement
+                set trial [expr {abs($target - [get_property [get_pins $inst/$pin_name] arrival_max_rise] - $inner)}]
+                if {$trial < $best_error} {
+                    set best_cell $cell
+                    set best_error $trial
+                }
+            }
+            if {$best_cell eq ""} {
+                remove_buffers [$buffer getName]
+                estimate_parasitics -placement
+                break
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+            estimate_parasitics -placement
+            incr added
+        }
+        set after [expr {[get_property [get_pins $inst/$pin_name] arrival_max_rise] + $inner}]
+        puts [format "balance: %s %s/%s level mean %.1f -> %.1f ps with %d buffers" \
+            $name $inst $pin_name $before $after $added]
+    }
+}

@@ -1,0 +1,324 @@
+.. ============================================================================
+.. hold_buffers.rst : where the hold buffers of the routed levels come from
+.. ============================================================================
+
+===================================
+Hold Buffers of the Routed Levels
+===================================
+
+1. Count by Class
+=================
+
+The routed layouts of commit ``dcd59fc`` carry 1,932 hold buffers in a slice,
+5,077 in the core and 5,573 in the top, or 18,378 in the whole block with its
+four slices. That is 10.2% of the slice's cells, 9.8% of the core's and 27.0%
+of the top's, and more than half of the top's growth from 10,209 cells to
+20,665. The two main repairs logged 5,088 in the core and 5,570 in the top.
+The core's log names three more single buffers and later repairs removed 14,
+and the top's database holds 3 more than its log names.
+
+``scripts/hold_buffers.tcl`` reads a level's routed database with its SPEF,
+both modes and both hold corners, and finds each chain of hold buffers
+(``hold*`` instances, each checked to be a buffer). It walks forward to the
+ends and back to the starts, times every path through the chain's head, and
+classes the chain by the path that needs its buffers most. The first class
+of the table below that fits is taken, so a path from a lockup latch to a
+partition pin counts as scan. Buffers and chains per class are listed below.
+
+======================================= ============= ============= ============= ==========
+Class                                   Slice         Core          Top           Block
+======================================= ============= ============= ============= ==========
+scan shift (SI pin or lockup latch)     1,072 / 1,068 2,943 / 2,835 975 / 841     8,206
+SRAM inputs                             111 / 81      none          none          444
+top ports                               none          none          1,678 / 1,222 1,678
+partition boundary                      555 / 382     1,853 / 1,111 1,932 / 633   6,005
+ring domain or crossing                 194 / 52      156 / 23      702 / 101     1,634
+register to register                    none          125 / 80      286 / 262     411
+**total**                               1,932 / 1,583 5,077 / 4,049 5,573 / 3,059 18,378
+======================================= ============= ============= ============= ==========
+
+The block column counts the slice four times. Every chain lay on a timed
+path and fell in a class, so all three runs ended with ``pass``.
+
+2. Slack Without the Buffers
+============================
+
+Each chain's slack was taken again with its hold buffers' cell delays
+removed, in the scene where that is least. The table below gives the least
+and the median of these figures per class, with the scene that binds most
+chains. A figure above the repair's margin (15 ps in the slice and top,
+10 ps in the core) marks buffers that the extracted layout doesn't need.
+
+======================================= =============== =============== =============== ===========
+Class                                   Slice (ps)      Core (ps)       Top (ps)        Binds in
+======================================= =============== =============== =============== ===========
+scan shift                              -3.9 / +10.0    -16.2 / +6.8    -44.1 / +10.9   FF
+SRAM inputs                             -17.5 / +10.7                                   func FF
+top ports                                                               -57.6 / +9.5    shift FF
+partition boundary                      -26.9 / +9.0    -47.6 / -4.3    +14.7 / +39.0   FF, shift SS
+ring domain or crossing                 -38.3 / -12.7   -102.8 / -72.0  -39.9 / -22.1   shift
+register to register                                    -2.4 / +4.0     +8.6 / +28.0    FF
+======================================= =============== =============== =============== ===========
+
+3. Causes
+=========
+
+3.1 Scan hops between clock leaves
+----------------------------------
+
+The scan class is nearly all flop to flop, from ``QN`` straight to the next
+``SI``. No hop between two flops on one clock leaf net has a hold buffer
+(none of 972 in the slice, 1 of 3,788 in the core, none of 1,503 in the
+top). Of the hops between leaves, 28%, 39% and 31% are buffered, and the
+capture flop sits a median 22 to 40 ps later in the tree than the launching
+one. The chain order doesn't jump far, since the buffered hops are a median
+1.1 to 2.5 um long. A typical hop runs between two route table entries
+behind their own clock gates:
+
+.. code-block:: text
+
+    2.7  101.5 ^ g_port[2]...g_entry[22].id[2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+   40.9  142.3 v g_port[2]...g_entry[22].id[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+   16.4  158.9 v hold3006/Y (BUFx2_ASAP7_75t_R)
+    3.4  121.1 ^ g_port[2]...g_entry[23].id[2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+         28.2   slack (MET)
+
+Without the buffer the slack is +11.8 ps, which fails only the 15 ps margin.
+The median scan chain would keep +7 to +11 ps without its buffers.
+
+3.2 Hold margin
+---------------
+
+The repairs aim at 15 ps (10 ps in the core) on top of the constraints' 8 ps
+uncertainty. The script estimates, from each chain's slack without buffers
+and its delay per buffer, the count at a lower margin. At 5 ps it gives 479
+buffers in a slice against 1,782 at 15 ps, 2,123 in the core against 4,521
+at 10 ps, and 633 in the top against 2,134. The margin is thus the largest
+single cost, mostly through the scan class. Section 4 shows how a rerun at
+5 ps compares.
+
+3.3 Repair on estimated wires at the top
+----------------------------------------
+
+By the extracted layout the top needs about 2,134 hold buffers at its 15 ps
+margin, yet it holds 5,573. Its boundary class, from the core's ``egr_data``
+pins to the egress registers, keeps at least +14.7 ps without any buffer.
+The repairs after the tree and after global routing time the top's tree on
+estimated wires, and those estimates place the top's registers about 27 ps
+later than extraction does, while the partitions' clock pins near the root
+move little. The mean clock arrivals at FF, midway between early and late,
+are listed below. The estimates were read in the flow's own step, run again
+with a reporting hook ahead of its repair, and the extracted figures on the
+routed layout.
+
+=========================== ==================== ============= ==================
+Pins                        Global route         Extracted     Placement estimate
+                            estimate (ps)        (ps)          with the extraction
+                                                               rules (ps)
+=========================== ==================== ============= ==================
+3,344 egress registers      288.0                261.0         256.8
+``u_core/clk``              100.7                92.0          88.8
+=========================== ==================== ============= ==================
+
+Before the repair after global routing, the flow's own timing showed 257
+endpoints from ``u_core/egr_data`` under the margin, for example:
+
+.. code-block:: text
+
+    5.4   94.1 ^ u_core/clk (ssw_core)
+  232.8  326.9 v u_core/egr_data[505] (ssw_core)
+    1.9  320.6 ^ g_egress[15].u_egress.g_entry[0].entry[25]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+          4.9   slack (MET)
+
+The extracted layout gives this path +22.2 ps once its three buffers are
+taken out. With the router's estimates set from the platform's extraction
+rules, no boundary endpoint was under the margin before that repair, yet the
+repair still added 1,016 boundary buffers, on paths that keep a median
++30.1 ps without them (section 4). The repair thus also pads paths that its
+own timing shows passing.
+
+3.4 Functional paths timed in shift
+-----------------------------------
+
+The scan flops' D arcs carry no condition on ``SE``, so the shift mode times
+every path into a D pin as well as the scan paths. The ring class is made
+of such paths. The ring node's held address and data (``held_addr``,
+``held_wdata``) reach ``cfg_addr`` and ``cfg_wdata`` on the main tree, which
+under ``scan_clk`` is one clock with the shorter ring tree:
+
+.. code-block:: text
+
+   0.8   50.2 ^ u_ring_node.held_addr[13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+   1.1  118.9 ^ u_ring_node.cfg_addr[13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+         44.6   slack (MET)
+
+The four buffers on this slice path give 65.6 ps, and without them it misses
+by 21.0 ps. The median skew in this class is 68 ps in the slice, 184 ps in
+the core and 78 ps in the top. The same ring tree sits some 70 to 100 ps
+ahead of the mean arrival that the shift budgets of ``ring_out_data`` count
+from, which adds five or six buffers to each of those ports. Neither kind of
+path carries data in shift. Capture with ``test_mode`` at 1 and ``scan_en``
+at 0 is not a timed mode (section 2.2 of the Paisley-SSW Design
+Specification), and the tester holds the functional ports still while it
+shifts.
+
+3.5 Partition boundaries and top ports
+--------------------------------------
+
+The boundary budgets of section 10.3 of the specification ask each output
+to hold 40 ps after the mean clock arrival and let each input change 10 ps
+after it, derived at FF with 10 ps for OCV. The slice's outputs need a
+buffer where the launching register's early arrival lies some 20 ps before
+the reference register's late one. The core's inputs miss at SS, where its
+input registers are clocked about 50 ps after the reference register and an
+input path gets no reconvergence credit for the common trunk (13.3 ps on the
+path below, which misses by 28.8 ps without its two buffers):
+
+.. code-block:: text
+
+   10.0  318.1 v input external delay
+   37.0  357.7 v hold9891/Y (BUFx4_ASAP7_75t_R)
+   36.4  394.1 v hold9892/Y (BUFx4_ASAP7_75t_R)
+    1.2  359.1 ^ g_input[13].u_input.in_dest[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    0.0  367.1   clock reconvergence pessimism
+          44.6   slack (MET)
+
+At the top, most buffers on ``m_axis_tready`` (736) and on the ``s_axis``
+inputs to the slice pins (617) bind in shift, with a minimum delay of 0 on
+every port. Their median slack without buffers is +18 and +7 ps at shift FF.
+
+3.6 SRAM inputs and corners
+---------------------------
+
+The SRAM inputs take 111 buffers in a slice, against the estimate of about
+460 in section 4.9 of the specification, because most driven inputs already
+pass logic. Their remaining need comes from the 55 ps hold of the derated
+typical view.
+
+With both corners loaded in one session, as in the flow's repairs, the
+fast-corner slack of boundary and port chains moves by a few picoseconds, 12
+ps at most, through the register that the port budgets take as reference. The
+constraints hold no generated or divided clock. A second run of the script
+with the fast corner alone gave estimated counts at 15 ps within 1% of the
+two-corner run, so this is not a cause here.
+
+4. Trial Layouts
+================
+
+The clock tree, routing and finishing steps were run again from each level's
+placed database of the same layouts, with only the changes named below. The
+margin was set on make's command line, and the calibrated estimates came from
+one line ahead of the post-tree and pre-route hooks. A rerun of the top as it
+stands gave exactly its 2,806 and 2,764 buffers of the two repairs. Slack is
+the worst of both modes at FF and SS for hold and func at SS for setup, taken
+on the flow's own extraction, one corner and one mode a session. No sign-off
+was run on these layouts. The results are listed below.
+
+========== ======================================= ============ =========== ========= ==========
+Level      Change                                  Hold buffers Cells       Hold (ps) Setup (ps)
+========== ======================================= ============ =========== ========= ==========
+slice      none (layout of ``dcd59fc``)            1,932        18,998      +11.3     +11.9
+slice      margin 5 ps                             1,078        18,144      +4.5      +19.9
+top        none (layout of ``dcd59fc``)            5,573        20,665      +5.7      +4.9
+top        estimates set from extraction rules     4,686        19,641      +9.7      +3.7
+top        margin 5 ps                             4,242        19,370      **-1.1**  +4.2
+top        both                                    3,215        18,161      +0.4      +55.8
+========== ======================================= ============ =========== ========= ==========
+
+The margin of 5 ps alone left the top 1.1 ps short in shift at FF, since its
+repair still works on estimates that differ from extraction. With both
+changes the top holds 2,358 fewer buffers and meets with 0.4 ps. Its
+register to register class then holds 784 buffers on paths that keep a
+median +31.7 ps without them, so the repair still pads passing paths there.
+
+5. Proposed Fixes
+=================
+
+The changes below act at the causes of section 3, ranked by the buffers that
+they save in the whole block. The estimates come from the script's model on
+the extracted layouts and overlap where classes overlap.
+
+===== =============================================== ================ ============== ==============================
+Rank  Change                                          Classes          Estimated      Measured
+                                                                       saving
+===== =============================================== ================ ============== ==============================
+1     Hold margin of 5 ps at every level, once the    scan, register   about 9,100    slice 854 (3,416 for four),
+      repair's estimates follow extraction            to register,                    top 2,358 with rank 3
+                                                      boundary
+2     Scan chains stitched again after the tree,      scan             up to 8,200,   not tried
+      each leaf's flops in a row and the leaves                        1,300 after
+      taken from late to early arrival                                 rank 1
+3     Top's hold repaired on extracted wires, with    all at the top   about 3,400    887 from the estimates alone
+      estimates set from the extraction rules
+4     Shift hold kept to scan paths, with D pins      ring, ports,     about 1,200,   not tried
+      and functional ports false in the shift         boundary         the ring class
+      constraints and the sign-off's shift port                        of 1,634 with
+      budgets                                                          it
+5     SRAM views characterized at each corner         SRAM             up to 444      not tried
+6     Boundary registers kept near each partition's   boundary         not estimated  not tried
+      mean arrival at SS, or the boundary split
+      derived at SS as well
+===== =============================================== ================ ============== ==============================
+
+Rank 3 should come first in practice, because a lower margin is only safe
+once the repair's timing agrees with extraction. Rank 4 must change the
+partitions' and the top's shift constraints together with the sign-off's
+shift port entries and the shift minimums of section 10.3 of the
+specification, or the sign-off would still time those paths.
+
+6. Changes Made
+===============
+
+Ranks 1 and 3 were taken into the flow. The slice and the top repair hold to
+5 ps beyond the 8 ps uncertainty, and the flow's repairs read the router's
+wire estimates calibrated to the extraction rules (a hook of the router's
+in ``tools/``). The core keeps 10 ps: at 5 ps its final global route ended one
+track over on one gcell edge, where its flow stops. The top's clock balance
+(record Clock Balance Between Levels) changed its trees at the same time. The
+counts of the layouts of this sign-off build, classed by the same script, are
+listed below against those of ``dcd59fc``.
+
+========== ======== ======== =============================================
+Level      Before   After    After, by class
+========== ======== ======== =============================================
+slice      1,932    1,043    scan 288, boundary 523, ring 149, SRAM 83
+core       5,077    5,182    scan 3,004, boundary 1,995, ring 161, other 22
+top        5,573    4,403    ports 2,364, register to register 1,569,
+                             boundary 265, scan 205
+block      18,378   13,757   the slice four times
+========== ======== ======== =============================================
+
+The slice lost 46% of its buffers and the top 21%. The top's boundary class
+fell from 1,932 to 265, since its repair no longer pads the core's outputs.
+Its port class grew from 1,678 to 2,364, almost all of it binding in shift
+at FF (906 chains), where every port has a minimum delay of 0. The core is
+unchanged. Its scan class (3,004) is what rank 2 would remove.
+
+7. Method and Limits
+====================
+
+The script runs in the router on one level, with the variables listed below.
+Each run took 10 to 30 s on two threads.
+
+==================== ===========================================================
+Variable             Value
+==================== ===========================================================
+``HOLD_LEVEL``       level name
+``HOLD_ODB``         ``build/LEVEL/flow/results/asap7/LEVEL/base/6_final.odb``
+``HOLD_SPEF``        ``build/LEVEL/final/LEVEL.spef``
+``HOLD_SDCS``        ``func constraints/LEVEL.func.sdc shift constraints/LEVEL.shift.sdc``
+``HOLD_VIEWS``       top only, ``build/ssw_slice/views/ssw_slice`` and
+                     ``build/ssw_core/views/ssw_core``
+``HOLD_OUT``         folder for ``chains.tsv`` and ``paths.rpt``
+``HOLD_CORNERS``     ``fast slow`` unless set, ``fast`` for section 3.6
+``PLATFORM_DIR``     the ASAP7 platform of the stock flow
+==================== ===========================================================
+
+The slack without buffers removes the buffers' cell delays and keeps the
+wires, so it is close but not exact. The estimated counts assume each chain
+keeps its present delay per buffer, and they undercount what the repair
+inserts on estimated wires (section 4). The script was seen to fail on a
+missing SPEF, on instance names that matched logic cells (unknown master)
+and on a copy of the slice database with one hold buffer's output cut
+(untimed and unclassified chain). Ranks 2, 4, 5 and 6 were not tried, and
+no trial layout went through sign-off.
