@@ -1122,17 +1122,18 @@ The 20 ps between two partitions is kept by the top's tree. Each partition's
 view carries its mean insertion per clock, and after the tree is built the
 top delays each partition's clock pin until the pin's arrival plus that
 insertion meets the latest level's mean at SS. The balance is made on the tree
-builder's estimated wires. On the routed layout of the last sign-off build
-the levels' ``clk`` means lie 24.9 ps apart at SS and 11.0 ps at FF, and the
-``ring_clk`` means 34.5 ps and 18.9 ps, so the 20 ps is met at FF only. The
-budgets were not changed for it; the shortfall at SS is an open item.
+builder's estimated wires. On the routed layout of the last sign-off build the
+five partitions lie within 13.2 ps of each other on ``clk`` at SS, but the
+top's own registers come up to 24 ps before them, so the levels' means lie
+23.6 ps apart at SS and 21.0 ps at FF (``ring_clk`` 44.5 ps and 24.9 ps). The
+budgets were not changed for it, and the shortfall is an open item.
 
 In shift both trees of a partition carry ``scan_clk``, and each partition
-closes its shift hold with its two clock pins reached at the same time. At the
-top the two trees reach the pins at different times, and the inter-tree
-difference of the levels' own insertions (129 ps in a slice, 197 ps in the
-core) then appears at the partition boundaries and between the ring nodes,
-which flat timing in shift shows as hold misses. This is open.
+closes its shift hold with its two clock pins reached at the same time. The
+top's test clock muxes are therefore kept as placed ahead of the tree. When
+the tree builder copied them, each copy took ``scan_clk`` over a wire of its
+own, the ring tree's levels lay 72 ps apart in shift, and flat hold in shift
+missed by 82 ps.
 
 11. Power
 =========

@@ -46,22 +46,23 @@ clones, kept the top's skew at 28 to 39 ps.
   arrival plus that insertion meets the latest level's mean at SS
   (``flow/scripts/cts_balance.tcl``). Of the buffer sizes tried at the pin,
   the one that lands nearest the target is kept, and none where none helps.
-* Timing repair is kept from cloning gates at the top (``SKIP_GATE_CLONING``).
-  The tree builder's own clones of the clock muxes remain.
+* Timing repair is kept from cloning gates at the top (``SKIP_GATE_CLONING``),
+  and the test clock muxes are kept as placed ahead of the tree
+  (``flow/scripts/cts_pre.tcl``), so the tree builder makes no copies of them
+  either.
 
 4. Results
 ==========
 
 The tree stage's own report of the balance on the last build (``4_1_cts.log``
-of the top) is below. Each slice's ``clk`` pin took one buffer, the core's
-none, and two slices' ``ring_clk`` pins one each.
+of the top) is below. Each slice's ``clk`` pin took one buffer and the core's
+none.
 
 .. code-block:: text
 
-   balance: clk top registers 651.8 ps, target 651.8 ps
-   balance: clk u_core/clk level mean 645.2 -> 645.2 ps with 0 buffers
-   balance: clk u_slice0/clk level mean 617.2 -> 650.8 ps with 1 buffers
-   balance: ring_clk u_slice0/ring_clk level mean 487.9 -> 513.4 ps with 1 buffers
+   balance: clk top registers 536.8 ps, target 536.8 ps
+   balance: clk u_core/clk level mean 532.2 -> 532.2 ps with 0 buffers
+   balance: clk u_slice0/clk level mean 512.0 -> 536.7 ps with 1 buffers
 
 ``make measure`` on the routed layouts of the sign-off build gives the
 levels' means below (ps, propagated clocks on extracted wires, no derates).
@@ -69,30 +70,31 @@ levels' means below (ps, propagated clocks on extracted wires, no derates).
 ========== ========= ========= =========== ===========
 Level      clk, SS   clk, FF   ring, SS    ring, FF
 ========== ========= ========= =========== ===========
-top        547.9     292.7     357.2       200.3
-core       558.4     299.4     391.3       212.8
-slice 0    565.2     302.6     390.7       219.2
-slice 1    572.8     302.9     391.7       215.1
-slice 2    564.4     303.7     366.4       203.8
-slice 3    567.4     302.7     365.6       203.0
-spread     24.9      11.0      34.5        18.9
+top        505.1     274.4     385.5       211.6
+core       526.5     295.5     430.0       236.5
+slice 0    525.0     282.9     414.4       230.5
+slice 1    523.7     278.9     419.1       234.9
+slice 2    528.7     281.6     419.7       231.4
+slice 3    515.5     279.4     414.3       232.1
+spread     23.6      21.0      44.5        24.9
 before     42.8      16.9      37.9
 ========== ========= ========= =========== ===========
 
-The ``clk`` spread fell from 42.8 to 24.9 ps at SS and passes at FF. At the
-tree stage the estimated means lay within 10.5 ps (645.2 to 655.3 ps), so the
-routed clock wires moved the levels by up to 20 ps. The core's ``ring_clk``
-level came out 34 ps after the top's registers although the estimate put it
-3 ps after, and no buffer was added there. The balance made on estimated
-wires is therefore not enough at SS. A further attempt would trim the balance
-buffers on the routed database, in the repair stage that already times it on
-extracted wires; that was not tried.
+The five partitions now lie within 13.2 ps of each other on ``clk`` at SS
+and within 15.7 ps on ``ring_clk``, against 123 ps of difference in their own
+insertions. The top's own registers come 10 to 24 ps before them on ``clk``
+and 29 to 45 ps before them on ``ring_clk``, although the tree stage's
+estimates put them level. The balance made on estimated wires is therefore not
+enough, and the spread between levels still misses the 20 ps at both corners.
+A further attempt would trim the balance on the routed database, in the
+repair stage that already times it on extracted wires, or delay the top's own
+registers where they lead; neither was tried.
 
-The same layouts also moved flat hold in shift from +23.5 ps to a miss of
-82.1 ps (SS). A top laid out without the balance (run ``t9``) missed by 57.9
-ps, so most of the change comes with the new trees rather than with the
-balance buffers. Section 10.3 of the specification gives the cause. Both
-misses are listed in signoff/pending.
+A layout made before the clock muxes were kept (its clones split the ring
+tree) gave 24.9 ps on ``clk`` at SS but missed flat hold in shift by 82.1 ps,
+because in shift each copy of the ring mux took ``scan_clk`` over a wire of
+its own and the ring tree's levels lay 72 ps apart. With the muxes kept, flat
+hold in shift passes (+21.6 ps at SS, +7.5 ps at FF, ``make flat-timing``).
 
 5. Not Checked
 ==============

@@ -283,16 +283,19 @@ Level      Before   After    After, by class
 ========== ======== ======== =============================================
 slice      1,932    1,043    scan 288, boundary 523, ring 149, SRAM 83
 core       5,077    5,182    scan 3,004, boundary 1,995, ring 161, other 22
-top        5,573    4,403    ports 2,364, register to register 1,569,
-                             boundary 265, scan 205
-block      18,378   13,757   the slice four times
+top        5,573    4,921    ports 2,092, register to register 1,177,
+                             ring 747, scan 596, boundary 309
+block      18,378   14,275   the slice four times
 ========== ======== ======== =============================================
 
-The slice lost 46% of its buffers and the top 21%. The top's boundary class
-fell from 1,932 to 265, since its repair no longer pads the core's outputs.
-Its port class grew from 1,678 to 2,364, almost all of it binding in shift
-at FF (906 chains), where every port has a minimum delay of 0. The core is
-unchanged. Its scan class (3,004) is what rank 2 would remove.
+The slice lost 46% of its buffers and the top 12%. The top's boundary class
+fell from 1,932 to 309, since its repair no longer pads the core's outputs.
+Its port class grew from 1,678 to 2,092, most of it binding in shift at FF
+(898 chains), where every port has a minimum delay of 0. A layout of the top
+whose test clock muxes the tree builder had copied held 4,403; the muxes are
+now kept as placed (record Clock Balance Between Levels), and the ring class
+came back with them. The core is unchanged. Its scan class (3,004) is what
+rank 2 would remove.
 
 7. Method and Limits
 ====================
