@@ -18,9 +18,9 @@ egress streams leave into the array tiles above the north edge, and the
 configuration ring runs from each switch to its east neighbour.
 
 Figures that depend on the layout are taken from the current build and are
-marked as such. They are the layouts of commit ``dcd59fc`` (record First Pass
-to GDS and Sign-off), read by ``make handoff`` and ``make measure``, and the
-whole sign-off runs of those layouts. They are kept in tables so that they can
+marked as such. They are the layouts of commit ``108d2e6`` (record Closure
+Sign-off Pass), read by ``make handoff`` and ``make measure``, and the whole
+sign-off runs of those layouts. They are kept in tables so that they can
 be refreshed from the next build. Figures that rest on the typical-only SRAM
 view or on estimates are marked as estimates.
 
@@ -99,20 +99,18 @@ Run                             Result          Notes
 -----------
 
 The outline is a 2:1 rectangle with its long edges north and south. Its width
-is the array's four-column pitch, so the column pitch is a quarter of it. The
-current build is 3.24 um taller than half its width, and the outline is being
-brought back to 2:1, so both the current and the target figures are listed
-below.
+is the array's four-column pitch, so the column pitch is a quarter of it. Its
+figures are listed below.
 
-============================ ====================== ====================== ==========
-Item                         Current build          Target                 Unit
-============================ ====================== ====================== ==========
-width                        329.940                329.940                um
-height                       168.210                164.970                um
-area                         55,499                 54,430                 um2
-array column pitch           82.485                 82.485                 um
-row of twelve switches       3,959.28 x 168.210     3,959.28 x 164.970     um
-============================ ====================== ====================== ==========
+============================ ====================== ==========
+Item                         Value                  Unit
+============================ ====================== ==========
+width                        329.940                um
+height                       164.970                um
+area                         54,430                 um2
+array column pitch           82.485                 um
+row of twelve switches       3,959.28 x 164.970     um
+============================ ====================== ==========
 
 The origin of every position in this document is the south-west corner of the
 outline. The block is placed in orientation R0 only, because the ingress and
@@ -204,19 +202,23 @@ the balance that the Paisley-SSW Design Specification limits to 20 ps
 =============== =========== ======== ================== ========== =================
 Clock           Tree        Corner   Insertion (ps)     Skew (ps)  Level means apart
 =============== =========== ======== ================== ========== =================
-``clk``         main        SS       451.9 to 532.6     80.7       42.8 ps
-``clk``         main        FF       236.7 to 282.8     46.1       16.9 ps
-``ring_clk``    ring        SS       352.1 to 405.5     53.4       37.9 ps
-``ring_clk``    ring        FF       193.1 to 230.7     37.7       26.6 ps
-``scan_clk``    main        SS       485.0 to 566.8     81.8       43.9 ps
-``scan_clk``    main        FF       256.3 to 302.8     46.5       17.3 ps
-``scan_clk``    ring        SS       451.7 to 505.2     53.4       37.9 ps
-``scan_clk``    ring        FF       236.0 to 273.7     37.7       26.6 ps
+``clk``         main        SS       487.6 to 546.8     59.2       23.6 ps
+``clk``         main        FF       260.0 to 304.4     44.3       21.0 ps
+``ring_clk``    ring        SS       375.3 to 430.6     55.3       44.5 ps
+``ring_clk``    ring        FF       201.8 to 237.3     35.5       24.9 ps
+``scan_clk``    main        SS       481.5 to 540.7     59.2       23.6 ps
+``scan_clk``    main        FF       257.3 to 301.6     44.3       21.0 ps
+``scan_clk``    ring        SS       373.4 to 428.6     55.3       44.5 ps
+``scan_clk``    ring        FF       200.8 to 236.3     35.5       24.9 ps
 =============== =========== ======== ================== ========== =================
 
+The five partitions lie within 13.2 ps of each other on ``clk`` at SS, and
+the top's own registers come up to 24 ps before them, so the balance misses
+the 20 ps at both corners (an open item of section 7).
+
 ``make measure`` reads SS and FF only. The port budgets of section 6.1 count
-from the mean ``clk`` arrival at the top's own registers, which the sign-off
-run of the top reads as 484.2 ps at SS, 343.5 ps at TT and 263.6 ps at FF.
+from the mean ``clk`` arrival at the top's own registers, which ``make
+measure`` reads as 505.1 ps at SS and 274.4 ps at FF (without derates).
 
 5.3 Scan
 --------
@@ -286,21 +288,23 @@ Budget Tables, sections 1.3 and 2.3.
 ------------------------
 
 The supply pins are straps on M9 that run from south to north over the whole
-core of the block. They are listed below.
+core of the block, VDD and VSS alternating 0.04 um apart. They are listed
+below.
 
 ======= ======= ======== ============= ====================== ============
 Net     Layer   Straps   Width (um)    Centres (um)           Pitch (um)
 ======= ======= ======== ============= ====================== ============
-VDD     M9      15       1.600         x 8.960 to 311.360     21.600
-VSS     M9      15       1.600         x 6.160 to 308.560     21.600
+VDD     M9      313      0.480         x 2.980 to 327.460     1.040
+VSS     M9      313      0.480         x 2.460 to 326.940     1.040
 ======= ======= ======== ============= ====================== ============
 
-The straps reach from y 2.151 to y 166.059 in the current build. The block is
-fed as the chip's bumps would feed it (Paisley-SSW Design Specification,
-section 11.3), at four points of each net on a 71 um grid, each moved along x
-to the nearest strap of its net. That grid came from the first outline
-estimate and does not equal the current column pitch of 82.485 um, so the
-bumps fall at a different offset on each switch of the row. The feed points
+The straps reach from y 1.071 to y 163.899. The block is fed as the chip's
+bumps would feed it (Paisley-SSW Design Specification, section 11.3): bumps
+on a square grid at the column pitch of 82.485 um, VDD and VSS alternating in
+a checkerboard with VDD at the south-west site, a bump over the middle of each
+slice, eight on the die. Each bump is taken to sit on a round pad of 41.2 um,
+whose via array joins every M9 strap of its net under it. Because the pitch is
+the column pitch, every switch of the row sees the same feed. The feed points
 will be taken from the chip's bump map once it is known.
 
 6.3 Current and static drop
@@ -313,40 +317,36 @@ sign-off runs are listed below.
 =================== ============ ============ ============ ========= ============
 Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
-each slice          32.93        0.724%       0.726%       1.0%      met
-core                13.20        0.224%       0.262%       1.0%      met
-top, whole block    148.7        43.5%        37.4%        2.0%      **missed**
+each slice          32.92        0.724%       0.726%       1.0%      met
+core                13.51        0.269%       0.319%       1.0%      met
+top, whole block    148.78       1.81%        1.83%        2.0%      met
 =================== ============ ============ ============ ========= ============
 
-The block draws 212 mA on each of VDD and VSS at 0.70 V (estimate). Of each
-slice's power, 29.49 mW is counted for its four SRAMs, which rests on the
-SRAM's typical-only view and is an estimate. The Paisley-SSW Design
-Specification counts 1.5 mW for each SRAM (section 11.2), so the SRAM figure
-has yet to be settled. The top's drop is far above its share, because its M8
-and M9 straps are too sparse for four feed points of each net. The top's grid
-and feed are being reworked, and the figures of this table change with them.
+The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of
+each slice's power, 29.49 mW is counted for its four SRAMs: the sign-off
+analysis takes each SRAM's Liberty power at the workload's activity, which
+rests on the typical-only view and is an estimate, plus the 1.5 mW per SRAM
+of the Paisley-SSW Design Specification. That is the condition signed off
+(section 11.2 of the specification), and it is stricter than 1.5 mW per SRAM.
 
 7. Open Items
 =============
 
-The items below are not final in the current build. The static drop and the
-clock balance are also listed in ``signoff/pending``.
+The items below are open in the current build. The first three are also
+listed in ``signoff/pending``.
 
 =============================================== =============================================================
 Item                                            State in the current build
 =============================================== =============================================================
-outline height                                  168.210 um, being brought back to 164.970 um
-ring pins of abutting switches                  each ``ring_out`` bit stands 1.2 to 20.7 um lower than the
-                                                ``ring_in`` bit that it meets, so the pairs do not connect
-                                                by abutment (Paisley-SSW Pin and Budget Tables, section 3.4)
+clock balance between levels                    means 23.6 ps apart for ``clk`` at SS and 21.0 ps at FF,
+                                                ``ring_clk`` 44.5 ps and 24.9 ps, against 20 ps
+partition hold budgets in place                 up to 9.3 ps over at FF at 38 core ports, with flat hold met
+flat setup from ``m_axis_tready``               6.0 ps short at 10 paths in the flat run, which counts the
+                                                port budget from the whole block's mean arrival; the top's
+                                                own sign-off meets it
 west pins in an abutted row                     the clock, reset, test and scan pins face the previous
                                                 switch's east edge, which has no pins there, and the block
                                                 is obstructed on every layer, so the chip cannot reach them
                                                 without a channel between switches
-static drop of the top                          43.5% on VDD and 37.4% on VSS against a 2.0% share
-clock balance between levels                    means 42.8 ps apart for ``clk`` at SS against 20 ps
-feed model                                      71 um bump grid against an 82.485 um column pitch
-SRAM layout and power                           empty SRAM cell in the GDS, and 29.49 mW of SRAM power in
-                                                each slice against the 6 mW of the Paisley-SSW Design
-                                                Specification (estimate)
+SRAM layout                                     empty SRAM cell in the GDS, for the chip to merge
 =============================================== =============================================================

@@ -28,7 +28,8 @@ up 123 ps, so the core's registers came last.
 
 The trial layouts of the top also showed that the top's own tree is fragile.
 The test clock muxes at the tree's root were cloned in every trial from
-``t3`` on, and in two of them (``t3``, ``t5``) the clones split the tree so
+``top_ir_t3`` on until they were kept as placed (``top_balance_t10``), and in
+two of them (``top_ir_t3``, ``top_balance_t5``) the clones split the tree so
 that the scan entry lockups and reset registers in the channel were clocked up
 to 115 ps after the top's other registers, a skew of 108 to 181 ps within the
 top. The clones come from the tree builder; the other trials, with the same
@@ -90,15 +91,16 @@ A further attempt would trim the balance on the routed database, in the
 repair stage that already times it on extracted wires, or delay the top's own
 registers where they lead; neither was tried.
 
-A layout made before the clock muxes were kept (its clones split the ring
-tree) gave 24.9 ps on ``clk`` at SS but missed flat hold in shift by 82.1 ps,
-because in shift each copy of the ring mux took ``scan_clk`` over a wire of
-its own and the ring tree's levels lay 72 ps apart. With the muxes kept, flat
+The first sign-off build of the top, made before the clock muxes were kept
+(its clones split the ring tree), gave 24.9 ps on ``clk`` at SS but missed
+flat hold in shift by 82.1 ps, because in shift each copy of the ring mux
+took ``scan_clk`` over a wire of its own and the ring tree's levels lay 72 ps
+apart. With the muxes kept, flat
 hold in shift passes (+21.6 ps at SS, +7.5 ps at FF, ``make flat-timing``).
 
 5. Not Checked
 ==============
 
 The balance is made at SS only, and FF follows from the same buffers. The
-trial layouts ``t4`` to ``t9`` were not signed off; their figures come from
+trial layouts ``top_balance_t4`` to ``top_balance_t10`` were not signed off; their figures come from
 the flow's reports and ``make measure``.

@@ -33,3 +33,12 @@ top_routed_dcd59fc,ssw_top,10209,6_final,8.0,0,12.7,37,2997.4,20665,1.6,first_si
 top_ir_t1,ssw_top,10209,6_final,-4.7,-6.8,,8,,,3.2,top_ir_drop.rst
 top_ir_t2,ssw_top,10209,6_final,9.8,0,,2,,,3.6,top_ir_drop.rst
 top_ir_t3,ssw_top,10209,6_final,5.2,0,,2,,,3.5,top_ir_drop.rst
+top_balance_t4,ssw_top,10209,6_final,-1.2,-1.2,,2,,,3.5,clock_balance.rst
+top_balance_t5,ssw_top,10209,6_final,3.7,0,,2,,,3.6,clock_balance.rst
+top_balance_t6,ssw_top,10209,6_final,18.1,0,,1,,,3.5,clock_balance.rst
+top_balance_t7,ssw_top,10209,6_final,11.4,0,,2,,,3.5,clock_balance.rst
+top_balance_t9,ssw_top,10209,6_final,13.5,0,,2,,,3.5,clock_balance.rst
+top_balance_t10,ssw_top,10209,6_final,5.8,0,,37,,,3.6,clock_balance.rst
+slice_routed_108d2e6,ssw_slice,15527,6_final,18.7,0,5.7,4,3202.0,18071,1.7,hold_buffers.rst
+core_routed_108d2e6,ssw_core,39495,6_final,17.1,0,5.4,1,8130.0,53283,5.0,core_congestion.rst
+top_routed_108d2e6,ssw_top,10209,6_final,10.8,0,8.6,37,2938.2,19790,3.6,closure_pass.rst

@@ -16,42 +16,53 @@ muxes and reset synchronizers).
 
 ![Routed top level](runs/ssw_top_routed.png)
 
-The picture shows the routed top of the first full pass (record
-`runs/first_signoff_pass.rst`): four slices along the south edge over a
-strip of port buffers, the core above them, and the egress strip along the
-north edge.
+The picture shows the routed top of the sign-off build of this pass (record
+`runs/first_signoff_pass.rst` for the first one): four slices along the south
+edge over a strip of port buffers, the core above them, and the egress strip
+along the north edge, on a 329.94 x 164.97 um (2:1) die.
 
 ## Status
 
-Every level has been taken to GDS and run through the whole sign-off. The
-slice and the core are signed off (SIGNOFF PASS in their whole runs). The
-top passes every check but the static IR drop: 43.5% against its 2.0% share
-once the partitions' power is counted, so its top-metal grid and feed model
-must be reworked. That item and the two that the project's own checks leave
-open (the clock balance between levels and the partitions' hold budgets in
-place) are listed in `signoff/pending`, and the record of the pass is
-`runs/first_signoff_pass.rst`. The targets and the
-figures measured so far are listed below. Each figure names the run that
-made it; the layouts are those of commit `dcd59fc`.
+Every level is built from the RTL to GDS by `make signoff-build` and judged
+by the whole sign-off. On the layouts of this pass the whole sign-off gives
+SIGNOFF PASS at every level: `ssw_slice` (27 checks), `ssw_core` (26) and
+`ssw_top` (29), recorded in `runs/signoff.csv`. The layouts were built with
+the targets that `make signoff` runs, step by step in one working build, not
+by one `make signoff` from a clean checkout. The design is not signed off
+yet, because the project's own checks still fail on the items below.
+
+The project's own checks leave four items open, each listed in
+`signoff/pending` with its figure and cause: the clock balance between
+levels (23.6 ps at SS against 20 ps, with the five partitions within 13.2 ps
+of each other and the top's own registers earliest), the partitions' hold
+budgets in place (up to 9.3 ps over at FF, with flat hold met), ten flat
+setup paths from `m_axis_tready` whose port budget the flat run counts from
+the whole block's mean arrival (6.0 ps), and one track of overflow left in
+the core's last global route. The records of this pass are
+`runs/top_ir_drop.rst`, `runs/clock_balance.rst`, `runs/hold_buffers.rst`,
+`runs/core_congestion.rst` and `runs/eco_stage.rst`. The targets and the
+figures measured are listed below. Each figure names the run that made it;
+the layouts are those of commit `108d2e6`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
-| Setup at SS, routed, each level alone | at least 0 | slice +33.3 ps, core +21.6 ps, top +8.0 ps (func); shift +2.46 ns or more | sign-off `slack`, whole runs |
-| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +13.1 ps, core +8.1 ps, top +12.7 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
-| Flat setup at SS, func and shift | at least 0 | +9.5 ps, +2,450 ps | `make flat-timing`, `runs/first_signoff_pass.rst` |
-| Flat hold at SS and FF, func and shift | at least 0 | +23.5 ps and +9.0 ps in both modes | `make flat-timing` |
-| Partition hold budgets in place | 10 ps in, 40 ps out | up to 9.6 ps short at the core's outputs | `make flat-timing` |
-| Clock balance between levels | 20 ps | clk 42.8 ps at SS, 16.9 ps at FF; ring_clk 37.9 ps | `make measure` |
-| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.26% core; top 43.5% VDD, 37.4% VSS, **missed** | sign-off `ir`, whole runs |
-| SLVT share | at most 35% of cells | 0.9% slice, 15.0% core, 4.8% top, 6.4% overall | `make measure` |
-| Partition utilization | 53% at the start | 56.0% slice, 62.0% core, routed | `make measure` |
+| Outline | 2:1, at most 54,431 um2 | 329.94 x 164.97 um, 54,430 um2 | sign-off `goals` (top) |
+| Setup at SS, routed, each level alone | at least 0 | slice +18.7 ps, core +17.1 ps, top +10.8 ps (worst of func and shift) | sign-off `slack`, whole runs |
+| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +5.7 ps, core +5.4 ps, top +8.6 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
+| Flat setup at SS, func and shift | at least 0 | -6.0 ps at 10 `m_axis_tready` paths (func), +2,608 ps (shift) | `make flat-timing` |
+| Flat hold at SS and FF, func and shift | at least 0 | +21.6 ps and +7.5 ps in both modes | `make flat-timing` |
+| Partition hold budgets in place | 10 ps in, 40 ps out | up to 9.3 ps short at FF (core, 38 ports) | `make flat-timing` |
+| Clock balance between levels | 20 ps | clk 23.6 ps at SS, 21.0 ps at FF; ring_clk 44.5 ps and 24.9 ps | `make measure` |
+| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.32% core, top 1.81% VDD and 1.83% VSS at 148.8 mW | sign-off `ir`, whole runs |
+| SLVT share | at most 35% of cells | 1.7% slice, 10.5% core, 3.1% top, 5.1% overall | `make measure` |
 | Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 27 of 30 and 19 of 20, top 26 of 30 and 20 of 20 | sign-off `mutants` |
-| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,998 routed | sign-off `size`, `make measure` |
-| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 52,013 routed | sign-off `size`, `make measure` |
-| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 20,665 routed | sign-off `size`, `make measure` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
+| Hold buffers | not limited | 14,275 in the block (18,378 in the first pass) | `scripts/hold_buffers.tcl`, `runs/hold_buffers.rst` |
+| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,071 routed | sign-off `size`, `make measure` |
+| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 53,283 routed | sign-off `size`, `make measure` |
+| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 19,790 routed | sign-off `size`, `make measure` |
 
 Routed cell counts include scan flops, clock trees, port and hold buffers,
 and leave out taps, fillers and decaps. Every scan chain of every level
@@ -98,7 +109,8 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need.
+the steps whose results they need. A clean clone ran all 17 steps in 9 min
+46 s on the 15 cores, at a load of about 10 at its end.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
