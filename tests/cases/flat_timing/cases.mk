@@ -13,7 +13,9 @@ case_needs_flat-cut-period := $(case_flat_needs)
 case_input_flat-cut-period  = sed -f $(CASES_SRC)/flat_timing/cut_period.sed constraints/ssw_top.func.sdc \
     > $$dir/ssw_top.func.cut.sdc && grep -q 'period 850.0 ' $$dir/ssw_top.func.cut.sdc
 case_check_flat-cut-period  = $(case_flat_check) FLAT_SDC_func=$$dir/ssw_top.func.cut.sdc
-case_expect_flat-cut-period := ^flat func slow: FAIL \(setup -
+# The layouts may miss flat setup by a few ps on their own, so the case asks
+# for a miss of 10 ps or more.
+case_expect_flat-cut-period := ^flat func slow: FAIL \(setup -[0-9]{2,}
 
 # The core's SPEF named by a file that doesn't exist
 CASES += flat-missing-spef
