@@ -20,7 +20,9 @@ configuration ring runs from each switch to its east neighbour.
 Figures that depend on the layout are taken from the current build and are
 marked as such. They are the layouts of commit ``108d2e6`` (record Closure
 Sign-off Pass), read by ``make handoff`` and ``make measure``, and the whole
-sign-off runs of those layouts. They are kept in tables so that they can
+sign-off runs of those layouts, except the pin positions of section 4 and the
+chain lengths of section 5.3, which are still those of commit ``dcd59fc``. The
+Paisley-SSW Pin and Budget Tables hold the pins of the current build. They are kept in tables so that they can
 be refreshed from the next build. Figures that rest on the typical-only SRAM
 view or on estimates are marked as estimates.
 
