@@ -15,7 +15,7 @@ CASES += handoff-truncated-liberty
 case_needs_handoff-truncated-liberty := $(handoff_case_from)/ssw_slice/ssw_slice_typical.lib
 case_input_handoff-truncated-liberty  = $(call handoff_case_input,truncated_liberty)
 case_check_handoff-truncated-liberty  = $(call handoff_case_check,truncated_liberty)
-case_expect_handoff-truncated-liberty := ssw_top_func/log: FAIL .*syntax error
+case_expect_handoff-truncated-liberty := ssw_top_func/log: FAIL .*ssw_slice_typical\.lib line
 
 # The core's LEF without its macro
 CASES += handoff-lef-without-macro
