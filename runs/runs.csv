@@ -42,3 +42,4 @@ top_balance_t10,ssw_top,10209,6_final,5.8,0,,37,,,3.6,clock_balance.rst
 slice_routed_108d2e6,ssw_slice,15527,6_final,18.7,0,5.7,4,3202.0,18071,1.7,hold_buffers.rst
 core_routed_108d2e6,ssw_core,39495,6_final,17.1,0,5.4,1,8130.0,53283,5.0,core_congestion.rst
 top_routed_108d2e6,ssw_top,10209,6_final,10.8,0,8.6,37,2938.2,19790,3.6,closure_pass.rst
+flat_closure_108d2e6,flat,145357,6_final,-6.0,-24.0,7.5,,,,,flat_timing_closure.rst
