@@ -74,13 +74,21 @@ set_load 10 $ring_outputs
 # two partitions, so the channels need no hold buffers.
 source /opt/signoff/sdc.tcl
 
+# Layout margin
+# In place the partition's registers are clocked through the top's tree
+# rather than from the driving cell here, and the flat run found ports up to
+# 4 ps over their hold budget at FF. The layout flow therefore sets
+# PORT_HOLD_MARGIN to build the ports with more hold than the budget asks.
+# Sign-off, the views and the hand-off read the budget itself.
+set hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 0}]
+
 set main_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 set_input_delay  {*}$main_edge -max 656.25 $main_inputs
-set_input_delay  {*}$main_edge -min 10     $main_inputs
+set_input_delay  {*}$main_edge -min [expr {10 - $hold_margin}]  $main_inputs
 set_output_delay {*}$main_edge -max 656.25 $main_outputs
-set_output_delay {*}$main_edge -min -32    $main_outputs
+set_output_delay {*}$main_edge -min [expr {-32 - $hold_margin}] $main_outputs
 
 set_input_delay  {*}$ring_edge -max 3500 $ring_inputs
 set_input_delay  {*}$ring_edge -min 10   $ring_inputs

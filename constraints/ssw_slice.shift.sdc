@@ -66,12 +66,20 @@ set_load 10 $shift_outputs
 # minimum delay is taken 1.0 ns short of half the period.
 source /opt/signoff/sdc.tcl
 
+# Layout margin
+# In place the partition's registers are clocked through the top's tree
+# rather than from the driving cell here, and the flat run found ports up to
+# 4 ps over their hold budget at FF. The layout flow therefore sets
+# PORT_HOLD_MARGIN to build the ports with more hold than the budget asks.
+# Sign-off, the views and the hand-off read the budget itself.
+set hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 0}]
+
 set scan_edge [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_edge -max 7000 $shift_inputs
-set_input_delay  {*}$scan_edge -min 10   $shift_inputs
+set_input_delay  {*}$scan_edge -min [expr {10 - $hold_margin}]  $shift_inputs
 set_output_delay {*}$scan_edge -max 7000 $shift_outputs
-set_output_delay {*}$scan_edge -min -32  $shift_outputs
+set_output_delay {*}$scan_edge -min [expr {-32 - $hold_margin}] $shift_outputs
 
 set_input_delay  {*}$scan_edge -max 7000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_edge -min 4000 [get_ports {scan_in[*]}]

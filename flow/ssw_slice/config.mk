@@ -81,6 +81,10 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 
+# The ports are built 10 ps beyond their hold budgets (PORT_HOLD_MARGIN in
+# the constraints), since in place the flat run found them up to 4 ps over.
+export PORT_HOLD_MARGIN       = 10
+
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl

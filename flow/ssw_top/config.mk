@@ -105,6 +105,11 @@ export SKIP_GATE_CLONING      = 1
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
 
+# The flat run counts the input budgets from the whole block's mean clock
+# arrival, 7 ps after the top's own, so the inputs are built 10 ps beyond
+# their budgets (PORT_INPUT_MARGIN in the constraints).
+export PORT_INPUT_MARGIN      = 10
+
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
