@@ -68,10 +68,16 @@ FLAT_LATCHED_INPUTS_func      ?=
 FLAT_LATCHED_INPUTS_shift     ?= scan_in*
 FLAT_LATCHED_INPUT_MIN        ?= 4000
 
+# In functional mode the partitions' constraints hold scan_in at 0, so those
+# inputs have no budget there, although the top's chain drives them.
+FLAT_HELD_INPUTS_func         ?= scan_in*
+FLAT_HELD_INPUTS_shift        ?=
+
 flat_budget = share $(FLAT_BUDGET_SHARE) \
     setup_uncertainty $(FLAT_BUDGET_SETUP_UNCERTAINTY) hold_uncertainty $(FLAT_BUDGET_HOLD_UNCERTAINTY) \
     input_min $(FLAT_BUDGET_INPUT_MIN) output_min $(FLAT_BUDGET_OUTPUT_MIN) \
-    latched_inputs {$(FLAT_LATCHED_INPUTS_$(1))} latched_input_min $(FLAT_LATCHED_INPUT_MIN)
+    latched_inputs {$(FLAT_LATCHED_INPUTS_$(1))} latched_input_min $(FLAT_LATCHED_INPUT_MIN) \
+    held_inputs {$(FLAT_HELD_INPUTS_$(1))}
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -208,6 +208,7 @@ set input_min          [dict get $budget input_min]
 set output_min         [dict get $budget output_min]
 set latched_inputs [dict get $budget latched_inputs]
 set latched_input_min [dict get $budget latched_input_min]
+set held_inputs [dict get $budget held_inputs]
 
 # Mean arrival of a clock at the partition's own registers, midway between
 # early and late, as the constraints' helper takes it. Macros and clock
@@ -262,8 +263,16 @@ proc pin_time {pin kind side} {
 # the partition, and an input's limit is the required time at its loads
 # inside, so the wire of a boundary net is left to the top's route.
 proc port_budget {pin instance check} {
-    global share setup_uncertainty hold_uncertainty input_min output_min latched_inputs latched_input_min
+    global share setup_uncertainty hold_uncertainty input_min output_min latched_inputs latched_input_min held_inputs
     set side [dict get {setup max hold min} $check]
+
+    # Inputs that the partition's constraints of this mode hold at a constant
+    # have no budget in it, although the top may drive them.
+    foreach pattern $held_inputs {
+        if {[string match $pattern [get_property $pin name]]} {
+            return held
+        }
+    }
     set slack [get_property $pin slack_$side]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
         return untimed
@@ -328,8 +337,13 @@ dict for {instance spef} $::env(FLAT_PARTITIONS) {
         set over 0
         set mixed 0
         set untimed_ports {}
+        set held_ports {}
         foreach pin $ports {
             set result [port_budget $pin $instance $check]
+            if {$result eq "held"} {
+                lappend held_ports [get_property $pin name]
+                continue
+            }
             if {$result eq "untimed"} {
                 lappend untimed_ports [get_property $pin name]
                 continue
@@ -358,12 +372,13 @@ dict for {instance spef} $::env(FLAT_PARTITIONS) {
         }
         puts [lindex $worst 2]
         puts "$check $instance untimed: $untimed_ports"
+        puts "$check $instance held: $held_ports"
         lappend worst_ports [list $check [lindex $worst 1]]
         if {$over} {
             lappend failures [format "%s budget of %s over at %d ports" $check $instance $over]
         }
-        lappend summary [format "budget %-6s %-5s %-6s %-9s worst %+9.1f ps  ports %4d  over %4d  untimed %4d  mixed %3d" \
-            $mode $corner $check $instance [lindex $worst 0] $timed $over [llength $untimed_ports] $mixed]
+        lappend summary [format "budget %-6s %-5s %-6s %-9s worst %+9.1f ps  ports %4d  over %4d  untimed %4d  held %3d  mixed %3d" \
+            $mode $corner $check $instance [lindex $worst 0] $timed $over [llength $untimed_ports] [llength $held_ports] $mixed]
     }
 }
 
