@@ -101,17 +101,35 @@ measure_level = rm -rf $(MEASURE_DIR)/$(1); \
     echo "measure $(1): $$failed runs missed (logs in $(MEASURE_DIR)/$(1))"; \
     test $$failed -eq 0
 
-# The whole block from the results of the three levels, which must be
-# newer than their databases. Every slice copy counts.
+# The whole block: SLVT share from the results of the three levels, which
+# must be newer than their databases, with every slice copy counted. The
+# levels' mean clock arrivals come from one flat session of the routed
+# netlists and SPEF (mk/flat.mk) for each mode and corner.
+MEASURE_FLAT_THREADS ?= 4
+
+measure_flat_partitions = $(foreach item,$(FLAT_PARTITION_LEVELS), \
+    $(word 1,$(subst :, ,$(item))) $(abspath $(call flat_spef,$(word 2,$(subst :, ,$(item))),$(1))))
+
 measure_flat = failed=0; \
     MEASURE_SLVT_LIMIT=$(MEASURE_SLVT_LIMIT) \
     MEASURE_FLAT="$(foreach level,ssw_top $(PARTITIONS),$(MEASURE_DIR)/$(level)/vt.txt)" \
         tclsh $(MEASURE_SCRIPTS)/measure_vt.tcl || failed=$$((failed + 1)); \
+    mkdir -p $(MEASURE_DIR)/flat; \
     for mode in $(MEASURE_MODES); do \
         for corner in $(MEASURE_CORNERS); do \
-            MEASURE_CORNER=$$corner MEASURE_FLAT_LIMIT=$(MEASURE_FLAT_SKEW_LIMIT) \
-            MEASURE_FLAT="$(foreach level,ssw_top $(PARTITIONS),$(MEASURE_DIR)/$(level)/clocks_$${mode}_$${corner}.txt)" \
-                tclsh $(MEASURE_SCRIPTS)/measure_clocks.tcl || failed=$$((failed + 1)); \
+            log=$(abspath $(MEASURE_DIR))/flat/clocks_$${mode}_$${corner}.log; \
+            case $$corner in \
+                slow) spefs="$(call measure_flat_partitions,slow)"; top_spef="$(abspath $(call flat_spef,$(FLAT_TOP),slow))" ;; \
+                fast) spefs="$(call measure_flat_partitions,fast)"; top_spef="$(abspath $(call flat_spef,$(FLAT_TOP),fast))" ;; \
+                *) echo "error: unknown corner $$corner" >&2; exit 1 ;; \
+            esac; \
+            MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_FLAT_LIMIT=$(MEASURE_FLAT_SKEW_LIMIT) \
+            MEASURE_FLAT_TOP=$(FLAT_TOP) MEASURE_SDC=$(abspath constraints)/$(FLAT_TOP).$$mode.sdc \
+            MEASURE_FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(abspath $(call flat_netlist,$(level))))" \
+            MEASURE_FLAT_PARTITIONS="$$spefs" MEASURE_FLAT_TOP_SPEF="$$top_spef" PLATFORM_DIR=$(PLATFORM_DIR) \
+            $(call pnr_script,$(MEASURE_FLAT_THREADS),$(MEASURE_SCRIPTS)/measure_flat_clocks.tcl,$$log) \
+                || failed=$$((failed + 1)); \
+            grep '^measure' $$log || echo "measure flat clocks $$mode at $$corner: FAIL (no figures in $$log)"; \
         done; \
     done; \
     echo "measure flat: $$failed measurements missed"; \

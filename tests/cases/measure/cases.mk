@@ -43,16 +43,22 @@ case_check_measure-clocks  = $(CASES_MAKE) measure-ssw_slice MEASURE_ITEMS_ssw_s
     MEASURE_MODES=func MEASURE_CORNERS=slow MEASURE_DB=$(case_needs_measure-clocks) MEASURE_DIR=$$dir/measure
 case_expect_measure-clocks := ^measure ssw_slice clocks at slow: FAIL
 
-# The top's results older than the database that they name. A stand-in
-# file serves as the database, since only the dates are compared.
+# The top's SLVT results older than the database that they name. A
+# stand-in file serves as the database, since only the dates are compared.
 CASES += measure-flat-stale
 case_needs_measure-flat-stale :=
 case_input_measure-flat-stale  = mkdir -p $$dir/measure/ssw_top && \
     sed "s|@DATABASE@|$$dir/ssw_top.odb|" $(CASES_SRC)/measure/flat_vt.txt > $$dir/measure/ssw_top/vt.txt && \
-    sed "s|@DATABASE@|$$dir/ssw_top.odb|" $(CASES_SRC)/measure/flat_clocks.txt \
-        > $$dir/measure/ssw_top/clocks_func_fast.txt && \
-    touch -d 2000-01-01 $$dir/measure/ssw_top/vt.txt $$dir/measure/ssw_top/clocks_func_fast.txt && \
+    touch -d 2000-01-01 $$dir/measure/ssw_top/vt.txt && \
     touch $$dir/ssw_top.odb
-case_check_measure-flat-stale  = $(CASES_MAKE) measure-flat MEASURE_MODES=func MEASURE_CORNERS=fast \
+case_check_measure-flat-stale  = $(CASES_MAKE) measure-flat MEASURE_MODES= \
     MEASURE_DIR=$$dir/measure
-case_expect_measure-flat-stale := ^measure flat (slvt|clocks): FAIL \(.* is older than
+case_expect_measure-flat-stale := ^measure flat slvt: FAIL \(.* is older than
+
+# The levels' mean clock arrivals, timed flat, against a limit of 5 ps
+CASES += measure-flat-clocks
+case_needs_measure-flat-clocks := $(foreach level,$(LEVELS),$(CASES_FROM)/$(level)/final/$(level).v $(CASES_FROM)/$(level)/final/$(level).spef)
+case_input_measure-flat-clocks  = true
+case_check_measure-flat-clocks  = $(CASES_MAKE) measure-flat BUILD=$(CASES_FROM) MEASURE_MODES=func MEASURE_CORNERS=slow \
+    MEASURE_FLAT_SKEW_LIMIT=5 MEASURE_DIR=$$dir/measure
+case_expect_measure-flat-clocks := ^measure flat clk in func at slow: FAIL
