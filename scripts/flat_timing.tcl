@@ -258,6 +258,25 @@ proc pin_time {pin kind side} {
     tcl::mathfunc::$pick {*}$times
 }
 
+# The top's tree up to a partition's clock pin is common to the register
+# behind a port and to the partition's mean, as the clock port is in the
+# partition's own run, so its OCV is taken off as common path pessimism.
+# Ring ports are clocked through the ring_clk pin and the others through clk,
+# both on their rising edge.
+proc common_ocv {instance port_name side} {
+    set clock_pin [get_pins -quiet $instance/[expr {[string match ring_* $port_name] ? "ring_clk" : "clk"}]]
+    if {$clock_pin eq ""} {
+        return 0.0
+    }
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+        return 0.0
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    expr {$side eq "min" ? $early - $middle : $late - $middle}
+}
+
 # Budget of one port: its arrival and limit from the mean clock arrival,
 # or the reason why it has none. An output's arrival is its driver's inside
 # the partition, and an input's limit is the required time at its loads
@@ -284,14 +303,16 @@ proc port_budget {pin instance check} {
     set period [get_property $clocks period]
     set mean [mean_arrival $instance [get_name $clocks]]
 
+    set port_name [get_property $pin name]
     if {[get_property $pin direction] eq "output"} {
-        set arrival [expr {[pin_time $pin arrival $side] - $mean}]
+        set arrival [expr {[pin_time $pin arrival $side] - $mean - [common_ocv $instance $port_name $side]}]
         if {$check eq "setup"} {
             return [list $arrival [expr {(1.0 - $share) * $period - $setup_uncertainty}]]
         }
         return [list $arrival [expr {$hold_uncertainty - $output_min}]]
     }
 
+    set capture_ocv [common_ocv $instance $port_name [dict get {max min min max} $side]]
     set limits {}
     foreach load [get_fanout -from $pin -pin_levels 1] {
         if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} {
@@ -302,7 +323,7 @@ proc port_budget {pin instance check} {
         }
         set required [pin_time $load required $side]
         if {$required ne ""} {
-            lappend limits [expr {$required - $mean}]
+            lappend limits [expr {$required - $mean - $capture_ocv}]
         }
     }
     if {![llength $limits]} {

@@ -37,3 +37,12 @@ case_needs_flat-no-core-netlist := $(case_flat_needs)
 case_input_flat-no-core-netlist  = true
 case_check_flat-no-core-netlist  = $(case_flat_check) FLAT_LEVELS="ssw_slice ssw_top"
 case_expect_flat-no-core-netlist := ^error: u_core is not linked to a netlist of its own
+
+# Outputs held to 68 ps after the mean clock arrival at FF (minimum output
+# delay -60 ps in place of -32 ps), which the partitions were not built to
+CASES += flat-hold-budget
+case_needs_flat-hold-budget := $(case_flat_needs)
+case_input_flat-hold-budget  = true
+case_check_flat-hold-budget  = $(CASES_MAKE) flat-timing BUILD=$(CASES_FROM) FLAT_FROM=final FLAT_MODES=func \
+    FLAT_CORNERS=fast FLAT_BUDGET_OUTPUT_MIN=-60 FLAT_DIR=$$dir/run
+case_expect_flat-hold-budget := ^flat func fast: FAIL \(hold budget of u_
