@@ -994,8 +994,8 @@ that feed it. SRAM 0 (MY) sits flush with the west core edge, SRAMs 1 (R0) and
 2 (MY) abut at the middle, and SRAM 3 (R0) sits flush with the east core edge,
 each with its pin edge towards its own port's logic. The input registers and
 encoders lie south of the row, and the check, lookup, route table and output
-registers lie north of it. The row pieces between the SRAMs are 21.8 um long
-after a 2 um halo, so every piece holds a tap, which a row of SRAMs at the
+registers lie north of it. The row pieces between the SRAMs are 19.8 um long
+after a 3 um halo, so every piece holds a tap, which a row of SRAMs at the
 east side of each column would not give. The ring input and the clock, reset and scan pins
 are on the west edge of the slice, the ring output on the east edge and the
 ``ing_*`` pins on the north edge in port order.

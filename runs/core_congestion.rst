@@ -84,7 +84,7 @@ VDD and VSS straps on M5 2.7 um   a strap column takes an M4 track at every othe
 apart (``core_pdn.tcl``)          only, instead of at every rail
 full global route after the       the repairs reroute only the nets they touched, in a few
 repairs, and an overflow gate     passes, and the gate stops the flow before detailed
-(``core_global_route.tcl``)       routing while any gcell edge is over its capacity
+(``global_route.tcl``)            routing while any gcell edge is over its capacity
 ================================= ============================================================
 
 In columns, every input's head beat crosses the core once, so about 530 wires

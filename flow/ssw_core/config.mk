@@ -91,5 +91,5 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 # tracks before the crossbar columns and the M5 strap spacing), which the
 # detailed router clears; that miss is an open item, so the gate reports it
 # and lets the flow go on.
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/core_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export GLOBAL_ROUTE_OVERFLOW_OPEN = 1

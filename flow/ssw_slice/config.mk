@@ -48,11 +48,13 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 # Macros, taps and power grid
 # ----------------------------------------------------------------------------
 
-# Rows stop 2 um short of each SRAM, which leaves its pin edge a lane for
-# the escaping M4 wires.
+# Rows stop 3 um short of each SRAM, which leaves its pin edge a lane for
+# the escaping M4 wires and their vertical jogs. At 2 um the last global
+# route was one track over on M3 and M5 in three gcells beside the pin edge
+# of SRAM 1.
 export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO      = 2 2
-export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_X     = 3
 export MACRO_ROWS_HALO_Y     = 2
 export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 
@@ -88,4 +90,8 @@ export PORT_HOLD_MARGIN       = 10
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
+
+# Detailed routing starts only from a global route without overflow: the
+# nets are routed again after the repairs and the flow stops on overflow.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 

@@ -114,6 +114,10 @@ export PORT_INPUT_MARGIN      = 10
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 
+# Detailed routing starts only from a global route without overflow: the
+# nets are routed again after the repairs and the flow stops on overflow.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

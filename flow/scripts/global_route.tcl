@@ -1,5 +1,5 @@
 # ============================================================================
-# core_global_route.tcl : final global route and overflow gate
+# global_route.tcl : final global route and overflow gate
 # ============================================================================
 
 # The repairs after global routing reroute only the nets that they touched,
