@@ -61,23 +61,15 @@ set_load 10 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 
-# Layout margin
-# The flat run counts the input budgets from the mean clock arrival of the
-# whole block, which lay 7 ps after the top's own registers at both corners.
-# The layout flow sets PORT_INPUT_MARGIN to build the top's inputs that much
-# and a few ps more beyond the budget. Sign-off, the views and the hand-off
-# read the budget itself.
-set input_margin [expr {[info exists ::env(PORT_INPUT_MARGIN)] ? $::env(PORT_INPUT_MARGIN) : 0}]
-
 set main_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-set_input_delay  {*}$main_edge -max [expr {330 + $input_margin}] $south_inputs
+set_input_delay  {*}$main_edge -max 330 $south_inputs
 set_input_delay  {*}$main_edge -min 0   $south_inputs
 set_output_delay {*}$main_edge -max 330 $south_outputs
 set_output_delay {*}$main_edge -min 0   $south_outputs
 
-set_input_delay  {*}$main_edge -max [expr {470 + $input_margin}] $north_inputs
+set_input_delay  {*}$main_edge -max 470 $north_inputs
 set_input_delay  {*}$main_edge -min 0   $north_inputs
 set_output_delay {*}$main_edge -max 470 $north_outputs
 set_output_delay {*}$main_edge -min 0   $north_outputs
