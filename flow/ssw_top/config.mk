@@ -83,9 +83,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # core's registers came 34 ps after the slices', against the 20 ps that the
 # levels may differ, so the top takes a tighter bound. After the tree each
 # partition's clock pin is delayed until the pin's arrival plus the
-# partition's own mean insertion, read from its view at the transition
-# that the pin sees, meets the latest
-# level's mean (flow/scripts/cts_balance.tcl).
+# partition's own mean insertion, read from its view at the transition that
+# the pin sees, meets the latest level's mean (flow/scripts/cts_balance.tcl).
 #
 # Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty, on
 # estimates calibrated to extraction. At 15 ps on the uncalibrated estimates
