@@ -152,11 +152,11 @@ Edge        Pins                                                      Layer   Po
 =========== ========================================================= ======= ==========================
 south       ``s_axis_*`` of ports 0 to 15, 35 pins per port           M5      x 3.756 to 326.172
 north       ``m_axis_*`` of ports 0 to 15, 35 pins per port           M5      x 3.756 to 326.172
-west        ``scan_in[27:0]``, ``scan_out[27:0]``                     M4      y 91.596 to 102.396
-west        ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,         M4      y 105.564 to 152.556
+west        ``scan_in[27:0]``, ``scan_out[27:0]``                     M4      y 90.348 to 101.148
+west        ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,         M4      y 104.316 to 151.308
             ``scan_clk``, ``test_mode``, ``scan_en``,
             ``ring_in_frame``, ``ring_in_data[7:0]``
-east        ``ring_out_frame``, ``ring_out_data[7:0]``                M4      y 106.812 to 151.356
+east        ``ring_out_frame``, ``ring_out_data[7:0]``                M4      y 126.252 to 151.308
 =========== ========================================================= ======= ==========================
 
 The 35 pins of a port stand in one column at a 0.528 um pitch, from west to
@@ -179,9 +179,9 @@ below.
 ============== =========== ======= ======== ================== ==========================================
 Pin            Period      Layer   Edge     y (current build)  Use
 ============== =========== ======= ======== ================== ==========================================
-``clk``        937.5 ps    M4      west     105.564            main clock, ``func``
-``ring_clk``   5.0 ns      M4      west     111.852            configuration ring, ``func``
-``scan_clk``   10.0 ns     M4      west     118.092            both trees in ``shift``
+``clk``        937.5 ps    M4      west     104.316            main clock, ``func``
+``ring_clk``   5.0 ns      M4      west     110.604            configuration ring, ``func``
+``scan_clk``   10.0 ns     M4      west     116.844            both trees in ``shift``
 ============== =========== ======= ======== ================== ==========================================
 
 Two clock multiplexers at the root of the top, one ahead of the main tree and
@@ -233,7 +233,7 @@ the stitching step reported them.
 Chains             Level        Cells per chain  Ring-domain segment
 ================== ============ ================ =======================================
 ``[4k+3:4k]``      slice ``k``  1,209 to 1,212   112 cells on chain ``4k+3``
-``[23:16]``        core         1,387 to 1,394   90 cells on chain 22
+``[23:16]``        core         1,387 to 1,394   90 cells on chain 18
 ``[27:24]``        top          1,037 to 1,039   237 cells on chain 24
 ================== ============ ================ =======================================
 
