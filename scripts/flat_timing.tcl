@@ -409,7 +409,24 @@ foreach item $worst_ports {
     puts "\n== tightest $check budget: [get_full_name $pin]"
     report_checks -through $pin -path_delay [path_delay $check] -format full_clock_expanded -digits 1
 }
-puts "time: budgets, [elapsed]"
+
+# Worst flat path across each boundary of the block: ingress ports into the
+# slices, slices into the core, and core into the top's egress strip
+set boundaries [list \
+    "ports to slices" [get_pins -quiet {u_slice*/s_axis_*}] \
+    "slices to core"  [get_pins -quiet {u_core/ing_valid* u_core/ing_data* u_core/ing_last* u_core/ing_header* u_core/ing_dest* u_core/ing_packet_mode*}] \
+    "core to egress"  [get_pins -quiet {u_core/egr_valid* u_core/egr_data* u_core/egr_last*}]]
+foreach {name pins} $boundaries {
+    if {![llength $pins]} {
+        lappend failures "no pins of the boundary $name"
+        continue
+    }
+    foreach check $checks {
+        puts "\n== worst $check path, $name"
+        report_checks -through $pins -path_delay [path_delay $check] -format full_clock_expanded -digits 1
+    }
+}
+puts "time: budgets and boundaries, [elapsed]"
 
 # ============================================================================
 # Summary
