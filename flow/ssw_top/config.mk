@@ -112,9 +112,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 # Detailed routing starts only from a global route without overflow: the
 # nets are routed again after the repairs and the flow stops on overflow.
 # The top's last route still ends one track over on one gcell edge at the
-# core's north edge by its clock pins (x 166.4 um), whose capacity is 0,
-# which the detailed router clears. That miss is an open item, so the gate
-# reports it and lets the flow go on.
+# core's north edge, under an M7 strap pair over the core, whose capacity
+# is 0, which the detailed router clears. That miss is an open item, so the
+# gate reports it and lets the flow go on.
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
 
