@@ -98,9 +98,99 @@ took ``scan_clk`` over a wire of its own and the ring tree's levels lay 72 ps
 apart. With the muxes kept, flat
 hold in shift passes (+21.6 ps at SS, +7.5 ps at FF, ``make flat-timing``).
 
-5. Not Checked
+5. Balance Timed Flat
+=====================
+
+The figures of section 4 were composed: each partition's own mean insertion,
+timed alone with the driving cell of its constraints on the clock port, was
+added to the top's arrival at the partition's pin. The top's arrival already
+holds the top's driver of that pin, so the composition counted a driver twice
+and put the partitions 10 to 28 ps late. ``make measure`` now reads the
+levels' means from one flat session of the routed netlists and SPEF, with
+the registers that the port budgets count from. On the same layouts of
+``108d2e6`` it gives the spreads below (ps).
+
+=============== ========= =========
+Clock           SS        FF
+=============== ========= =========
+``clk``         13.7      17.4
+``ring_clk``    17.8      17.4
+``scan_clk``    16.8      20.2
+=============== ========= =========
+
+In flat timing the top's own registers lie 7 ps before the whole block's
+mean at both corners, and the core comes last at FF (291.7 ps against 274.4
+ps for the top), because the long wire to its clock pin scales less between
+the corners than the cells do.
+
+6. Edge Rate at the Partition Pins
+==================================
+
+The partitions were then rebuilt with 10 ps more hold at their ports
+(record Flat Timing of the Closure Pass), and the tops laid out on them came
+out far apart. The first, in the clean build of ``4515925``, had one crossing
+of the core, with a double-spaced clock wire, routed round the core's east
+end (208 um for 58 um between its pins), and its own registers spread over
+103 ps. Two trials without that detour, with and without a 10 ps margin on
+the top's inputs, gave the spreads below.
+
+================== ================================ ======= ======= ======= ======= ======= =======
+Trial              Balance                          clk SS  clk FF  ring SS ring FF scan SS scan FF
+================== ================================ ======= ======= ======= ======= ======= =======
+``top_margin_t1``  mean insertion, input margin     20.7    10.5    19.1    22.0    21.8    11.9
+``top_margin_t2``  mean insertion                   28.9    14.7    20.1    15.8    31.2    16.4
+``top_slew_t1``    at the pin's edge, input margin  9.0     13.5    21.6    22.7    8.8     13.7
+``top_slew_t2``    at the pin's edge                12.8    11.0    13.8    14.7    15.5    13.4
+================== ================================ ======= ======= ======= ======= ======= =======
+
+The cause was in the balance. The balance buffers were mostly BUFx3 cells
+and gave the slices' clock pins edges of up to 50 ps, while a view's mean
+insertion holds for a sharp edge. The view's own clock tree path grows with
+the edge at the pin (slice ``clk``: 217.1 ps at 0 ps, 224.4 ps at 20 ps and
+242.5 ps at 80 ps, slow view), so a slice behind a small buffer came 10 to
+17 ps later than the balance had counted. The balance now adds that growth,
+read from the view's Liberty at the pin's transition, to the mean insertion
+(``flow/scripts/cts_balance.tcl``). With it every clock met the 20 ps in the
+trial without the input margin (``top_slew_t2``), which also passed flat
+setup and hold at both corners in both modes. With the margin
+(``top_slew_t1``) flat hold missed by up to 3.0 ps, so the margin was
+dropped.
+
+The sign-off build (record Sign-off from a Clean Checkout) came out as
+below. The tree stage's own report of the balance, from ``4_1_cts.log`` of
+the top, is followed by the levels' means that ``make measure`` read flat on
+the routed layouts (ps, no derates).
+
+.. code-block:: text
+
+   balance: clk top registers 530.0 ps, target 543.0 ps
+   balance: clk u_core/clk level mean 543.0 -> 543.0 ps with 0 buffers
+   balance: clk u_slice0/clk level mean 509.3 -> 537.7 ps with 1 buffers
+   balance: ring_clk top registers 440.1 ps, target 444.6 ps
+   balance: ring_clk u_slice3/ring_clk level mean 444.6 -> 444.6 ps with 0 buffers
+
+========== ========= ========= =========== =========== ============ ============
+Level      clk, SS   clk, FF   ring, SS    ring, FF    scan, SS     scan, FF
+========== ========= ========= =========== =========== ============ ============
+top        498.3     276.6     411.1       227.6       487.6        271.3
+core       507.8     283.4     407.0       225.4       501.1        280.3
+slice 0    506.8     276.6     409.4       233.7       498.7        273.1
+slice 1    513.5     283.2     408.5       227.8       505.3        279.3
+slice 2    507.0     284.5     406.6       228.9       498.8        280.7
+slice 3    506.6     281.9     410.7       230.7       498.6        278.2
+spread     15.2      7.9       4.6         8.3         17.6         9.4
+========== ========= ========= =========== =========== ============ ============
+
+Every clock meets the 20 ps at both corners, and the measurement check passes.
+The balance still cannot delay the top's own registers, which the tree
+stage left 13 ps under the target here. In the second clean build
+(``5b5e7d7``, not landed) they stood 15 ps under it, and the levels' means
+came out 27.3 ps apart on ``clk`` at SS. Delaying the top's own registers
+where they lie under the target is the next step, and was not tried.
+
+7. Not Checked
 ==============
 
 The balance is made at SS only, and FF follows from the same buffers. The
-trial layouts ``top_balance_t4`` to ``top_balance_t10`` were not signed off; their figures come from
-the flow's reports and ``make measure``.
+trial layouts were not signed off; their figures come from the flow's
+reports, ``make measure`` and ``make flat-timing``, before the repair stage.

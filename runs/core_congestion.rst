@@ -205,3 +205,31 @@ The trial route of ``make congestion-ssw_core`` still derates every layer by
 25%, so it overstates the core's overflow against the flow. The clock balance
 between levels was not measured again, and the top has not been laid out with
 the new pins.
+
+7. Slice and Top
+================
+
+The final reroute and its gate (``flow/scripts/global_route.tcl``) now run
+at every level. On the closure-pass layouts the slice ended 3 tracks over on
+3 gcell edges beside the west pin edge of SRAM 1, on M3 and M5, where the
+pin escapes turn inside the 2 um row halo. The trials below were laid out
+from the slice's synthesized netlist and judged at the gate.
+
+============================================= ============================
+Slice trial                                   Final global route
+============================================= ============================
+2 um row halo, a quarter of each layer kept   3 tracks on 3 gcell edges
+2 um halo, a fifth of M3 and a sixth of M5    2 tracks on 2 gcell edges
+3 um halo, a fifth of M3 and a sixth of M5    0
+3 um halo, a quarter of each layer kept       0
+============================================= ============================
+
+The slice takes the 3 um halo with the stock layer adjustments. The top's
+final reroute ends one track over on one gcell edge at the core's north
+edge, where an M7 strap pair over the core leaves the edge no capacity, in
+every trial and in the sign-off build, so the top's gate lists it as an open
+item, as the core's does. The core's own last route ended 2 tracks over on
+2 gcell edges in the sign-off build, after its ports gained 10 ps of hold
+margin (1 track in the closure pass). The detailed router cleared all of
+them with no violation.
+

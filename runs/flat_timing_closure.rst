@@ -1,5 +1,5 @@
 .. ============================================================================
-.. flat_timing_closure.rst : flat timing of the closure pass
+.. flat_timing_closure.rst : flat timing of the sign-off build
 .. ============================================================================
 
 ===============================
@@ -9,69 +9,114 @@ Flat Timing of the Closure Pass
 1. Run
 ======
 
-``make flat-timing`` timed the layouts of ``108d2e6`` as one design: the
-top's final netlist with each partition's final netlist linked into its
-instances, each instance read with its own level's SPEF, the top's constraints
-of each mode, and the slow and fast corners. The results are listed below.
+``make flat-timing`` timed the layouts of the clean build of ``0182620``
+(record Sign-off from a Clean Checkout) as one design: the top's final
+netlist with each partition's final netlist linked into its instances, each
+instance read with its own level's SPEF, the top's constraints of each mode,
+and the slow and fast corners. ``make signoff`` ran it at ``0182620``, and it
+was run again on the same layouts with the boundary reports of commit
+``ec85a14``, with the same verdicts. The results are listed below.
 
 ===== ====== ======= ============ ============ ==========================================
 Mode  Corner Check   Worst        Failing      Worst path
 ===== ====== ======= ============ ============ ==========================================
-func  SS     setup   -6.0 ps      10           ``m_axis_tready[6]`` to the egress buffer
-                                               ``g_egress[6]`` count register
-func  SS     hold    +21.6 ps     0            inside each slice, local reset register to
-                                               a scan input
-func  FF     hold    +7.5 ps      0            inside each slice, framing to route table
-shift SS     setup   +2,607.6 ps  0            ``scan_in[14]`` to its entry lockup
-shift SS     hold    +21.6 ps     0            as in func
-shift FF     hold    +7.5 ps      0            as in func
+func  SS     setup   +24.4 ps     0            inside slices 0 and 2, check register
+                                               to the framing's destination
+func  SS     hold    +24.6 ps     0            inside the core, arbiter grant to a
+                                               status scan input
+func  FF     hold    +6.9 ps      0            inside the top, egress 12 output to a
+                                               scan input of its head
+shift SS     setup   +2,483.9 ps  0            ``scan_in`` to its entry lockup
+shift SS     hold    +24.6 ps     0            as in func at SS
+shift FF     hold    -6.6 ps      50           slices 1 and 2, ring node held address
+                                               to cfg address
 ===== ====== ======= ============ ============ ==========================================
 
-The ten setup misses start at ``m_axis_tready`` ports. The flat run counts the
-top's port budgets from the mean clock arrival of the whole block, which the
-partitions lift by up to 24 ps over the top's own registers (record Clock
-Balance Between Levels). The top's own sign-off run, which counts them from
-the top's registers, meets them (setup +10.8 ps).
-
-2. Partition Budgets
-====================
-
-Each partition's ports were timed in place against the budgets that the
-partition was built to (section 10 of the Paisley-SSW Design Specification).
-The worst port of each is listed below for func; shift gives the same pattern
-with smaller misses.
-
-========== =========== =========== =========== ===========================
-Partition  Setup SS    Hold SS     Hold FF     Ports over (FF hold)
-========== =========== =========== =========== ===========================
-u_slice0   +13.3 ps    +11.1 ps    -3.9 ps     2
-u_slice1   +13.8 ps    -2.2 ps     -3.3 ps     3
-u_slice2   +12.4 ps    -2.4 ps     -1.5 ps     2
-u_slice3   +11.1 ps    +2.1 ps     -3.6 ps     1
-u_core     +13.9 ps    -5.0 ps     -9.3 ps     38
-========== =========== =========== =========== ===========================
-
-Setup budgets hold at every port of every copy, the outer slices (0 and 3)
-included, so one slice pin placement and one budget set serve all four
-placements for setup. The hold budgets are exceeded by a few ps at a few ports
-of each slice and at 38 of the core's 1,436 ports at FF, while flat hold
-itself is met everywhere. The budgets allow 20 ps between the levels' mean
-clock arrivals, and the levels still lie up to 24 ps apart at SS and 21 ps at
-FF (record Clock Balance Between Levels).
-
-3. Tightest Ports
-=================
-
-The flat run also reports the worst flat path through each partition's
-tightest port. The slack of that whole path is far larger than the budget's
-margin, because the budget splits the path between the levels.
+The shift misses lie between a slice's ring tree and its main tree, which
+both carry ``scan_clk`` in shift. Each slice closed its shift hold with its
+two clock pins reached at one time, while the top reaches them up to 12 ps
+apart (clk later at slices 1 and 2), and the two trees of the top add their
+own OCV, about 16 ps at FF. The worst path is below.
 
 .. code-block:: text
 
-   setup budget: u_slice0/ing_dest[22]   flat path slack 487.9 ps (SS)
-   setup budget: u_core/egr_data[169]    flat path slack 504.3 ps (SS)
-   hold budget:  u_slice1/ing_dest[40]   flat path slack  65.0 ps (FF)
-   hold budget:  u_core/scan_in[7]       flat path slack 439.2 ps (FF)
+   Startpoint: u_slice1/u_ring_node.held_addr[14]$_DFFE_PP_ (scan_clk)
+   Endpoint: u_slice1/u_ring_node.cfg_addr[14]$_DFFE_PP_ (scan_clk)
+     145.1 ^ clkbuf_leaf_1__05592_/Y (INVx13_ASAP7_75t_R)   ring tree, slice pin
+     209.0 ^ u_slice1/u_ring_node.held_addr[14]$_DFFE_PP_/CLK
+     312.0   data arrival time
+     177.4 ^ balance_u_slice1_clk_01226/Y (BUFx6f_ASAP7_75t_R)   main tree, slice pin
+     305.0 ^ u_slice1/u_ring_node.cfg_addr[14]$_DFFE_PP_/CLK
+     318.7   data required time
+      -6.6   slack (VIOLATED)
+
+2. Boundaries
+=============
+
+The worst flat path across each boundary of the block is listed below, in
+func. Every one holds with room, and the outer slices (0 and 3) hold as the
+inner ones do, so one slice pin placement serves all four placements.
+
+=================== ======= ========== ================================================================
+Boundary            Check   Slack      Worst path
+=================== ======= ========== ================================================================
+ports to slices     setup   +246.9 ps  ``s_axis_tdata[368]`` to ``u_slice2`` port 3 input register (SS)
+ports to slices     hold    +20.4 ps   ``s_axis_tdata[300]`` to ``u_slice2`` port 1 input register (FF)
+slices to core      setup   +378.4 ps  ``u_slice0`` port 1 header to core input 1 (SS)
+slices to core      hold    +89.8 ps   ``u_slice2`` port 3 destination to core input 11 (FF)
+core to egress      setup   +334.0 ps  crossbar ``egr_valid[0]`` to egress 0 count (SS)
+core to egress      hold    +32.4 ps   crossbar ``egr_data[340]`` to egress 10 entry 2 (FF)
+=================== ======= ========== ================================================================
+
+The core-to-egress hold path at FF is excerpted below. The egress entry is
+clocked through its clock gate, 36 ps after the crossbar register.
+
+.. code-block:: text
+
+   Startpoint: u_core/u_crossbar.egr_data[340]$_DFF_P_ (clk)
+   Endpoint: g_egress[10].u_egress.g_entry[2].entry[20]$_DFF_P_ (clk)
+     266.3 ^ u_core/u_crossbar.egr_data[340]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     308.8 ^ u_core/u_crossbar.egr_data[340]$_DFF_P_/QN
+     331.7 v u_core/output1127/Y (BUFx2_ASAP7_75t_R)
+     332.9   data arrival time
+     268.7 ^ g_egress[10].u_egress.g_entry[2].u_entry_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+     302.6 ^ g_egress[10].u_egress.g_entry[2].entry[20]$_DFF_P_/CLK
+     300.5   data required time
+      32.4   slack (MET)
+
+3. Partition Budgets
+====================
+
+Each partition's ports were timed in place against the budgets that the
+partition was built to (section 10 of the Paisley-SSW Design Specification),
+each port's part measured from the partition's own mean clock arrival. The
+OCV of the top's tree up to the partition's clock pin is common to the port's
+register and to that mean, and the partition's own run has none of it, so
+it is taken off as common path pessimism. Inputs that a partition's
+constraints hold at a constant in a mode (``scan_in`` in func) have no budget
+there. The worst port of each partition is listed below.
+
+========== =========== =========== =========== =========== ===========
+Partition  Setup SS    Hold SS     Hold FF     Shift SS    Shift FF
+========== =========== =========== =========== =========== ===========
+u_slice0   +22.3 ps    +68.1 ps    +13.8 ps    +65.9 ps    +14.7 ps
+u_slice1   +27.2 ps    +58.5 ps    +13.6 ps    +65.7 ps    +14.8 ps
+u_slice2   +29.7 ps    +50.3 ps    +13.6 ps    +65.9 ps    +14.9 ps
+u_slice3   +17.6 ps    +60.3 ps    +13.7 ps    +65.9 ps    +14.8 ps
+u_core     +15.4 ps    +58.4 ps    +7.4 ps     +58.1 ps    +7.8 ps
+========== =========== =========== =========== =========== ===========
+
+Every budget holds at every port of every copy, the outer slices included,
+so one budget set serves all four slice placements. In the closure pass,
+before the common path was taken off and with ``scan_in`` counted in func,
+the check read the hold budgets up to 9.3 ps over at FF (core, 38 ports),
+while flat hold itself was met. The setup budgets also read 23 ps higher at
+SS than before for the same reason.
+
+The closure pass's layouts (``108d2e6``) missed flat setup by 6.0 ps at ten
+``m_axis_tready`` paths, which the flat run counts from the whole block's
+mean clock arrival. On the sign-off build the top's own registers lie
+within the balance of the other levels, and those paths hold.
 
 4. Not Checked
 ==============
@@ -79,4 +124,5 @@ margin, because the budget splits the path between the levels.
 The typical corner was not timed flat. The SRAM paths rest on the SRAM's
 typical-only view with its derate, so they are estimates. The run uses the
 project's own flat script, not the sign-off command, which judges each level
-alone with its partitions as views.
+alone with its partitions as views. The budget check leaves the top's route
+between two partitions to the flat paths of section 2.

@@ -43,3 +43,16 @@ slice_routed_108d2e6,ssw_slice,15527,6_final,18.7,0,5.7,4,3202.0,18071,1.7,hold_
 core_routed_108d2e6,ssw_core,39495,6_final,17.1,0,5.4,1,8130.0,53283,5.0,core_congestion.rst
 top_routed_108d2e6,ssw_top,10209,6_final,10.8,0,8.6,37,2938.2,19790,3.6,closure_pass.rst
 flat_closure_108d2e6,flat,145357,6_final,-6.0,-24.0,7.5,,,,,flat_timing_closure.rst
+slice_routed_0182620,ssw_slice,15527,6_final,24.2,0,6.5,0,3202.5,18285,,clean_signoff.rst
+core_routed_0182620,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,clean_signoff.rst
+top_routed_0182620,ssw_top,10209,6_final,36.3,0,6.6,1,2840.0,18688,,clean_signoff.rst
+flat_0182620,flat,145643,6_final,24.4,0,-6.6,,,,,flat_timing_closure.rst
+slice_halo_t1,ssw_slice,15527,5_1_grt,,,,3,,,,core_congestion.rst
+slice_halo_t2,ssw_slice,15527,5_1_grt,,,,2,,,,core_congestion.rst
+slice_halo_t3,ssw_slice,15527,5_1_grt,,,,0,,,,core_congestion.rst
+slice_halo_t4,ssw_slice,15527,5_1_grt,,,,0,,,,core_congestion.rst
+top_margin_t1,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
+top_margin_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
+top_slew_t1,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
+top_slew_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
+flat_5b5e7d7,flat,,6_final,-12.8,-2014.1,6.3,,,,,clean_signoff.rst
