@@ -18,12 +18,12 @@ egress streams leave into the array tiles above the north edge, and the
 configuration ring runs from each switch to its east neighbour.
 
 Figures that depend on the layout are taken from the current build and are
-marked as such. They are the layouts of commit ``108d2e6`` (record Closure
-Sign-off Pass), read by ``make handoff`` and ``make measure``, and the whole
-sign-off runs of those layouts, except the pin positions of section 4 and the
-chain lengths of section 5.3, which are still those of commit ``dcd59fc``. The
-Paisley-SSW Pin and Budget Tables hold the pins of the current build. They are kept in tables so that they can
-be refreshed from the next build. Figures that rest on the typical-only SRAM
+marked as such. They are the layouts of commit ``0182620``, built by one
+``make signoff`` from a clean checkout (record Sign-off from a Clean
+Checkout), read by ``make handoff`` and ``make measure``, and the whole
+sign-off runs of those layouts. The Paisley-SSW Pin and Budget Tables hold
+the pins of the same build. They are kept in tables so that they can be
+refreshed from the next build. Figures that rest on the typical-only SRAM
 view or on estimates are marked as estimates.
 
 2. Hand-off Views
@@ -195,32 +195,31 @@ timed mode.
 ----------------------------
 
 The insertion delay from each clock pin to the registers of all levels is
-listed below, as ``make measure`` reads it on extracted wires of the current
-build with propagated clocks. Skew is the spread over the registers of all
-six partition and top instances. The spread of the levels' mean arrivals is
-the balance that the Paisley-SSW Design Specification limits to 20 ps
-(section 10.3).
+listed below, as ``make measure`` reads it in one flat session of the routed
+netlists and extracted wires of the current build, with propagated clocks
+and without derates. Skew is the spread over the registers of all six
+partition and top instances. The spread of the levels' mean arrivals is the
+balance that the Paisley-SSW Design Specification limits to 20 ps (section
+10.3).
 
 =============== =========== ======== ================== ========== =================
 Clock           Tree        Corner   Insertion (ps)     Skew (ps)  Level means apart
 =============== =========== ======== ================== ========== =================
-``clk``         main        SS       487.6 to 546.8     59.2       23.6 ps
-``clk``         main        FF       260.0 to 304.4     44.3       21.0 ps
-``ring_clk``    ring        SS       375.3 to 430.6     55.3       44.5 ps
-``ring_clk``    ring        FF       201.8 to 237.3     35.5       24.9 ps
-``scan_clk``    main        SS       481.5 to 540.7     59.2       23.6 ps
-``scan_clk``    main        FF       257.3 to 301.6     44.3       21.0 ps
-``scan_clk``    ring        SS       373.4 to 428.6     55.3       44.5 ps
-``scan_clk``    ring        FF       200.8 to 236.3     35.5       24.9 ps
+``clk``         main        SS       486.8 to 531.4     44.6       15.2 ps
+``clk``         main        FF       263.5 to 296.0     32.5       7.9 ps
+``ring_clk``    ring        SS       401.2 to 414.4     13.2       4.6 ps
+``ring_clk``    ring        FF       221.5 to 234.8     13.3       8.3 ps
+``scan_clk``    both        SS       399.8 to 525.4     125.6      17.6 ps
+``scan_clk``    both        FF       220.7 to 293.4     72.7       9.4 ps
 =============== =========== ======== ================== ========== =================
 
-The five partitions lie within 13.2 ps of each other on ``clk`` at SS, and
-the top's own registers come up to 24 ps before them, so the balance misses
-the 20 ps at both corners (an open item of section 7).
+In shift ``scan_clk`` drives the main and ring trees, which are balanced for
+function and not against each other, so its skew spans both. Scan paths
+between the two trees pass lockup latches (section 5.3).
 
 ``make measure`` reads SS and FF only. The port budgets of section 6.1 count
-from the mean ``clk`` arrival at the top's own registers, which ``make
-measure`` reads as 505.1 ps at SS and 274.4 ps at FF (without derates).
+from the mean ``clk`` arrival at the top's own registers, which the flat
+session reads as 498.3 ps at SS and 276.6 ps at FF (without derates).
 
 5.3 Scan
 --------
@@ -232,7 +231,7 @@ the stitching step reported them.
 ================== ============ ================ =======================================
 Chains             Level        Cells per chain  Ring-domain segment
 ================== ============ ================ =======================================
-``[4k+3:4k]``      slice ``k``  1,209 to 1,212   112 cells on chain ``4k+3``
+``[4k+3:4k]``      slice ``k``  1,209 to 1,212   112 cells on chain ``4k+1``
 ``[23:16]``        core         1,387 to 1,394   90 cells on chain 18
 ``[27:24]``        top          1,037 to 1,039   237 cells on chain 24
 ================== ============ ================ =======================================
@@ -321,7 +320,7 @@ Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
 each slice          32.92        0.724%       0.726%       1.0%      met
 core                13.51        0.269%       0.319%       1.0%      met
-top, whole block    148.78       1.81%        1.83%        2.0%      met
+top, whole block    148.45       1.81%        1.83%        2.0%      met
 =================== ============ ============ ============ ========= ============
 
 The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of
@@ -340,12 +339,15 @@ listed in ``signoff/pending``.
 =============================================== =============================================================
 Item                                            State in the current build
 =============================================== =============================================================
-clock balance between levels                    means 23.6 ps apart for ``clk`` at SS and 21.0 ps at FF,
-                                                ``ring_clk`` 44.5 ps and 24.9 ps, against 20 ps
-partition hold budgets in place                 up to 9.3 ps over at FF at 38 core ports, with flat hold met
-flat setup from ``m_axis_tready``               6.0 ps short at 10 paths in the flat run, which counts the
-                                                port budget from the whole block's mean arrival; the top's
-                                                own sign-off meets it
+flat hold in shift                              6.6 ps short at FF at 50 paths inside slices 1 and 2, from
+                                                the ring node's held registers (ring tree) to its cfg
+                                                registers (main tree); the slices close their shift hold
+                                                with both clock pins at one time
+global route of the core                        the last global route ends 2 tracks over on 2 gcell edges,
+                                                which the detailed router clears
+global route of the top                         the last global route ends 1 track over on 1 gcell edge
+                                                under an M7 strap pair at the core's north edge, which the
+                                                detailed router clears
 west pins in an abutted row                     the clock, reset, test and scan pins face the previous
                                                 switch's east edge, which has no pins there, and the block
                                                 is obstructed on every layer, so the chip cannot reach them

@@ -1049,6 +1049,69 @@ outline back to 2:1. The west and east margins stay at 2.160 um, since the
 slice row sets the width. The top's own cells fill the strip and the end
 regions to about 36%.
 
+9.6 Clock trees
+---------------
+
+The three clock pins enter on the west edge (section 9.1). Each passes a port
+buffer and then its ``ssw_clock_mux`` in the west region, and the top's main
+and ring trees start at the two multiplexers, which are kept as placed. The
+top's trees are built with a skew bound of 15 ps and the partitions' trees
+with 30 ps, with the trunks estimated on M5. The slices' clock pins are on
+their west edges, and the core's at the middle of its north edge, where the
+top's tree reaches them from the egress strip (section 9.4).
+
+Each partition's clock pins are sinks of the top's trees. After the tree is
+built, the top delays each pin until the arrival at the pin plus the
+partition's mean insertion meets the latest level's mean at SS. The
+insertion is read from the partition's view at the transition that the pin
+sees, because a slow edge at the pin slows the partition's first buffers
+(by 7 ps at 20 ps and 25 ps at 80 ps in the slice). The top's trees carry
+no other balancing, so the top's own registers take the arrival that the
+tree builder gives them.
+
+The insertion delays of the sign-off build of ``0182620`` are listed below, as the
+flat session of ``make measure`` reads them on extracted wires without
+derates. A level's mean is that of its own registers, and the spread is
+the largest difference between two levels' means, which section 10.3
+limits to 20 ps.
+
+========== ================ ================ ================ ================
+Level      ``clk`` SS       ``clk`` FF       ``ring_clk`` SS  ``ring_clk`` FF
+========== ================ ================ ================ ================
+top        498.3            276.6            411.1            227.6
+slice 0    506.8            276.6            409.4            233.7
+slice 1    513.5            283.2            408.5            227.8
+slice 2    507.0            284.5            406.6            228.9
+slice 3    506.6            281.9            410.7            230.7
+core       507.8            283.4            407.0            225.4
+spread     15.2             7.9              4.6              8.3
+========== ================ ================ ================ ================
+
+The partitions' own mean insertions from their clock pins, as their slow and
+fast views give them, are 211.1 ps and 115.9 ps on the slice's ``clk``, 114.8
+ps and 65.1 ps on its ``ring_clk``, 299.8 ps and 166.3 ps on the core's
+``clk`` and 100.7 ps and 59.6 ps on its ``ring_clk``. In shift, where
+``scan_clk`` drives both trees, the levels' means lie 17.6 ps apart at SS and
+9.4 ps at FF.
+
+9.7 Pictures
+------------
+
+The floorplan of the top, with the partitions, the regions and the power
+grid, and the routed top of the sign-off build of ``0182620`` are shown below.
+
+.. figure:: ../runs/ssw_top_2_floorplan.png
+   :width: 100%
+
+   Floorplan of the top: four slices along the south edge over the port
+   buffer strip, the channel, the core with the west and east regions
+   beside it, and the egress strip along the north edge.
+
+.. figure:: ../runs/ssw_top_routed.png
+   :width: 100%
+
+   Routed top of the sign-off build.
+
 10. Budgets
 ===========
 
@@ -1118,22 +1181,24 @@ A scan flop at FF gives about 30 ps from clock to output, and the output buffer
 that a long route needs anyway brings the driving side above 40 ps. The same
 minimums hold for ``ring_clk`` and, in shift, for ``scan_clk``.
 
-The 20 ps between two partitions is kept by the top's tree. Each partition's
-view carries its mean insertion per clock, and after the tree is built the
-top delays each partition's clock pin until the pin's arrival plus that
-insertion meets the latest level's mean at SS. The balance is made on the tree
-builder's estimated wires. On the routed layout of the last sign-off build the
-five partitions lie within 13.2 ps of each other on ``clk`` at SS, but the
-top's own registers come up to 24 ps before them, so the levels' means lie
-23.6 ps apart at SS and 21.0 ps at FF (``ring_clk`` 44.5 ps and 24.9 ps). The
-budgets were not changed for it, and the shortfall is an open item.
+The 20 ps between two partitions is kept by the top's tree (section 9.6).
+Each partition's view carries its mean insertion per clock, and after the
+tree is built the top delays each partition's clock pin until the pin's
+arrival plus that insertion, taken at the transition on the pin, meets the
+latest level's mean at SS. On the routed layout of the sign-off build of
+``0182620`` the levels' means lie 15.2 ps apart on ``clk`` at SS and 7.9 ps
+at FF, 4.6 ps and 8.3 ps on ``ring_clk``, and 17.6 ps and 9.4 ps on
+``scan_clk`` in shift, timed flat.
 
 In shift both trees of a partition carry ``scan_clk``, and each partition
 closes its shift hold with its two clock pins reached at the same time. The
 top's test clock muxes are therefore kept as placed ahead of the tree. When
 the tree builder copied them, each copy took ``scan_clk`` over a wire of its
 own, the ring tree's levels lay 72 ps apart in shift, and flat hold in shift
-missed by 82 ps.
+missed by 82 ps. On the sign-off build the slices' two pins are reached up
+to 12 ps apart in shift, and with the OCV of the top's two trees the paths
+from a slice's ring node to its main registers miss flat hold in shift by up
+to 6.6 ps at FF. That is an open item.
 
 11. Power
 =========
@@ -1176,15 +1241,15 @@ The activity comes from the workload run. The requirement counts each SRAM at
 workload's activity, about 5.9 mW (mostly the internal energy of its clock
 pins), plus those 1.5 mW, so about 7.4 mW. That is the condition signed off,
 and it is stricter than the requirement's. Under it the levels draw the power
-below, which is 212 mA on each rail.
+below on the sign-off build of ``0182620``, which is 212 mA on each rail.
 
 =============== ========== ===========
 Level           Power      Of which
 =============== ========== ===========
-each slice      32.9 mW    29.5 mW in its four SRAMs
-core            13.2 mW
-top cells       3.8 mW
-block           148.7 mW
+each slice      32.8 mW    29.5 mW in its four SRAMs
+core            13.6 mW
+top cells       3.5 mW
+block           148.5 mW
 =============== ========== ===========
 
 11.3 Feed model
