@@ -318,13 +318,13 @@ sign-off runs are listed below.
 =================== ============ ============ ============ ========= ============
 Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
-each slice          32.92        0.724%       0.726%       1.0%      met
-core                13.51        0.269%       0.319%       1.0%      met
+each slice          32.84        0.724%       0.726%       1.0%      met
+core                13.59        0.335%       0.290%       1.0%      met
 top, whole block    148.45       1.81%        1.83%        2.0%      met
 =================== ============ ============ ============ ========= ============
 
 The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of
-each slice's power, 29.49 mW is counted for its four SRAMs: the sign-off
+each slice's power, 29.48 mW is counted for its four SRAMs: the sign-off
 analysis takes each SRAM's Liberty power at the workload's activity, which
 rests on the typical-only view and is an estimate, plus the 1.5 mW per SRAM
 of the Paisley-SSW Design Specification. That is the condition signed off

@@ -1069,9 +1069,9 @@ sees, because a slow edge at the pin slows the partition's first buffers
 no other balancing, so the top's own registers take the arrival that the
 tree builder gives them.
 
-The insertion delays of the sign-off build of ``0182620`` are listed below, as the
-flat session of ``make measure`` reads them on extracted wires without
-derates. A level's mean is that of its own registers, and the spread is
+The insertion delays of the sign-off build of ``0182620`` are listed below,
+as the flat session of ``make measure`` reads them on extracted wires
+without derates. A level's mean is that of its own registers, and the spread is
 the largest difference between two levels' means, which section 10.3
 limits to 20 ps.
 
@@ -1097,8 +1097,9 @@ ps and 65.1 ps on its ``ring_clk``, 299.8 ps and 166.3 ps on the core's
 9.7 Pictures
 ------------
 
-The floorplan of the top, with the partitions, the regions and the power
-grid, and the routed top of the sign-off build of ``0182620`` are shown below.
+The floorplan of the top and the routed top of the sign-off build of
+``0182620`` are shown below. Supply straps are not drawn, and the hatched
+areas are the partitions and the placement blockages of the channels.
 
 .. figure:: ../runs/ssw_top_2_floorplan.png
    :width: 100%

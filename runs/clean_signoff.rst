@@ -36,6 +36,12 @@ ssw_core    53,815   +10.0     +8.9      0.33%     2 tracks     6,059
 ssw_top     18,688   +36.3     +6.6      1.83%     1 track      3,619
 =========== ======== ========= ========= ========= ============ ==========
 
+The repair stage found nothing to repair at the slice and the top. At the
+core it inserted 679 cells and resized 228 in one round, for three hold
+endpoints short of the flow's hold margin (worst -0.91 ps in shift at FF, +2.22
+ps after), and left three setup endpoints 4.3 ps short of the flow's 10 ps
+setup margin, which sign-off reads as +10.0 ps.
+
 The overflow is that of the final global route, which the gate reports
 before detailed routing. The core's two tracks and the top's one are listed
 in ``signoff/pending``, and the detailed router left no violation at any
@@ -79,7 +85,8 @@ Timing of the Closure Pass). The item is in ``signoff/pending``.
 4. Attempt on the Shift Miss
 ============================
 
-A second clean build (commit ``5b5e7d7``, not landed) gave the partitions'
+A second clean build, of a trial commit on top of ``0182620`` that was not
+landed (trial ``flat_shift_skew_trial``), gave the partitions'
 flow 35 ps of pin skew in shift, as an early and late source latency of
 their ``ring_clk`` pin that only the layout flow sets. Flat shift hold then
 passed at both corners. Its top, however, came out with its own registers

@@ -184,7 +184,7 @@ spread     15.2      7.9       4.6         8.3         17.6         9.4
 Every clock meets the 20 ps at both corners, and the measurement check passes.
 The balance still cannot delay the top's own registers, which the tree
 stage left 13 ps under the target here. In the second clean build
-(``5b5e7d7``, not landed) they stood 15 ps under it, and the levels' means
+(a trial commit that was not landed) they stood 15 ps under it, and the levels' means
 came out 27.3 ps apart on ``clk`` at SS. Delaying the top's own registers
 where they lie under the target is the next step, and was not tried.
 

@@ -55,4 +55,4 @@ top_margin_t1,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 top_margin_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 top_slew_t1,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 top_slew_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
-flat_5b5e7d7,flat,,6_final,-12.8,-2014.1,6.3,,,,,clean_signoff.rst
+flat_shift_skew_trial,flat,,6_final,-12.8,-2014.1,6.3,,,,,clean_signoff.rst
