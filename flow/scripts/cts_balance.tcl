@@ -1,14 +1,26 @@
 # ============================================================================
-# cts_balance.tcl : partition clock pins delayed to the top's mean arrival
+# cts_balance.tcl : partition clock pins brought to the top's mean arrival
 # ============================================================================
 
 # The tree builder gives a partition's clock pin the arrival of a top
 # register, but the partition's own tree then adds its insertion, so the
-# levels' mean arrivals differ by the partitions' insertions. Each partition
-# pin gets buffers until the pin's arrival plus the partition's mean
-# insertion (from its view) meets the latest level's mean, at the slow
-# corner and with the constraints' derates.
-set balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# levels' mean arrivals differ by the partitions' insertions. The target is
+# the mean arrival of the top's own registers, which nothing here can move.
+# A pin whose level (its arrival plus the partition's mean insertion, from
+# its view) lies over the target is first taken one stage up the tree: the
+# buffer that drives only that pin is removed. Each pin then gets buffers
+# until its level meets the target, and the buffers of its branch are sized
+# to land nearest it, at the slow corner and with the constraints' derates.
+# Where a level stays over the target, the target becomes the latest level.
+set ::balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set ::trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# A level within this of the target is left as it is (ps)
+set ::balance_tolerance 2.0
+# Largest transition at a partition's clock pin that the sizing accepts (ps)
+set ::balance_max_slew 45.0
 
 proc own_mean {clock} {
     set arrivals {}
@@ -36,13 +48,13 @@ proc partition_pins {clock} {
 }
 
 # Mean insertions of the partitions' views
-set insertion {}
+set ::insertion {}
 foreach file $::env(BALANCE_INSERTION_FILES) {
     set master [regsub {_slow\.insertion$} [file tail $file] {}]
     set channel [open $file]
     foreach line [split [string trim [read $channel]] "\n"] {
         lassign $line clock_name mean
-        dict set insertion $master $clock_name $mean
+        dict set ::insertion $master $clock_name $mean
     }
     close $channel
 }
@@ -108,49 +120,135 @@ proc level_mean {inst pin_name master inner} {
     expr {[get_property $pin arrival_max_rise] + $inner + [slew_growth $master $pin_name $slew]}
 }
 
-estimate_parasitics -placement
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set pins [partition_pins $clock]
-    if {[llength $pins] == 0} {
-        continue
-    }
-
-    # Target: the latest of the levels' means
-    set target [own_mean $clock]
-    set top_mean $target
-    foreach entry $pins {
-        lassign $entry pin inst master pin_name
-        if {![dict exists $insertion $master $pin_name]} {
-            utl::error FLW 922 "the view of $master gives no insertion for its pin $pin_name"
+# The buffer that drives a partition's clock pin and nothing else, or ""
+proc sole_driver {inst pin_name} {
+    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin_name]
+    set net [$iterm getNet]
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        } elseif {[$other isInputSignal]} {
+            incr loads
         }
-        set level [level_mean $inst $pin_name $master [dict get $insertion $master $pin_name]]
-        set target [tcl::mathfunc::max $target $level]
     }
-    puts [format "balance: %s top registers %.1f ps, target %.1f ps" $name $top_mean $target]
+    if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        return ""
+    }
+    return $driver
+}
 
+# Takes the pin one stage up the tree: its sole driver goes, and the pin
+# joins the driver's input net
+proc retap {inst pin_name} {
+    set driver [sole_driver $inst $pin_name]
+    if {$driver eq ""} {
+        return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+        return 0
+    }
+    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin_name]
+    set old_net [$iterm getNet]
+    set driver_name [$driver getName]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    estimate_parasitics -placement
+    puts "balance: $inst/$pin_name taken off $driver_name onto [$input getName]"
+    return 1
+}
+
+# Sizes each buffer of the pin's branch in turn to the cell that lands
+# nearest the target, within the transition limit at the pin
+proc trim_branch {inst pin_name master inner target buffers} {
+    set pin [get_pins $inst/$pin_name]
+    foreach buffer $buffers {
+        set best_cell [[$buffer getMaster] getName]
+        set best_error 1e9
+        if {[get_property $pin slew_max_rise] <= $::balance_max_slew} {
+            set best_error [expr {abs($target - [level_mean $inst $pin_name $master $inner])}]
+        }
+        foreach cell $::trim_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            if {[get_property $pin slew_max_rise] > $::balance_max_slew} {
+                continue
+            }
+            set trial [expr {abs($target - [level_mean $inst $pin_name $master $inner])}]
+            if {$trial < $best_error - 0.1} {
+                set best_cell $cell
+                set best_error $trial
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    }
+    estimate_parasitics -placement
+}
+
+# The buffer that drives the net of an instance's input, if that net has
+# no other load, or ""
+proc upstream_buffer {buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[$other isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                    && ![$inst isDoNotTouch]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+# One pass over the pins of a clock: buffers up to the target, then the
+# branch sized to land nearest it
+proc balance_pins {clock pins target} {
+    set name [get_name $clock]
     foreach entry $pins {
         lassign $entry pin inst master pin_name
-        set inner [dict get $insertion $master $pin_name]
+        set inner [dict get $::insertion $master $pin_name]
         set before [level_mean $inst $pin_name $master $inner]
         set pin_box [[[[ord::get_db_block] findInst $inst] findITerm $pin_name] getBBox]
         set location [list [ord::dbu_to_microns [$pin_box xCenter]] [ord::dbu_to_microns [$pin_box yCenter]]]
-        set added 0
-        while {$added < 8} {
+        set key $inst/$pin_name
+        if {![dict exists $::balance_buffers $key]} {
+            dict set ::balance_buffers $key {}
+        }
+        while {[llength [dict get $::balance_buffers $key]] < 8} {
             set level [level_mean $inst $pin_name $master $inner]
             set error [expr {abs($target - $level)}]
-            if {$target - $level < 5.0} {
+            if {$target - $level < $::balance_tolerance} {
                 break
             }
 
             # One more buffer, of the size that lands nearest the target
-            set buffer_name balance_${inst}_${pin_name}_$added
-            set buffer [insert_buffer -buffer_cell [lindex $balance_cells 0] \
+            set buffer_name balance_${inst}_${pin_name}_[llength [dict get $::balance_buffers $key]]
+            set buffer [insert_buffer -buffer_cell [lindex $::balance_cells 0] \
                 -load_pins [get_pins $inst/$pin_name] -location $location \
                 -buffer_name $buffer_name -net_name $buffer_name]
+            estimate_parasitics -placement
             set best_cell ""
             set best_error $error
-            foreach cell $balance_cells {
+            foreach cell $::balance_cells {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
                 estimate_parasitics -placement
                 set trial [expr {abs($target - [level_mean $inst $pin_name $master $inner])}]
@@ -166,10 +264,97 @@ foreach clock [all_clocks] {
             }
             $buffer swapMaster [[ord::get_db] findMaster $best_cell]
             estimate_parasitics -placement
-            incr added
+            dict lappend ::balance_buffers $key $buffer
+        }
+
+        # Sizing: the balance buffers, nearest the pin first, then the
+        # tree's own buffer ahead of them if it drives only this branch
+        set level [level_mean $inst $pin_name $master $inner]
+        set slew [get_property [get_pins $inst/$pin_name] slew_max_rise]
+        if {abs($target - $level) >= $::balance_tolerance || $slew > $::balance_max_slew} {
+            set added [dict get $::balance_buffers $key]
+            set branch [lreverse $added]
+            if {[llength $added] > 0} {
+                set upstream [upstream_buffer [lindex $added 0]]
+            } else {
+                set upstream [sole_driver $inst $pin_name]
+            }
+            if {$upstream ne ""} {
+                lappend branch $upstream
+            }
+            trim_branch $inst $pin_name $master $inner $target $branch
         }
         set after [level_mean $inst $pin_name $master $inner]
-        puts [format "balance: %s %s/%s level mean %.1f -> %.1f ps with %d buffers" \
-            $name $inst $pin_name $before $after $added]
+        puts [format "balance: %s %s level mean %.1f -> %.1f ps with %d buffers" \
+            $name $key $before $after [llength [dict get $::balance_buffers $key]]]
+    }
+}
+
+# A change at one pin moves the others that share its tree, so the pins are
+# balanced in passes, each to the target as the last pass left it
+set ::balance_buffers {}
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [partition_pins $clock]
+    if {[llength $pins] == 0} {
+        continue
+    }
+    foreach entry $pins {
+        lassign $entry pin inst master pin_name
+        if {![dict exists $::insertion $master $pin_name]} {
+            utl::error FLW 922 "the view of $master gives no insertion for its pin $pin_name"
+        }
+    }
+
+    # Pins over the target move up the tree, up to two stages. Those that
+    # stay over it hold the target at their level.
+    set top_mean [own_mean $clock]
+    set held {}
+    foreach entry $pins {
+        lassign $entry pin inst master pin_name
+        set inner [dict get $::insertion $master $pin_name]
+        for {set stage 0} {$stage < 2} {incr stage} {
+            set level [level_mean $inst $pin_name $master $inner]
+            if {$level <= $top_mean + $::balance_tolerance || ![retap $inst $pin_name]} {
+                break
+            }
+        }
+        if {[level_mean $inst $pin_name $master $inner] > $top_mean + $::balance_tolerance} {
+            lappend held $entry
+        }
+    }
+
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set top_mean [own_mean $clock]
+        set target $top_mean
+        foreach entry $held {
+            lassign $entry pin inst master pin_name
+            set level [level_mean $inst $pin_name $master [dict get $::insertion $master $pin_name]]
+            set target [tcl::mathfunc::max $target $level]
+        }
+        puts [format "balance: %s pass %d, top registers %.1f ps, target %.1f ps" $name $pass $top_mean $target]
+        balance_pins $clock $pins $target
+
+        # Done once every level lies within the tolerance of the target as
+        # it now stands
+        set top_mean [own_mean $clock]
+        set target $top_mean
+        foreach entry $held {
+            lassign $entry pin inst master pin_name
+            set level [level_mean $inst $pin_name $master [dict get $::insertion $master $pin_name]]
+            set target [tcl::mathfunc::max $target $level]
+        }
+        set worst 0.0
+        foreach entry $pins {
+            lassign $entry pin inst master pin_name
+            set level [level_mean $inst $pin_name $master [dict get $::insertion $master $pin_name]]
+            set worst [tcl::mathfunc::max $worst [expr {abs($level - $target)}]]
+        }
+        puts [format "balance: %s pass %d, top registers %.1f ps, levels within %.1f ps of the target %.1f ps" \
+            $name $pass $top_mean $worst $target]
+        if {$worst < $::balance_tolerance} {
+            break
+        }
     }
 }

@@ -82,9 +82,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # balances against the top's own registers. With 30 ps of skew allowed the
 # core's registers came 34 ps after the slices', against the 20 ps that the
 # levels may differ, so the top takes a tighter bound. After the tree each
-# partition's clock pin is delayed until the pin's arrival plus the
-# partition's own mean insertion, read from its view at the transition that
-# the pin sees, meets the latest level's mean (flow/scripts/cts_balance.tcl).
+# partition's clock pin is brought to the mean arrival of the top's own
+# registers: the pin's arrival plus the partition's own mean insertion, read
+# from its view at the transition that the pin sees, is raised by buffers
+# and lowered by taking the pin one stage up the tree, in passes until every
+# level stands within 2 ps of the target or can get no nearer
+# (flow/scripts/cts_balance.tcl). Raising the partitions alone to the latest
+# level left the top's registers 13 to 15 ps under it in two clean builds.
 #
 # Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty, on
 # estimates calibrated to extraction. At 15 ps on the uncalibrated estimates
