@@ -12,6 +12,20 @@ create_clock -name scan_clk -period 10000.0 [get_ports {clk ring_clk}]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
+# Layout margin
+# In shift scan_clk reaches the clk and ring_clk pins through the top's two
+# trees, which the top balances for function, so in place one pin leads the
+# other by up to 33 ps at FF with the OCV of the top's trees, either pin
+# first from layout to layout. The layout flow sets SHIFT_PIN_SKEW to build
+# the paths between the two trees for the ring_clk pin that much earlier or
+# later. The common-path credit takes it off paths within one tree.
+# Sign-off, the views and the hand-off take both pins at the same time.
+set pin_skew [expr {[info exists ::env(SHIFT_PIN_SKEW)] ? $::env(SHIFT_PIN_SKEW) : 0}]
+if {$pin_skew > 0} {
+    set_clock_latency -source -min [expr {-$pin_skew}] [get_ports ring_clk]
+    set_clock_latency -source -max $pin_skew [get_ports ring_clk]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

@@ -87,6 +87,13 @@ export HOLD_SLACK_MARGIN      = 5
 # the constraints), since in place the flat run found them up to 4 ps over.
 export PORT_HOLD_MARGIN       = 10
 
+# In shift the top's two trees reach the clk and ring_clk pins up to 33 ps
+# apart at FF with their OCV (clean build of 0182620), and with both pins
+# taken at one time the slice missed flat shift hold there by 6.6 ps between
+# its ring node's held and cfg registers. Paths between the two trees are
+# built for 40 ps either way (SHIFT_PIN_SKEW in the shift constraints).
+export SHIFT_PIN_SKEW         = 40
+
 # The shift mode is read again ahead of global routing, so that the repair
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
