@@ -56,13 +56,18 @@ proc extract_wires {spef} {
 # Violation counts
 # ----------------------------------------------------------------------------
 
+# A level can ask for hold to count as failing below a guard, for checks
+# that sign-off reads lower than this session does (ps)
+set ::hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 0}]
+
 # Failing endpoints and worst slack of one scene
 proc path_figures {scene delay} {
+    set guard [expr {$delay eq "min" ? $::hold_guard : 0}]
     set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+        -endpoint_path_count 1 -slack_max $guard -sort_by_slack]
     set failing [dict create]
     foreach end $ends {
-        if {[get_property $end slack] < 0} {
+        if {[get_property $end slack] < $guard} {
             dict set failing [get_full_name [get_property $end endpoint]] 1
         }
     }
@@ -154,6 +159,52 @@ proc net_pins {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold pads
+# ----------------------------------------------------------------------------
+
+# Worst hold slack at a pin over every scene
+proc hold_slack {pin} {
+    set worst 1e30
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] {
+            set worst [tcl::mathfunc::min $worst [get_property $path slack]]
+        }
+    }
+    return $worst
+}
+
+# Below the guard, the repair's own hold fix buffered about a thousand nets
+# for a dozen endpoints at the top, so each endpoint short of the guard
+# gets buffers of its own at its input pin instead, up to three, until its
+# slack meets the guard. The setup checks of the round's report catch what
+# they cost.
+proc pad_hold {guard} {
+    set endpoints [dict create]
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $guard -sort_by_slack] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set added 0
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        for {set count 0} {$count < 3 && [hold_slack $pin] < $guard} {incr count} {
+            set buffer_name hold_pad_$added
+            insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -location $location \
+                -buffer_name $buffer_name -net_name $buffer_name
+            incr added
+        }
+        puts [format "eco: hold pad %s, %d buffers, slack %.2f" $name $count [hold_slack $pin]]
+    }
+    puts "eco: $added hold pads at [dict size $endpoints] endpoints short of $guard ps"
+}
+
+# ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
 
@@ -208,7 +259,9 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
     if {[dict get $counts setup] > 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    if {[dict get $counts hold] > 0} {
+    if {[dict get $counts hold] > 0 && $::hold_guard > 0} {
+        pad_hold $::hold_guard
+    } elseif {[dict get $counts hold] > 0} {
         repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
     }
 

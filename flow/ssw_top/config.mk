@@ -123,6 +123,22 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
 
 # ----------------------------------------------------------------------------
+# Repair of the routed layout
+# ----------------------------------------------------------------------------
+
+# The egress ports' m_axis_tready hold paths count from the mean clock
+# arrival, which the constraints take at a register of their own choice,
+# and the egress registers clock about 55 ps after it. Sign-off read one of
+# them 4.1 ps below the repair stage's own session (its reference register
+# 2.5 ps earlier, its capture clock 1.1 ps later), -0.9 ps against +3.2 ps
+# in the clean build of 626796d, and with a guard of 8 ps another one 6.5
+# ps below it (+1.6 ps). The repair stage therefore counts hold short of 12
+# ps as failing at the top, and pads each such endpoint with buffers at its
+# input pin.
+export ECO_HOLD_GUARD = 12
+export ECO_HOLD_CELL  = BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
