@@ -188,9 +188,68 @@ stage left 13 ps under the target here. In the second clean build
 came out 27.3 ps apart on ``clk`` at SS. Delaying the top's own registers
 where they lie under the target is the next step, and was not tried.
 
-7. Not Checked
+7. Balance to the Top's Own Registers
+=====================================
+
+The balance now aims at the mean arrival of the top's own registers, which
+it recomputes in each pass, because a partition pin's load on the tree also
+moves the top's registers. A pin whose level lies over that mean is first
+taken one or two stages up the tree, by removing the leaf buffer that drives
+only that pin. Each pin then gets buffers up to the target, and the buffers
+of its branch, with the tree's own buffer ahead of them, are sized to land
+nearest it within a 45 ps edge at the pin. The passes end when every level
+lies within 2 ps of the target, or after three. The tree stage of the clean
+builds of ``626796d`` and ``32e6443``, which differ only in the top's repair
+stage, reported the balance as below (SS with the constraints'
+derates, placement estimates).
+
+.. code-block:: text
+
+   balance: clk pass 1, top registers 595.3 ps, levels within 2.3 ps of the target 595.3 ps
+   balance: u_slice0/ring_clk taken off clkbuf_leaf_0__05592_ onto clknet_3_0__f__05592_
+   balance: ring_clk pass 1, top registers 398.2 ps, levels within 12.2 ps of the target 398.2 ps
+   balance: ring_clk pass 2, top registers 400.0 ps, levels within 2.4 ps of the target 400.0 ps
+
+All five ``ring_clk`` pins were taken one stage up. That moved their load
+onto nets that also feed the top's ring registers, so the top's mean fell
+by 12 ps once the balance buffers took the load off again, and the second
+pass followed it. The levels' means that ``make measure`` read flat on the
+routed layouts of that build are listed below (ps, no derates).
+
+========== ========= ========= =========== =========== ============ ============
+Level      clk, SS   clk, FF   ring, SS    ring, FF    scan, SS     scan, FF
+========== ========= ========= =========== =========== ============ ============
+top        564.2     299.9     368.2       206.7       547.9        292.3
+core       555.7     299.1     372.9       207.0       548.8        296.0
+slice 0    553.3     300.3     373.0       211.3       543.9        295.9
+slice 1    556.9     297.1     371.9       210.5       547.4        292.8
+slice 2    556.2     296.9     373.8       211.9       546.7        292.6
+slice 3    555.0     301.2     374.0       212.0       545.5        296.9
+spread     10.9      4.3       5.7         5.3         5.0          4.6
+========== ========= ========= =========== =========== ============ ============
+
+Against the sign-off build of ``0182620`` the spread fell from 15.2 to 10.9
+ps on ``clk`` at SS and from 17.6 to 5.0 ps on ``scan_clk``. Together with
+the slice's shift margin between its two clock pins, flat hold in shift at
+FF went from -6.6 ps to +1.0 ps, and to +7.7 ps once the top's repair stage
+padded the egress ports' hold paths (record Flat Timing of the Closure
+Pass). The top's
+tree came out deeper than in the build of ``0182620`` (595 ps against 530
+ps at the tree stage), and the tree builder decides that depth.
+
+The balance rests on placement estimates. In a trial with a changed power
+grid (record Top Congestion at the Core Edge) the tree builder fed slice 1
+from north of the core, the routed net ran round the core's end, and the
+levels came out 56.7 ps apart on ``clk`` although the tree stage had
+reported them within 10.5 ps. A balance on the routed wires is the next
+step. It was tried on that trial's global routes and did not hold through
+the level's last global route.
+
+8. Not Checked
 ==============
 
 The balance is made at SS only, and FF follows from the same buffers. The
 trial layouts were not signed off; their figures come from the flow's
 reports, ``make measure`` and ``make flat-timing``, before the repair stage.
+The build of ``32e6443`` is the clean sign-off build of record Sign-off from
+a Clean Checkout.

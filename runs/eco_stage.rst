@@ -209,12 +209,50 @@ a clean level whose ``6_final`` held an     flow's results restored, ``6_final.o
 earlier repair                              equal to the flow's own
 =========================================== ===========================================
 
-6. Not Done or Not Checked
+6. Hold Guard at the Top
+========================
+
+The clean build of ``626796d`` failed the top's sign-off on one hold path
+in shift at FF, which the stage had read as passing and left alone.
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.000859 ns (at least 0), m_axis_tready[1] to g_egress[1].u_egress.count[2]$_DFF_P_/D; 1 of 9899 endpoints miss
+   eco: before shift_fast hold             0 failing  worst 3.20
+
+The input delay of ``m_axis_tready`` counts from the mean clock arrival,
+which the constraints take at the register nearest the mean. In the
+stage's session that register was ``u_exit_regs.beats[167]`` at 275.6 ps,
+in sign-off's it was a lockup latch at 273.1 ps, and sign-off's capture
+clock came 1.1 ps later, so sign-off read the path 4.1 ps lower. The egress
+registers clock about 55 ps after the mean, so these paths have little hold
+margin of their own.
+
+A level can now set a hold guard (``ECO_HOLD_GUARD``), below which the
+stage counts hold as failing. The stage's hold repair, asked for 8 ps at
+the 13 endpoints short of it, inserted 1,102 buffers on about 900 nets, so
+a level with a guard gets one buffer (``ECO_HOLD_CELL``) at the input pin
+of each endpoint short of it instead, up to three, and the round's report
+on extracted wires judges what they cost. The trials on the top are listed
+below, with sign-off's slack check on each result (the whole run for the
+first, ``--only slack,electrical`` for the others).
+
+=================== ============= ========== ============== ==============
+Guard               Endpoints     Buffers    Sign-off hold  Sign-off setup
+=================== ============= ========== ============== ==============
+0 (``626796d``)     none          0          -0.9 ps        +38.6 ps
+8 ps, repair        13            1,102      not run        not run
+8 ps, pads          13            13         +1.6 ps        +35.9 ps
+12 ps, pads         209, then 2   211        +6.0 ps        +32.6 ps
+=================== ============= ========== ============== ==============
+
+With a guard of 8 ps sign-off read another ``m_axis_tready`` path 6.5 ps
+below the stage's session, so the top takes 12 ps. The partitions keep no
+guard and repair as before.
+
+7. Not Done or Not Checked
 ==========================
 
-* ``make signoff`` does not run the stage yet. It belongs in
-  ``signoff-build`` after the partitions' layouts and before their views,
-  and after the top's layout and before its hand-off.
 * No input broke a capacitance or fanout limit. Neither Liberty nor the SDC
   limits fanout, and the weakened drivers broke slew only.
 * The router never stopped on a pin that it could not reach, and the stage

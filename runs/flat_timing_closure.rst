@@ -118,7 +118,51 @@ The closure pass's layouts (``108d2e6``) missed flat setup by 6.0 ps at ten
 mean clock arrival. On the sign-off build the top's own registers lie
 within the balance of the other levels, and those paths hold.
 
-4. Not Checked
+4. Shift Hold Closed
+====================
+
+Each slice is now built for its two clock pins up to 40 ps apart in shift.
+The layout flow gives ``ring_clk`` a source latency of plus and minus 40 ps
+in the slice's shift constraints, which the common-path credit takes off the
+paths within one tree, so only the paths between the ring and main trees see
+it, and the slice's hold repair in shift adds buffers on those paths.
+Sign-off and the views keep both pins at one time, so the slice's own
+sign-off still judges them that way. The top's balance also changed (record
+Clock Balance Between Levels): each tree now brings the partitions' pins to
+the mean of the top's own registers on that tree. On the clean build of
+``626796d`` the top reaches each slice's ``clk`` pin 37 to 43 ps after its
+``ring_clk`` pin at FF in shift (late arrivals), against up to 12 ps on the
+build of ``0182620``, and the core's ``clk`` pin 8 ps before its
+``ring_clk`` pin. The ring node's paths from its held address to its cfg
+address, the worst of ``0182620``, now hold by 8.4 ps (slice 3) to 13.0 ps
+(slice 2) at FF in shift.
+
+The clean build of ``32e6443`` timed flat as below. It differs from that
+of ``626796d`` only in the top's repair stage, which now pads the top's
+endpoints whose hold lies under 12 ps (record Repair Stage on the Routed
+Layout).
+
+===== ====== ======= ============ ============ ==========================================
+Mode  Corner Check   Worst        Failing      Worst path
+===== ====== ======= ============ ============ ==========================================
+func  SS     setup   +21.9 ps     0            inside slice 0, check register to the
+                                               framing's destination
+func  SS     hold    +20.4 ps     0            ``m_axis_tready[2]`` to egress 2 data
+func  FF     hold    +7.7 ps      0            inside slice 2, framing output to a scan
+                                               input of the route table
+shift SS     setup   +2,574.8 ps  0            ``scan_in[12]`` to its entry lockup
+shift SS     hold    +16.9 ps     0            ``m_axis_tready[2]`` to egress 2 data
+shift FF     hold    +7.7 ps      0            as in func at FF
+===== ====== ======= ============ ============ ==========================================
+
+On ``626796d`` the worst hold paths had been the egress ports'
+``m_axis_tready`` inputs, +3.4 ps at FF in func and +1.0 ps in shift. Their
+input delay counts from the mean clock arrival, while the egress registers
+of the north strip clock about 55 ps after it. Every partition budget holds,
+the worst being the core's hold at FF (+8.0 ps in func, +8.7 ps in shift)
+and its setup at SS (+15.5 ps).
+
+5. Not Checked
 ==============
 
 The typical corner was not timed flat. The SRAM paths rest on the SRAM's

@@ -56,3 +56,17 @@ top_margin_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 top_slew_t1,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 top_slew_t2,ssw_top,10209,6_final,,,,1,,,,clock_balance.rst
 flat_shift_skew_trial,flat,,6_final,-12.8,-2014.1,6.3,,,,,clean_signoff.rst
+slice_routed_626796d,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,clean_signoff.rst
+core_routed_626796d,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,clean_signoff.rst
+top_routed_626796d,ssw_top,10209,6_final,38.6,0,-0.9,1,2822.5,18291,,clean_signoff.rst
+flat_626796d,flat,,6_final,21.9,0,1.0,,,,,flat_timing_closure.rst
+top_pdn_aligned_t1,ssw_top,10209,6_final,,,,0,,,,top_congestion.rst
+flat_pdn_aligned_t1,flat,,6_final,20.6,0,-3.6,,,,,top_congestion.rst
+top_balance_routes_t1,ssw_top,10209,5_1_grt,,,,,,,7.3,top_congestion.rst
+top_eco_guard8_repair,ssw_top,10209,6_final,,,,,,,,eco_stage.rst
+top_eco_guard8_pads,ssw_top,10209,6_final,35.9,0,1.6,1,,,,eco_stage.rst
+top_eco_guard12_pads,ssw_top,10209,6_final,32.6,0,6.0,1,,,,eco_stage.rst
+slice_routed_32e6443,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,clean_signoff.rst
+core_routed_32e6443,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,clean_signoff.rst
+top_routed_32e6443,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,clean_signoff.rst
+flat_32e6443,flat,,6_final,21.9,0,7.7,,,,,flat_timing_closure.rst

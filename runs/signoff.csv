@@ -16,31 +16,31 @@ ssw_core,timed_endpoints,46020
 ssw_core,wire_length_um,540715
 ssw_slice,bench_circuit_latency_cycles,8
 ssw_slice,bench_egress_beats_per_cycle,16
-ssw_slice,cell_area_um2,3202.48
+ssw_slice,cell_area_um2,3216.44
 ssw_slice,core_area_um2,6334.34
 ssw_slice,die_area_um2,6683.21
 ssw_slice,excepted_endpoints,112
 ssw_slice,exceptions,9
-ssw_slice,hold_slack_ns,0.006514
+ssw_slice,hold_slack_ns,0.007792
 ssw_slice,max_delays_ns,5.9375
 ssw_slice,period_ns,0.9375
-ssw_slice,power_mw,32.8437
-ssw_slice,setup_slack_ns,0.024195
+ssw_slice,power_mw,32.8477
+ssw_slice,setup_slack_ns,0.030121
 ssw_slice,synth_cells,15527
 ssw_slice,timed_endpoints,20556
-ssw_slice,wire_length_um,132435
+ssw_slice,wire_length_um,132493
 ssw_top,bench_circuit_latency_cycles,8
 ssw_top,bench_egress_beats_per_cycle,16
-ssw_top,cell_area_um2,2840.02
+ssw_top,cell_area_um2,2837.91
 ssw_top,core_area_um2,53014.2
 ssw_top,die_area_um2,54430.2
 ssw_top,excepted_endpoints,272
 ssw_top,exceptions,13
-ssw_top,hold_slack_ns,0.006576
+ssw_top,hold_slack_ns,0.006013
 ssw_top,max_delays_ns,5.9375
 ssw_top,period_ns,0.9375
-ssw_top,power_mw,148.446
-ssw_top,setup_slack_ns,0.036321
+ssw_top,power_mw,148.51
+ssw_top,setup_slack_ns,0.032627
 ssw_top,synth_cells,10209
 ssw_top,timed_endpoints,20936
-ssw_top,wire_length_um,104040
+ssw_top,wire_length_um,105289
