@@ -18,7 +18,7 @@ egress streams leave into the array tiles above the north edge, and the
 configuration ring runs from each switch to its east neighbour.
 
 Figures that depend on the layout are taken from the current build and are
-marked as such. They are the layouts of commit ``0182620``, built by one
+marked as such. They are the layouts of commit ``32e6443``, built by one
 ``make signoff`` from a clean checkout (record Sign-off from a Clean
 Checkout), read by ``make handoff`` and ``make measure``, and the whole
 sign-off runs of those layouts. The Paisley-SSW Pin and Budget Tables hold
@@ -205,12 +205,12 @@ balance that the Paisley-SSW Design Specification limits to 20 ps (section
 =============== =========== ======== ================== ========== =================
 Clock           Tree        Corner   Insertion (ps)     Skew (ps)  Level means apart
 =============== =========== ======== ================== ========== =================
-``clk``         main        SS       486.8 to 531.4     44.6       15.2 ps
-``clk``         main        FF       263.5 to 296.0     32.5       7.9 ps
-``ring_clk``    ring        SS       401.2 to 414.4     13.2       4.6 ps
-``ring_clk``    ring        FF       221.5 to 234.8     13.3       8.3 ps
-``scan_clk``    both        SS       399.8 to 525.4     125.6      17.6 ps
-``scan_clk``    both        FF       220.7 to 293.4     72.7       9.4 ps
+``clk``         main        SS       535.1 to 582.4     47.3       10.9 ps
+``clk``         main        FF       281.5 to 314.5     33.0       4.3 ps
+``ring_clk``    ring        SS       362.5 to 374.8     12.3       5.7 ps
+``ring_clk``    ring        FF       203.1 to 213.2     10.1       5.3 ps
+``scan_clk``    both        SS       361.9 to 577.0     215.1      5.0 ps
+``scan_clk``    both        FF       202.7 to 312.1     109.4      4.6 ps
 =============== =========== ======== ================== ========== =================
 
 In shift ``scan_clk`` drives the main and ring trees, which are balanced for
@@ -219,7 +219,7 @@ between the two trees pass lockup latches (section 5.3).
 
 ``make measure`` reads SS and FF only. The port budgets of section 6.1 count
 from the mean ``clk`` arrival at the top's own registers, which the flat
-session reads as 498.3 ps at SS and 276.6 ps at FF (without derates).
+session reads as 564.2 ps at SS and 299.9 ps at FF (without derates).
 
 5.3 Scan
 --------
@@ -318,9 +318,9 @@ sign-off runs are listed below.
 =================== ============ ============ ============ ========= ============
 Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
-each slice          32.84        0.724%       0.726%       1.0%      met
+each slice          32.85        0.724%       0.726%       1.0%      met
 core                13.59        0.335%       0.290%       1.0%      met
-top, whole block    148.45       1.81%        1.83%        2.0%      met
+top, whole block    148.51       1.81%        1.83%        2.0%      met
 =================== ============ ============ ============ ========= ============
 
 The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of
@@ -333,21 +333,18 @@ of the Paisley-SSW Design Specification. That is the condition signed off
 7. Open Items
 =============
 
-The items below are open in the current build. The first three are also
+The items below are open in the current build. The first two are also
 listed in ``signoff/pending``.
 
 =============================================== =============================================================
 Item                                            State in the current build
 =============================================== =============================================================
-flat hold in shift                              6.6 ps short at FF at 50 paths inside slices 1 and 2, from
-                                                the ring node's held registers (ring tree) to its cfg
-                                                registers (main tree); the slices close their shift hold
-                                                with both clock pins at one time
 global route of the core                        the last global route ends 2 tracks over on 2 gcell edges,
                                                 which the detailed router clears
 global route of the top                         the last global route ends 1 track over on 1 gcell edge
-                                                under an M7 strap pair at the core's north edge, which the
-                                                detailed router clears
+                                                at the core's north edge, where nets that cross the core
+                                                meet the top's M7 strap pairs, which the detailed router
+                                                clears
 west pins in an abutted row                     the clock, reset, test and scan pins face the previous
                                                 switch's east edge, which has no pins there, and the block
                                                 is obstructed on every layer, so the chip cannot reach them

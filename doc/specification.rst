@@ -1061,15 +1061,17 @@ their west edges, and the core's at the middle of its north edge, where the
 top's tree reaches them from the egress strip (section 9.4).
 
 Each partition's clock pins are sinks of the top's trees. After the tree is
-built, the top delays each pin until the arrival at the pin plus the
-partition's mean insertion meets the latest level's mean at SS. The
-insertion is read from the partition's view at the transition that the pin
-sees, because a slow edge at the pin slows the partition's first buffers
-(by 7 ps at 20 ps and 25 ps at 80 ps in the slice). The top's trees carry
-no other balancing, so the top's own registers take the arrival that the
-tree builder gives them.
+built, the top brings each pin to the mean arrival of the top's own
+registers on that tree at SS: the arrival at the pin plus the partition's
+mean insertion is raised by buffers at the pin, and lowered by taking the
+pin one or two stages up the tree. The insertion is read from the
+partition's view at the transition that the pin sees, because a slow edge at
+the pin slows the partition's first buffers (by 7 ps at 20 ps and 25 ps at
+80 ps in the slice). The balance works in passes, since a pin's load on the
+tree also moves the top's registers, and it rests on placement estimates of
+the wires.
 
-The insertion delays of the sign-off build of ``0182620`` are listed below,
+The insertion delays of the sign-off build of ``32e6443`` are listed below,
 as the flat session of ``make measure`` reads them on extracted wires
 without derates. A level's mean is that of its own registers, and the spread is
 the largest difference between two levels' means, which section 10.3
@@ -1078,27 +1080,27 @@ limits to 20 ps.
 ========== ================ ================ ================ ================
 Level      ``clk`` SS       ``clk`` FF       ``ring_clk`` SS  ``ring_clk`` FF
 ========== ================ ================ ================ ================
-top        498.3            276.6            411.1            227.6
-slice 0    506.8            276.6            409.4            233.7
-slice 1    513.5            283.2            408.5            227.8
-slice 2    507.0            284.5            406.6            228.9
-slice 3    506.6            281.9            410.7            230.7
-core       507.8            283.4            407.0            225.4
-spread     15.2             7.9              4.6              8.3
+top        564.2            299.9            368.2            206.7
+slice 0    553.3            300.3            373.0            211.3
+slice 1    556.9            297.1            371.9            210.5
+slice 2    556.2            296.9            373.8            211.9
+slice 3    555.0            301.2            374.0            212.0
+core       555.7            299.1            372.9            207.0
+spread     10.9             4.3              5.7              5.3
 ========== ================ ================ ================ ================
 
 The partitions' own mean insertions from their clock pins, as their slow and
-fast views give them, are 211.1 ps and 115.9 ps on the slice's ``clk``, 114.8
-ps and 65.1 ps on its ``ring_clk``, 299.8 ps and 166.3 ps on the core's
+fast views give them, are 211.8 ps and 116.3 ps on the slice's ``clk``, 115.4
+ps and 65.6 ps on its ``ring_clk``, 299.8 ps and 166.3 ps on the core's
 ``clk`` and 100.7 ps and 59.6 ps on its ``ring_clk``. In shift, where
-``scan_clk`` drives both trees, the levels' means lie 17.6 ps apart at SS and
-9.4 ps at FF.
+``scan_clk`` drives both trees, the levels' means lie 5.0 ps apart at SS and
+4.6 ps at FF.
 
 9.7 Pictures
 ------------
 
 The floorplan of the top and the routed top of the sign-off build of
-``0182620`` are shown below. Supply straps are not drawn, and the hatched
+``32e6443`` are shown below. Supply straps are not drawn, and the hatched
 areas are the partitions and the placement blockages of the channels.
 
 .. figure:: ../runs/ssw_top_2_floorplan.png
@@ -1184,22 +1186,29 @@ minimums hold for ``ring_clk`` and, in shift, for ``scan_clk``.
 
 The 20 ps between two partitions is kept by the top's tree (section 9.6).
 Each partition's view carries its mean insertion per clock, and after the
-tree is built the top delays each partition's clock pin until the pin's
-arrival plus that insertion, taken at the transition on the pin, meets the
-latest level's mean at SS. On the routed layout of the sign-off build of
-``0182620`` the levels' means lie 15.2 ps apart on ``clk`` at SS and 7.9 ps
-at FF, 4.6 ps and 8.3 ps on ``ring_clk``, and 17.6 ps and 9.4 ps on
-``scan_clk`` in shift, timed flat.
+tree is built the top brings each partition's clock pin to the mean arrival
+of the top's own registers on the same tree. On the routed layout of the
+sign-off build of ``32e6443`` the levels' means lie 10.9 ps apart on
+``clk`` at SS and 4.3 ps at FF, 5.7 ps and 5.3 ps on ``ring_clk``, and 5.0
+ps and 4.6 ps on ``scan_clk`` in shift, timed flat.
 
-In shift both trees of a partition carry ``scan_clk``, and each partition
-closes its shift hold with its two clock pins reached at the same time. The
-top's test clock muxes are therefore kept as placed ahead of the tree. When
-the tree builder copied them, each copy took ``scan_clk`` over a wire of its
-own, the ring tree's levels lay 72 ps apart in shift, and flat hold in shift
-missed by 82 ps. On the sign-off build the slices' two pins are reached up
-to 12 ps apart in shift, and with the OCV of the top's two trees the paths
-from a slice's ring node to its main registers miss flat hold in shift by up
-to 6.6 ps at FF. That is an open item.
+In shift both trees of a partition carry ``scan_clk``, and the top reaches a
+slice's two clock pins at different times, because each tree of the top is
+balanced to its own registers. On the sign-off build the ``clk`` pin of each
+slice comes 37 to 43 ps after its ``ring_clk`` pin at FF in shift. The slice is
+therefore laid out for its two pins up to 40 ps apart either way in shift: its
+shift constraints give ``ring_clk`` a source latency of plus and minus 40 ps
+when the layout flow sets ``SHIFT_PIN_SKEW``, so that its hold repair covers
+the paths between its two trees. The common-path credit takes that latency off
+the paths within one tree. Sign-off and the partition's views take both pins at
+one time. The slices' pins come up to 3 ps further apart, which the 5 ps margin
+of the slice's hold repair covers. On the sign-off build the ring node's paths
+from its held address to its cfg address, which missed by 6.6 ps before, hold
+by at least 8.4 ps flat, and flat hold in shift holds by 7.7 ps at FF. The
+top's test clock muxes are kept as placed ahead of the tree. When the tree
+builder copied them, each copy took ``scan_clk`` over a wire of its own, the
+ring tree's levels lay 72 ps apart in shift, and flat hold in shift missed by
+82 ps.
 
 11. Power
 =========
@@ -1242,7 +1251,7 @@ The activity comes from the workload run. The requirement counts each SRAM at
 workload's activity, about 5.9 mW (mostly the internal energy of its clock
 pins), plus those 1.5 mW, so about 7.4 mW. That is the condition signed off,
 and it is stricter than the requirement's. Under it the levels draw the power
-below on the sign-off build of ``0182620``, which is 212 mA on each rail.
+below on the sign-off build of ``32e6443``, which is 212 mA on each rail.
 
 =============== ========== ===========
 Level           Power      Of which

@@ -16,56 +16,55 @@ muxes and reset synchronizers).
 
 <img src="runs/ssw_top_routed.png" alt="Routed top level" width="480">
 
-The picture shows the routed top of the sign-off build of commit `0182620`:
+The picture shows the routed top of the sign-off build of commit `32e6443`:
 four slices along the south edge over a strip of port buffers, the core above
 them, and the egress strip along the north edge, on a 329.94 x 164.97 um (2:1)
 die.
 
 ## Status
 
-Release 1.0 is the commit that carries this page. Its design, constraints
-and flow are those of commit `0182620`, except one comment of the top's
-settings, and its flat timing script also reports the worst path across
-each boundary. One `make signoff` from a clean checkout of `0182620` built
-every level from the RTL to GDS in 86.6 minutes and gave SIGNOFF PASS at
-every level: `ssw_slice` (27 checks), `ssw_core` (26) and `ssw_top` (29),
-recorded in `runs/signoff.csv` (record `runs/clean_signoff.rst`).
-`make handoff` then built and read back every view (77 checks passed), and
-`signoff run --release` gave SIGNOFF PASS at `ssw_slice` (28 checks),
-`ssw_core` (27) and `ssw_top` (30) (record `runs/release_1_0.rst`).
+One `make signoff` from a clean checkout of commit `32e6443` built every
+level from the RTL to GDS in 80.6 minutes and gave SIGNOFF PASS at every
+level: `ssw_slice` (27 checks), `ssw_core` (26) and `ssw_top` (29), recorded
+in `runs/signoff.csv` (record `runs/clean_signoff.rst`). The project's own
+checks passed on the same layouts: the measurements (clock balance
+included), flat timing in both modes at both corners with every partition
+budget met, the scan shift simulation and the reset X check. `make handoff`
+then built and read back every view (77 checks passed). By that run the
+design is signed off.
 
-The design is not signed off, because one of the project's own checks still
-fails: flat hold in shift misses by 6.6 ps at FF at 50 paths inside slices 1
-and 2, between their ring tree and their main tree, which both carry
-`scan_clk` in shift. The measurements (clock balance included), the scan
-shift simulation and the reset X check pass, and flat timing passes in
-functional mode at both corners with every partition budget met. The open
-items are listed in `signoff/pending` with their figures and causes: that
-shift miss, and one and two tracks of global-route overflow left at the top
-and the core, which the detailed router clears. The targets and the figures
-measured are listed below. Each figure names the run that made it; the
-layouts are those of the clean build of `0182620`.
+Two items stay open in `signoff/pending`: the final global routes of the
+core and of the top end 2 tracks and 1 track over capacity, and the flow
+goes on to detailed routing past its overflow gate only because they are
+listed. The detailed router clears both with no violation. Release 1.0
+(record `runs/release_1_0.rst`) was made from the earlier layouts of
+`0182620`, which failed flat hold in shift by 6.6 ps. No release has been
+made from `32e6443`.
+
+The targets and the figures measured are listed below. Each figure names
+the run that made it, and the layouts are those of the clean build of
+`32e6443`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
 | Outline | 2:1, at most 54,431 um2 | 329.94 x 164.97 um, 54,430 um2 | sign-off `goals` (top) |
-| Setup at SS, routed, each level alone | at least 0 | slice +24.2 ps, core +10.0 ps, top +36.3 ps (worst of func and shift) | sign-off `slack`, whole runs |
-| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +6.5 ps, core +8.9 ps, top +6.6 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
-| Flat setup at SS, func and shift | at least 0 | +24.4 ps (func), +2,484 ps (shift) | `make flat-timing` |
-| Flat hold at SS and FF, func | at least 0 | +24.6 ps and +6.9 ps | `make flat-timing` |
-| Flat hold at SS and FF, shift | at least 0 | +24.6 ps, and -6.6 ps at 50 endpoints at FF | `make flat-timing` |
-| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +15.4 ps setup (core), +7.4 ps hold at FF (core) | `make flat-timing` |
-| Clock balance between levels | 20 ps | clk 15.2 ps at SS and 7.9 ps at FF; ring_clk 4.6 and 8.3 ps; scan_clk 17.6 and 9.4 ps | `make measure` |
-| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.45 mW | sign-off `ir`, whole runs |
-| SLVT share | at most 35% of cells | 1.0% slice, 11.8% core, 2.6% top | `make measure` |
+| Setup at SS, routed, each level alone | at least 0 | slice +30.1 ps, core +10.0 ps, top +32.6 ps (worst of func and shift) | sign-off `slack`, whole runs |
+| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +7.8 ps, core +8.9 ps, top +6.0 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
+| Flat setup at SS, func and shift | at least 0 | +21.9 ps (func), +2,575 ps (shift) | `make flat-timing` |
+| Flat hold at SS and FF, func | at least 0 | +20.4 ps and +7.7 ps | `make flat-timing` |
+| Flat hold at SS and FF, shift | at least 0 | +16.9 ps and +7.7 ps | `make flat-timing` |
+| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +15.5 ps setup (core), +8.0 ps hold at FF (core) | `make flat-timing` |
+| Clock balance between levels | 20 ps | clk 10.9 ps at SS and 4.3 ps at FF; ring_clk 5.7 and 5.3 ps; scan_clk 5.0 and 4.6 ps | `make measure` |
+| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.51 mW | sign-off `ir`, whole runs |
+| SLVT share | at most 35% of cells | 1.3% slice, 11.8% core, 2.4% top | `make measure` |
 | Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
-| Hold buffers | not limited | 14,466 in the block | final netlists, `runs/clean_signoff.rst` |
-| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,285 routed | sign-off `size`, `make measure` |
+| Hold buffers | not limited | 15,036 in the block | final netlists, `runs/clean_signoff.rst` |
+| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,367 routed | sign-off `size`, `make measure` |
 | Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 53,815 routed | sign-off `size`, `make measure` |
-| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 18,688 routed | sign-off `size`, `make measure` |
+| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 18,502 routed | sign-off `size`, `make measure` |
 
 Routed cell counts include scan flops, clock trees, port and hold buffers,
 and leave out taps, fillers and decaps. Every scan chain of every level
