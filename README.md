@@ -111,8 +111,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `0182620` ran all 17
-steps in 9 min 48 s on the 15 cores, beside a sign-off run of the core.
+the steps whose results they need. A clean clone of `ff2de95` ran all 17
+steps through `.ci/run` in 10 min 38 s on the 15 cores, with no other run
+on the machine.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
