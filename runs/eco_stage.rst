@@ -202,8 +202,8 @@ on M7 in ``5_route.odb``                    on M7), error, ``6_final`` unchanged
 degraded slice with a VDD stripe over an    extraction refused the layout, error
 M1 pin                                      before any repair
 no ``5_route.odb``                          ``error: no routed database of ssw_core``
-a later date on ``5_route.odb`` and the     ``inputs of ssw_slice unchanged since the
-SDCs                                        last repair, not rerun``
+a later date on ``5_route.odb`` and the     inputs of ``ssw_slice`` reported unchanged
+SDCs                                        since the last repair, not rerun
 ``ECO_ROUNDS=2`` on the command line        rerun
 a clean level whose ``6_final`` held an     flow's results restored, ``6_final.odb``
 earlier repair                              equal to the flow's own
