@@ -82,6 +82,7 @@ help:
 	@echo "make eq-place-LEVEL          the same for the placed netlist with scan"
 	@echo "make bench [BENCH_RUNS=...]  run the testbench in the simulator"
 	@echo "make bench-verilator         the same runs in Verilator"
+	@echo "make bench-long              the long runs, outside the sign-off bench (counters)"
 	@echo "make lint                    lint the RTL"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
@@ -113,7 +114,11 @@ BENCH_RUNS ?= workload latency packets ecc main_reset ring_reset ring reconfig a
 SEED       ?= 1
 BENCH_DIR  := $(BUILD)/bench
 
-.PHONY: bench bench-verilator $(BENCH_DIR)/files.f
+# Runs too long for the sign-off bench, whose twelve runs must take under
+# 40 seconds together. counters takes six counters past 0xFFFF.
+BENCH_LONG_RUNS ?= counters
+
+.PHONY: bench bench-long bench-verilator $(BENCH_DIR)/files.f
 
 $(BENCH_DIR)/files.f:
 	@test -n "$(TB_FILES)" || { echo "error: no testbench in tb/" >&2; exit 1; }
@@ -127,6 +132,7 @@ define bench_verdict
 	    echo "pass $$run"; \
 	else \
 	    echo "FAIL $$run ($(2))"; failed=$$((failed + 1)); \
+	    grep -m5 '^MISMATCH' $(2) || true; \
 	fi; \
 	grep -h '^FIGURE' $(2) || true
 endef
@@ -138,6 +144,9 @@ bench: $(BENCH_DIR)/files.f
 	    $(call bench_verdict,$(call sim_run,$<,$(BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
 	done; \
 	test $$failed -eq 0
+
+bench-long:
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_LONG_RUNS)"
 
 bench-verilator: $(BENCH_DIR)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-MODDUP --top-module $(BENCH_TOP) -j $(THREADS) \

@@ -84,7 +84,8 @@ The findings are listed below.
        not acted on, and a node ignores the ring after its reset until it sees
        the strobe low (section 7.6).
      - ring run (cut frame into ``ring_in``) and ring_reset run (reset while a
-       frame leaves ``ring_out``)
+       frame leaves ``ring_out``, and a reset that ends while a frame still
+       enters ``ring_in``)
    * - R7
      - medium
      - A status byte in byte 1 leaves the node before the address and data

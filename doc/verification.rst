@@ -58,7 +58,8 @@ Plusargs                    Result  Time   Stimulus
                                            route entry of every port hit once, route entries
                                            of the probe ports read back, every egress port
                                            reserved once, multicasts away from the pointer,
-                                           ports back to circuit mode
+                                           ports back to circuit mode, one-beat route misses
+                                           each followed at once by a packet that passes
 ``+test=ecc``               pass    27     single errors at all 46 bits in both modes and on
                                            every port, double errors on every port, framing
                                            after a double error, discard ended by circuit mode,
@@ -67,9 +68,11 @@ Plusargs                    Result  Time   Stimulus
                                            during reset, reset ended while write requests wait
                                            at every node, every counter made nonzero and read
                                            after a clearing write or a reset, drain after reset
-``+test=ring_reset``        pass    14     reset in mid-traffic and while a frame leaves,
+``+test=ring_reset``        pass    15     reset in mid-traffic and while a frame leaves,
                                            first frame after reset, the settings of every
-                                           node and the probe ports' counters kept
+                                           node and the probe ports' counters kept, reset
+                                           ending while a long frame still enters
+                                           ``ring_in``
 ``+test=ring``              pass    21     every node, fields, decode and command errors,
                                            cut and long frames, hop counts above 7, per-port
                                            registers of every port
@@ -87,6 +90,24 @@ Plusargs                    Result  Time   Stimulus
 
 The printed figures are 16.000 egress beats per cycle (goal 16.0) and a
 circuit latency of 8 cycles (limit 10).
+
+One more run, ``+test=counters``, stands outside the twelve of the sign-off
+bench, because it takes about 250,000 cycles (234 us simulated) and the
+twelve must stay under 40 seconds together. ``make bench-long`` runs it, and
+CI runs it as step ``bench-long``. It takes six counters past 65,535 events
+and checks that each never falls, stops at ``0xFFFF`` and stays there while
+the events go on (Interface Specification, section 8): ``BEATS_IN``,
+``ROUTE_MISS``, ``DISCARD_BEATS`` and ``DRAIN_BEATS`` of ingress 13,
+``CORE_DISCARDS`` of ingress 10 and ``EGRESS_BEATS`` of egress 9. Ingress 13
+has no egress port selecting it and an empty route table, takes one-beat
+traffic without a pause, and changes mode on every ring frame, 64 times in a
+batch, so that each change to packet mode drains the circuit beats that
+filled its buffers (40 a change) and the beats taken in packet mode miss the
+table. The reference model does not follow ingress 13, whose beats leave no
+egress port. After the counts stop, a write clears ``DRAIN_BEATS`` and a
+read must return 0. In the simulator the run took 3,392 mode changes in 53
+batches and passed in 12 s. ``SEC_COUNT`` and ``DED_COUNT`` are not taken
+to their stop, because each injected error needs a write to ``ERR_INJECT``.
 
 The probe ports are local port k of slice k, that is ingress ports 0, 5, 10
 and 15, one for each local port index. All 32 route entries of each probe
@@ -136,6 +157,16 @@ Run             Stimulus and check                               Specification
 ``ecc``         single errors of the sweep at other bit          sections 6.1, 6.2
                 positions on each slice for the same local port
                 index
+``packets``     on every port but 10, six one-beat packets that  section 4.4
+                miss the route table, each followed at once by a
+                packet that passes and must leave whole
+``ring_reset``  a ring reset that ends while a 30-byte frame     sections 3.3, 7.4
+                still enters ``ring_in``: no byte of it may
+                leave ``ring_out``, its write to ``SCRATCH`` must
+                act nowhere, and the next frames are served
+``counters``    six counters past 65,535 events, which must      section 8
+                stop at ``0xFFFF`` and stay there (outside the
+                sign-off bench, ``make bench-long``)
 =============== ================================================ ==================
 
 Round robin at one egress port alternates between two waiting inputs. A
@@ -283,38 +314,87 @@ mutants that the checks of section 2 catch are the following.
   13 held low, so that a reserved grant is given up again, seen when the
   unicast header of input 8 takes egress 13 while it is reserved by input 15.
 
-The survivors are listed below with the reason that the bench can't reach
-them.
+The sign-off draws leave five survivors. Each was given the test that the
+specification calls for. One is killed by a run that stands outside the
+sign-off bench, and the other four were worked through and found to change
+no output of ``ssw_top`` under any input, so that no test can tell them
+apart from the design. The sign-off check still counts all five, because it
+runs only the twelve runs of its bench.
 
-=============================================== ==========================================
-Survivor                                        Reason
-=============================================== ==========================================
-slice, ``ssw_slice_framing`` line 72:           after a one-beat packet the next
-discard state set after a one-beat route        packet-mode beat always carries the header
-miss                                            flag, and a header with a double error is
-                                                discarded in both states, so no port sees
-                                                the difference
-slice, ``ssw_ring_node`` line 86: strobe        every node leaves the ring reset on the
-forwarded before the node is armed              same edge, and the node ahead of a slice
-                                                keeps its strobe low through the reset and
-                                                for several cycles after, so a slice node is
-                                                always armed first
-core, ``ssw_core_input`` line 279: the beat     the beat behind a last beat is a header or
-behind the head always taken as a header        a circuit beat, and a circuit beat carries
-                                                ``DEST`` 0, so the request formed is empty
-core, ``ssw_core_status`` line 81:              needs 65,535 drained beats on one port
-``DRAIN_BEATS`` counts on past ``0xFFFF``
-top, ``ssw_sram_2p`` line 17: write clock of    every write input comes from a register of
-the SRAM of port 12 inverted                    the same clock, so the falling edge writes
-                                                the word that the next rising edge would
-                                                write, half a cycle early. A read sees the
-                                                difference only at the row written in the
-                                                same cycle, which the FIFO never reads
-                                                (Paisley-SSW Design Specification, section
-                                                4.3). A simulation without delays sees no
-                                                output change, and none of the twelve runs
-                                                fails on it
-=============================================== ==========================================
+**Slice, ssw_slice_framing line 72**: ``~beat_last`` stuck at 1 in the
+route-miss branch, so that a one-beat packet that misses the route table
+leaves the read side discarding. Test: in ``packets``, one-beat misses each
+followed at once by a packet that passes, on 15 ports. It passes on the
+design and, run in the simulator on a copy of the RTL with this change, on
+the mutant too. Reason: the two differ only at the next beat read after
+such a miss, where the design is idle and the mutant discarding. A circuit
+beat is sent and ends the discard in both. A packet-mode beat with a double
+error is discarded in both, and both are discarding after it. A clean
+packet-mode beat is a header in the design, and in the mutant only if its
+stored header flag is set. The write side sets that flag on a packet-mode
+beat exactly when no packet is open at the ingress (Paisley-SSW Design
+Specification, section 4.3), and the missed beat was clean, so its stored
+TLAST is the one it was written with and the ingress had no packet open
+when it wrote the next word. The FIFO keeps order and a main reset empties
+it and resets both sides together. Error injection flips at most two bits,
+so a flipped flag is either corrected or makes the beat a double error.
+The next clean packet-mode beat therefore always carries the flag.
+
+**Slice, ssw_ring_node line 86**: ``armed`` stuck at 1 in ``stage_frame[0] &
+armed``, so that the node forwards the strobe of a frame that was entering
+it when its ring reset ended. Test: in ``ring_reset``, a ring reset that
+ends while a 30-byte frame still enters ``ring_in`` (Interface
+Specification, section 3.3, review item R6). The check fails on a copy of
+the RTL with this change in every ring node ("1 frames left ring_out after
+a ring reset that ended inside a frame"), because the root node is the one
+whose input is ``ring_in``. The slice-level mutant acts in the slices' nodes
+only, and there it changes nothing. A slice node's ring input is the output
+of the root, core or another slice node. Every node takes its ring reset
+from the same stage of the reset pipeline (Design Specification, section
+3.1), so all leave reset on one edge. While a node's reset acts, its output
+register is reset and ``ring_out_frame`` is gated low, so each slice node
+loads a low strobe on the last edge of its reset and is armed on the first
+edge after it, before its neighbour can send a strobe again. The mutant
+differs only when the strobe is high at an unarmed node, which never
+happens at a slice node.
+
+**Core, ssw_core_input line 279**: ``next_header`` of input 7 stuck at 1.
+``next_header`` enters only ``next_follows``, which only gates ``next_dest``,
+the destination of the header behind a last beat. Where the beat behind the
+head is not a header, the mutant lets its ``ing_dest`` through. The slice's
+output register drives ``ing_dest`` with the route's destination for a
+header that it sends and with 0 for every other beat, and the core's input
+buffer keeps the header flag and the destination of a beat together, so the
+destination let through is 0 and the request is empty in both. No run can
+reach a difference. This rests on the slice's 0 on other beats: the ports
+between the levels call ``ing_dest`` the header destination and say nothing
+of other beats (Interface Specification, section 10), and the design, unlike
+the mutant, would not depend on it.
+
+**Core, ssw_core_status line 81**: ``!(&drain_count[i])`` stuck at 1, so that
+``DRAIN_BEATS`` wraps from ``0xFFFF`` to 0 instead of stopping there
+(Interface Specification, section 8). Test: ``+test=counters`` (section 2),
+which drains 65,535 beats of one port in about 1,640 changes to packet
+mode. Killed:
+the case ``bench-counter-wraps`` of ``make cases`` runs it on a copy of the
+RTL with this change and sees ``DRAIN_BEATS[13] fell from ff00 to 0400
+without a clear``. The run takes about 250,000 cycles, so it stands outside
+the sign-off bench, and the sign-off check does not see the kill.
+
+**Top, ssw_sram_2p line 17**: the write clock of the SRAM of ingress 12
+inverted. Test: every beat into an empty FIFO is read in the cycle after
+its write (Design Specification, section 4.1, edges 1 and 2), as in every
+beat of ``latency``. Reason: the memory model writes on the rising edge of
+``wclk`` and reads on the rising edge of ``rclk``, and a read of the row
+being written gives an unknown word. Every write input of the SRAM is
+driven from registers of the port's clock (the input register, the packet
+state, the mode and injection registers), so it changes only just after a
+rising edge. The inverted clock writes the same word to the same row on the
+falling edge half a cycle earlier. A read at the following rising edge of
+any other row sees the same memory either way, and a read of that row gives
+the unknown word either way, so in a simulation without delays the read
+data are the same in every cycle under any input. Only a simulation with
+delays, or the silicon, could tell them apart.
 
 4. Interpretations
 ==================
@@ -341,15 +421,21 @@ The checks below are missing or weaker than asked.
 
 * Mutants. The sign-off draws catch 28 of 30 mutants at the slice, 28 of 30
   at the core and 29 of 30 at the top, and 20 of 20 in control logic at
-  every level (section 3.2). The survivors are out of reach of the bench.
-  Four need a state or a count that no run reaches, and the inverted SRAM
-  write clock shows only in a simulation with delays.
+  every level (section 3.2). Of the five survivors, the wrapping
+  ``DRAIN_BEATS`` is killed by ``+test=counters``, which runs outside the
+  sign-off bench, and the other four change no output of the top under any
+  input. The reasons were worked through by hand, and the framing mutant was
+  also run in the simulator (``packets``, ``ecc``, ``random``); no formal
+  proof was made of any of them.
 * Only the 32 route-table entries of the four probe ports (ingress 0, 5, 10
   and 15) are read back over the ring, after reset and after the sweep, to
   keep within the run-time bound. Every entry is written and hit by a lookup.
 * The runs took 28 s to 30 s of the 40 s bound in the sign-off bench check
   of the top on a loaded machine (section 2.1), and more under a heavier
-  load. Ring frames still take most of the time, so a new check should
+  load. With the checks added for the survivors they took 21.4 s in one such
+  check on a lightly loaded machine (``signoff run signoff/ssw_top.toml
+  --only design,bench -j 4``); the table of section 2.1 was not measured
+  again. Ring frames still take most of the time, so a new check should
   replace ring traffic rather than add to it.
 * Coverage is measured on lines and branches only. Toggles, conditions and
   the ports on which a branch is taken are not counted.

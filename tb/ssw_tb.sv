@@ -130,6 +130,8 @@ module ssw_tb;
   logic [32:0]  send_queue [16][$];
   bit           accepted_last [16];
   bit           paused        [16];
+  // Ports whose beats the reference model does not follow (counters run)
+  bit           model_skip    [16];
   int           valid_pct     [16];
   int           sequence_number [16];
 
@@ -350,7 +352,8 @@ module ssw_tb;
     // Scoreboard
     for (int i = 0; i < 16; i++)
       if (ingress_hs[i]) begin
-        model.ingress(i, s_axis_tdata[32*i +: 32], s_axis_tlast[i]);
+        if (!model_skip[i])
+          model.ingress(i, s_axis_tdata[32*i +: 32], s_axis_tlast[i]);
         accepted_last[i] = 1;
         if (first_accept_edge[i] == 0)
           first_accept_edge[i] = edge_index;
@@ -1125,6 +1128,26 @@ module ssw_tb;
         check_source_gaps(i, "multicast stream");
     end
 
+    // One-beat packets that miss the route table, each followed at once by
+    // a packet that passes (Interface Specification, section 4.4), on every
+    // port whose other entries match neither stream ID
+    for (int i = 0; i < 16; i++)
+      if (i != 10)
+        post_route(i, 0, 1, 5'h01, 5'h1F, 16'(1 << i));
+    ring_settle();
+    for (int i = 0; i < 16; i++)
+      if (i != 10) begin
+        paused[i] = 1;
+        for (int k = 0; k < 6; k++) begin
+          queue_packet(i, 5'h1E, 1);
+          queue_packet(i, 5'h01, 1 + k % 3);
+        end
+      end
+    wait_cycles(1);
+    for (int i = 0; i < 16; i++)
+      paused[i] = 0;
+    quiesce(1000);
+
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1, 0);
     check_route_tables();
@@ -1575,6 +1598,35 @@ module ssw_tb;
     stop_traffic();
     quiesce(3000);
     post_kept_reads();
+    ring_settle();
+
+    // A ring reset that ends while a long frame is still entering ring_in.
+    // After its reset a node ignores the ring until ring_in_frame is low
+    // (Interface Specification, section 3.3), so no byte of the frame leaves
+    // ring_out, its write to SCRATCH acts nowhere, and the next frames are
+    // served.
+    received_before = ring.received_count();
+    void'(ring.post(8'd1, 8'h02, 16'h0004, 32'hBAD0_0003, 30, 3));
+    while (ring_in_frame !== 1'b1)
+      @(posedge bench_ring_clk);
+    #1;
+    ring_rst_n = 0;
+    repeat (8) @(posedge bench_ring_clk);
+    #1;
+    ring_rst_n = 1;
+    wait_ring_reset_over();
+    if (ring_in_frame !== 1'b1)
+      model.fail("the long frame ended before the ring reset was over");
+    while (ring_in_frame === 1'b1)
+      @(posedge bench_ring_clk);
+    repeat (80) @(posedge bench_ring_clk);
+    if (ring.received_count() != received_before)
+      model.fail($sformatf("%0d frames left ring_out after a ring reset that ended inside a frame",
+                           ring.received_count() - received_before));
+    ring.realign();
+    post_read(HOP_ROOT, 16'h0004, 1);
+    post_write(HOP_ROOT, 16'h0004, 32'hCAFE_2001);
+    post_read(HOP_ROOT, 16'h0004, 1);
     ring_settle();
   endtask
 
@@ -2597,6 +2649,126 @@ module ssw_tb;
   endtask
 
   // ==========================================================================
+  // Run: counters
+  // ==========================================================================
+
+  // Counters are 16 bits wide and stop at 0xFFFF (Interface Specification,
+  // section 8). Ingress 13 has no egress port selecting it and its route
+  // table is empty. It takes one-beat traffic without a pause while its mode
+  // changes from circuit to packet and back on every frame of the ring: the
+  // circuit beats that fill its buffers are drained at each change to packet
+  // mode (section 5.5) and the beats taken in packet mode miss the route
+  // table. Ingress 6 streams to egress 9 in circuit mode and ingress 10
+  // sends one-beat packets to DEST 0. The reference model does not follow
+  // ingress 13, whose beats leave no egress port; the run reads the counters
+  // below after every batch of mode changes. Each must never fall, must read
+  // 0xFFFF within the bound, and must stay there while events go on.
+  //
+  // About 45 beats drain at each change, so DRAIN_BEATS needs some 1,500
+  // changes and 190,000 cycles: more than the runs of the sign-off bench may
+  // take together. This run stands outside their list.
+  localparam int CNT_RUN_PORT    = 13;
+  localparam int CNT_RUN_STREAM  = 6;
+  localparam int CNT_RUN_EGRESS  = 9;
+  localparam int CNT_RUN_DISCARD = 10;
+  localparam int CNT_RUN_ROUNDS  = 32;
+  localparam int CNT_RUN_BATCHES = 90;
+
+  task automatic run_counters();
+    int          hop       [6];
+    logic [15:0] address   [6];
+    string       name      [6];
+    bit          must_stop [6];
+    logic [31:0] previous  [6];
+    int          index     [6];
+    int          batch;
+    int          after_stop;
+    bit          all_stopped;
+    logic [31:0] value;
+
+    hop[0] = port_hop(CNT_RUN_PORT);  address[0] = port_address(CNT_RUN_PORT, 8'h10);
+    name[0] = "BEATS_IN[13]";         must_stop[0] = 1;
+    hop[1] = port_hop(CNT_RUN_PORT);  address[1] = port_address(CNT_RUN_PORT, 8'h1C);
+    name[1] = "ROUTE_MISS[13]";       must_stop[1] = 0;
+    hop[2] = port_hop(CNT_RUN_PORT);  address[2] = port_address(CNT_RUN_PORT, 8'h20);
+    name[2] = "DISCARD_BEATS[13]";    must_stop[2] = 0;
+    hop[3] = HOP_CORE;                address[3] = 16'h0240 + 16'(4 * CNT_RUN_PORT);
+    name[3] = "DRAIN_BEATS[13]";      must_stop[3] = 1;
+    hop[4] = HOP_CORE;                address[4] = 16'h0200 + 16'(4 * CNT_RUN_DISCARD);
+    name[4] = "CORE_DISCARDS[10]";    must_stop[4] = 1;
+    hop[5] = HOP_EXIT;                address[5] = 16'h0100 + 16'(4 * CNT_RUN_EGRESS);
+    name[5] = "EGRESS_BEATS[9]";      must_stop[5] = 1;
+    for (int c = 0; c < 6; c++)
+      previous[c] = 0;
+
+    post_circuit(CNT_RUN_EGRESS, 1, CNT_RUN_STREAM);
+    post_route(CNT_RUN_DISCARD, 0, 1, 5'h00, 5'h00, 16'h0000);
+    post_mode(CNT_RUN_DISCARD, 1);
+    ring_settle();
+
+    traffic_packet[CNT_RUN_STREAM] = 0;
+    traffic_on[CNT_RUN_STREAM] = 1;
+    traffic_packet[CNT_RUN_DISCARD] = 1;
+    traffic_max_length[CNT_RUN_DISCARD] = 1;
+    traffic_on[CNT_RUN_DISCARD] = 1;
+    model_skip[CNT_RUN_PORT] = 1;
+    traffic_packet[CNT_RUN_PORT] = 1;
+    traffic_max_length[CNT_RUN_PORT] = 1;
+    traffic_on[CNT_RUN_PORT] = 1;
+
+    after_stop = 0;
+    for (batch = 0; batch < CNT_RUN_BATCHES && after_stop < 2; batch++) begin
+      for (int k = 0; k < CNT_RUN_ROUNDS; k++) begin
+        post_mode(CNT_RUN_PORT, 1);
+        post_mode(CNT_RUN_PORT, 0);
+      end
+      for (int c = 0; c < 6; c++)
+        index[c] = ring_post(hop[c], 8'h01, address[c], 0, ST_AUTO, 0);
+      ring_settle();
+      all_stopped = 1;
+      for (int c = 0; c < 6; c++) begin
+        value = read_data.exists(index[c]) ? read_data[index[c]] : 32'hDEAD_BEEF;
+        if (value > 32'h0000_FFFF)
+          model.fail($sformatf("%s read %08h, wider than 16 bits", name[c], value));
+        else if (value < previous[c])
+          model.fail($sformatf("%s fell from %04h to %04h without a clear", name[c], previous[c], value));
+        else if (previous[c] == 32'h0000_FFFF && value != 32'h0000_FFFF)
+          model.fail($sformatf("%s left 0xFFFF (%04h)", name[c], value));
+        previous[c] = value;
+        if (must_stop[c] && value != 32'h0000_FFFF)
+          all_stopped = 0;
+      end
+      if (batch % 8 == 0)
+        $display("counters batch %0d: BEATS_IN %04h ROUTE_MISS %04h DISCARD_BEATS %04h DRAIN_BEATS %04h CORE_DISCARDS %04h EGRESS_BEATS %04h",
+                 batch, previous[0], previous[1], previous[2], previous[3], previous[4], previous[5]);
+      if (all_stopped)
+        after_stop++;
+    end
+    if (after_stop < 2)
+      for (int c = 0; c < 6; c++)
+        if (must_stop[c] && previous[c] != 32'h0000_FFFF)
+          model.fail($sformatf("%s at %04h after %0d mode changes, expected to stop at 0xFFFF",
+                               name[c], previous[c], 2 * CNT_RUN_ROUNDS * batch));
+    $display("counters: %0d mode changes of ingress %0d in %0d batches", 2 * CNT_RUN_ROUNDS * batch,
+             CNT_RUN_PORT, batch);
+
+    // A write of any value clears a stopped counter. Packet mode drains
+    // what is left, and the count stays 0 from then on.
+    post_mode(CNT_RUN_PORT, 1);
+    ring_settle();
+    wait_cycles(200);
+    post_write(hop[3], address[3], 32'h0000_5A5A);
+    ring_settle();
+    wait_cycles(50);
+    index[3] = ring_post(hop[3], 8'h01, address[3], 0, ST_AUTO, 0);
+    ring_settle();
+    value = read_data.exists(index[3]) ? read_data[index[3]] : 32'hDEAD_BEEF;
+    if (value != 0)
+      model.fail($sformatf("%s read %08h after its clear", name[3], value));
+    stop_traffic();
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -2660,6 +2832,7 @@ module ssw_tb;
     for (int i = 0; i < 16; i++) begin
       accepted_last[i] = 0;
       paused[i] = 0;
+      model_skip[i] = 0;
       valid_pct[i] = 100;
       ready_pct[i] = 100;
       sequence_number[i] = 0;
@@ -2680,6 +2853,7 @@ module ssw_tb;
       "ring":        watchdog_ns = 80_000;
       "main_reset":  watchdog_ns = 120_000;
       "ring_reset":  watchdog_ns = 120_000;
+      "counters":    watchdog_ns = 600_000;
       default:       watchdog_ns = 90_000;
     endcase
     fork
@@ -2715,6 +2889,7 @@ module ssw_tb;
       "arbitration": run_arbitration();
       "random":      run_random();
       "test_mode":   run_test_mode();
+      "counters":    run_counters();
       default:       model.fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -97,8 +97,8 @@ make ci
 ```
 
 It checks the locked limits, the design description, the testbench and
-coverage at every level, runs the mutants at the top, synthesizes every
-level, checks that no control output is unknown after reset, takes the core
+coverage at every level, runs the mutants at the top and the long counters
+run of the testbench (`make bench-long`), synthesizes every level, checks that no control output is unknown after reset, takes the core
 through global placement with its floorplan and scan checks, shifts its
 chains, proves the placed core equal to the RTL and runs the early sign-off
 on every level.
@@ -111,9 +111,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `ff2de95` ran all 17
-steps through `.ci/run` in 10 min 38 s on the 15 cores, with no other run
-on the machine.
+the steps whose results they need. A clean clone of `ff2de95` ran the 17
+steps of that commit through `.ci/run` in 10 min 38 s on the 15 cores, with
+no other run on the machine. Step `bench-long` was added after it.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
