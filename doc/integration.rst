@@ -21,8 +21,10 @@ Figures that depend on the layout are taken from the current build and are
 marked as such. They are the layouts of commit ``32e6443``, built by one
 ``make signoff`` from a clean checkout (record Sign-off from a Clean
 Checkout), read by ``make handoff`` and ``make measure``, and the whole
-sign-off runs of those layouts. The Paisley-SSW Pin and Budget Tables hold
-the pins of the same build. They are kept in tables so that they can be
+sign-off runs of those layouts. Release 1.1 carries the RTL, constraints
+and flow of that commit, and its release build, from a fresh clone of the
+release commit, is recorded in the record Release 1.1. The Paisley-SSW Pin
+and Budget Tables hold the pins of the same build. They are kept in tables so that they can be
 refreshed from the next build. Figures that rest on the typical-only SRAM
 view or on estimates are marked as estimates.
 

@@ -23,23 +23,33 @@ die.
 
 ## Status
 
-One `make signoff` from a clean checkout of commit `32e6443` built every
-level from the RTL to GDS in 80.6 minutes and gave SIGNOFF PASS at every
-level: `ssw_slice` (27 checks), `ssw_core` (26) and `ssw_top` (29), recorded
-in `runs/signoff.csv` (record `runs/clean_signoff.rst`). The project's own
+**Release 1.1** is made from this commit (tag `v1.1`). It supersedes
+release 1.0, which was made from the layouts of `0182620`: those failed the
+project's flat hold in shift by 6.6 ps, and release 1.0 was not signed off.
+Release 1.1 carries the RTL, constraints and flow of commit `32e6443`,
+whose clean build gave SIGNOFF PASS at every level with every project check
+passing, and the tests added since for the mutants that survived its
+sign-off. The release build is a fresh clone of this commit with an empty
+`build/`: `make signoff SIGNOFF_RECORD=--record`, `make handoff` and
+`signoff run signoff/LEVEL.toml --release` at each level, the partitions
+first. Its record is Release 1.1 in `runs/`.
+
+The earlier clean `make signoff` of `32e6443` built every level from the
+RTL to GDS in 80.6 minutes and gave SIGNOFF PASS at every level:
+`ssw_slice` (27 checks), `ssw_core` (26) and `ssw_top` (29), recorded in
+`runs/signoff.csv` (record `runs/clean_signoff.rst`). The project's own
 checks passed on the same layouts: the measurements (clock balance
 included), flat timing in both modes at both corners with every partition
-budget met, the scan shift simulation and the reset X check. `make handoff`
-then built and read back every view (77 checks passed). By that run the
-design is signed off.
+budget met, the scan shift simulation and the reset X check. The builds are
+repeatable, so the release build is to give the same layouts and figures.
 
 Two items stay open in `signoff/pending`: the final global routes of the
 core and of the top end 2 tracks and 1 track over capacity, and the flow
 goes on to detailed routing past its overflow gate only because they are
-listed. The detailed router clears both with no violation. Release 1.0
-(record `runs/release_1_0.rst`) was made from the earlier layouts of
-`0182620`, which failed flat hold in shift by 6.6 ps. No release has been
-made from `32e6443`.
+listed. The detailed router clears both with no violation. The west-edge
+clock and scan pins of an abutted row of switches (Paisley-SSW Integration
+Notes, section 7) and the SRAM's typical-only timing view and empty layout cell
+are open as well.
 
 The targets and the figures measured are listed below. Each figure names
 the run that made it, and the layouts are those of the clean build of
@@ -60,7 +70,7 @@ the run that made it, and the layouts are those of the clean build of
 | Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.51 mW | sign-off `ir`, whole runs |
 | SLVT share | at most 35% of cells | 1.3% slice, 11.8% core, 2.4% top | `make measure` |
 | Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; of the five survivors one is killed by the long `counters` run and four change no output (Paisley-SSW Verification, section 3.2) | sign-off `mutants`, `make cases` |
 | Hold buffers | not limited | 15,036 in the block | final netlists, `runs/clean_signoff.rst` |
 | Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,367 routed | sign-off `size`, `make measure` |
 | Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 53,815 routed | sign-off `size`, `make measure` |
