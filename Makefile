@@ -84,6 +84,7 @@ help:
 	@echo "make bench-verilator         the same runs in Verilator"
 	@echo "make bench-long              the long runs, outside the sign-off bench (counters)"
 	@echo "make lint                    lint the RTL"
+	@echo "make prove-ring              prove the ring-node arming rule behind another node"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
@@ -158,6 +159,27 @@ bench-verilator: $(BENCH_DIR)/files.f
 	    $(call bench_verdict,$(BENCH_DIR)/verilator/V$(BENCH_TOP) +test=$$run +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1,$$log); \
 	done; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+# The ring-node arming rule behind another node (formal/ring_armed.sby).
+# PROVE_RING_TASK=reset_alone runs the proof's bad input, which must fail.
+# A proof that is not decided fails.
+PROVE_DIR       := $(BUILD)/formal
+PROVE_RING_TASK ?= prove
+
+.PHONY: prove-ring
+prove-ring:
+	@mkdir -p $(PROVE_DIR); dir=$(abspath $(PROVE_DIR))/ring_armed_$(PROVE_RING_TASK); rm -rf $$dir; \
+	if ( cd formal && sby -f -d $$dir ring_armed.sby $(PROVE_RING_TASK) ) > $$dir.log 2>&1 \
+	    && grep -q 'DONE (PASS' $$dir.log; then \
+	    echo "prove-ring $(PROVE_RING_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
+	else \
+	    echo "prove-ring $(PROVE_RING_TASK): FAIL (see $$dir.log)"; \
+	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -331,9 +331,10 @@ such a miss, where the design is idle and the mutant discarding. A circuit
 beat is sent and ends the discard in both. A packet-mode beat with a double
 error is discarded in both, and both are discarding after it. A clean
 packet-mode beat is a header in the design, and in the mutant only if its
-stored header flag is set. The write side sets that flag on a packet-mode
-beat exactly when no packet is open at the ingress (Paisley-SSW Design
-Specification, section 4.3), and the missed beat was clean, so its stored
+stored header flag is set. The flag marks the first beat of a packet in
+packet mode (Interface Specification, section 6.1): the write side sets it
+exactly when no packet is open at the ingress, and the missed beat was
+clean, so its stored
 TLAST is the one it was written with and the ingress had no packet open
 when it wrote the next word. The FIFO keeps order and a main reset empties
 it and resets both sides together. Error injection flips at most two bits,
@@ -356,7 +357,14 @@ register is reset and ``ring_out_frame`` is gated low, so each slice node
 loads a low strobe on the last edge of its reset and is armed on the first
 edge after it, before its neighbour can send a strobe again. The mutant
 differs only when the strobe is high at an unarmed node, which never
-happens at a slice node.
+happens at a slice node. ``make prove-ring`` proves this by k-induction
+(depth 8) on two nodes in a row with one ring reset, from any start state
+once a reset has acted: the second node never sees its strobe high while it
+is unarmed (``formal/ring_armed.sby``, task ``prove``). The proof's bad
+input holds the second node's reset 16 cycles longer, so that it can be
+reset while the first is not, and fails at step 1 (task ``reset_alone``,
+case ``prove-ring-reset-alone``). The harness ties the main clock to the
+ring clock, which the strobe and arming registers do not depend on.
 
 **Core, ssw_core_input line 279**: ``next_header`` of input 7 stuck at 1.
 ``next_header`` enters only ``next_follows``, which only gates ``next_dest``,
@@ -424,9 +432,10 @@ The checks below are missing or weaker than asked.
   every level (section 3.2). Of the five survivors, the wrapping
   ``DRAIN_BEATS`` is killed by ``+test=counters``, which runs outside the
   sign-off bench, and the other four change no output of the top under any
-  input. The reasons were worked through by hand, and the framing mutant was
-  also run in the simulator (``packets``, ``ecc``, ``random``); no formal
-  proof was made of any of them.
+  input. The ring node's is proved (``make prove-ring``). The other three
+  rest on reasoning worked through by hand, and the framing mutant was also
+  run in the simulator (``packets``, ``ecc``, ``random``); no formal proof
+  was made of them.
 * Only the 32 route-table entries of the four probe ports (ingress 0, 5, 10
   and 15) are read back over the ring, after reset and after the sweep, to
   keep within the run-time bound. Every entry is written and hit by a lookup.

@@ -108,7 +108,8 @@ make ci
 
 It checks the locked limits, the design description, the testbench and
 coverage at every level, runs the mutants at the top and the long counters
-run of the testbench (`make bench-long`), synthesizes every level, checks that no control output is unknown after reset, takes the core
+run of the testbench (`make bench-long`), proves the ring-node arming rule
+(`make prove-ring`), synthesizes every level, checks that no control output is unknown after reset, takes the core
 through global placement with its floorplan and scan checks, shifts its
 chains, proves the placed core equal to the RTL and runs the early sign-off
 on every level.
@@ -123,7 +124,8 @@ any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
 the steps whose results they need. A clean clone of `ff2de95` ran the 17
 steps of that commit through `.ci/run` in 10 min 38 s on the 15 cores, with
-no other run on the machine. Step `bench-long` was added after it.
+no other run on the machine. Steps `bench-long` and `prove-ring` were added
+after it.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
