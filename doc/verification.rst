@@ -162,8 +162,9 @@ Run             Stimulus and check                               Specification
                 packet that passes and must leave whole
 ``ring_reset``  a ring reset that ends while a 30-byte frame     sections 3.3, 7.4
                 still enters ``ring_in``: no byte of it may
-                leave ``ring_out``, its write to ``SCRATCH`` must
-                act nowhere, and the next frames are served
+                leave ``ring_out``, its write to ``SCRATCH``
+                must act nowhere, and the next frames are
+                served
 ``counters``    six counters past 65,535 events, which must      section 8
                 stop at ``0xFFFF`` and stay there (outside the
                 sign-off bench, ``make bench-long``)
