@@ -6,6 +6,10 @@
 Release 1.0
 =============
 
+Release 1.0 is superseded by release 1.1 (record Release 1.1), which is
+signed off: its layouts pass the flat hold in shift that those of release
+1.0 failed.
+
 1. Commands
 ===========
 

@@ -70,3 +70,7 @@ slice_routed_32e6443,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,clean_si
 core_routed_32e6443,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,clean_signoff.rst
 top_routed_32e6443,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,clean_signoff.rst
 flat_32e6443,flat,,6_final,21.9,0,7.7,,,,,flat_timing_closure.rst
+slice_routed_a12dfd7,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,release_1_1.rst
+core_routed_a12dfd7,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,release_1_1.rst
+top_routed_a12dfd7,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,release_1_1.rst
+flat_a12dfd7,flat,,6_final,21.9,0,7.7,,,,,release_1_1.rst

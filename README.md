@@ -16,62 +16,63 @@ muxes and reset synchronizers).
 
 <img src="runs/ssw_top_routed.png" alt="Routed top level" width="480">
 
-The picture shows the routed top of the sign-off build of commit `32e6443`:
-four slices along the south edge over a strip of port buffers, the core above
-them, and the egress strip along the north edge, on a 329.94 x 164.97 um (2:1)
-die.
+The picture shows the routed top of the sign-off build of commit `32e6443`,
+whose layouts the release build of release 1.1 repeats: four slices along
+the south edge over a strip of port buffers, the core above them, and the
+egress strip along the north edge, on a 329.94 x 164.97 um (2:1) die.
 
 ## Status
 
-**Release 1.1** is made from this commit (tag `v1.1`). It supersedes
-release 1.0, which was made from the layouts of `0182620`: those failed the
-project's flat hold in shift by 6.6 ps, and release 1.0 was not signed off.
-Release 1.1 carries the RTL, constraints and flow of commit `32e6443`,
-whose clean build gave SIGNOFF PASS at every level with every project check
-passing, and the tests added since for the mutants that survived its
-sign-off. The release build is a fresh clone of this commit with an empty
-`build/`: `make signoff SIGNOFF_RECORD=--record`, `make handoff` and
-`signoff run signoff/LEVEL.toml --release` at each level, the partitions
-first. Its record is Release 1.1 in `runs/`.
+**Release 1.1** is commit `a12dfd7`, and it is signed off. The tag `v1.1`
+was set on that commit where the release was made, but tags have not
+travelled with this repository's history (release 1.0's `v1.0` is missing
+here too), so the commit names the release. It supersedes release 1.0,
+which was made from the layouts of `0182620`: those failed the project's
+flat hold in shift by 6.6 ps, and release 1.0 was not signed off. Release 1.1 keeps the RTL, constraints and flow of `32e6443`
+and adds the tests written for the mutants that survived its sign-off.
 
-The earlier clean `make signoff` of `32e6443` built every level from the
-RTL to GDS in 80.6 minutes and gave SIGNOFF PASS at every level:
-`ssw_slice` (27 checks), `ssw_core` (26) and `ssw_top` (29), recorded in
-`runs/signoff.csv` (record `runs/clean_signoff.rst`). The project's own
-checks passed on the same layouts: the measurements (clock balance
-included), flat timing in both modes at both corners with every partition
-budget met, the scan shift simulation and the reset X check. The builds are
-repeatable, so the release build is to give the same layouts and figures.
+A fresh clone of `a12dfd7` with an empty `build/` ran `make signoff
+SIGNOFF_RECORD=--record` in 55.3 minutes, with SIGNOFF PASS at every level
+and every project check passing (measurements with the clock balance, flat
+timing in both modes at both corners with every partition budget met, the
+scan shift simulation and the reset X check), then `make handoff` (77
+read-back checks passed) and `signoff run signoff/LEVEL.toml --release` at
+every level: SIGNOFF PASS at `ssw_slice` (28 checks), `ssw_core` (27) and
+`ssw_top` (30). `make cases` passed 26 of 26 cases on that build, and
+`.ci/run` passed all 19 steps on a clean clone of the same commit in 7 min
+10 s (record Release 1.1). The release build repeats the layouts of the
+clean build of `32e6443` (record Sign-off from a Clean Checkout):
+the same DEF and netlist at every level, the same GDS but for its time
+stamps, and the same figures in `runs/signoff.csv`.
 
 Two items stay open in `signoff/pending`: the final global routes of the
 core and of the top end 2 tracks and 1 track over capacity, and the flow
 goes on to detailed routing past its overflow gate only because they are
 listed. The detailed router clears both with no violation. The west-edge
 clock and scan pins of an abutted row of switches (Paisley-SSW Integration
-Notes, section 7) and the SRAM's typical-only timing view and empty layout cell
-are open as well.
+Notes, section 7) and the SRAM's typical-only timing view and empty layout
+cell are open as well.
 
 The targets and the figures measured are listed below. Each figure names
-the run that made it, and the layouts are those of the clean build of
-`32e6443`.
+the run of the release build that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench |
-| Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench |
-| Outline | 2:1, at most 54,431 um2 | 329.94 x 164.97 um, 54,430 um2 | sign-off `goals` (top) |
-| Setup at SS, routed, each level alone | at least 0 | slice +30.1 ps, core +10.0 ps, top +32.6 ps (worst of func and shift) | sign-off `slack`, whole runs |
-| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +7.8 ps, core +8.9 ps, top +6.0 ps (worst of both modes and corners) | sign-off `slack`, whole runs |
-| Flat setup at SS, func and shift | at least 0 | +21.9 ps (func), +2,575 ps (shift) | `make flat-timing` |
-| Flat hold at SS and FF, func | at least 0 | +20.4 ps and +7.7 ps | `make flat-timing` |
-| Flat hold at SS and FF, shift | at least 0 | +16.9 ps and +7.7 ps | `make flat-timing` |
-| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +15.5 ps setup (core), +8.0 ps hold at FF (core) | `make flat-timing` |
-| Clock balance between levels | 20 ps | clk 10.9 ps at SS and 4.3 ps at FF; ring_clk 5.7 and 5.3 ps; scan_clk 5.0 and 4.6 ps | `make measure` |
-| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.51 mW | sign-off `ir`, whole runs |
-| SLVT share | at most 35% of cells | 1.3% slice, 11.8% core, 2.4% top | `make measure` |
-| Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; of the five survivors one is killed by the long `counters` run and four change no output (Paisley-SSW Verification, section 3.2) | sign-off `mutants`, `make cases` |
-| Hold buffers | not limited | 15,036 in the block | final netlists, `runs/clean_signoff.rst` |
+| Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench of the release runs |
+| Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench of the release runs |
+| Outline | 2:1, at most 54,431 um2 | 329.94 x 164.97 um, 54,430 um2 | sign-off `goals` (top), release run |
+| Setup at SS, routed, each level alone | at least 0 | slice +30.1 ps, core +10.0 ps, top +32.6 ps (worst of func and shift) | sign-off `slack`, release runs |
+| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +7.8 ps, core +8.9 ps, top +6.0 ps (worst of both modes and corners) | sign-off `slack`, release runs |
+| Flat setup at SS, func and shift | at least 0 | +21.9 ps (func), +2,575 ps (shift) | `make flat-timing` in the release build |
+| Flat hold at SS and FF, func | at least 0 | +20.4 ps and +7.7 ps | `make flat-timing` in the release build |
+| Flat hold at SS and FF, shift | at least 0 | +16.9 ps and +7.7 ps | `make flat-timing` in the release build |
+| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +15.5 ps setup (core), +8.0 ps hold at FF (core) | `make flat-timing` in the release build |
+| Clock balance between levels | 20 ps | clk 10.9 ps at SS and 4.3 ps at FF; ring_clk 5.7 and 5.3 ps; scan_clk 5.0 and 4.6 ps | `make measure` in the release build |
+| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.51 mW | sign-off `ir`, release runs |
+| SLVT share | at most 35% of cells | 1.3% slice, 11.8% core, 2.4% top | `make measure` in the release build |
+| Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage`, release runs |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; of the five survivors one is killed by the long `counters` run and four change no output (Paisley-SSW Verification, section 3.2) | sign-off `mutants`, release runs; `make cases` |
+| Hold buffers | not limited | 15,036 in the block | final netlists of the release build, which equal those of `32e6443` (record Sign-off from a Clean Checkout) |
 | Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,367 routed | sign-off `size`, `make measure` |
 | Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 53,815 routed | sign-off `size`, `make measure` |
 | Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 18,502 routed | sign-off `size`, `make measure` |
@@ -122,10 +123,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `ff2de95` ran the 17
-steps of that commit through `.ci/run` in 10 min 38 s on the 15 cores, with
-no other run on the machine. Steps `bench-long` and `prove-ring` were added
-after it.
+the steps whose results they need. A clean clone of the release commit
+`a12dfd7` ran all 19 steps through `.ci/run` in 7 min 10 s on the 15 cores,
+with no other run on the machine.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
