@@ -4,6 +4,10 @@
 
 # Paisley-SSW
 
+**Release 1.1**, commit `a12dfd7`, is signed off: SIGNOFF PASS at every
+level in the release runs of a fresh build, with every project check
+passing (see Status). It supersedes release 1.0.
+
 Paisley-SSW is a 16-port hybrid circuit and packet AXI4-Stream switch in
 ASAP7 at 1,066.7 MHz (937.5 ps). Each 32-bit ingress port is either
 circuit-routed to one or more egress ports or packet-switched through a
