@@ -56,7 +56,7 @@ MEASURE_GAPS ?= \
 # Measurements of each level
 MEASURE_ITEMS_ssw_slice := utilization vt clocks
 MEASURE_ITEMS_ssw_core  := utilization vt clocks
-MEASURE_ITEMS_ssw_top   := utilization channels vt clocks
+MEASURE_ITEMS_ssw_top   := utilization channels vt clocks trunk
 
 # ----------------------------------------------------------------------------
 # Recipes
@@ -88,6 +88,14 @@ measure_clocks = for mode in $(MEASURE_MODES); do \
             MEASURE_PARTITIONS="$(PARTITIONS)" MEASURE_SKEW_LIMIT=$(MEASURE_SKEW_LIMIT) \
             MEASURE_OUT=$(2)/clocks_$${mode}_$${corner}.txt); \
     done; \
+    done
+
+# The top's clock trunks, cell by cell, on extracted wires at each corner
+measure_trunk = for corner in $(MEASURE_CORNERS); do \
+    $(call measure_run,$(1),trunk,$(2)/trunk_$${corner}.log, \
+        MEASURE_CORNER=$$corner MEASURE_SDC=$(abspath constraints)/$(1).func.sdc \
+        MEASURE_VIEWS="$(call timing_views,$(1),$$corner)" MEASURE_SPEF="$(call measure_spef,$(1))" \
+        MEASURE_OUT=$(2)/trunk_$${corner}.txt); \
     done
 
 # $(call measure_level,LEVEL) runs every measurement of one level, and

@@ -4,9 +4,9 @@
 
 source [file join [file dirname [info script]] modes.tcl]
 
-# A level with hardened partitions delays their clock pins to its mean
-if {[info exists ::env(BALANCE_INSERTION_FILES)] && $::env(BALANCE_INSERTION_FILES) ne ""} {
-    source [file join [file dirname [info script]] cts_balance.tcl]
+# A level with placed trunks trims their taps to one level per clock
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+    source [file join [file dirname [info script]] clock_trim.tcl]
 }
 
 estimate_parasitics -placement

@@ -16,3 +16,8 @@ if {[llength $clock_muxes] > 0} {
     set_dont_touch $clock_muxes
     puts "cts: [llength $clock_muxes] test clock mux cells kept as placed"
 }
+
+# Placed trunks from the clock muxes, where the level has them
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+}

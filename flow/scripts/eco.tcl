@@ -59,6 +59,7 @@ proc extract_wires {spef} {
 # A level can ask for hold to count as failing below a guard, for checks
 # that sign-off reads lower than this session does (ps)
 set ::hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 0}]
+set ::hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
 
 # Failing endpoints and worst slack of one scene
 proc path_figures {scene delay} {
@@ -195,7 +196,7 @@ proc pad_hold {guard} {
         set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
         for {set count 0} {$count < 3 && [hold_slack $pin] < $guard} {incr count} {
             set buffer_name hold_pad_$added
-            insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -location $location \
+            insert_buffer -buffer_cell $::hold_cell -load_pins $pin -location $location \
                 -buffer_name $buffer_name -net_name $buffer_name
             incr added
         }
@@ -205,40 +206,13 @@ proc pad_hold {guard} {
 }
 
 # ----------------------------------------------------------------------------
-# Before
+# Rounds of change
 # ----------------------------------------------------------------------------
 
-set counts [report_violations before $reports/eco_before.rpt]
-set failing [total $counts]
-set failing_before $failing
-
-if {$failing == 0} {
-    set marker [open $results/eco_clean w]
-    puts $marker "no violations on [file tail $::env(FLOW_ODB)]"
-    close $marker
-    puts "eco: $block_name has no violations, the routed layout stays as it is"
-    exit
-}
-
-# ----------------------------------------------------------------------------
-# Repair rounds
-# ----------------------------------------------------------------------------
-
-# A round repairs the kinds of check that fail, on extracted wires, and
-# routes its changes. Legalizing new cells can cost a path a few ps, so a
-# level that still fails gets another round on its new wires, as long as
-# each round leaves fewer failing checks.
-set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
-set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-
-set previous [expr {$failing + 1}]
-for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {incr round} {
-    set previous $failing
-
-    # Snapshot
+# Cells and nets as they stand, so that the changes can be found
+proc take_snapshot {} {
+    global placed pins_before cells_before
+    set block [ord::get_db_block]
     remove_fillers
     set placed [dict create]
     foreach inst [$block getInsts] {
@@ -250,20 +224,14 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
         dict set pins_before [$net getName] [net_pins $net]
     }
     set cells_before [llength [$block getInsts]]
+}
 
-    # Repair
-    global_route -start_incremental
-    if {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0} {
-        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    }
-    if {[dict get $counts setup] > 0} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    if {[dict get $counts hold] > 0 && $::hold_guard > 0} {
-        pad_hold $::hold_guard
-    } elseif {[dict get $counts hold] > 0} {
-        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-    }
+# Legalizes the changed cells, routes their nets again, checks the result
+# and extracts the new wires
+proc route_changes {label} {
+    global placed pins_before cells_before results reports block_name
+    set block [ord::get_db_block]
+    set ::wires_changed 1
 
     # Legalization
     # Cells that repair left as they were are locked, so that only new,
@@ -341,9 +309,9 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
             incr dropped
         }
     }
-    puts "eco: round $round: $added cells added, $removed removed, $resized resized, $moved moved,\
+    puts "eco: $label: $added cells added, $removed removed, $resized resized, $moved moved,\
         [llength $locked] locked in place"
-    puts "eco: round $round: $touched touched nets, $dropped of them still with wires to drop"
+    puts "eco: $label: $touched touched nets, $dropped of them still with wires to drop"
 
     # Routing
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
@@ -370,7 +338,7 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
     check_placement
     drt::check_drc -output_file $reports/eco_drc.rpt
     set drc_violations [count_violations $reports/eco_drc.rpt]
-    puts "eco: round $round: router left $route_violations violations and $unrouted unrouted nets,\
+    puts "eco: $label: router left $route_violations violations and $unrouted unrouted nets,\
         $antennas antenna violations, rule check of the filled layout $drc_violations violations"
     if {$route_violations > 0 || $unrouted > 0 || $antennas > 0 || $drc_violations > 0} {
         utl::error FLW 943 "the repaired layout of $block_name is not routed clean"
@@ -378,6 +346,123 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
 
     # Timing on the new wires
     extract_wires $results/6_final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk trim on extracted wires
+# ----------------------------------------------------------------------------
+
+# The taps were trimmed on placement estimates, which put some branches
+# 10 to 25 ps off the extracted wires. On the routed layout the trunk's
+# cells take another threshold voltage where that brings the levels
+# together, which keeps every outline, pin and wire.
+set ::wires_changed 0
+set clock_changed 0
+proc changed_masters {masters} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            incr count
+        }
+    }
+    return $count
+}
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+    set ::env(TRIM_ROUTED) 1
+    source [file join [file dirname [info script]] clock_trim.tcl]
+
+    # Sizes first, with the changed cells legalized and their nets routed.
+    # The trunk's cells are fixed in place, so they are freed for the
+    # legalization, which keeps the unchanged ones where they stand.
+    set trunk_insts {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(clk|ring)_(trunk|trim|tap)_} [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            lappend trunk_insts $inst
+        }
+    }
+    take_snapshot
+    global_route -start_incremental
+    retrim_routed 1
+    set resized [changed_masters [dict map {name entry} $placed {lindex $entry 0}]]
+    set resized [expr {$resized + [llength [$block getInsts]] - $cells_before}]
+    puts "eco: $resized trunk cells added or resized on extracted wires"
+    if {$resized > 0} {
+        route_changes "clock trim"
+    } else {
+        global_route -end_incremental
+        filler_placement $::env(FILL_CELLS)
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^(clk|ring)_(trunk|trim|tap)_} [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+
+    # Threshold voltages last, on the new wires
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    retrim_routed 0
+    set clock_changed [expr {$resized + [changed_masters $masters]}]
+    puts "eco: [changed_masters $masters] trunk cells take another threshold voltage"
+}
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+
+set counts [report_violations before $reports/eco_before.rpt]
+set failing [total $counts]
+set failing_before $failing
+
+if {$failing == 0 && $clock_changed == 0} {
+    set marker [open $results/eco_clean w]
+    puts $marker "no violations on [file tail $::env(FLOW_ODB)]"
+    close $marker
+    puts "eco: $block_name has no violations, the routed layout stays as it is"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# A round repairs the kinds of check that fail, on extracted wires, and
+# routes its changes. Legalizing new cells can cost a path a few ps, so a
+# level that still fails gets another round on its new wires, as long as
+# each round leaves fewer failing checks.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+
+set previous [expr {$failing + 1}]
+for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {incr round} {
+    set previous $failing
+
+    take_snapshot
+    # Repair
+    global_route -start_incremental
+    if {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {[dict get $counts setup] > 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[dict get $counts hold] > 0 && $::hold_guard > 0} {
+        pad_hold $::hold_guard
+    } elseif {[dict get $counts hold] > 0} {
+        repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+        # The repair can leave a few endpoints short (RSZ-0064), which then
+        # get buffers of their own at their input pins
+        pad_hold 0.0
+    }
+
+    route_changes "round $round"
     set counts [report_violations after$round $reports/eco_after$round.rpt]
     set failing [total $counts]
 }
@@ -393,6 +478,10 @@ if {$failing > 0} {
 # Results
 # ----------------------------------------------------------------------------
 
+# Without a round of change the wires are those extracted at the start
+if {!$::wires_changed} {
+    file copy -force $results/eco_before.spef $results/6_final.spef
+}
 write_db $results/6_final.odb
 
 foreach obstruction [$block getObstructions] {

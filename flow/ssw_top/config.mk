@@ -78,29 +78,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The partitions' views carry their insertion delays, which the tree
-# balances against the top's own registers. With 30 ps of skew allowed the
-# core's registers came 34 ps after the slices', against the 20 ps that the
-# levels may differ, so the top takes a tighter bound. After the tree each
-# partition's clock pin is brought to the mean arrival of the top's own
-# registers: the pin's arrival plus the partition's own mean insertion, read
-# from its view at the transition that the pin sees, is raised by buffers
-# and lowered by taking the pin one stage up the tree, in passes until every
-# level stands within 2 ps of the target or can get no nearer
-# (flow/scripts/cts_balance.tcl). Raising the partitions alone to the latest
-# level left the top's registers 13 to 15 ps under it in two clean builds.
-#
-# Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty, on
-# estimates calibrated to extraction. At 15 ps on the uncalibrated estimates
-# the top held 5,573 hold buffers, of which extraction needed about 2,100.
-# Setup keeps 5 ps, since a repair to 0 ps after routing read 0.5 ps short
-# in sign-off.
+# Each clock mux drives a trunk of placed LVT buffers on wide, spaced wires
+# that ends in one tap for each partition clock pin and for each group of
+# the top's own registers (flow/scripts/clock_trunk.tcl). The tree builder
+# builds only below the group taps, first behind the clock gates and then
+# on the taps' nets, with 15 ps of skew allowed. After the tree each tap is
+# delayed and sized until every level of a clock stands at one target at
+# SS and FF: the partitions' levels count their mean insertions from their
+# views, at the transition that the pin sees (flow/scripts/clock_trim.tcl).
+# The repair of the routed layout trims the trunk again on extracted wires,
+# by threshold voltage alone.
+export CLOCK_TRUNK            = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ARGS               = -max_skew 15
 export BALANCE_INSERTION_FILES = $(addsuffix _slow.insertion,$(ABSTRACTS))
 
+# Hold is repaired to 5 ps beyond the constraints' 8 ps uncertainty, on
+# estimates calibrated to extraction. At 15 ps on the uncalibrated estimates
+# the top held 5,573 hold buffers, of which extraction needed about 2,100.
+# Setup keeps 5 ps, since a repair to 0 ps after routing read 0.5 ps short
+# in sign-off.
+#
 # In two trial layouts the tree split at clones of the test clock muxes at
 # its root, and the channel's registers were clocked up to 115 ps after the
 # others. The tree builder makes those clones; timing repair is kept from
