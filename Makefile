@@ -85,6 +85,7 @@ help:
 	@echo "make bench-long              the long runs, outside the sign-off bench (counters)"
 	@echo "make lint                    lint the RTL"
 	@echo "make prove-ring              prove the ring-node arming rule behind another node"
+	@echo "make prove-dest              prove the slice's zero ing_dest outside headers"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
@@ -178,6 +179,21 @@ prove-ring:
 	    echo "prove-ring $(PROVE_RING_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
 	else \
 	    echo "prove-ring $(PROVE_RING_TASK): FAIL (see $$dir.log)"; \
+	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
+	fi
+
+# The slice's zero ing_dest outside headers (formal/slice_dest.sby).
+# PROVE_DEST_TASK=route_always runs the proof's bad input, which must fail.
+PROVE_DEST_TASK ?= prove
+
+.PHONY: prove-dest
+prove-dest:
+	@mkdir -p $(PROVE_DIR); dir=$(abspath $(PROVE_DIR))/slice_dest_$(PROVE_DEST_TASK); rm -rf $$dir; \
+	if ( cd formal && sby -f -d $$dir slice_dest.sby $(PROVE_DEST_TASK) ) > $$dir.log 2>&1 \
+	    && grep -q 'DONE (PASS' $$dir.log; then \
+	    echo "prove-dest $(PROVE_DEST_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
+	else \
+	    echo "prove-dest $(PROVE_DEST_TASK): FAIL (see $$dir.log)"; \
 	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
 	fi
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# cases.mk : the ring-node arming proof on a node reset alone
+# cases.mk : the proofs on their bad inputs
 # ============================================================================
 
 # The second node's reset is held 16 cycles longer than the first's, so it
@@ -9,3 +9,11 @@ case_needs_prove-ring-reset-alone :=
 case_input_prove-ring-reset-alone  = true
 case_check_prove-ring-reset-alone  = $(CASES_MAKE) prove-ring PROVE_RING_TASK=reset_alone BUILD=$$dir/build
 case_expect_prove-ring-reset-alone := failed assertion ring_armed_check.a_armed
+
+# The slice's framing loads ing_dest from the route lookup in every cycle,
+# header or not. The proof must fail.
+CASES += prove-dest-route-always
+case_needs_prove-dest-route-always :=
+case_input_prove-dest-route-always  = true
+case_check_prove-dest-route-always  = $(CASES_MAKE) prove-dest PROVE_DEST_TASK=route_always BUILD=$$dir/build
+case_expect_prove-dest-route-always := failed assertion slice_dest_check.*a_dest_zero
