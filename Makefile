@@ -150,14 +150,34 @@ bench: $(BENCH_DIR)/files.f
 bench-long:
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_LONG_RUNS)"
 
+# Verilator splits the model into files of about 20,000 statements, but it
+# can't split the testbench's initial block, one coroutine of about 475,000
+# lines. -O1 ran for over 30 minutes on that file alone, so every file that
+# stays over 8 MB is compiled at -O0 and without the precompiled header,
+# whose optimization must match. The rest is compiled at -O1.
+BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
+
 bench-verilator: $(BENCH_DIR)/files.f
-	verilator --binary --timing -Wno-fatal -Wno-MODDUP --top-module $(BENCH_TOP) -j $(THREADS) \
-	    --Mdir $(BENCH_DIR)/verilator -f $< > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-MODDUP --top-module $(BENCH_TOP) -j $(THREADS) \
+	    --output-split 20000 --output-split-cfuncs 1000 \
+	    --Mdir $(BENCH_VERILATOR_DIR) -f $< > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/verilator_build.log >&2; exit 1; }
+	@{ echo 'include V$(BENCH_TOP).mk'; \
+	   echo 'OPT_FAST = -O1'; echo 'OPT_SLOW = -O1'; echo 'OPT_GLOBAL = -O1'; \
+	   for file in $$(find $(BENCH_VERILATOR_DIR) -maxdepth 1 -name '*.cpp' -size +8M); do \
+	       object=$$(basename $$file .cpp).o; \
+	       echo "$$object: private OPT_FAST = -O0"; \
+	       echo "$$object: private OPT_SLOW = -O0"; \
+	       echo "$$object: private VK_PCH_I_FAST = -include V$(BENCH_TOP)__pch.h"; \
+	       echo "$$object: private VK_PCH_I_SLOW = -include V$(BENCH_TOP)__pch.h"; \
+	   done; } > $(BENCH_VERILATOR_DIR)/bench.mk
+	MAKEFLAGS= make -C $(BENCH_VERILATOR_DIR) -f bench.mk -j $(THREADS) V$(BENCH_TOP) \
+	    >> $(BENCH_DIR)/verilator_build.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/verilator_build.log >&2; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/$$run.verilator.log; \
-	    $(call bench_verdict,$(BENCH_DIR)/verilator/V$(BENCH_TOP) +test=$$run +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1,$$log); \
+	    $(call bench_verdict,$(BENCH_VERILATOR_DIR)/V$(BENCH_TOP) +test=$$run +seed=$(SEED) $(BENCH_ARGS) > $$log 2>&1,$$log); \
 	done; \
 	test $$failed -eq 0
 
