@@ -481,7 +481,7 @@ Port                 Dir  Width  Description
 ``ing_data``         out  128    beat data
 ``ing_last``         out  4      beat TLAST
 ``ing_header``       out  4      beat is a packet header
-``ing_dest``         out  64     header destination, 16 bits per port
+``ing_dest``         out  64     destination of a header beat, 16 bits per port
 ``ing_packet_mode``  out  4      port's configured mode is packet (level)
 ``ing_credit``       in   4      one pulse per beat freed in the core
 ``ring_in_data``     in   8      ring bytes in
@@ -493,6 +493,14 @@ Port                 Dir  Width  Description
 ``scan_in``          in   4      scan chain inputs
 ``scan_out``         out  4      scan chain outputs
 ==================== ==== ====== ==============================================
+
+On every port the slice holds ``ing_dest`` at 0 while ``ing_header`` is low,
+and it raises ``ing_header`` only together with ``ing_valid``. It follows that
+``ing_dest`` is 0 in every cycle in which ``ing_valid`` is low and on every
+beat that is not a header. Both rules hold after every rising edge of ``clk``
+at which ``scan_en`` is low, whatever the state of the slice before that edge,
+so they hold during reset and from the first edge after a scan shift. While
+``scan_en`` is high the output registers shift scan data.
 
 10.2 Core (``ssw_core``)
 ------------------------
@@ -509,7 +517,7 @@ Port                 Dir  Width  Description
 ``ing_data``         in   512    beat data
 ``ing_last``         in   16     beat TLAST
 ``ing_header``       in   16     beat is a packet header
-``ing_dest``         in   256    header destination
+``ing_dest``         in   256    destination of a header beat (section 10.1)
 ``ing_packet_mode``  in   16     port's configured mode is packet
 ``ing_credit``       out  16     one pulse per beat freed in the core
 ``egr_valid``        out  16     beat to an egress buffer

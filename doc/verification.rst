@@ -370,15 +370,24 @@ ring clock, which the strobe and arming registers do not depend on.
 **Core, ssw_core_input line 279**: ``next_header`` of input 7 stuck at 1.
 ``next_header`` enters only ``next_follows``, which only gates ``next_dest``,
 the destination of the header behind a last beat. Where the beat behind the
-head is not a header, the mutant lets its ``ing_dest`` through. The slice's
-output register drives ``ing_dest`` with the route's destination for a
-header that it sends and with 0 for every other beat, and the core's input
-buffer keeps the header flag and the destination of a beat together, so the
-destination let through is 0 and the request is empty in both. No run can
-reach a difference. This rests on the slice's 0 on other beats: the ports
-between the levels call ``ing_dest`` the header destination and say nothing
-of other beats (Interface Specification, section 10), and the design, unlike
-the mutant, would not depend on it.
+head is not a header, the mutant lets its ``ing_dest`` through. The slice
+drives ``ing_dest`` to 0 on every beat that is not a header (Interface
+Specification, section 10.1), and the core's input buffer keeps the header
+flag and the destination of a beat together, so the destination let through
+is 0 and the request is empty in both. No run can reach a difference. The
+design, unlike the mutant, does not depend on the slice's rule.
+``make prove-dest`` proves the rule by k-induction (depth 2) on the whole
+slice, with every input free and its two clocks independent, from any start
+state: after the first ``clk`` edge, ``ing_dest`` of every port is 0 while
+its ``ing_header`` is low, and ``ing_header`` is high only with ``ing_valid``
+(``formal/slice_dest.sby``, task ``prove``). It reads the RTL and the SRAM
+model, with each clock gate written as the latch and AND gate of its cell,
+and took 4 s on this commit. The RTL has no scan chains, so the proof does
+not see the scan shift that the rule exempts. The proof's bad input loads ``ing_dest``
+from the route lookup in every cycle, header or not, and fails at step 1
+(task ``route_always``, case ``prove-dest-route-always``). The core's side
+of the argument, that the flag and the destination stay together, was
+worked through by hand.
 
 **Core, ssw_core_status line 81**: ``!(&drain_count[i])`` stuck at 1, so that
 ``DRAIN_BEATS`` wraps from ``0xFFFF`` to 0 instead of stopping there
@@ -433,10 +442,12 @@ The checks below are missing or weaker than asked.
   every level (section 3.2). Of the five survivors, the wrapping
   ``DRAIN_BEATS`` is killed by ``+test=counters``, which runs outside the
   sign-off bench, and the other four change no output of the top under any
-  input. The ring node's is proved (``make prove-ring``). The other three
-  rest on reasoning worked through by hand, and the framing mutant was also
-  run in the simulator (``packets``, ``ecc``, ``random``); no formal proof
-  was made of them.
+  input. The ring node's is proved (``make prove-ring``). The core's rests
+  on the slice's zero ``ing_dest`` outside headers, which is proved
+  (``make prove-dest``), and on the core's input buffer, worked through by
+  hand. The framing and SRAM mutants rest on reasoning alone, and the
+  framing mutant was also run in the simulator (``packets``, ``ecc``,
+  ``random``); no formal proof was made of them.
 * Only the 32 route-table entries of the four probe ports (ingress 0, 5, 10
   and 15) are read back over the ring, after reset and after the sweep, to
   keep within the run-time bound. Every entry is written and hit by a lookup.
