@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] modes.tcl]
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} { source [file join [file dirname [info script]] scan_restitch.tcl] }
 
 # A level with hardened partitions delays their clock pins to its mean
 if {[info exists ::env(BALANCE_INSERTION_FILES)] && $::env(BALANCE_INSERTION_FILES) ne ""} {
