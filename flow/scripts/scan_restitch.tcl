@@ -131,21 +131,20 @@ if {[llength $chains] == 0} {
 # Clock leaves and their arrival
 # ----------------------------------------------------------------------------
 
-# Hold binds at the fast corner, so leaves are ranked by their early
-# arrival there.
-set arrival_scene fast
+# Hold binds at the fast corner, so hops are judged by the arrivals there
+set ::arrival_scene fast
 
-proc early_arrival {pin scene} {
+proc clock_arrival {pin scene side} {
     set vertex [lindex [$pin vertices] 0]
     set found ""
-    set paths [$vertex path_iterator rise min]
+    set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
         set path [$paths next]
         if {[lindex [$path tag] 1] ne $scene} {
             continue
         }
         set time [expr {[$path arrival] * 1e12}]
-        if {$found eq "" || $time < $found} {
+        if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} {
             set found $time
         }
     }
@@ -154,30 +153,101 @@ proc early_arrival {pin scene} {
 }
 
 set leaf_sum {}
+set late_sum {}
 set leaf_count {}
 set ::leaf_of {}
-set ::arrival_of {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master] && ![string match DLL* $master]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
-    set arrival [early_arrival [get_pins "[$inst getName]/CLK"] $arrival_scene]
-    if {$net eq "NULL" || $arrival eq ""} {
-        utl::error FLW 935 "[$inst getName] has no clock arrival at the $arrival_scene corner"
+    set arrival [clock_arrival [get_pins "[$inst getName]/CLK"] $::arrival_scene min]
+    set late [clock_arrival [get_pins "[$inst getName]/CLK"] $::arrival_scene max]
+    if {$net eq "NULL" || $arrival eq "" || $late eq ""} {
+        utl::error FLW 935 "[$inst getName] has no clock arrival at the $::arrival_scene corner"
     }
     dict set ::leaf_of [$inst getName] [$net getName]
-    dict set ::arrival_of [$inst getName] $arrival
     if {![dict exists $leaf_sum [$net getName]]} {
         dict set leaf_sum [$net getName] 0.0
+        dict set late_sum [$net getName] 0.0
     }
     dict set leaf_sum [$net getName] [expr {[dict get $leaf_sum [$net getName]] + $arrival}]
+    dict set late_sum [$net getName] [expr {[dict get $late_sum [$net getName]] + $late}]
     dict incr leaf_count [$net getName]
 }
 set ::leaf_arrival {}
+set ::leaf_late {}
 dict for {leaf sum} $leaf_sum {
     dict set ::leaf_arrival $leaf [expr {$sum / [dict get $leaf_count $leaf]}]
+    dict set ::leaf_late $leaf [expr {[dict get $late_sum $leaf] / [dict get $leaf_count $leaf]}]
+}
+
+# Clock net that drives a leaf's tree buffer or gate, or "" at the root
+proc clock_parent {net_name} {
+    if {[dict exists $::clock_parent $net_name]} {
+        return [dict get $::clock_parent $net_name]
+    }
+    set parent ""
+    set driver [driver_of [[ord::get_db_block] findNet $net_name]]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin ""
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set pin A
+        } elseif {[string match ICG* $master]} {
+            set pin CLK
+        }
+        if {$pin ne "" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+            set parent [[[$inst findITerm $pin] getNet] getName]
+        }
+    }
+    dict set ::clock_parent $net_name $parent
+    return $parent
+}
+set ::clock_parent {}
+
+# Late less early arrival where a clock net leaves its driver, which the
+# timer credits back on paths whose clocks part below that net
+proc pessimism {net_name} {
+    if {[dict exists $::pessimism $net_name]} {
+        return [dict get $::pessimism $net_name]
+    }
+    set value 0.0
+    set driver [driver_of [[ord::get_db_block] findNet $net_name]]
+    if {$driver ne "NULL"} {
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set early [clock_arrival $pin $::arrival_scene min]
+        set late [clock_arrival $pin $::arrival_scene max]
+        if {$early ne "" && $late ne ""} {
+            set value [expr {$late - $early}]
+        }
+    }
+    dict set ::pessimism $net_name $value
+    return $value
+}
+set ::pessimism {}
+
+proc ancestors {leaf} {
+    set path {}
+    for {set node $leaf} {$node ne ""} {set node [clock_parent $node]} {
+        lappend path $node
+    }
+    return $path
+}
+
+# Skew that a hop from one leaf to another adds to its hold check
+proc hop_skew {from to} {
+    set credit 0.0
+    set above [ancestors $from]
+    foreach node [ancestors $to] {
+        if {$node in $above} {
+            set credit [pessimism $node]
+            break
+        }
+    }
+    expr {[dict get $::leaf_late $to] - [dict get $::leaf_arrival $from] - $credit}
 }
 
 # ----------------------------------------------------------------------------
@@ -262,10 +332,12 @@ foreach inst [$block getInsts] {
 # Order by leaf
 # ----------------------------------------------------------------------------
 
-# Leaves are taken from late to early arrival. Each next leaf is the nearest
-# of those that arrive within this window of the latest left, so a hop
-# between leaves captures at most this much after it launches.
-set ::arrival_window 5.0
+# Leaves are swept along the band as the stitch ran it. A leaf may be taken
+# up to this distance ahead of its turn, to find one that the hop reaches
+# with at most this much added hold skew. Hops within a leaf keep about
+# 25 ps of hold slack at the fast corner, so the limit leaves the margin.
+set ::sweep_reach 10.0
+set ::skew_limit 10.0
 
 # Units are single cells or synchronizer pairs, as {cells leaf}
 proc units_of {cells} {
@@ -318,44 +390,91 @@ proc leaf_tour {units point last} {
     return $tour
 }
 
-# Orders a pool of units from a start point, with the final leaf's units
-# last and a given last unit after them
+# Orders a pool of units, with the final leaf's units last and a given
+# last unit after them. The sweep runs east through the lower half of the
+# band and back west through its upper half. The next leaf is the first in
+# reach within the skew limit, else the one in reach that adds least.
 proc order_pool {units point final_leaf last} {
     set groups {}
+    set ys {}
     foreach unit $units {
         if {$unit ne $last} {
             dict lappend groups [lindex $unit 1] $unit
         }
+        lappend ys [lindex [location [lindex $unit 0 0]] 1]
     }
+    set ys [lsort -real $ys]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
     set final_units {}
     if {[dict exists $groups $final_leaf]} {
         set final_units [dict get $groups $final_leaf]
         set groups [dict remove $groups $final_leaf]
     }
-    set order {}
-    while {[dict size $groups]} {
-        set latest -1e12
-        foreach leaf [dict keys $groups] {
-            set latest [expr {max($latest, [dict get $::leaf_arrival $leaf])}]
+    set keyed {}
+    set segment_leaf {}
+    dict for {leaf members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach unit $members {
+            lassign [location [lindex $unit 0 0]] ux uy
+            set x [expr {$x + $ux}]
+            set y [expr {$y + $uy}]
         }
-        set best ""
-        set best_distance 1e12
-        foreach leaf [lsort [dict keys $groups]] {
-            if {[dict get $::leaf_arrival $leaf] < $latest - $::arrival_window} {
-                continue
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        lappend keyed [list $leaf [expr {$y < $middle ? $x : 1e6 - $x}]]
+        dict set segment_leaf $leaf 0
+        foreach unit $members {
+            if {[is_latch [lindex $unit 0 0]]} {
+                dict set segment_leaf $leaf 1
             }
-            foreach unit [dict get $groups $leaf] {
-                set d [distance $point [location [lindex $unit 0 0]]]
-                if {$d < $best_distance} {
-                    set best_distance $d
-                    set best $leaf
+        }
+    }
+    set sweep [lsort -real -index 1 $keyed]
+    set sequence {}
+    set current ""
+    while {[llength $sweep]} {
+        set best 0
+        if {$current ne ""} {
+            set best_skew 1e12
+            set reach [expr {[lindex $sweep 0 1] + $::sweep_reach}]
+            for {set i 0} {$i < [llength $sweep] && [lindex $sweep $i 1] <= $reach} {incr i} {
+                set skew [hop_skew $current [lindex $sweep $i 0]]
+                if {$skew <= $::skew_limit} {
+                    set best $i
+                    break
+                }
+                if {$skew < $best_skew} {
+                    set best_skew $skew
+                    set best $i
                 }
             }
         }
-        set tour [leaf_tour [dict get $groups $best] $point ""]
+        set leaf [lindex $sweep $best 0]
+        set sweep [lreplace $sweep $best $best]
+        lappend sequence $leaf
+        # The exit latch opens half a period after the edge, so the hop
+        # behind the ring segment needs no care.
+        set current [expr {[dict get $segment_leaf $leaf] ? "" : $leaf}]
+    }
+
+    # Each leaf's tour starts nearest the previous cell. The ring segment
+    # closes its leaf's tour.
+    set order {}
+    for {set k 0} {$k < [llength $sequence]} {incr k} {
+        set members [dict get $groups [lindex $sequence $k]]
+        set closing ""
+        foreach unit $members {
+            if {[is_latch [lindex $unit 0 0]]} {
+                set closing $unit
+            }
+        }
+        if {$closing ne ""} {
+            set members [lsearch -all -inline -exact -not $members $closing]
+        }
+        set tour [leaf_tour $members $point $closing]
         set order [concat $order $tour]
         set point [location [lindex $tour end 0 end]]
-        set groups [dict remove $groups $best]
     }
     if {[llength $final_units] || $last ne ""} {
         set order [concat $order [leaf_tour $final_units $point $last]]
@@ -379,22 +498,22 @@ proc hop_length {elements} {
     return $total
 }
 
-# Hops between two leaves, and those that capture later than they launch
+# Hops between two leaves, and those that add hold skew
 proc leaf_hops {elements} {
     set between 0
-    set later 0
+    set skewed 0
     for {set i 1} {$i < [llength $elements]} {incr i} {
-        set from [[lindex $elements [expr {$i - 1}]] getName]
-        set to [[lindex $elements $i] getName]
-        if {[dict get $::leaf_of $from] eq [dict get $::leaf_of $to]} {
+        set from [dict get $::leaf_of [[lindex $elements [expr {$i - 1}]] getName]]
+        set to [dict get $::leaf_of [[lindex $elements $i] getName]]
+        if {$from eq $to} {
             continue
         }
         incr between
-        if {[dict get $::arrival_of $to] > [dict get $::arrival_of $from]} {
-            incr later
+        if {[hop_skew $from $to] > $::skew_limit} {
+            incr skewed
         }
     }
-    list $between $later
+    list $between $skewed
 }
 
 # ----------------------------------------------------------------------------
@@ -403,7 +522,7 @@ proc leaf_hops {elements} {
 
 set report {}
 set removed 0
-set totals {before 0.0 after 0.0 between_before 0 between_after 0 later_before 0 later_after 0}
+set totals {before 0.0 after 0.0 between_before 0 between_after 0 skewed_before 0 skewed_after 0}
 foreach index $chains {
     set elements [trace_chain $block $index]
     set latches {}
@@ -494,14 +613,14 @@ foreach index $chains {
         utl::error FLW 937 "scan chain $index would end on first stage [[lindex $flops end] getName]"
     }
 
-    lassign [leaf_hops $elements] between_before later_before
-    lassign [leaf_hops $order] between_after later_after
+    lassign [leaf_hops $elements] between_before skewed_before
+    lassign [leaf_hops $order] between_after skewed_after
     dict set totals before [expr {[dict get $totals before] + [hop_length $elements]}]
     dict set totals after [expr {[dict get $totals after] + [hop_length $order]}]
     dict incr totals between_before $between_before
     dict incr totals between_after $between_after
-    dict incr totals later_before $later_before
-    dict incr totals later_after $later_after
+    dict incr totals skewed_before $skewed_before
+    dict incr totals skewed_after $skewed_after
 
     # Stitch in the new order
     set net $entry_net
@@ -527,12 +646,12 @@ foreach index $chains {
     if {[lmap inst $traced {$inst getName}] ne [lmap inst $order {$inst getName}]} {
         utl::error FLW 937 "scan chain $index does not trace as re-stitched"
     }
-    lappend report [format "scan: chain %2d  scan_in\[%d\] -> %5d cells (%d ring) -> scan_out\[%d\], %d leaf changes, %d capture later, were %d and %d" \
-        $index $index [llength $flops] [llength $ring_cells] $index $between_after $later_after $between_before $later_before]
+    lappend report [format "scan: chain %2d  scan_in\[%d\] -> %5d cells (%d ring) -> scan_out\[%d\], %d hops between leaves, were %d" \
+        $index $index [llength $flops] [llength $ring_cells] $index $between_after $between_before]
 }
 
 puts [join $report "\n"]
 puts [format "scan: %d chains re-stitched by clock leaf, %d hop buffers removed, hop length %.0f um, was %.0f um" \
     [llength $chains] $removed [dict get $totals after] [dict get $totals before]]
-puts [format "scan: %d hops between leaves, %d of them capture later than they launch, were %d and %d" \
-    [dict get $totals between_after] [dict get $totals later_after] [dict get $totals between_before] [dict get $totals later_before]]
+puts [format "scan: %d hops between leaves, %d of them adding hold skew, were %d and %d" \
+    [dict get $totals between_after] [dict get $totals skewed_after] [dict get $totals between_before] [dict get $totals skewed_before]]
