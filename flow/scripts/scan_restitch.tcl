@@ -583,9 +583,8 @@ foreach index $chains {
     }
 
     # The ring segment, with its latches, joins the main cells as one unit
-    # on the entry latch's leaf, so the hop into that latch launches from
-    # its own leaf where the leaf holds main cells too. The segment closes
-    # with the exit latch's leaf.
+    # on the entry latch's leaf, whose tour it closes. Inside, it ends on
+    # the exit latch's leaf.
     set final_leaf [lindex $last_unit 1]
     if {$entry_latch ne ""} {
         set exit_leaf [dict get $::leaf_of [$exit_latch getName]]
