@@ -78,6 +78,10 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# The chains are stitched again on the built tree, each clock leaf's flops
+# in a row, so that scan hops rarely cross to a leaf that arrives later.
+export SCAN_RESTITCH          = 1
+
 # The ports are built 10 ps beyond their hold budgets (PORT_HOLD_MARGIN in
 # the constraints), since in place the flat run found them up to 4 ps over.
 export PORT_HOLD_MARGIN       = 10
