@@ -245,8 +245,8 @@ Rank  Change                                          Classes          Estimated
 1     Hold margin of 5 ps at every level, once the    scan, register   about 9,100    slice 854 (3,416 for four),
       repair's estimates follow extraction            to register,                    top 2,358 with rank 3
                                                       boundary
-2     Scan chains stitched again after the tree,      scan             up to 8,200,   not tried
-      each leaf's flops in a row and the leaves                        1,300 after
+2     Scan chains stitched again after the tree,      scan             up to 8,200,   slice 65, core 1,865 (scan
+      each leaf's flops in a row and the leaves                        1,300 after    class 202 and 2,318), section 8
       taken from late to early arrival                                 rank 1
 3     Top's hold repaired on extracted wires, with    all at the top   about 3,400    887 from the estimates alone
       estimates set from the extraction rules
@@ -323,5 +323,154 @@ keeps its present delay per buffer, and they undercount what the repair
 inserts on estimated wires (section 4). The script was seen to fail on a
 missing SPEF, on instance names that matched logic cells (unknown master)
 and on a copy of the slice database with one hold buffer's output cut
-(untimed and unclassified chain). Ranks 2, 4, 5 and 6 were not tried, and
-no trial layout went through sign-off.
+(untimed and unclassified chain). Ranks 4, 5 and 6 were not tried, and no
+trial layout of sections 4 and 8 went through sign-off. Section 8 reports
+rank 2.
+
+8. Scan Chains Stitched Again After the Tree
+============================================
+
+8.1 Method
+----------
+
+The slice and the core stitch their chains a second time, in the post-tree
+hook ahead of the post-tree repair (``flow/scripts/scan_restitch.tcl``, run
+where a level's settings set ``SCAN_RESTITCH``). Each chain keeps its cells,
+its ``scan_in`` and ``scan_out`` ends, its last cell, which drives
+``scan_out`` in function, its ring segment with both lockup latches, and
+each synchronizer's two stages in a row. Only the order changes. The flops
+of one clock leaf net follow one another, nearest first, and the ring
+segment goes in as one piece on the leaf of its entry latch. Two buffers that
+repair had put on single scan hops of the slice at placement go with their
+hops. The script stops the flow on a chain that it can't trace, that
+changes its cells or that no longer traces as re-stitched.
+
+Leaves are taken in the stitch's sweep of the chain's band, east through its
+lower half and back west through its upper half. A leaf up to 10 um ahead of
+its turn may go first when the hop to it adds less hold skew. The first leaf
+in reach that adds 10 ps or less is taken, else the one in reach that adds
+least. The skew that a hop adds is read at FF as the late arrival of the
+capturing leaf less the early arrival of the launching one, less the spread
+between late and early arrival of the deepest clock net that both share,
+which the timer credits back as common path. Hops within one leaf keep
+about 25 ps of hold slack at FF before the post-tree repair, so 10 ps of
+added skew leaves the margin.
+
+A first version took the leaves from late to early mean arrival over the
+whole band, the nearest within 5 ps of the latest left. On the slice it gave
+29 scan buffers and 1,299 in all. On the core it left hops of up to 238 um
+across the block, the worst setup slack before repair fell from -134 ps to
+-434 ps, and the post-tree repair ended 6.1 ps short of setup, so the sweep
+replaced it. The sweep's longest hop in the core is 60 um.
+
+8.2 Counts by Class
+-------------------
+
+The counts below come from ``scripts/hold_buffers.tcl`` on each routed layout
+with its SPEF, at FF and SS in both modes. The layouts before are those of
+release 1.1 (``a12dfd7``). The new runs placed both levels again and came to
+the same placed databases, byte for byte, so the layouts part at the clock
+tree.
+
+======================================= ============= ============= ============= =============
+Class                                   Slice before  Slice after   Core before   Core after
+======================================= ============= ============= ============= =============
+scan shift (SI pin or lockup latch)     210           8             3,187         869
+SRAM inputs                             140           158           none          none
+partition boundary                      685           789           2,684         3,084
+ring domain or crossing                 281           300           163           165
+register to register                    9             5             25            76
+**total**                               1,325         1,260         6,059         4,194
+cells                                   18,367        18,297        53,815        52,433
+======================================= ============= ============= ============= =============
+
+The same script counts the scan hops from flop to flop as listed below. No
+hop within a leaf carries a hold buffer, before or after.
+
+================================ ============= ============= ============= =============
+Scan hops                        Slice before  Slice after   Core before   Core after
+================================ ============= ============= ============= =============
+within one leaf                  1,233         4,527         3,535         9,234
+between leaves                   3,599         306           7,500         1,704
+between leaves, buffered         210           8             3,112         848
+================================ ============= ============= ============= =============
+
+The scan class fell by 96% in the slice and 73% in the core. The core's
+remaining scan buffers lie on hops between leaves with a median length of
+2.2 um, and those hops keep a median 10.6 ps without their buffers, about the
+core's 10 ps margin.
+
+The boundary class grew by 104 buffers in the slice and 400 in the core,
+with no change in need. The core's 1,283 boundary endpoints common to both
+layouts keep a median 1.2 ps less slack without buffers in function at FF
+and 1.4 ps more in shift at SS, and the buffer delay on them rose by 4%
+(54.9 to 57.3 ns in sum) while their count rose by 16%, so the repairs met
+the same need with smaller buffers. The core's register to register class
+grew by 51 buffers, 47 of them on 46 endpoints that had none, 34 of those
+being stream ID registers in ``u_status``. These keep 10.9 to 23.0 ps
+without buffers (median 16.5 ps), above the margin, so the repairs padded
+them on their wire estimates.
+
+8.3 Timing and Wire
+-------------------
+
+Slack was read by sign-off's slack and electrical groups on each final
+layout (``--only slack,electrical``), both of which passed. Setup is the
+worst at SS in function, and hold the worst of both modes at FF. The
+figures before are those of release 1.1.
+
+========== =========== =========== ========== ==========
+Level      Setup SS    Setup SS    Hold       Hold
+           before (ps) after (ps)  before     after
+                                   (ps)       (ps)
+========== =========== =========== ========== ==========
+slice      +30.1       +19.3       +7.8       +9.0
+core       +10.0       +3.9        +8.9       +10.3
+========== =========== =========== ========== ==========
+
+Neither worst setup path is a scan path. The slice's runs from an SRAM's
+read data to its check register, whose SRAM view is typical only, and the
+core's from ``ing_data[329]`` to an input register. The repair stage found
+nothing to repair at the slice. At the core it started from 7 failing
+checks, 2 setup endpoints 5.4 ps short of the flow's 10 ps setup margin and
+5 hold checks at most 3.6 ps short of the hold margin, and cleared them in
+one round. The repair of release 1.1 had left 3 setup endpoints 4.3 ps
+short. The core's final global route ended with no gcell edge over
+capacity, where release 1.1 had 2.
+
+The hop lengths below are measured from cell centre to cell centre as the
+script reports them, and the total routed wire is that of the detailed
+router.
+
+========== ================ ================ ================ ================
+Level      Scan hops before Scan hops after  Routed wire      Routed wire
+           (um)             (um)             before (um)      after (um)
+========== ================ ================ ================ ================
+slice      17,551           11,617           132,493          126,596
+core       16,788           28,392           539,826          550,281
+========== ================ ================ ================ ================
+
+In the slice the order by leaf also shortened the hops. In the core the
+leaves of one band lie interleaved, so a leaf's flops in a row skip over
+those of others. The scan wire grew by 69% there, and the routed wire by
+1.9%.
+
+8.4 Checks
+----------
+
+The scan shift of both routed netlists passed (``make scan-shift-LEVEL
+SCAN_STAGE=6_final``), and every chain shifted with no wrong bit at the
+lengths of the first stitch. The post-tree and final netlists of both levels are
+equivalent to the RTL (``make eq-place-LEVEL PLACED_STAGE=4_cts`` and
+``6_final``). That proof holds ``scan_en`` at 0, so the chains themselves are
+covered by the shift alone. The floorplan check passed at ``3_place`` and on
+each post-tree database written straight after the re-stitch, with every
+chain whole. On ``4_cts`` and later it fails in release 1.1 as well as now,
+because the repairs put inverter pairs on some scan hops (8 in the slice
+and 100 in the core of release 1.1, 6 and 197 now), which its chain walk
+doesn't follow. The shift follows them. The script's own stop was seen on a copy of the
+slice's post-tree database with one hop cut.
+
+The top was not laid out again with the new partitions, so its views,
+flat timing and hold counts are those of release 1.1. The whole sign-off of
+the two levels was not run.

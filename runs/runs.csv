@@ -74,3 +74,5 @@ slice_routed_a12dfd7,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,release_
 core_routed_a12dfd7,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,release_1_1.rst
 top_routed_a12dfd7,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,release_1_1.rst
 flat_a12dfd7,flat,,6_final,21.9,0,7.7,,,,,release_1_1.rst
+slice_restitch_1,ssw_slice,15527,6_final,19.3,0,9.0,0,,18297,1.0,hold_buffers.rst
+core_restitch_1,ssw_core,39495,6_final,3.9,0,10.3,0,,52433,6.8,hold_buffers.rst
