@@ -227,8 +227,11 @@ session reads as 564.2 ps at SS and 299.9 ps at FF (without derates).
 --------
 
 Scan is full, with 28 chains between ``scan_in`` and ``scan_out`` of the same
-index. The chains are listed below, with their lengths in the current build as
-the stitching step reported them.
+index. The chains are stitched by location after global placement, and those
+of the slice and the core again after the clock tree, with the flops of each
+clock leaf in a row. The second stitch keeps every chain's cells, so the
+lengths below, as the stitching step reported them in the current build, hold
+for both.
 
 ================== ============ ================ =======================================
 Chains             Level        Cells per chain  Ring-domain segment

@@ -878,7 +878,11 @@ well clear of the ring edge, so this path has no synchronizer uncertainty.
 --------
 
 Scan is full. All flops become SDFH scan flops after the floorplan, and the
-chains are stitched by location after the first global placement. Scan ports
+chains are stitched by location after the first global placement. In the
+slice and the core they are stitched again once the clock tree is built. Each
+chain keeps its cells, ends, segment and lockup latches, and its order
+changes so that the flops of one clock leaf follow one another and a hop
+between two leaves adds as little hold skew as it can. Scan ports
 stand in the RTL of all levels, with ``scan_out`` tied to 0, so that each
 partition's RTL and layout views have the same ports. The chain counts below
 keep each chain under about 1,500 flops. The flop counts are estimates for 16
