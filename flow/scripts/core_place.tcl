@@ -104,11 +104,13 @@ proc egress_span {block port} {
 set top [expr {[$core yMax] - [ord::microns_to_dbu 0.54]}]
 set bottom [expr {$top - [ord::microns_to_dbu 10.8]}]
 
+set spans {}
 for {set port 0} {$port < 16} {incr port} {
     set names [exclusive_cone [output_registers $block $port]]
     lassign [egress_span $block $port] low high
     set low [expr {max($low, [$core xMin])}]
     set high [expr {min($high, [$core xMax])}]
+    lappend spans [list $low $high]
 
     set region [odb::dbRegion_create $block crossbar_$port]
     odb::dbBox_create $region $low $bottom $high $top
@@ -122,4 +124,26 @@ for {set port 0} {$port < 16} {incr port} {
     set box_area [expr {[ord::dbu_to_microns [expr {$high - $low}]] * [ord::dbu_to_microns [expr {$top - $bottom}]]}]
     puts [format "crossbar: output %2d, %3d cells, %4.1f um2 (%.0f%% of x %.3f to %.3f um)" $port \
         [llength $names] $area [expr {100.0 * $area / $box_area}] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+}
+
+# ----------------------------------------------------------------------------
+# Gaps between slice columns
+# ----------------------------------------------------------------------------
+
+# The regions keep every other cell out, so global placement packed the
+# three gaps between slice columns with input buffer entries up to the north
+# edge. Their scan flops cover most M2 tracks of a row, while M4 and M6 along
+# the band are full of the head-data wires to all sixteen columns, and the
+# final global route overflowed on M2 there. Soft blockages keep the gaps
+# free in global placement. Later repairs may still put buffers in them.
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    set gap_low [lindex $left 1]
+    set gap_high [lindex $right 0]
+    if {$gap_high - $gap_low < [ord::microns_to_dbu 2.0]} {
+        continue
+    }
+    create_blockage -region [list [ord::dbu_to_microns $gap_low] [ord::dbu_to_microns $bottom] \
+        [ord::dbu_to_microns $gap_high] [ord::dbu_to_microns [$core yMax]]] -soft
+    puts [format "crossbar: gap x %.3f to %.3f um kept free in global placement" \
+        [ord::dbu_to_microns $gap_low] [ord::dbu_to_microns $gap_high]]
 }
