@@ -70,7 +70,8 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # within 30 ps of the mean arrival. The core's input paths from its
 # south edge ended 5 ps short with no setup margin, so setup keeps 10 ps.
 # Hold keeps 10 ps as well. At 5 ps, the other levels' margin, the final
-# global route ended one track over on one gcell edge, where the flow stops.
+# global route ended one track over on one gcell edge among the arbiters,
+# where the flow stops.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -86,10 +87,5 @@ export PORT_HOLD_MARGIN       = 10
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 
-# Detailed routing starts only from a global route without overflow. The
-# core's last route still ends one track over on one gcell edge (6,408
-# tracks before the crossbar columns and the M5 strap spacing), which the
-# detailed router clears; that miss is an open item, so the gate reports it
-# and lets the flow go on.
+# Detailed routing starts only from a global route without overflow
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
-export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
