@@ -233,3 +233,160 @@ item, as the core's does. The core's own last route ended 2 tracks over on
 margin (1 track in the closure pass). The detailed router cleared all of
 them with no violation.
 
+8. Gaps Between Slice Columns
+=============================
+
+The sign-off build of ``a12dfd7`` ended its final global route 2 tracks over
+on 2 gcell edges by egress column 12, which the gate let pass only as a
+listed open item. The flow was run again from the same netlist and settings
+up to global routing (run ``core_gaps_control``) and wrote the same
+congestion report, line for line.
+
+.. code-block:: text
+
+   comment: capacity:22 usage:21 congestion:1
+   bbox = (201.7800, 46.7400) - (202.3500, 47.3100) on Layer -
+   comment: capacity:14 usage:14 congestion:1
+   bbox = (201.2100, 50.1600) - (201.7800, 50.7300) on Layer -
+
+8.1 Cause
+---------
+
+Both edges are over on M2, by one track each. The wires that the route
+guides put across them are listed below by layer. With capacities of 22 and
+14 tracks, each edge kept 3 tracks on M2, where the other edges of the
+band carry 7.3 M2 wires on average.
+
+============================================ ====== ====== ======
+Gcell edge                                   M2     M4     M6
+============================================ ====== ====== ======
+x = 202.35 um, y = 46.74 to 47.31 um         4      10     7
+x = 201.78 um, y = 50.16 to 50.73 um         4      10     0
+============================================ ====== ====== ======
+
+M4 is full at both edges, and the M6 strap pair over the top rows of the core
+leaves the upper edge almost no M6. Along the band of the crossbar regions
+(x = 60 to 200 um, y = 39.9 to 51.3 um) the edges carry 8.8 M4 wires on
+average, against about 10 tracks. Of the 35 nets across the two edges, 27
+carry an input's head beat to the selection logic of several egress
+columns. Every head-data bit of each input reaches all sixteen columns, and
+the last repeater of such a net drives a segment 52 to 97 um long along the
+north edge. ``rebuffer13171``, for example, stands at x = 166.5 um and drives
+the selection cells of outputs 10 to 15 up to x = 252.8 um.
+
+The M2 tracks were taken by the buffer entries of input 8. The gap between
+egress columns 11 and 12 (x = 196.9 to 203.1 um) is one of the three gaps
+between slice columns that no crossbar region covers. The regions keep
+every other cell out and are filled to 32%, so placement filled the gaps
+like the rest of the core, to 57% of their area in the band's rows, with
+scan flops on 25%. Input 8's buffer lies 50 to 80 um east of its link pins
+(x = 135.9 to 150.5 um), since the arbiters take the middle (section 2), and
+27 of its registers (buffer entries, ``stored_data`` and ``in_data``) stood
+in the gap between y = 44 um and the north edge of the core. A scan flop
+(``SDFHx1``) has M2 pin and obstruction shapes on five M2 tracks of its row
+over most of its 1.35 um width. With M4 and M6 full, the head-data wires
+and the flops' own wires were left the three M2 tracks that the flops had
+not taken.
+
+8.2 Fix
+-------
+
+``core_place.tcl`` puts a soft placement blockage over each of the three
+gaps between slice columns, from the bottom of the regions to the north edge
+of the core (x = 62.5 to 68.7, 129.7 to 135.9 and 196.9 to 203.1 um, y = 39.7
+to 51.0 um). Global placement leaves them free. Detailed placement ignores a
+soft blockage, so the repairs after placement may still put cells there. In
+the final layout the gaps are filled to 1.5 to 2.4% in the band, with no
+flops.
+
+A blockage with a density limit of 30% was tried first (run
+``core_gaps_partial``). Global placement kept to it, but detailed placement
+treats such a blockage as a full one. It moved every cell out of the gaps
+and then stopped on the 22 taps under them (DPL-0033).
+
+8.3 Results
+-----------
+
+The runs to global routing are listed below. All start from the synthesized
+netlist of ``a12dfd7`` (39,495 cells) on four threads. Setup is the worst
+slack of the flow's report after global routing, and overflow is given for
+the first route and for the final route that the gate judges.
+
+======================== ==================================== ============= =================
+Run                      Change                               Setup (ps)    Overflow (tracks)
+======================== ==================================== ============= =================
+``core_gaps_control``    none, settings of ``a12dfd7``        -0.66         2 / 2
+``core_gaps_partial``    gaps held to 30% density             none          stopped in detailed placement
+``core_gaps_soft``       gaps kept free                       met           2 / 0
+``core_gaps_hold5``      gaps kept free, hold margin 5 ps     met           0 / 1
+======================== ==================================== ============= =================
+
+The final build (run ``core_routed_gaps``) was laid out from the netlist
+with the settings of ``core_gaps_soft`` and the gate without its open item,
+then taken through the repair stage, the final export and the hand-off
+views. Its global routing is that of ``core_gaps_soft`` exactly. It is
+compared below with the signed-off layout of ``a12dfd7``. Hold buffers are
+counted by ``scripts/hold_buffers.tcl`` on the extracted layouts (record
+Hold Buffers of the Routed Levels, section 7), and cells and area leave out
+taps and fillers. The sign-off figures of ``a12dfd7`` are those of the
+release build (record Release 1.1, section 4), and those of
+``core_routed_gaps`` come from a sign-off run of the ``slack`` and
+``electrical`` checks alone, which both passed.
+
+==================================== ======================== ========================
+Figure                               ``a12dfd7``              ``core_routed_gaps``
+==================================== ======================== ========================
+global route overflow, first route   2 tracks on 2 edges      2 tracks on 2 edges
+global route overflow, final         2 tracks on 2 edges      0
+detailed route violations            7,402 to 0               7,828 to 0
+routed wire length                   539,826 um               546,781 um
+setup at SS, after the repair stage  -4.30 ps (3 endpoints)   +2.74 ps
+hold, after the repair stage         +1.20 ps                 +1.04 ps
+setup at SS, sign-off                +10.0 ps                 +7.8 ps
+hold, sign-off                       +8.9 ps                  +8.4 ps
+hold buffers                         6,059                    6,346
+cells                                53,815                   53,990
+cell area                            8,233.6 um2              8,215.0 um2
+==================================== ======================== ========================
+
+The repair stage of ``core_routed_gaps`` met every check in one round,
+where that of ``a12dfd7`` left three setup endpoints to sign-off. It added
+1,179 cells against 679.
+
+.. code-block:: text
+
+   eco: before slow       setup            3 failing  worst -3.27
+   eco: before fast       hold             6 failing  worst -1.48
+   eco: before shift_fast hold             2 failing  worst -1.25
+   eco: after1 slow       setup            0 failing  worst 2.74
+   eco: after1 fast       hold             0 failing  worst 1.04
+   eco: after1 shift_fast hold             0 failing  worst 5.93
+   eco: 11 failing checks before, none after round 1
+
+8.4 Hold Margin of 5 ps
+-----------------------
+
+With the gaps kept free and a hold margin of 5 ps (run ``core_gaps_hold5``),
+the repairs after the tree and after global routing inserted 3,152 hold
+buffers, against 5,293 at 10 ps in ``core_gaps_soft``, and setup was met at
+global routing. The first route had no overflow, but the final route ended
+one track over on one gcell edge among the arbiters (x = 111.7 to 112.3 um,
+y = 31.9 to 32.5 um), beside the M5 strap at x = 112.1 um. The nets across
+it come from the inputs' circuit selection registers, the credit and
+pointer registers and the arbiters' own logic. The first route of
+``core_routed_gaps`` ended over at the same strap column and at the one at
+x = 144.5 um, which its final route cleared. The strap columns among the
+arbiters are thus the core's tightest edges now, and the hold margin stays
+at 10 ps. That layout was not routed.
+
+8.5 Not Run
+-----------
+
+The top was not laid out again with the new core views, and its own open
+item is unchanged. The core's pins and outline did not change. Of the
+sign-off checks only ``slack`` and ``electrical`` were run on the final
+core, and IR drop, DRC, LVS and equivalence were not checked again. The
+congestion maps of section 5 were not drawn again, since the final route
+has no overflow. Three early trial runs were started without the calibrated
+wire estimates of the flow's repairs, so their repairs differ from the
+flow's, and they are left out.

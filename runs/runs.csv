@@ -74,3 +74,8 @@ slice_routed_a12dfd7,ssw_slice,15527,6_final,30.1,0,7.8,0,3216.4,18367,,release_
 core_routed_a12dfd7,ssw_core,39495,6_final,10.0,0,8.9,2,8233.6,53815,,release_1_1.rst
 top_routed_a12dfd7,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,release_1_1.rst
 flat_a12dfd7,flat,,6_final,21.9,0,7.7,,,,,release_1_1.rst
+core_gaps_control,ssw_core,39495,5_1_grt,-0.7,-1.1,,2,,,5.6,core_congestion.rst
+core_gaps_partial,ssw_core,39495,3_5_place_dp,,,,,,,0.7,core_congestion.rst
+core_gaps_soft,ssw_core,39495,5_1_grt,0.0,0,,0,,,5.9,core_congestion.rst
+core_gaps_hold5,ssw_core,39495,5_1_grt,0.0,0,,1,,,4.6,core_congestion.rst
+core_routed_gaps,ssw_core,39495,6_final,7.8,0,8.4,0,8215.0,53990,6.3,core_congestion.rst
