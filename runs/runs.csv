@@ -76,3 +76,8 @@ top_routed_a12dfd7,ssw_top,10209,6_final,32.6,0,6.0,1,2837.9,18502,,release_1_1.
 flat_a12dfd7,flat,,6_final,21.9,0,7.7,,,,,release_1_1.rst
 slice_restitch_1,ssw_slice,15527,6_final,19.3,0,9.0,0,,18297,1.0,hold_buffers.rst
 core_restitch_1,ssw_core,39495,6_final,3.9,0,10.3,0,,52433,6.8,hold_buffers.rst
+core_gaps_control,ssw_core,39495,5_1_grt,-0.7,-1.1,,2,,,5.6,core_congestion.rst
+core_gaps_partial,ssw_core,39495,3_5_place_dp,,,,,,,0.7,core_congestion.rst
+core_gaps_soft,ssw_core,39495,5_1_grt,0.0,0,,0,,,5.9,core_congestion.rst
+core_gaps_hold5,ssw_core,39495,5_1_grt,0.0,0,,1,,,4.6,core_congestion.rst
+core_routed_gaps,ssw_core,39495,6_final,7.8,0,8.4,0,8215.0,53990,6.3,core_congestion.rst
