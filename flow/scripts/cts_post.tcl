@@ -3,7 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] modes.tcl]
-if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} { source [file join [file dirname [info script]] scan_restitch.tcl] }
+
+# Scan chains stitched again on the built tree, where the level asks
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+    source [file join [file dirname [info script]] scan_restitch.tcl]
+}
 
 # A level with placed trunks trims their taps to one level per clock
 if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {

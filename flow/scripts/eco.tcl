@@ -174,6 +174,17 @@ proc hold_slack {pin} {
     return $worst
 }
 
+# Worst setup slack at a pin over every scene
+proc setup_slack {pin} {
+    set worst 1e30
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay max -scenes $scene -to $pin -group_path_count 1] {
+            set worst [tcl::mathfunc::min $worst [get_property $path slack]]
+        }
+    }
+    return $worst
+}
+
 # Below the guard, the repair's own hold fix buffered about a thousand nets
 # for a dozen endpoints at the top, so each endpoint short of the guard
 # gets buffers of its own at its input pin instead, up to three, until its
@@ -189,15 +200,43 @@ proc pad_hold {guard} {
     }
     set added 0
     foreach name [dict keys $endpoints] {
-        set pin [get_pins $name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-        set box [$iterm getBBox]
+        # An output port is padded ahead of its pin, on its net
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            set pin $port
+            set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+            set box [$bterm getBBox]
+        } else {
+            set pin [get_pins $name]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        }
         set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
         for {set count 0} {$count < 3 && [hold_slack $pin] < $guard} {incr count} {
             set buffer_name hold_pad_$added
-            insert_buffer -buffer_cell $::hold_cell -load_pins $pin -location $location \
-                -buffer_name $buffer_name -net_name $buffer_name
+            if {[llength $port]} {
+                set buffer [insert_buffer -buffer_cell $::hold_cell -net [get_name [$bterm getNet]] \
+                    -location $location -buffer_name $buffer_name -net_name $buffer_name]
+            } else {
+                set buffer [insert_buffer -buffer_cell $::hold_cell -load_pins $pin -location $location \
+                    -buffer_name $buffer_name -net_name $buffer_name]
+            }
+
+            # Where the pad would break setup at the endpoint, faster cells
+            # of its size are tried, and none at all if each of them would
+            set kept ""
+            foreach cell [list $::hold_cell {*}[lmap flavour {L SL} {regsub {_[A-Z]+$} $::hold_cell _$flavour}]] {
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+                if {[setup_slack $pin] >= 0.0} {
+                    set kept $cell
+                    break
+                }
+            }
+            if {$kept eq ""} {
+                remove_buffers [$buffer getName]
+                puts "eco: hold pad at $name taken out, it would break setup"
+                break
+            }
             incr added
         }
         puts [format "eco: hold pad %s, %d buffers, slack %.2f" $name $count [hold_slack $pin]]

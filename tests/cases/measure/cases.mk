@@ -43,6 +43,14 @@ case_check_measure-clocks  = $(CASES_MAKE) measure-ssw_slice MEASURE_ITEMS_ssw_s
     MEASURE_MODES=func MEASURE_CORNERS=slow MEASURE_DB=$(case_needs_measure-clocks) MEASURE_DIR=$$dir/measure
 case_expect_measure-clocks := ^measure ssw_slice clocks at slow: FAIL
 
+# The top after the tree, with no extracted wires to time its trunks on
+CASES += measure-trunk
+case_needs_measure-trunk := $(call cases_results,ssw_top)/4_cts.odb
+case_input_measure-trunk  = true
+case_check_measure-trunk  = $(CASES_MAKE) measure-ssw_top MEASURE_ITEMS_ssw_top=trunk \
+    MEASURE_CORNERS=slow MEASURE_DB=$(case_needs_measure-trunk) MEASURE_DIR=$$dir/measure
+case_expect_measure-trunk := ^measure ssw_top trunk at slow: FAIL \(no SPEF
+
 # The top's SLVT results older than the database that they name. A
 # stand-in file serves as the database, since only the dates are compared.
 CASES += measure-flat-stale
