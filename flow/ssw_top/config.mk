@@ -113,14 +113,8 @@ export HOLD_SLACK_MARGIN      = 5
 # on routed wires keeps both modes too.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 
-# Detailed routing starts only from a global route without overflow: the
-# nets are routed again after the repairs and the flow stops on overflow.
-# The top's last route still ends one track over on one gcell edge at the
-# core's north edge, under an M7 strap pair over the core, whose capacity
-# is 0, which the detailed router clears. That miss is an open item, so the
-# gate reports it and lets the flow go on.
+# Detailed routing starts only from a global route without overflow
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
-export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
 
 # ----------------------------------------------------------------------------
 # Repair of the routed layout
