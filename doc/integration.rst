@@ -207,12 +207,12 @@ balance that the Paisley-SSW Design Specification limits to 20 ps (section
 =============== =========== ======== ================== ========== =================
 Clock           Tree        Corner   Insertion (ps)     Skew (ps)  Level means apart
 =============== =========== ======== ================== ========== =================
-``clk``         main        SS       535.1 to 582.4     47.3       10.9 ps
-``clk``         main        FF       281.5 to 314.5     33.0       4.3 ps
-``ring_clk``    ring        SS       362.5 to 374.8     12.3       5.7 ps
-``ring_clk``    ring        FF       203.1 to 213.2     10.1       5.3 ps
-``scan_clk``    both        SS       361.9 to 577.0     215.1      5.0 ps
-``scan_clk``    both        FF       202.7 to 312.1     109.4      4.6 ps
+``clk``         main        SS       462.3 to 514.4     52.1       14.5 ps
+``clk``         main        FF       261.1 to 306.5     45.4       16.3 ps
+``ring_clk``    ring        SS       312.1 to 330.4     18.3       16.1 ps
+``ring_clk``    ring        FF       185.9 to 202.3     16.4       7.9 ps
+``scan_clk``    both        SS       310.4 to 510.6     200.2      15.3 ps
+``scan_clk``    both        FF       184.7 to 304.2     119.5      12.9 ps
 =============== =========== ======== ================== ========== =================
 
 In shift ``scan_clk`` drives the main and ring trees, which are balanced for
@@ -221,7 +221,11 @@ between the two trees pass lockup latches (section 5.3).
 
 ``make measure`` reads SS and FF only. The port budgets of section 6.1 count
 from the mean ``clk`` arrival at the top's own registers, which the flat
-session reads as 564.2 ps at SS and 299.9 ps at FF (without derates).
+session reads as 486.5 ps at SS and 288.9 ps at FF (without derates). Each
+clock mux drives a trunk of placed buffers with one tap for each partition
+clock pin and each group of the top's registers, trimmed to one level per
+clock (Paisley-SSW Design Specification, section 9.6). Most of the skew lies
+inside the partitions' own trees.
 
 5.3 Scan
 --------
@@ -338,18 +342,12 @@ of the Paisley-SSW Design Specification. That is the condition signed off
 7. Open Items
 =============
 
-The items below are open in the current build. The first two are also
-listed in ``signoff/pending``.
+The items below are open in the current build. None is listed in
+``signoff/pending``.
 
 =============================================== =============================================================
 Item                                            State in the current build
 =============================================== =============================================================
-global route of the core                        the last global route ends 2 tracks over on 2 gcell edges,
-                                                which the detailed router clears
-global route of the top                         the last global route ends 1 track over on 1 gcell edge
-                                                at the core's north edge, where nets that cross the core
-                                                meet the top's M7 strap pairs, which the detailed router
-                                                clears
 west pins in an abutted row                     the clock, reset, test and scan pins face the previous
                                                 switch's east edge, which has no pins there, and the block
                                                 is obstructed on every layer, so the chip cannot reach them

@@ -1057,48 +1057,111 @@ regions to about 36%.
 ---------------
 
 The three clock pins enter on the west edge (section 9.1). Each passes a port
-buffer and then its ``ssw_clock_mux`` in the west region, and the top's main
-and ring trees start at the two multiplexers, which are kept as placed. The
-top's trees are built with a skew bound of 15 ps and the partitions' trees
-with 30 ps, with the trunks estimated on M5. The slices' clock pins are on
-their west edges, and the core's at the middle of its north edge, where the
-top's tree reaches them from the egress strip (section 9.4).
+buffer and then its ``ssw_clock_mux`` in the west region, and each of the two
+multiplexers drives a trunk of placed buffers, one for ``clk`` and one for
+``ring_clk``. In shift both trunks carry ``scan_clk``. The partitions' trees
+are built by the tree builder with a skew bound of 30 ps.
 
-Each partition's clock pins are sinks of the top's trees. After the tree is
-built, the top brings each pin to the mean arrival of the top's own
-registers on that tree at SS: the arrival at the pin plus the partition's
-mean insertion is raised by buffers at the pin, and lowered by taking the
-pin one or two stages up the tree. The insertion is read from the
-partition's view at the transition that the pin sees, because a slow edge at
-the pin slows the partition's first buffers (by 7 ps at 20 ps and 25 ps at
-80 ps in the slice). The balance works in passes, since a pin's load on the
-tree also moves the top's registers, and it rests on placement estimates of
-the wires.
+A trunk stage costs about 35 ps of cell delay at SS, against some 4 ps for
+50 um of the trunk's wire, and a wire longer than about 100 um slows the next
+stage by its slew, so stages are about 100 um long. Each trunk has the nodes
+listed below.
 
-The insertion delays of the sign-off build of ``32e6443`` are listed below,
-as the flat session of ``make measure`` reads them on extracted wires
-without derates. A level's mean is that of its own registers, and the spread is
-the largest difference between two levels' means, which section 10.3
-limits to 20 ps.
+===================== =========================================== ============================================
+Node                  Place                                       Drives
+===================== =========================================== ============================================
+root                  beside its multiplexer                      north1, the south wire, slice 0's tap
+north1                egress strip, a third of the way to the     the core's tap and the strip node
+                      core's clock pin
+strip                 egress strip, at the core's clock pin       ``clk``: the octet nodes; ``ring_clk``: east1
+south1, south2        channel, beside the pins of slices 1 and 2  the next node and the tap of that slice
+octet (``clk``)       egress strip, midpoint of eight columns     four pair nodes
+pair (``clk``)        egress strip, midpoint of two columns       one tap for each column, and the end regions
+east1 (``ring_clk``)  egress strip, between the core's pin and    the east region's tap
+                      the east edge
+===================== =========================================== ============================================
+
+A tap is a buffer beside a partition clock pin, or at the centroid of a group
+of the top's own registers: the registers of each egress column, of the west
+and east regions and of the channel. The tree builder builds below the group
+taps only, first on the nets behind the 98 clock gates and then on the taps'
+nets, with a skew bound of 15 ps. Built in one pass, the gated branches came
+some 110 ps after the registers beside them. Trunk wires are twice the
+width and spacing of each layer on M4 to M7.
+
+The root, the multiplexers and the port buffers of the clock pins lie on
+every path of their clock, so they are SLVT. Below the root every trunk cell
+is RVT, as the trees below the taps and inside the partitions are, so that
+every level's delay shrinks by about one ratio from SS to FF (0.55 for RVT,
+0.60 for LVT and 0.63 for SLVT). With LVT trunks the top's registers came 19
+ps later at FF than the core's, at one level at SS.
+
+Each level's mean arrival is its target. The slices' ``ring_clk`` pins are
+the farthest from their multiplexer, and slice 3's, through the root, south1,
+south2 and its tap, sets the ``ring_clk`` target: its arrival plus the
+slice's own mean ``ring_clk`` insertion. The core is laid out with its two
+clock pins at one time in shift, so its pins must see ``scan_clk`` together,
+and the ``clk`` target is the ``ring_clk`` target plus the difference of the
+core's own insertions, 299.8 ps less 100.7 ps at SS. After the tree, delay
+buffers go in ahead of each trunk node whose taps all arrive early, then
+ahead of each tap, and each tap and its delay buffers are sized to the
+targets at SS and FF. A partition pin's level is its arrival plus the
+partition's mean insertion from its view, at the transition that the pin
+sees. The trim after the tree works on placement estimates, which put the
+slices' pin taps 5 to 14 ps late, so the repair of the routed layout trims
+the trunks again on extracted wires: delay buffers are added and sized and
+routed, and a last pass changes threshold voltages alone.
+
+The arrivals at the trunks' nodes in the sign-off build are listed below, as
+``make measure`` reads them on extracted wires without derates, at each
+node's output and counted from the edge at the clock pin. The port buffer
+and the multiplexer take 40.3 ps at SS and 23.8 ps at FF ahead of the main
+trunk, and 42.1 ps and 25.3 ps ahead of the ring trunk. Where a node has
+delay buffers ahead of it, they are counted in its arrival.
+
+=================== ============ ============ ============ ============
+Node                ``clk`` SS   ``clk`` FF   ``ring`` SS  ``ring`` FF
+=================== ============ ============ ============ ============
+root                101.1        58.2         68.4         41.5
+north1              157.6        95.2         133.5        83.0
+core's tap          203.9        127.4        194.8        122.5
+strip               250.4        149.5        219.3        136.2
+south1              184.0        106.8        116.2        72.6
+south2              236.7        140.8        156.5        97.4
+slice taps          274.1-288.0  158.3-165.1  203.7-207.4  119.1-126.4
+octet nodes         301.4-331.0  179.7-195.0
+pair nodes          346.2-386.6  210.2-230.8
+column taps         382.1-419.1  230.5-248.5
+end region taps     370.1-415.7  228.5-247.3  277.0-293.2  155.9-185.4
+channel tap         415.1        234.2
+=================== ============ ============ ============ ============
+
+The ``ring_clk`` target is thus slice 3's tap at 204.5 ps, its pin wire and
+the slice's own mean ``ring_clk`` insertion, some 323 ps in all at SS, and
+the ``clk`` target follows about 169 ps later with the core's insertions of
+the sign-off build. The top's own registers clock 486.5 ps after the pin at
+SS, against 564.3 ps with the tree builder's tree. The levels' means of the
+sign-off build are listed below, as the flat session of ``make measure``
+reads them. A level's mean is that of its own registers, and the spread is
+the largest difference between two levels' means, which section 10.3 limits
+to 20 ps.
 
 ========== ================ ================ ================ ================
 Level      ``clk`` SS       ``clk`` FF       ``ring_clk`` SS  ``ring_clk`` FF
 ========== ================ ================ ================ ================
-top        564.2            299.9            368.2            206.7
-slice 0    553.3            300.3            373.0            211.3
-slice 1    556.9            297.1            371.9            210.5
-slice 2    556.2            296.9            373.8            211.9
-slice 3    555.0            301.2            374.0            212.0
-core       555.7            299.1            372.9            207.0
-spread     10.9             4.3              5.7              5.3
+top        486.5            288.9            323.2            196.0
+slice 0    496.4            273.4            329.6            188.1
+slice 1    486.1            272.6            326.1            191.7
+slice 2    481.9            276.7            326.5            189.6
+slice 3    486.5            279.5            323.5            194.2
+core       485.8            282.1            313.5            189.9
+spread     14.5             16.3             16.1             7.9
 ========== ================ ================ ================ ================
 
-The partitions' own mean insertions from their clock pins, as their slow and
-fast views give them, are 211.8 ps and 116.3 ps on the slice's ``clk``, 115.4
-ps and 65.6 ps on its ``ring_clk``, 299.8 ps and 166.3 ps on the core's
-``clk`` and 100.7 ps and 59.6 ps on its ``ring_clk``. In shift, where
-``scan_clk`` drives both trees, the levels' means lie 5.0 ps apart at SS and
-4.6 ps at FF.
+Skew over the registers of all six instances is 52.1 ps at SS and 45.4 ps
+at FF on ``clk``, most of it inside the partitions (37.6 ps in a slice and
+28.2 ps in the core at SS). In shift, where ``scan_clk`` drives both trunks,
+the levels' means lie 15.3 ps apart at SS and 12.9 ps at FF.
 
 9.7 Pictures
 ------------
@@ -1188,31 +1251,29 @@ A scan flop at FF gives about 30 ps from clock to output, and the output buffer
 that a long route needs anyway brings the driving side above 40 ps. The same
 minimums hold for ``ring_clk`` and, in shift, for ``scan_clk``.
 
-The 20 ps between two partitions is kept by the top's tree (section 9.6).
-Each partition's view carries its mean insertion per clock, and after the
-tree is built the top brings each partition's clock pin to the mean arrival
-of the top's own registers on the same tree. On the routed layout of the
-sign-off build of ``32e6443`` the levels' means lie 10.9 ps apart on
-``clk`` at SS and 4.3 ps at FF, 5.7 ps and 5.3 ps on ``ring_clk``, and 5.0
-ps and 4.6 ps on ``scan_clk`` in shift, timed flat.
+The 20 ps between two partitions is kept by the top's trunks (section 9.6).
+Each partition's view carries its mean insertion per clock, and each tap is
+trimmed until the pin's arrival plus that insertion meets its clock's target,
+first on placement estimates and again on the routed wires. On the routed
+layout of the sign-off build the levels' means lie 14.5 ps apart on ``clk``
+at SS and 16.3 ps at FF, 16.1 ps and 7.9 ps on ``ring_clk``, and 15.3 ps and
+12.9 ps on ``scan_clk`` in shift, timed flat.
 
 In shift both trees of a partition carry ``scan_clk``, and the top reaches a
-slice's two clock pins at different times, because each tree of the top is
-balanced to its own registers. On the sign-off build the ``clk`` pin of each
-slice comes 37 to 43 ps after its ``ring_clk`` pin at FF in shift. The slice is
-therefore laid out for its two pins up to 40 ps apart either way in shift: its
-shift constraints give ``ring_clk`` a source latency of plus and minus 40 ps
-when the layout flow sets ``SHIFT_PIN_SKEW``, so that its hold repair covers
-the paths between its two trees. The common-path credit takes that latency off
-the paths within one tree. Sign-off and the partition's views take both pins at
-one time. The slices' pins come up to 3 ps further apart, which the 5 ps margin
-of the slice's hold repair covers. On the sign-off build the ring node's paths
-from its held address to its cfg address, which missed by 6.6 ps before, hold
-by at least 8.4 ps flat, and flat hold in shift holds by 7.7 ps at FF. The
-top's test clock muxes are kept as placed ahead of the tree. When the tree
-builder copied them, each copy took ``scan_clk`` over a wire of its own, the
-ring tree's levels lay 72 ps apart in shift, and flat hold in shift missed by
-82 ps.
+slice's two clock pins at different times, because each trunk is trimmed to
+its own clock's target. The core's two pins are kept together (section 9.6)
+and come 3.1 ps apart at FF in shift, but each slice's ``clk`` pin comes 34
+to 41 ps after its ``ring_clk`` pin there. The slice is therefore laid out
+for its two pins up to 40 ps apart either way in shift: its shift constraints
+give ``ring_clk`` a source latency of plus and minus 40 ps when the layout
+flow sets ``SHIFT_PIN_SKEW``, so that its hold repair covers the paths
+between its two trees. The common-path credit takes that latency off the
+paths within one tree. Sign-off and the partition's views take both pins at
+one time. A slice's pins that come up to 1 ps further apart are covered by
+the 5 ps margin of the slice's hold repair. The top's test clock muxes are
+kept as placed ahead of the trunks. When the tree builder copied them, each
+copy took ``scan_clk`` over a wire of its own, the ring tree's levels lay 72
+ps apart in shift, and flat hold in shift missed by 82 ps.
 
 11. Power
 =========
@@ -1339,8 +1400,12 @@ the core the pairs stand 1.62 um apart, because the top's clock tree crosses
 the core on M7 between the egress strip and the channel. With the core
 covered as well, the tree ran round the core's ends and the channel's
 registers were clocked up to 130 ps after the others. Over the top's own rows
-and the channel the straps stay a pair every 10.8 um, which leaves M7 to the
-routes there. The sign-off analysis draws a partition's current from its M6 pins at the
+and the channel the straps stand a pair every 9.72 um, six of the core's
+pair pitches, each pair in line with one of the core's pairs, which leaves M7
+to the routes there. A net that crosses the core in a gap between the core's
+pairs then goes on in a gap north and south of it. With pairs every 10.8 um,
+out of line with those gaps, the final global route ended one track over in
+the gcell row along the core's north edge. The sign-off analysis draws a partition's current from its M6 pins at the
 partition's centre line, so one M7 pair stands on that line, with the VDD strap
 0.31 um west of it. The top's own cells draw 3.8 mW through their M1 and M2
 rails and their M5 and M6 straps, and the worst node of neither net lies in the

@@ -474,3 +474,52 @@ slice's post-tree database with one hop cut.
 The top was not laid out again with the new partitions, so its views,
 flat timing and hold counts are those of release 1.1. The whole sign-off of
 the two levels was not run.
+
+9. The Block With Placed Clock Trunks
+=====================================
+
+The sign-off build of ``3915172`` carries the re-stitched chains of section
+8 in the slice and the core, the core's column gaps (record Core Congestion
+and Clock Pins, section 8) and the top's placed clock trunks (record Placed
+Clock Trunks). Its buffers, classed by ``scripts/hold_buffers.tcl`` on the
+routed layouts with their SPEF, are listed below against release 1.1. The
+repair stage's own pads (``hold_pad_*``) are not classed by the script and
+are counted apart. The block counts the slice four times.
+
+======================================= ============= ============= ============= =================
+Class                                   Slice         Core          Top           Block
+======================================= ============= ============= ============= =================
+scan shift (SI pin or lockup latch)     210 / 8       3,187 / 604   728 / 333     4,755 / 969
+SRAM inputs                             140 / 158     none          none          560 / 632
+top ports                               none          none          1,251 / 624   1,251 / 624
+partition boundary                      685 / 789     2,684 / 2,999 217 / 313     5,641 / 6,468
+ring domain or crossing                 281 / 300     163 / 160     836 / 734     2,123 / 2,094
+register to register                    9 / 5         25 / 127      434 / 201     495 / 348
+repair stage pads                       0 / 0         0 / 6         422 / 404     422 / 410
+**total**                               1,325 / 1,260 6,059 / 3,896 3,888 / 2,609 15,247 / 11,545
+======================================= ============= ============= ============= =================
+
+The block holds 3,702 fewer buffers, 24% fewer, short of the 10,000 aimed
+at. The scan class fell by 80%, through the re-stitch. At the top the port
+class halved and the register to register class fell by 54%. The top's own
+registers now span 29.1 ps at SS and 26.9 ps at FF on ``clk``, against 33.9
+ps and 33.0 ps before, on short trees below the taps, and the trunks share
+nothing but the port buffer, the multiplexer and the root, so a path
+between two levels meets OCV on most of its clock path as before. The causes of the classes that remain
+are listed below.
+
+======================================= ===================================================================
+Class                                   Cause
+======================================= ===================================================================
+partition boundary                      the budgets' minimum delays (section 10.3 of the Paisley-SSW Design
+                                        Specification), repaired with the core's 10 ps margin, which it
+                                        keeps because at 5 ps its final global route ended one track over
+ring domain or crossing                 functional paths between the ring and main trees timed in shift
+                                        (section 3.4), rank 4 of section 5, not tried
+top ports                               every port's minimum delay of 0 in shift at FF
+scan shift                              hops between clock leaves that keep about 10 ps without buffers,
+                                        against the core's 10 ps margin
+SRAM inputs                             the 55 ps hold of the derated typical view (section 3.6)
+repair stage pads                       the top's 12 ps guard on the mean-arrival register, which was not
+                                        examined again on the new trunks
+======================================= ===================================================================
