@@ -1112,12 +1112,12 @@ slices' pin taps 5 to 14 ps late, so the repair of the routed layout trims
 the trunks again on extracted wires: delay buffers are added and sized and
 routed, and a last pass changes threshold voltages alone.
 
-The arrivals at the trunks' nodes in the sign-off build are listed below, as
-``make measure`` reads them on extracted wires without derates, at each
-node's output and counted from the edge at the clock pin. The port buffer
-and the multiplexer take 40.3 ps at SS and 23.8 ps at FF ahead of the main
-trunk, and 42.1 ps and 25.3 ps ahead of the ring trunk. Where a node has
-delay buffers ahead of it, they are counted in its arrival.
+The arrivals at the trunks' nodes in the sign-off build of ``3915172`` are
+listed below, as ``make measure`` reads them on extracted wires without
+derates, at each node's output and counted from the edge at the clock pin. The
+port buffer and the multiplexer take 40.3 ps at SS and 23.8 ps at FF ahead of
+the main trunk, and 42.1 ps and 25.3 ps ahead of the ring trunk. Where a node
+has delay buffers ahead of it, they are counted in its arrival.
 
 =================== ============ ============ ============ ============
 Node                ``clk`` SS   ``clk`` FF   ``ring`` SS  ``ring`` FF
@@ -1167,7 +1167,7 @@ the levels' means lie 15.3 ps apart at SS and 12.9 ps at FF.
 ------------
 
 The floorplan of the top and the routed top of the sign-off build of
-``32e6443`` are shown below. Supply straps are not drawn, and the hatched
+``3915172`` are shown below. Supply straps are not drawn, and the hatched
 areas are the partitions and the placement blockages of the channels.
 
 .. figure:: ../runs/ssw_top_2_floorplan.png
@@ -1255,9 +1255,9 @@ The 20 ps between two partitions is kept by the top's trunks (section 9.6).
 Each partition's view carries its mean insertion per clock, and each tap is
 trimmed until the pin's arrival plus that insertion meets its clock's target,
 first on placement estimates and again on the routed wires. On the routed
-layout of the sign-off build the levels' means lie 14.5 ps apart on ``clk``
-at SS and 16.3 ps at FF, 16.1 ps and 7.9 ps on ``ring_clk``, and 15.3 ps and
-12.9 ps on ``scan_clk`` in shift, timed flat.
+layout of the sign-off build of ``3915172`` the levels' means lie 14.5 ps
+apart on ``clk`` at SS and 16.3 ps at FF, 16.1 ps and 7.9 ps on ``ring_clk``,
+and 15.3 ps and 12.9 ps on ``scan_clk`` in shift, timed flat.
 
 In shift both trees of a partition carry ``scan_clk``, and the top reaches a
 slice's two clock pins at different times, because each trunk is trimmed to

@@ -9,6 +9,9 @@ Release 1.1
 1. Commands
 ===========
 
+Release 1.2 (record Release 1.2) supersedes this release, which stays the
+previous signed-off build.
+
 Release 1.1 is commit ``a12dfd7`` (tag ``v1.1``, set where the release was made;
 tags have not travelled with this repository's history). It was made from a fresh
 clone of that commit with an empty ``build/``, with the commands below run

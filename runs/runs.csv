@@ -81,3 +81,13 @@ core_gaps_partial,ssw_core,39495,3_5_place_dp,,,,,,,0.7,core_congestion.rst
 core_gaps_soft,ssw_core,39495,5_1_grt,0.0,0,,0,,,5.9,core_congestion.rst
 core_gaps_hold5,ssw_core,39495,5_1_grt,0.0,0,,1,,,4.6,core_congestion.rst
 core_routed_gaps,ssw_core,39495,6_final,7.8,0,8.4,0,8215.0,53990,6.3,core_congestion.rst
+top_trunk_t5,ssw_top,10209,6_final,,,,0,,,,clock_trunk.rst
+top_trunk_t9,ssw_top,10209,6_final,,,,0,,,,clock_trunk.rst
+top_trunk_t11,ssw_top,10209,6_final,,,,0,,,,clock_trunk.rst
+top_trunk_t13,ssw_top,10209,6_final,,,,0,,,,clock_trunk.rst
+top_trunk_grid108,ssw_top,10209,6_final,50.2,0,,1,,,12.0,clock_trunk.rst
+top_trunk_density78,ssw_top,10209,6_final,29.8,0,,0,,,12.0,clock_trunk.rst
+slice_routed_3915172,ssw_slice,15527,6_final,19.3,0,9.0,0,3210.5,18297,,release_1_2.rst
+core_routed_3915172,ssw_core,39495,6_final,8.8,0,11.5,0,8043.7,51556,,release_1_2.rst
+top_routed_3915172,ssw_top,10209,6_final,37.3,0,10.0,0,2818.5,17386,,release_1_2.rst
+flat_3915172,flat,,6_final,7.0,0,3.7,,,,,release_1_2.rst

@@ -1,46 +1,46 @@
 name,figure,value
 ssw_core,bench_circuit_latency_cycles,8
 ssw_core,bench_egress_beats_per_cycle,16
-ssw_core,cell_area_um2,8233.57
+ssw_core,cell_area_um2,8043.68
 ssw_core,core_area_um2,13157.4
 ssw_core,die_area_um2,13839
 ssw_core,excepted_endpoints,68
 ssw_core,exceptions,9
-ssw_core,hold_slack_ns,0.008912
+ssw_core,hold_slack_ns,0.011466
 ssw_core,max_delays_ns,5.9375
 ssw_core,period_ns,0.9375
-ssw_core,power_mw,13.5883
-ssw_core,setup_slack_ns,0.010031
+ssw_core,power_mw,13.6727
+ssw_core,setup_slack_ns,0.008834
 ssw_core,synth_cells,39495
 ssw_core,timed_endpoints,46020
-ssw_core,wire_length_um,540715
+ssw_core,wire_length_um,559039
 ssw_slice,bench_circuit_latency_cycles,8
 ssw_slice,bench_egress_beats_per_cycle,16
-ssw_slice,cell_area_um2,3216.44
+ssw_slice,cell_area_um2,3210.46
 ssw_slice,core_area_um2,6334.34
 ssw_slice,die_area_um2,6683.21
 ssw_slice,excepted_endpoints,112
 ssw_slice,exceptions,9
-ssw_slice,hold_slack_ns,0.007792
+ssw_slice,hold_slack_ns,0.008961
 ssw_slice,max_delays_ns,5.9375
 ssw_slice,period_ns,0.9375
-ssw_slice,power_mw,32.8477
-ssw_slice,setup_slack_ns,0.030121
+ssw_slice,power_mw,32.8441
+ssw_slice,setup_slack_ns,0.01927
 ssw_slice,synth_cells,15527
 ssw_slice,timed_endpoints,20556
-ssw_slice,wire_length_um,132493
+ssw_slice,wire_length_um,126596
 ssw_top,bench_circuit_latency_cycles,8
 ssw_top,bench_egress_beats_per_cycle,16
-ssw_top,cell_area_um2,2837.91
+ssw_top,cell_area_um2,2818.53
 ssw_top,core_area_um2,53014.2
 ssw_top,die_area_um2,54430.2
 ssw_top,excepted_endpoints,272
 ssw_top,exceptions,13
-ssw_top,hold_slack_ns,0.006013
+ssw_top,hold_slack_ns,0.009974
 ssw_top,max_delays_ns,5.9375
 ssw_top,period_ns,0.9375
-ssw_top,power_mw,148.51
-ssw_top,setup_slack_ns,0.032627
+ssw_top,power_mw,149.429
+ssw_top,setup_slack_ns,0.037334
 ssw_top,synth_cells,10209
 ssw_top,timed_endpoints,20936
-ssw_top,wire_length_um,105289
+ssw_top,wire_length_um,103456

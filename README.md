@@ -4,9 +4,10 @@
 
 # Paisley-SSW
 
-**Release 1.1**, commit `a12dfd7`, is signed off: SIGNOFF PASS at every
-level in the release runs of a fresh build, with every project check
-passing (see Status). It supersedes release 1.0.
+**Release 1.2**, the layout of commit `3915172`, is signed off: SIGNOFF
+PASS at every level in the release runs of a fresh build, with every
+project check passing (see Status). It supersedes release 1.1 (`a12dfd7`),
+the previous signed-off build.
 
 Paisley-SSW is a 16-port hybrid circuit and packet AXI4-Stream switch in
 ASAP7 at 1,066.7 MHz (937.5 ps). Each 32-bit ingress port is either
@@ -20,42 +21,43 @@ muxes and reset synchronizers).
 
 <img src="runs/ssw_top_routed.png" alt="Routed top level" width="480">
 
-The picture shows the routed top of the sign-off build of commit `32e6443`,
-whose layouts the release build of release 1.1 repeats: four slices along
-the south edge over a strip of port buffers, the core above them, and the
-egress strip along the north edge, on a 329.94 x 164.97 um (2:1) die.
+The picture shows the routed top of the release build of commit `3915172`:
+four slices along the south edge over a strip of port buffers, the core
+above them, and the egress strip along the north edge, on a 329.94 x 164.97
+um (2:1) die.
 
 ## Status
 
-**Release 1.1** is commit `a12dfd7`, and it is signed off. The tag `v1.1`
-was set on that commit where the release was made, but tags have not
-travelled with this repository's history (release 1.0's `v1.0` is missing
-here too), so the commit names the release. It supersedes release 1.0,
-which was made from the layouts of `0182620`: those failed the project's
-flat hold in shift by 6.6 ps, and release 1.0 was not signed off. Release 1.1 keeps the RTL, constraints and flow of `32e6443`
-and adds the tests written for the mutants that survived its sign-off.
+**Release 1.2** is the layout of commit `3915172`, and it is signed off.
+The commits after it change documents and records only. It keeps the RTL,
+testbench and constraints of release 1.1 (`a12dfd7`), which stays the
+previous signed-off build, and changes the layout: the top's clock is built
+as placed trunks from the clock muxes, with a tap for each partition clock
+pin and each group of the top's registers, trimmed at SS and FF and again on
+the routed wires (Paisley-SSW Design Specification, section 9.6); the top's
+M7 straps stand in line with the core's strap gaps; the core keeps its
+crossbar's column gaps free in placement; and the slice and the core stitch
+their scan chains again after the clock tree. The top's registers now clock
+486.5 ps after the pin at SS, against 564.3 ps, and the block holds 11,545
+hold buffers and pads, against 15,247. Records: Release 1.2, Placed Clock
+Trunks, Hold Buffers of the Routed Levels (section 9).
 
-A fresh clone of `a12dfd7` with an empty `build/` ran `make signoff
-SIGNOFF_RECORD=--record` in 55.3 minutes, with SIGNOFF PASS at every level
+A fresh clone of `3915172` with an empty `build/` ran `make signoff
+SIGNOFF_RECORD=--record` in 68.7 minutes, with SIGNOFF PASS at every level
 and every project check passing (measurements with the clock balance, flat
 timing in both modes at both corners with every partition budget met, the
 scan shift simulation and the reset X check), then `make handoff` (77
 read-back checks passed) and `signoff run signoff/LEVEL.toml --release` at
 every level: SIGNOFF PASS at `ssw_slice` (28 checks), `ssw_core` (27) and
-`ssw_top` (30). `make cases` passed 26 of 26 cases on that build, and
-`.ci/run` passed all 19 steps on a clean clone of the same commit in 7 min
-10 s (record Release 1.1). The release build repeats the layouts of the
-clean build of `32e6443` (record Sign-off from a Clean Checkout):
-the same DEF and netlist at every level, the same GDS but for its time
-stamps, and the same figures in `runs/signoff.csv`.
+`ssw_top` (30). `make cases` passed 28 of 28 cases on that build (record
+Release 1.2).
 
-Two items stay open in `signoff/pending`: the final global routes of the
-core and of the top end 2 tracks and 1 track over capacity, and the flow
-goes on to detailed routing past its overflow gate only because they are
-listed. The detailed router clears both with no violation. The west-edge
-clock and scan pins of an abutted row of switches (Paisley-SSW Integration
-Notes, section 7) and the SRAM's typical-only timing view and empty layout
-cell are open as well.
+Nothing is listed in `signoff/pending`: the final global routes of the core
+and of the top end with no overflow, and their overflow gates let none
+through. The west-edge clock and scan pins of an abutted row of switches
+(Paisley-SSW Integration Notes, section 7) and the SRAM's typical-only
+timing view and empty layout cell stay open, and the block's hold buffers
+stay above the 10,000 aimed at.
 
 The targets and the figures measured are listed below. Each figure names
 the run of the release build that made it.
@@ -65,21 +67,21 @@ the run of the release build that made it.
 | Circuit latency | at most 10 cycles | 8 | testbench `latency`, sign-off bench of the release runs |
 | Egress throughput | at least 16.0 beats per cycle | 16.0 | testbench `workload`, sign-off bench of the release runs |
 | Outline | 2:1, at most 54,431 um2 | 329.94 x 164.97 um, 54,430 um2 | sign-off `goals` (top), release run |
-| Setup at SS, routed, each level alone | at least 0 | slice +30.1 ps, core +10.0 ps, top +32.6 ps (worst of func and shift) | sign-off `slack`, release runs |
-| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +7.8 ps, core +8.9 ps, top +6.0 ps (worst of both modes and corners) | sign-off `slack`, release runs |
-| Flat setup at SS, func and shift | at least 0 | +21.9 ps (func), +2,575 ps (shift) | `make flat-timing` in the release build |
-| Flat hold at SS and FF, func | at least 0 | +20.4 ps and +7.7 ps | `make flat-timing` in the release build |
-| Flat hold at SS and FF, shift | at least 0 | +16.9 ps and +7.7 ps | `make flat-timing` in the release build |
-| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +15.5 ps setup (core), +8.0 ps hold at FF (core) | `make flat-timing` in the release build |
-| Clock balance between levels | 20 ps | clk 10.9 ps at SS and 4.3 ps at FF; ring_clk 5.7 and 5.3 ps; scan_clk 5.0 and 4.6 ps | `make measure` in the release build |
-| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.33% core, top 1.81% VDD and 1.83% VSS at 148.51 mW | sign-off `ir`, release runs |
-| SLVT share | at most 35% of cells | 1.3% slice, 11.8% core, 2.4% top | `make measure` in the release build |
+| Setup at SS, routed, each level alone | at least 0 | slice +19.3 ps, core +8.8 ps, top +37.3 ps (worst of func and shift) | sign-off `slack`, release build |
+| Hold at SS, TT and FF, routed, each level alone | at least 0 | slice +9.0 ps, core +11.5 ps, top +10.0 ps (worst of both modes and corners) | sign-off `slack`, release build |
+| Flat setup at SS, func and shift | at least 0 | +7.0 ps (func, inside the core), +2,627 ps (shift) | `make flat-timing` in the release build |
+| Flat hold at SS and FF, func | at least 0 | +24.7 ps and +5.2 ps | `make flat-timing` in the release build |
+| Flat hold at SS and FF, shift | at least 0 | +24.7 ps and +3.7 ps | `make flat-timing` in the release build |
+| Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +21.2 ps setup (core), +9.6 ps hold at FF (core, shift) | `make flat-timing` in the release build |
+| Clock balance between levels | 20 ps | clk 14.5 ps at SS and 16.3 ps at FF; ring_clk 16.1 and 7.9 ps; scan_clk 15.3 and 12.9 ps | `make measure` in the release build |
+| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.27% core, top 1.81% VDD and 1.83% VSS at 149.43 mW | sign-off `ir`, release build |
+| SLVT share | at most 35% of cells | 1.5% slice, 13.1% core, 4.9% top, 6.1% of the block | `make measure` in the release build |
 | Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage`, release runs |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; of the five survivors one is killed by the long `counters` run and four change no output (Paisley-SSW Verification, section 3.2) | sign-off `mutants`, release runs; `make cases` |
-| Hold buffers | not limited | 15,036 in the block | final netlists of the release build, which equal those of `32e6443` (record Sign-off from a Clean Checkout) |
-| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,367 routed | sign-off `size`, `make measure` |
-| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 53,815 routed | sign-off `size`, `make measure` |
-| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 18,502 routed | sign-off `size`, `make measure` |
+| Hold buffers | not limited (10,000 aimed at) | 11,545 in the block with the repair's pads, against 15,247 in release 1.1 | `scripts/hold_buffers.tcl` on the release build (record Hold Buffers of the Routed Levels, section 9) |
+| Slice cells (limit 38,000) | about 19,000 planned | 15,527 synthesized, 18,297 routed | sign-off `size`, `make measure` |
+| Core cells (limit 44,000) | about 22,000 planned | 39,495 synthesized, 51,556 routed | sign-off `size`, `make measure` |
+| Top's own cells (limit 24,000) | about 12,000 planned | 10,209 synthesized, 17,386 routed | sign-off `size`, `make measure` |
 
 Routed cell counts include scan flops, clock trees, port and hold buffers,
 and leave out taps, fillers and decaps. Every scan chain of every level
