@@ -26,6 +26,7 @@ Command                                                 Time       Result
 ``signoff run signoff/ssw_core.toml --release -j 7``    30.5 min   SIGNOFF PASS, 27 checks
 ``make cases``                                          8.2 min    28 of 28 cases passed
 ``signoff run signoff/ssw_top.toml --release -j 12``    20.1 min   SIGNOFF PASS, 30 checks
+``.ci/run`` on a clean clone of ``2c542fd``              7.7 min    20 of 20 steps passed
 ======================================================= ========== ==========================================
 
 The two partitions' release runs went side by side, and ``make cases`` ran

@@ -130,9 +130,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of the release commit
-`a12dfd7` ran all 19 steps through `.ci/run` in 7 min 10 s on the 15 cores,
-with no other run on the machine.
+the steps whose results they need. A clean clone of `2c542fd`, the record of release 1.2,
+ran all 20 steps through `.ci/run` in 7 min 43 s on the 15 cores, with no
+other run on the machine.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
