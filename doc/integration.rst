@@ -322,14 +322,16 @@ will be taken from the chip's bump map once it is known.
 
 Power is read at TT (0.70 V, 25 C) with the activity of the testbench's
 ``workload`` run, each level on its own layout. The figures of the whole
-sign-off runs are listed below.
+sign-off runs of release 1.2 are listed below against the shares of the 3%
+limit, which are 0.9% for each partition and 2.1% for the top (2.0% and 1.0%
+up to release 1.2).
 
 =================== ============ ============ ============ ========= ============
 Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
-each slice          32.85        0.724%       0.726%       1.0%      met
-core                13.59        0.335%       0.290%       1.0%      met
-top, whole block    148.51       1.81%        1.83%        2.0%      met
+each slice          32.84        0.72%        0.73%        0.9%      met
+core                13.67        0.27%        0.26%        0.9%      met
+top, whole block    149.43       1.81%        1.82%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
 The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of

@@ -1301,13 +1301,18 @@ clock, reset and scan routes that cross the slices.
 -------------------
 
 The static drop limit of 3% per rail is shared between the levels, because their
-drops add. The shares are listed below for the 0.70 V typical supply.
+drops add. The shares are listed below for the 0.70 V typical supply. They
+were 2.0% and 1.0% up to release 1.2. At 1,200 MHz the slices draw about 10 to
+12% more, and the top's worst drop, on the path under an outer slice, rises
+from 1.83% to an estimated 2.02 to 2.05%. M7 to M9 on that path are already
+full, so the top takes 0.1% more of the limit. The partitions then keep 0.9%,
+against an estimated 0.81% for a slice and 0.30% for the core at 1,200 MHz.
 
 =============== ======== ==========
 Level           Share    Drop
 =============== ======== ==========
-top             2.0%     14 mV
-each partition  1.0%     7 mV
+top             2.1%     14.7 mV
+each partition  0.9%     6.3 mV
 total           3.0%     21 mV
 =============== ======== ==========
 
@@ -1361,7 +1366,9 @@ chip's bump map once that is known.
 11.4 Top power grid
 -------------------
 
-The grid of the top is derived from a budget of the 14 mV share, taken along
+The grid of the top is derived from a budget of 14 mV, the top's share up to
+release 1.2, which leaves 0.7 mV of the present 14.7 mV share for the rise of
+the slices' current at 1,200 MHz. The budget is taken along
 the path of the worst load. That is a slice with no bump of the net above it
 (slices 1 and 3 on VDD, 0 and 2 on VSS). Its 47 mA arrive partly from the
 bump over the core, 82.5 um to the north along M9 and M7, and partly from the

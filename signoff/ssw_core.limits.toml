@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 44000                      # twice the core's estimate of 22,000
 
 [limits]
-ir_drop_pct = 1.0                  # the partition's share of the 3% per rail; the top has 2.0
+ir_drop_pct = 0.9                  # the partition's share of the 3% per rail; the top has 2.1
 
 [routing]
 top_layer = "M6"

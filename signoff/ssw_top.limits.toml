@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 24000                      # twice the top's own estimate of 12,000
 
 [limits]
-ir_drop_pct = 2.0                  # the top's share of the 3% per rail; each partition has 1.0
+ir_drop_pct = 2.1                  # the top's share of the 3% per rail; each partition has 0.9
 
 [routing]
 top_layer = "M7"

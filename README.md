@@ -74,7 +74,7 @@ the run of the release build that made it.
 | Flat hold at SS and FF, shift | at least 0 | +24.7 ps and +3.7 ps | `make flat-timing` in the release build |
 | Partition budgets in place | 30% of the period inside, 10 ps in and 40 ps out for hold | every port met; worst +21.2 ps setup (core), +9.6 ps hold at FF (core, shift) | `make flat-timing` in the release build |
 | Clock balance between levels | 20 ps | clk 14.5 ps at SS and 16.3 ps at FF; ring_clk 16.1 and 7.9 ps; scan_clk 15.3 and 12.9 ps | `make measure` in the release build |
-| Static IR drop | top 2.0%, partitions 1.0% | 0.73% slice, 0.27% core, top 1.81% VDD and 1.83% VSS at 149.43 mW | sign-off `ir`, release build |
+| Static IR drop | top 2.1%, partitions 0.9% | 0.73% slice, 0.27% core, top 1.81% VDD and 1.83% VSS at 149.43 mW | sign-off `ir`, release build |
 | SLVT share | at most 35% of cells | 1.5% slice, 13.1% core, 4.9% top, 6.1% of the block | `make measure` in the release build |
 | Line and branch coverage | at least 90% | 100% at every level | sign-off `coverage`, release runs |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | slice 28 of 30 and 20 of 20, core 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20; of the five survivors one is killed by the long `counters` run and four change no output (Paisley-SSW Verification, section 3.2) | sign-off `mutants`, release runs; `make cases` |
