@@ -2,17 +2,6 @@
 # clock_trim.tcl : tap delays trimmed to one level per clock
 # ============================================================================
 
-# The level of a tap is the mean clock arrival at the registers that it
-# serves: for a partition pin, the pin's arrival plus the partition's mean
-# insertion from its view, and for a group of the top's own registers, the
-# mean over the group. Every tap is delayed up to its clock's target, the
-# latest level. A delay that all taps below a trunk node need goes in ahead
-# of that node, so it is shared, and each tap then takes the rest.
-#
-# The core's two pins must also see scan_clk together in shift, because the
-# core is laid out with both pins at one time there. The ring target is
-# therefore the main target less the difference of the core's own
-# insertions, and the later of the two sets the other.
 # Delay cells are mostly RVT like the trunk, so that every path of the top
 # has about the ratio of FF to SS delay of the partitions' trees. The
 # faster flavours give the finer steps that a small need takes.
@@ -522,9 +511,13 @@ if {[info exists ::env(TRIM_ROUTED)] && $::env(TRIM_ROUTED)} {
 # Targets and trim
 # ----------------------------------------------------------------------------
 
-# The slow targets are the latest levels, with the core's pins together.
-# The fast target of each clock is the fast level of the core's tap once
-# that tap is trimmed, so the core's pins stay together at FF as well.
+# A tap's level is the mean clock arrival at the registers that it serves.
+# Every tap is delayed up to its clock's slow target, the latest level, with
+# one exception. The core is laid out with both clock pins at one time in
+# shift, so the ring target is the main target less the difference of the
+# core's own insertions, and the later of the two sets the other. The fast
+# target of each clock is the fast level of the core's tap once that tap is
+# trimmed, so the core's pins stay together at FF as well.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set ::registers {}
