@@ -86,6 +86,7 @@ help:
 	@echo "make lint                    lint the RTL"
 	@echo "make prove-ring              prove the ring-node arming rule behind another node"
 	@echo "make prove-dest              prove the slice's zero ing_dest outside headers"
+	@echo "make prove-counters          prove the slice's SEC and DED counters stop at 0xFFFF"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
@@ -214,6 +215,22 @@ prove-dest:
 	    echo "prove-dest $(PROVE_DEST_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
 	else \
 	    echo "prove-dest $(PROVE_DEST_TASK): FAIL (see $$dir.log)"; \
+	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
+	fi
+
+# The slice's SEC_COUNT and DED_COUNT stopping at 0xFFFF
+# (formal/slice_counters.sby). PROVE_COUNTERS_TASK=wraps runs the proof's
+# bad input, which must fail.
+PROVE_COUNTERS_TASK ?= prove
+
+.PHONY: prove-counters
+prove-counters:
+	@mkdir -p $(PROVE_DIR); dir=$(abspath $(PROVE_DIR))/slice_counters_$(PROVE_COUNTERS_TASK); rm -rf $$dir; \
+	if ( cd formal && sby -f -d $$dir slice_counters.sby $(PROVE_COUNTERS_TASK) ) > $$dir.log 2>&1 \
+	    && grep -q 'DONE (PASS' $$dir.log; then \
+	    echo "prove-counters $(PROVE_COUNTERS_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
+	else \
+	    echo "prove-counters $(PROVE_COUNTERS_TASK): FAIL (see $$dir.log)"; \
 	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
 	fi
 

@@ -108,6 +108,7 @@ egress port. After the counts stop, a write clears ``DRAIN_BEATS`` and a
 read must return 0. In the simulator the run took 3,392 mode changes in 53
 batches and passed in 12 s. ``SEC_COUNT`` and ``DED_COUNT`` are not taken
 to their stop, because each injected error needs a write to ``ERR_INJECT``.
+``make prove-counters`` proves that they stop (section 3.2).
 
 The probe ports are local port k of slice k, that is ingress ports 0, 5, 10
 and 15, one for each local port index. All 32 route entries of each probe
@@ -398,6 +399,18 @@ the case ``bench-counter-wraps`` of ``make cases`` runs it on a copy of the
 RTL with this change and sees ``DRAIN_BEATS[13] fell from ff00 to 0400
 without a clear``. The run takes about 250,000 cycles, so it stands outside
 the sign-off bench, and the sign-off check does not see the kill.
+
+The slice's ``SEC_COUNT`` and ``DED_COUNT``, which no run takes to their
+stop, are proved to stop. ``make prove-counters`` proves by k-induction
+(depth 2) on the whole slice, with every input free and its two clocks
+independent, from any start state: on every port each of the two counters,
+as ``ssw_slice_regs`` wires it, never falls across a ``clk`` edge at which
+neither the block's reset nor the counter's clear (a write to its register)
+acts, so once at ``0xFFFF`` it stays there (``formal/slice_counters.sby``,
+task ``prove``). It reads the same RTL and models as ``make prove-dest`` and
+took 5 s on this commit. The proof's bad input, a copy of
+``ssw_slice_counter`` without its saturation term, wraps to 0 and fails at
+step 1 (task ``wraps``, case ``prove-counters-wraps``).
 
 **Top, ssw_sram_2p line 17**: the write clock of the SRAM of ingress 12
 inverted. Test: every beat into an empty FIFO is read in the cycle after

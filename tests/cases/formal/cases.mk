@@ -17,3 +17,11 @@ case_needs_prove-dest-route-always :=
 case_input_prove-dest-route-always  = true
 case_check_prove-dest-route-always  = $(CASES_MAKE) prove-dest PROVE_DEST_TASK=route_always BUILD=$$dir/build
 case_expect_prove-dest-route-always := failed assertion slice_dest_check.*a_dest_zero
+
+# The slice's counter goes on past 0xFFFF and wraps to 0, where SEC_COUNT
+# and DED_COUNT must stop. The proof must fail.
+CASES += prove-counters-wraps
+case_needs_prove-counters-wraps :=
+case_input_prove-counters-wraps  = true
+case_check_prove-counters-wraps  = $(CASES_MAKE) prove-counters PROVE_COUNTERS_TASK=wraps BUILD=$$dir/build
+case_expect_prove-counters-wraps := failed assertion slice_counters_check.*a_(sec|ded)_(stays|never_falls)
