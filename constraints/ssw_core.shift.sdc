@@ -53,7 +53,7 @@ set_load 10 $shift_outputs
 # Port budgets
 # ============================================================================
 
-# As in functional mode, 70% of the period each way from the mean clock
+# As in functional mode, 65% of the period each way from the mean clock
 # arrival, with the same hold split at the boundary.
 #
 # The top passes each scan_in through a lockup latch at its west edge, which
@@ -72,10 +72,10 @@ set hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_
 
 set scan_edge [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$scan_edge -max 7000 $shift_inputs
+set_input_delay  {*}$scan_edge -max 6500 $shift_inputs
 set_input_delay  {*}$scan_edge -min [expr {10 - $hold_margin}]  $shift_inputs
-set_output_delay {*}$scan_edge -max 7000 $shift_outputs
+set_output_delay {*}$scan_edge -max 6500 $shift_outputs
 set_output_delay {*}$scan_edge -min [expr {-32 - $hold_margin}] $shift_outputs
 
-set_input_delay  {*}$scan_edge -max 7000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_edge -max 6500 [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_edge -min 4000 [get_ports {scan_in[*]}]

@@ -6,8 +6,10 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 937.5  [get_ports clk]
-create_clock -name ring_clk -period 5000.0 [get_ports ring_clk]
+set clk_period 833.3
+
+create_clock -name clk      -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 5000.0      [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
@@ -63,9 +65,9 @@ set_load 10 $ring_outputs
 # Port budgets
 # ============================================================================
 
-# Every partition port meets a register inside. Of each period, 30% is the
-# slice's from clock to output or from input to setup and 40% is the top's
-# route, so both delays are 70% of the period from the mean clock arrival.
+# Every partition port meets a register inside. Of each period, 35% is the
+# slice's from clock to output or from input to setup and 30% is the top's
+# route, so both delays are 65% of the period from the mean clock arrival.
 #
 # Minimum delays split the boundary hold. An output must not change until
 # 40 ps after the mean clock arrival (-32 ps plus the 8 ps hold uncertainty),
@@ -85,14 +87,14 @@ set hold_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_
 set main_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-set_input_delay  {*}$main_edge -max 656.25 $main_inputs
+set_input_delay  {*}$main_edge -max [expr {0.65 * $clk_period}] $main_inputs
 set_input_delay  {*}$main_edge -min [expr {10 - $hold_margin}]  $main_inputs
-set_output_delay {*}$main_edge -max 656.25 $main_outputs
+set_output_delay {*}$main_edge -max [expr {0.65 * $clk_period}] $main_outputs
 set_output_delay {*}$main_edge -min [expr {-32 - $hold_margin}] $main_outputs
 
-set_input_delay  {*}$ring_edge -max 3500 $ring_inputs
+set_input_delay  {*}$ring_edge -max 3250 $ring_inputs
 set_input_delay  {*}$ring_edge -min 10   $ring_inputs
-set_output_delay {*}$ring_edge -max 3500 $ring_outputs
+set_output_delay {*}$ring_edge -max 3250 $ring_outputs
 set_output_delay {*}$ring_edge -min -32  $ring_outputs
 
 # ============================================================================
@@ -103,7 +105,7 @@ set_output_delay {*}$ring_edge -min -32  $ring_outputs
 # synchronizers and holds address, data and reply still around them. Each
 # crossing is therefore bounded to one period of the capturing clock, and
 # hold is left out because the two clocks are asynchronous.
-set_max_delay 937.5  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 5000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 5000.0      -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

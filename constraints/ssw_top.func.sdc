@@ -6,8 +6,10 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 937.5  [get_ports clk]
-create_clock -name ring_clk -period 5000.0 [get_ports ring_clk]
+set clk_period 833.3
+
+create_clock -name clk      -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 5000.0      [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
@@ -91,8 +93,8 @@ set_false_path -to [get_ports {scan_out[*]}]
 # rst_n and ring_rst_n are asynchronous at the pins and meet only the first
 # flop of a two-flop synchronizer. Bound the route to one period of the
 # capturing clock and leave hold out, since the second flop absorbs it.
-set_max_delay 937.5  -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5000.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000.0      -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ============================================================================
@@ -103,7 +105,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # two-flop synchronizers and hold address, data and reply still around them.
 # Each crossing is therefore bounded to one period of the capturing clock,
 # and hold is left out because the two clocks are asynchronous.
-set_max_delay 937.5  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 5000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 5000.0      -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

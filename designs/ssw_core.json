@@ -9,7 +9,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "clk",      "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "ring_clk", "period_ns": 5.0,    "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -14,7 +14,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "clk",      "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "ring_clk", "period_ns": 5.0,    "target_ns": 5.0},
     {"port": "scan_clk", "period_ns": 10.0,   "target_ns": 10.0}
   ],

@@ -9,8 +9,8 @@ Paisley-SSW Design Specification
 1. Design
 =========
 
-Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 that runs at 1,066.7 MHz
-(937.5 ps). Each ingress port is either circuit-routed or packet-switched, and
+Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 that runs at 1,200 MHz
+(833.3 ps). Each ingress port is either circuit-routed or packet-switched, and
 moves one 32-bit beat per cycle. What is seen at the ports and registers is
 fixed by the Paisley-SSW Interface Specification. This document describes how
 the block is built to meet it.
@@ -110,11 +110,14 @@ ring                   8 data bits and a frame strobe between neighbouring nodes
 ----------
 
 The block has three clocks, asynchronous to each other. They are listed below.
+The main clock's period is that of the 1,200 MHz grade. It was 937.5 ps up to
+release 1.2, and a layout closed at 833.3 ps also meets 937.5 ps, because hold
+does not depend on the period and the budgets are shares of it.
 
 ============== =========== ======== ====================================
 Clock          Period      Mode     Source
 ============== =========== ======== ====================================
-``clk``        937.5 ps    func     port ``clk``
+``clk``        833.3 ps    func     port ``clk``
 ``ring_clk``   5.0 ns      func     port ``ring_clk``
 ``scan_clk``   10.0 ns     shift    port ``scan_clk``, through both muxes
 ============== =========== ======== ====================================
@@ -182,7 +185,7 @@ Signal                      From              To                      Scheme
 ``ring_rst_n``              port (async)      ``ring_clk``            ``ssw_sync`` at the top root
 ring node request           ``ring_clk``      ``clk``                 ``ssw_sync`` in each node
 ring node acknowledge       ``clk``           ``ring_clk``            ``ssw_sync`` in each node
-ring node address and data  ``ring_clk``      ``clk``                 held under the handshake, max 937.5 ps
+ring node address and data  ``ring_clk``      ``clk``                 held under the handshake, max 833.3 ps
 ring node result            ``clk``           ``ring_clk``            held under the handshake, max 5.0 ns
 =========================== ================= ======================= =========================================
 
@@ -290,10 +293,11 @@ Edge  Level    Station
 8     top      transfer out
 ===== ======== ================================================================================
 
-A register-to-register path at SS has about 830 ps for logic and wire, which is
-937.5 ps less the 28 ps uncertainty, about 60 ps clock to output and about 20 ps
-setup of a scan flop, before OCV. The SRAM read station has about 650 ps after
-the derated access time for the syndrome, decode and correction. A beat takes
+A register-to-register path at SS has about 725 ps for logic and wire, which is
+833.3 ps less the 28 ps uncertainty, about 60 ps clock to output and about 20 ps
+setup of a scan flop, before OCV. The SRAM read station has about 545 ps after
+the derated access time for the syndrome, decode and correction. Section 10.4
+lists the path groups that this binds and how each is closed. A beat takes
 the same stations in the slice in either mode, so order within a port is kept.
 
 4.2 Latency and throughput
@@ -307,8 +311,9 @@ when the buffer is empty. A beat that finds a beat ahead of it in a buffer
 leaves one edge later per buffer, and a packet header waits in the core for a
 registered grant (section 6.3).
 
-At one beat per cycle per port the block moves 16 x 32 bits x 1,066.7 MHz, which
-is 546 Gbit/s or 68 GB/s.
+At one beat per cycle per port the block moves 16 x 32 bits x 1,200 MHz, which
+is 614.4 Gbit/s or 76.8 GB/s. Four ports move 19.2 GB/s, the rate of one x16
+LPDDR5X channel at 9,600 MT/s.
 
 4.3 FIFO and word
 -----------------
@@ -572,7 +577,7 @@ While no port selects the input, its circuit beats wait. The exception is drain
 Each egress port has a merge arbiter that holds the port from a packet's header
 to its TLAST beat. Grants are registered. Arbitration, the multicast all-grant
 check and the crossbar select in one cycle take about 1,018 ps in LVT at SS
-(estimate), more than the 830 ps of section 4.1, so the chain is cut at the
+(estimate), more than the 725 ps of section 4.1, so the chain is cut at the
 grant registers. The arbiters decide from registered requests: the core input
 register and the entries of the input buffer, which hold the effective
 destination of each input's head header and of the header behind it. A header
@@ -1188,24 +1193,43 @@ areas are the partitions and the placement blockages of the channels.
 10.1 Partition boundaries
 -------------------------
 
-Each partition budget gives the inside 30% of the period, from the clock edge to
+Each partition budget gives the inside 35% of the period, from the clock edge to
 the output pin or from the input pin to setup. The top's route between two
-partitions gets the remaining 40%. The outer slices set the route length. The
+partitions gets the remaining 30%. The outer slices set the route length. The
 shares are listed below.
 
 ============== ============ ============ ============ ===========
-Clock          Period       Inside (30%) Route (40%)  Inside (30%)
+Clock          Period       Inside (35%) Route (30%)  Inside (35%)
 ============== ============ ============ ============ ===========
-``clk``        937.5 ps     281.25 ps    375 ps       281.25 ps
-``ring_clk``   5.0 ns       1.5 ns       2.0 ns       1.5 ns
-``scan_clk``   10.0 ns      3.0 ns       4.0 ns       3.0 ns
+``clk``        833.3 ps     291.7 ps     250.0 ps     291.7 ps
+``ring_clk``   5.0 ns       1.75 ns      1.5 ns       1.75 ns
+``scan_clk``   10.0 ns      3.5 ns       3.0 ns       3.5 ns
 ============== ============ ============ ============ ===========
 
+Up to release 1.2 the shares were 30% inside and 40% for the route. At 833.3
+ps those shares would leave 250 ps inside and take the worst partition port of
+the release 1.2 layouts, a core input at +8.8 ps against 281.25 ps, to about
+-22 ps. The route used far less than its share. In the flat run of release 1.2
+the longest boundary route, from slice 0's ``ing_dest`` pins through two
+buffers to the core's input pins, took 131 ps, and the worst boundary paths
+had the slacks below at 937.5 ps.
+
+============================ ============ =================
+Boundary                     Flat slack   At 833.3 ps
+============================ ============ =================
+south ports to slices        +269.5 ps    +165.3 ps
+slices to core               +379.5 ps    +275.3 ps
+core to egress strip         +339.6 ps    +235.4 ps
+============================ ============ =================
+
+A route of 250 ps therefore leaves about 119 ps over the longest route, and
+each partition gets 291.7 ps inside, more than the 281.25 ps of release 1.2.
+
 The shares are counted from the ideal clock edge. A partition's constraints also
-carry the 28 ps setup uncertainty, so about 253 ps remain inside for ``clk``.
-The slice's south pins use the same 30%, which leaves the top 326.25 ps after
+carry the 28 ps setup uncertainty, so about 264 ps remain inside for ``clk``.
+The slice's south pins use the same 35%, which leaves the top 211.6 ps after
 the 330 ps outside for a route of a few micrometres. Paths between the core and
-the egress strip give the top 656.25 ps for its register or logic and the route.
+the egress strip give the top 541.6 ps for its register or logic and the route.
 
 10.2 Top ports
 --------------
@@ -1217,7 +1241,7 @@ BUFx4_ASAP7_75t_R.
 Ports                           Mode     Delay (max)   Load      Inside the top
 =============================== ======== ============= ========= =========================
 ``s_axis_*`` (south)            func     330 ps        4 fF      route to the slice pins
-``m_axis_*`` (north)            func     470 ps        10 fF     439.5 ps after uncertainty
+``m_axis_*`` (north)            func     470 ps        10 fF     335.3 ps after uncertainty
 ``ring_*``                      func     2.0 ns        10 fF     about 3.0 ns
 every port                      shift    2.0 ns        10 fF     8.0 ns less uncertainty
 =============================== ======== ============= ========= =========================

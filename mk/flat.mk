@@ -54,12 +54,12 @@ FLAT_DERATE_SDCS_shift ?= constraints/ssw_slice.shift.sdc constraints/ssw_core.s
 # Partition budgets
 # ----------------------------------------------------------------------------
 
-# As the partitions' constraints set them: input and output delays of 70%
+# As the partitions' constraints set them: input and output delays of 65%
 # of the period from the mean clock arrival, minimum input delay 10 ps and
 # minimum output delay -32 ps, clock uncertainty 28 ps setup and 8 ps hold.
 # In shift, scan_in comes from the top's entry lockup latches and may not
 # change before 4.0 ns.
-FLAT_BUDGET_SHARE             ?= 0.70
+FLAT_BUDGET_SHARE             ?= 0.65
 FLAT_BUDGET_SETUP_UNCERTAINTY ?= 28
 FLAT_BUDGET_HOLD_UNCERTAINTY  ?= 8
 FLAT_BUDGET_INPUT_MIN         ?= 10

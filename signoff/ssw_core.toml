@@ -20,6 +20,15 @@ def   = "$build/ssw_core/final/ssw_core.def"
 gds   = "$build/ssw_core/final/ssw_core.gds"
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# The 1,200 MHz grade, within the specification's longest period
+[[goal]]
+figure = "period_ns"
+max    = 0.8333
+
+# ============================================================================
 # Modes
 # ============================================================================
 
@@ -35,7 +44,7 @@ sdc  = ["constraints/ssw_core.shift.sdc"]
 # Boundary budgets
 # ============================================================================
 
-# Both delays are 70% of the period from the mean clock arrival. The minimum
+# Both delays are 65% of the period from the mean clock arrival. The minimum
 # delays keep boundary hold inside the partitions: 40 ps from the clock to an
 # output pin (-32 ps plus the hold uncertainty) and 10 ps at an input. In
 # shift, scan_in comes through a lockup latch at the top's west edge, clocked
@@ -44,30 +53,30 @@ sdc  = ["constraints/ssw_core.shift.sdc"]
 [[timing.port]]
 name      = ["ring_*"]
 modes     = ["func"]
-input_ns  = [0.010, 3.5]
-output_ns = [-0.032, 3.5]
+input_ns  = [0.010, 3.25]
+output_ns = [-0.032, 3.25]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.010, 0.65625]
-output_ns = [-0.032, 0.65625]
+input_ns  = [0.010, 0.541645]
+output_ns = [-0.032, 0.541645]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [4.0, 7.0]
+input_ns  = [4.0, 6.5]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.010, 7.0]
-output_ns = [-0.032, 7.0]
+input_ns  = [0.010, 6.5]
+output_ns = [-0.032, 6.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

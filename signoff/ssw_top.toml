@@ -20,6 +20,15 @@ def   = "$build/ssw_top/final/ssw_top.def"
 gds   = "$build/ssw_top/final/ssw_top.gds"
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# The 1,200 MHz grade, within the specification's longest period
+[[goal]]
+figure = "period_ns"
+max    = 0.8333
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -401,7 +401,7 @@ def block_session(level, folder, platform, netlist, work, pins_file):
 foreach corner $corners {{
     list_lib_pins {level} $corner
 }}
-create_clock -name clk -period 937.5 [get_ports clk]
+create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]

@@ -1,5 +1,5 @@
 # ============================================================================
-# cut_period.sed : clk period of the top cut to 850 ps
+# cut_period.sed : clk period of the top cut to 750 ps
 # ============================================================================
 
-s/^\(create_clock -name clk  *-period \)937\.5 /\1850.0 /
+s/^set clk_period 833\.3$/set clk_period 750.0/
