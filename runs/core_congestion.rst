@@ -390,3 +390,40 @@ congestion maps of section 5 were not drawn again, since the final route
 has no overflow. Three early trial runs were started without the calibrated
 wire estimates of the flow's repairs, so their repairs differ from the
 flow's, and they are left out.
+
+9. The 1,200 MHz Grade
+======================
+
+With the constraints at 833.3 ps and the RTL of release 1.2, the repairs
+after the tree added about 1,300 more rebuffer cells and 900 more rebuilt
+cones than at 937.5 ps (7,011 against 5,720 rebuffers and 2,257 against
+1,344 rebuilt cells at the tree stage), and the SLVT share rose from 13.1%
+to about 19%. The core's middle band, where the arbiters sit, holds cells at
+40 to 55% of its area against 75 to 90% at the sides, so its edges are full
+of wires rather than pins. The final global route ended one track over on M2
+and M4 at gcell edges between x = 100 and 160 um. The runs below all used
+the same netlist, synthesized at 833.3 ps, and four threads. Each changed
+one thing against the first, with the reason given.
+
+==================== =============================================== =========== ==========
+Run                  Change                                          Final route Slack at
+                                                                     (edges)     global route
+==================== =============================================== =========== ==========
+``core_833``         none, settings of release 1.2                   11          +4.0 ps
+``core_833_margin5`` setup margin of the repairs 5 ps, fewer buffers 4           +5.2 ps
+``core_833_density`` the same and placement density 0.56             10          not kept
+``core_833_sizing``  repairs by sizing and threshold voltage alone,  6 and 9     not kept
+                     at setup margins of 10 and 5 ps
+``core_833_m4``      M4 keeps no capacity back                       0           +2.5 ps
+==================== =============================================== =========== ==========
+
+Fewer buffers and a lower density did not clear the edges, which lie on
+the wires that cross the middle, not on the cells there. M4 carries no
+cell pins, and the first routed layout of section 1 filled it to 102% of its
+tracks in 1.08 um bands with no violation, so it now keeps no capacity back,
+like M6. A second run with a smaller M2 reserve over the middle band as well
+(``core_833_m4_band``) gave the same route as ``core_833_m4``, so that change was dropped.
+
+The layer adjustments are set in the floorplan stage and kept in the
+database. Three trials that changed them and repeated the global route alone
+kept the floorplan's values and are not counted.

@@ -91,3 +91,8 @@ slice_routed_3915172,ssw_slice,15527,6_final,19.3,0,9.0,0,3210.5,18297,,release_
 core_routed_3915172,ssw_core,39495,6_final,8.8,0,11.5,0,8043.7,51556,,release_1_2.rst
 top_routed_3915172,ssw_top,10209,6_final,37.3,0,10.0,0,2818.5,17386,,release_1_2.rst
 flat_3915172,flat,,6_final,7.0,0,3.7,,,,,release_1_2.rst
+core_833,ssw_core,39538,5_1_grt,4.0,,,11,,,,core_congestion.rst
+core_833_margin5,ssw_core,39538,5_1_grt,5.2,,,4,,,,core_congestion.rst
+core_833_density,ssw_core,39538,5_1_grt,,,,10,,,,core_congestion.rst
+core_833_sizing,ssw_core,39538,5_1_grt,,,,6,,,,core_congestion.rst
+core_833_m4,ssw_core,39538,5_1_grt,2.5,,,0,,,,core_congestion.rst
