@@ -212,7 +212,7 @@ Edge  Stage                                   Place
 1     first flop of ``ssw_sync``              top root
 2     second flop of ``ssw_sync``             top root
 3     root register                           top root
-4     boundary register (local reset)         each partition, and the top's egress strip
+4     boundary register (local reset)         each partition, and each egress buffer
 ===== ======================================= ==========================================
 
 The local reset acts from the fourth edge at which the pin is sampled low to the
@@ -249,10 +249,11 @@ domain from creating, repeating or losing an access.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 ``s_axis_tready`` is its registered value ANDed with the inactive state of the
-slice's local reset register itself, and ``m_axis_tvalid`` likewise with the
-egress strip's reset register. Both are therefore low in the first reset cycle,
-before any other register has been reset. ``ring_out_frame`` is gated in the
-same way by the exit node's local ring reset.
+slice's local reset register itself, and ``m_axis_tvalid`` likewise with a
+copy of the boundary register in its own egress buffer, which gates nothing
+else. Both are therefore low in the first reset cycle, before any other
+register has been reset. ``ring_out_frame`` is gated in the same way by the
+exit node's local ring reset.
 
 3.4 Cost of the synchronous reset
 ---------------------------------

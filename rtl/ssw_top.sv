@@ -65,7 +65,6 @@ module ssw_top
 
   logic root_rst_n;
   logic root_ring_rst_n;
-  logic egress_rst_n;
   logic west_rst_n;
   logic east_rst_n;
   logic west_ring_rst_n;
@@ -78,7 +77,6 @@ module ssw_top
     .ring_rst_n      (ring_rst_n),
     .root_rst_n      (root_rst_n),
     .root_ring_rst_n (root_ring_rst_n),
-    .egress_rst_n    (egress_rst_n),
     .west_rst_n      (west_rst_n),
     .east_rst_n      (east_rst_n),
     .west_ring_rst_n (west_ring_rst_n),
@@ -310,10 +308,11 @@ module ssw_top
   // Egress buffers
   // ==========================================================================
 
+  // Each buffer registers the root reset itself, as the partitions do
   for (genvar o = 0; o < PORTS; o++) begin : g_egress
     ssw_top_egress u_egress (
       .clk           (main_clk),
-      .rst_n         (egress_rst_n),
+      .rst_n         (root_rst_n),
       .scan_en       (scan_en),
       .egr_valid     (egr_valid[o]),
       .egr_data      (egr_data[o*DATA_BITS +: DATA_BITS]),

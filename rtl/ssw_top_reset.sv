@@ -9,7 +9,6 @@ module ssw_top_reset (
   input  logic ring_rst_n,
   output logic root_rst_n,
   output logic root_ring_rst_n,
-  output logic egress_rst_n,
   output logic west_rst_n,
   output logic east_rst_n,
   output logic west_ring_rst_n,
@@ -28,15 +27,14 @@ module ssw_top_reset (
     .q   (rst_sync_n)
   );
 
-  // The root register feeds the partitions, which register it once more at
-  // their boundary. The top's own leaf registers match that stage, so every
-  // level leaves and enters reset on the same edge.
+  // The root register feeds the partitions and the egress buffers, which
+  // register it once more at their boundary. The top's own leaf registers
+  // match that stage, so every level leaves and enters reset on the same edge.
   always_ff @(posedge clk) begin
     root_rst_n <= rst_sync_n;
   end
 
   always_ff @(posedge clk) begin
-    egress_rst_n <= root_rst_n;
     west_rst_n <= root_rst_n;
     east_rst_n <= root_rst_n;
   end
