@@ -1092,8 +1092,12 @@ of the top's own registers: the registers of each egress column, of the west
 and east regions and of the channel. The tree builder builds below the group
 taps only, first on the nets behind the 98 clock gates and then on the taps'
 nets, with a skew bound of 15 ps. Built in one pass, the gated branches came
-some 110 ps after the registers beside them. Trunk wires are twice the
-width and spacing of each layer on M4 to M7.
+some 110 ps after the registers beside them. The trunk's nets carry a rule
+of twice the width and spacing of each layer on M4 to M7, but the router
+keeps neither on those layers, so the trunk is routed at the least width.
+The tree stage therefore takes the rule off the trunk's nets while it trims
+and repairs, so that its estimates price the wire as it will be routed,
+and puts it back for routing.
 
 The root, the multiplexers and the port buffers of the clock pins lie on
 every path of their clock, so they are SLVT. Below the root every trunk cell
@@ -1113,10 +1117,12 @@ buffers go in ahead of each trunk node whose taps all arrive early, then
 ahead of each tap, and each tap and its delay buffers are sized to the
 targets at SS and FF. A partition pin's level is its arrival plus the
 partition's mean insertion from its view, at the transition that the pin
-sees. The trim after the tree works on placement estimates, which put the
-slices' pin taps 5 to 14 ps late, so the repair of the routed layout trims
-the trunks again on extracted wires: delay buffers are added and sized and
-routed, and a last pass changes threshold voltages alone.
+sees. The trim after the tree works on placement estimates, so the repair
+of the routed layout trims the trunks again on extracted wires: delay
+buffers are added and sized and routed, and a last pass changes threshold
+voltages alone. Up to release 1.2 the estimates priced the trunk at the
+rule's width and put the slices' pin taps up to 15 ps early, most at slice 3,
+and the routed levels of the slices came out late.
 
 The arrivals at the trunks' nodes in the sign-off build of ``3915172`` are
 listed below, as ``make measure`` reads them on extracted wires without
@@ -1299,6 +1305,81 @@ the 5 ps margin of the slice's hold repair. The top's test clock muxes are
 kept as placed ahead of the trunks. When the tree builder copied them, each
 copy took ``scan_clk`` over a wire of its own, the ring tree's levels lay 72
 ps apart in shift, and flat hold in shift missed by 82 ps.
+
+10.4 Path groups at 833.3 ps
+----------------------------
+
+The release 1.2 layouts were repaired for 937.5 ps, so their setup slack
+at 833.3 ps is roughly the slack at 937.5 ps less the 104.2 ps of the shorter
+period (a partition port loses only the 31.25 ps of its inside share). The
+path groups that this takes below zero are listed below, with the slack of the
+placed layouts of the same RTL built at 833.3 ps (SS, scan flops, clock gates,
+OCV and uncertainty, ideal clocks at placement and propagated after the clock
+tree). The slacks are in ps, and the first column is from the release 1.2
+sign-off runs.
+
+========= ============================================ ========== ========== ========== ==========
+Level     Path group                                   937.5 ps   833.3 ps   Placed     Tree
+                                                       sign-off   estimate   833.3 ps   833.3 ps
+========= ============================================ ========== ========== ========== ==========
+slice     SRAM read to check register                  +19.3      -84.9      +78.1      +17.2
+slice     check register, route lookup, out register   +47.1      -57.1      -5.2       +32.6
+slice     input register, encoder, SRAM write          +67.3      -36.9      +110.5     +30.5
+slice     ring address to read data (crossing bound)   +68.7      -35.5      +24.7      +31.2
+slice     output ports (35% inside)                    +33.1      +43.5      +44.7      -10.7
+core      credit flags to grants, pointer and moves    +18.8      -85.4      -17.7      none
+core      grants and holds to credit counters          +21.7      -82.5      -15.0      +67.2
+core      head of an input to grants                   +32.3      -71.9      -2.4       +38.0
+core      head of an input to crossbar data            +42.2      -62.0      +47.9      +101.7
+core      input ports (35% inside)                     +8.8       +19.2      +116.8     +29.8
+top       ``m_axis_tready`` to egress registers        +37.3      -66.9      +39.4      +1.0
+top       ring request to access registers (crossing)  +68.7      -35.5      +290.6     +17.7
+top       exit node beat counter                       +81.2      -23.0      +67.7      +58.3
+top       egress reset to ``m_axis`` outputs           +87.9      -16.3      -62.4      -2.3
+========= ============================================ ========== ========== ========== ==========
+
+"None" means that no endpoint's worst path belongs to the group any more.
+Most of the difference between the estimate and the placed figures is
+threshold voltage. The release 1.2 layouts held 1.5% SLVT cells in a
+slice, 13.1% in the core and 4.9% in the top, because 937.5 ps asked for
+little more. At 833.3 ps the flow's repair takes the critical cells of these
+groups to SLVT and LVT and sizes them, within the 35% limit. The SRAM read
+station is an example. Its syndrome tree is eight XOR levels deep, about 50
+ps each in RVT at SS, and the same tree in SLVT recovers more than the 85 ps
+that the estimate lacks.
+
+The stations stay as in section 4.1, so the circuit latency stays at 8
+cycles and no credit loop grows. The one-cycle decisions of the core (each
+output's grant, and the multicast start and ready combine over all sixteen
+outputs) stay in one cycle. They are closed by the same repair, at -17.7 ps
+placed and met after the tree, so they need neither a station nor a
+look-ahead. A station in the slice's read path or in the crossbar would lie
+inside a credit loop and would first need its buffer deepened (section 5).
+
+Two groups of the top are restructured in the RTL, because the port delays
+there are fixed times that do not shrink with the period. With the RTL of
+release 1.2 the routed top missed sign-off's setup by 5.4 ps and hold by
+1.0 ps (shift, FF) on the same ``m_axis_tready`` paths, which the repair
+stage's hold pads had squeezed from both sides.
+
+* ``m_axis_tready`` arrives 470 ps after the mean clock edge, which leaves
+  about 290 ps to the first register after the 28 ps uncertainty, the 5%
+  early derate of the capture clock and setup. In the egress buffer it
+  selected the output register's data and reached the queue's count and
+  pointers through an adder. The next count, pointers, valid flag and
+  clock-gate enables are now formed for both values of ``m_axis_tready``
+  from registered state, and ``m_axis_tready`` only selects between them.
+  The data select comes from a register that repeats "the queue holds a
+  beat", so ``m_axis_tready`` no longer reaches any data bit.
+* The egress reset register gated ``m_axis_tvalid`` and ``m_axis_tlast`` of
+  all sixteen ports along the 330 um north edge, -62.4 ps at placement. Each
+  egress buffer now registers the root reset itself (section 3.1), in one
+  copy for the ``m_axis_tvalid`` gate and one for the rest of the buffer,
+  so the outputs still go low in the same cycle.
+
+The new buffer's outputs were proved equal to the old buffer's cycle for
+cycle by k-induction, for every input sequence that keeps the credit rule of
+section 5.2. It costs 47 flops and about 800 cells of the top (16 buffers).
 
 11. Power
 =========

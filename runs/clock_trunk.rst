@@ -60,11 +60,12 @@ makes every level late; stages are about 100 um long. The ratio of FF to SS
 delay is about 0.55 for RVT cells and the partitions' trees, 0.60 for LVT
 and 0.63 for SLVT, so an LVT trunk put the top's registers 19 ps later at FF
 than the core's registers at one level at SS; the trunk below its root is
-RVT. The tree stage's estimates put the slices' pin taps 5 to 14 ps later
-than a session of the same database outside the flow, whose figures matched
-the extracted wires within 3 ps, so the slices came out early once routed;
-the repair stage trims again on extracted wires, where it can also add
-delay cells.
+RVT. The tree stage's estimates put the slices' pin taps up to 15 ps
+earlier than a session of the same database outside the flow, whose figures
+matched the extracted wires within 3 ps, so the slices came out late once
+routed; the repair stage trims again on extracted wires, where it can also
+add delay cells. The cause, the trunk rule's width priced in the tree stage
+alone, is in record Trunk Wire Estimates at the Taps.
 
 4. Results
 ==========
