@@ -247,6 +247,30 @@ average of about 5, took 28.1 s. Run one after the other, alternating
 between the two benches on one machine, the twelve runs took 35.1 s before
 and 31.1 s after.
 
+The table was measured again with the bench at 833.3 ps and the RTL of
+commit ``a0d0c68`` (the egress buffer of release 1.3), by the same check,
+while a layout of the top ran beside it on eight threads. The simulated
+times are those printed by each run.
+
+======================== ============ ===========
+Run                      Simulated    Wall time
+                         (us)         (s)
+======================== ============ ===========
+``test=workload``        12           0.98
+``test=latency``         4            0.33
+``test=packets``         59           5.89
+``test=ecc``             27           2.66
+``test=main_reset``      52           5.52
+``test=ring_reset``      14           1.44
+``test=ring``            21           1.75
+``test=reconfig``        22           2.00
+``test=arbitration``     14           1.11
+``test=random,seed=1``   18           1.70
+``test=random,seed=2``   19           1.62
+``test=test_mode``       5            0.43
+all                      267          25.4
+======================== ============ ===========
+
 3. Coverage
 ===========
 

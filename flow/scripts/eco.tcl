@@ -517,6 +517,18 @@ if {$failing > 0} {
 # Results
 # ----------------------------------------------------------------------------
 
+# Hold of every endpoint at the end, by scene, to compare with sign-off's
+# reading of the same layout when a level's hold guard is set
+set file [open $reports/eco_hold.tsv w]
+foreach scene $::scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 100] {
+        puts $file [format "%s\t%s\t%.2f" $scene [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
+    }
+}
+close $file
+
 # Without a round of change the wires are those extracted at the start
 if {!$::wires_changed} {
     file copy -force $results/eco_before.spef $results/6_final.spef
