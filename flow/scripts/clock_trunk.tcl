@@ -281,12 +281,21 @@ proc build_trunk {prefix mux_name pin_name} {
                 }
             }
         }
-        group_tap $prefix west [dict get $groups west] ${prefix}_trunk_pair0
-        group_tap $prefix east [dict get $groups east] ${prefix}_trunk_pair14
+        set west_parent ${prefix}_trunk_pair0
+        set east_parent ${prefix}_trunk_pair14
     } else {
-        trunk_node ${prefix}_trunk_east1 [expr {($core_pin_x + $::east_x) / 2.0}] $::strip_y ${prefix}_trunk_strip
-        group_tap $prefix west [dict get $groups west] $root
-        group_tap $prefix east [dict get $groups east] ${prefix}_trunk_east1
+        set west_parent $root
+        set east_parent ${prefix}_trunk_east1
+        if {[dict exists $groups east]} {
+            trunk_node $east_parent [expr {($core_pin_x + $::east_x) / 2.0}] $::strip_y ${prefix}_trunk_strip
+        }
+    }
+
+    # A region that holds none of the clock's registers gets no tap
+    foreach {region parent} [list west $west_parent east $east_parent] {
+        if {[dict exists $groups $region]} {
+            group_tap $prefix $region [dict get $groups $region] $parent
+        }
     }
 
     # Every sink has moved to a tap
