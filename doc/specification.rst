@@ -1089,10 +1089,10 @@ east1 (``ring_clk``)  egress strip, between the core's pin and    the east regio
 
 A tap is a buffer beside a partition clock pin, or at the centroid of a group
 of the top's own registers: the registers of each egress column, of the west
-and east regions and of the channel. The groups are taken from the placement,
-and a region that holds none of a clock's registers gets no tap. The tree builder builds below the group
-taps only, first on the nets behind the 98 clock gates and then on the taps'
-nets, with a skew bound of 15 ps. Built in one pass, the gated branches came
+and east regions and of the channel. The groups are taken from the
+placement, and a region that holds none of a clock's registers gets no tap.
+The tree builder builds below the group taps only, first on the nets behind
+the 98 clock gates and then on the taps' nets, with a skew bound of 15 ps. Built in one pass, the gated branches came
 some 110 ps after the registers beside them. The trunk's nets carry a rule
 of twice the width and spacing of each layer on M4 to M7, but the router
 keeps neither on those layers, so the trunk is routed at the least width.
