@@ -132,8 +132,10 @@ proc move_sinks {iterms net} {
 
 # Sinks by kind: partition clock pins by instance, the rest by region. The
 # egress strip is split into the ports' columns, at the midpoints between
-# their centres.
-proc sink_groups {net} {
+# their centres. A trunk without taps in the strip takes the strip's sinks
+# into the west or east region, whichever side of the core's middle they
+# lie on.
+proc sink_groups {net strip_taps} {
     set groups {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -147,7 +149,9 @@ proc sink_groups {net} {
         set box [$inst getBBox]
         set x [um [$box xCenter]]
         set y [um [$box yCenter]]
-        if {$y >= $::core_y1} {
+        if {$y >= $::core_y1 && !$strip_taps} {
+            dict lappend groups [expr {$x < ($::core_x0 + $::core_x1) / 2.0 ? "west" : "east"}] $iterm
+        } elseif {$y >= $::core_y1} {
             set column 0
             while {$column < 15 && $x > ([lindex $::columns $column] + [lindex $::columns [expr {$column + 1}]]) / 2.0} {
                 incr column
@@ -237,7 +241,7 @@ proc build_trunk {prefix mux_name pin_name} {
     set block [ord::get_db_block]
     set mux [mux_net $mux_name]
     set mux_box [[$block findInst $mux_name] getBBox]
-    set groups [sink_groups $mux]
+    set groups [sink_groups $mux [expr {$prefix eq "clk"}]]
     dict set ::nodes ${prefix}_mux $mux
 
     set root ${prefix}_trunk_root
