@@ -240,3 +240,114 @@ of architecture. They are listed below.
      - Lockup latches at the west pins leave 3.0 ns inside each partition and
        ample room for the routes at 10 ns.
      - 8.3
+
+3. The 1,200 MHz Grade
+======================
+
+The plan for the block at 833.3 ps was reviewed before any work on it, and
+the changes that followed were reviewed again, by a reviewer who had no part
+in them, against the requirements and the Design Specification's new
+sections. Findings S1 to S6 are those of the plan, and D1 to D5 those of the
+changes. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Stations counted against latency only. Two slice stations make the
+       slice-to-core loop 9 cycles against 8 core input entries, so full-rate
+       16-beat bursts move 8 beats per 9 cycles and the latency run's beats
+       8 to 15 leave at 11 cycles. One egress-side station takes the egress
+       counter's floor to 0, and stall rule (c) fires on a ready port.
+     - No station is added (section 10.4). Any station inside a credit loop
+       would first deepen that loop's buffer to the new round trip.
+     - testbench ``latency`` (8 cycles) and ``workload`` (16.0 beats per
+       cycle) runs at 833.3 ps
+   * - S2
+     - high
+     - At 1,200 MHz the top's drop under an outer slice (1.83% VSS at 149.4
+       mW) lands near 2.02 to 2.05% against a 2.0% share, and M7 to M9 there
+       are full.
+     - The 3% per rail is shared as 2.1% for the top and 0.9% for each
+       partition (section 11.2).
+     - sign-off ``ir`` at every level
+   * - S3
+     - high
+     - A shorter top ``clk`` trunk gains the partitions nothing, since they
+       are signed off from their own pins, and leaves the core's ``clk`` pin
+       55 ps ahead of its ``ring_clk`` pin in shift, so the core's
+       main-to-ring scan hops miss hold by about 45 ps at FF.
+     - The clock is not changed. The partitions' time comes from sizing and
+       threshold voltage (section 10.4), and the ``clk`` target stays the
+       ``ring_clk`` target plus the core's insertion difference (section
+       9.6).
+     - ``make measure`` balance at SS and FF, flat shift hold at FF
+   * - S4
+     - medium
+     - The ``m_axis_tready`` window of 335 ps left out the 5% early derate
+       of the capture clock and the register's setup. About 290 ps remain.
+     - Figures corrected, and the egress buffer restructured so that
+       ``m_axis_tready`` only selects between precomputed values (section
+       10.4).
+     - sign-off port timing at the top
+   * - S5
+     - medium
+     - A goal of ``period_ns`` at most 0.8334 admits 1,199.9 MHz.
+     - Each level's sign-off configuration sets the goal at most 0.8333.
+     - sign-off ``goals`` at every level
+   * - S6
+     - medium
+     - Budgets of 30% of the period inside shrink by 31.25 ps, which takes
+       the worst partition port (+21.2 ps, core) to about -10 ps.
+     - The budgets are shared again as 35% inside each partition and 30%
+       for the top's route, which the longest route used 131 ps of (section
+       10.1).
+     - ``make flat-timing`` with every partition budget
+   * - D1
+     - medium
+     - Section 10.4 shows the slice's output ports at -10.7 ps after the
+       tree stage, with its repair already run, against the new 35% budget,
+       and gives no fix.
+     - The repairs after routing close them. The section now gives the
+       sign-off slacks of the routed levels.
+     - sign-off ``slack`` at the slice
+   * - D2
+     - low
+     - Section 10.4 said a partition port loses 31.25 ps, while at 35% it
+       gains 10.4 ps, as its own table shows.
+     - Text corrected.
+     - none needed
+   * - D3
+     - low
+     - The proof that the new egress buffer's outputs equal the old
+       buffer's was not kept, so it cannot be run again.
+     - The proof and the old buffer as its reference are kept
+       (``make prove-egress``), with a bad input as a case.
+     - ``make prove-egress`` in CI, its case in ``make cases``
+   * - D4
+     - low
+     - The clock-tree stage's comment gave the trunk estimate gap as 16 ps,
+       against 14.9 ps in its record and 15 ps in section 9.6.
+     - Comment corrected.
+     - none needed
+   * - D5
+     - low
+     - The integration notes gave the top's VSS drop as 1.82%, against
+       1.83% in the README and section 11.2.
+     - Corrected to 1.83%, the sign-off figure.
+     - none needed
+
+The reviewer also ran the old and the new egress buffer side by side for
+2,000,000 cycles with random traffic that keeps the credit rule, random
+resets and ``m_axis_tready`` held, toggling and random, and found no
+difference at ``m_axis`` or ``egr_credit``. The credit loops' round trips,
+the egress counter's floor of 2, the circuit latency of 8 cycles, the
+reset copies' edges, the clock gates' test enables in shift and the budget
+arithmetic were found sound.

@@ -331,7 +331,7 @@ Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
 each slice          32.84        0.72%        0.73%        0.9%      met
 core                13.67        0.27%        0.26%        0.9%      met
-top, whole block    149.43       1.81%        1.82%        2.1%      met
+top, whole block    149.43       1.81%        1.83%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
 The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of

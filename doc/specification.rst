@@ -1151,8 +1151,8 @@ channel tap         415.1        234.2
 
 The ``ring_clk`` target is thus slice 3's tap at 204.5 ps, its pin wire and
 the slice's own mean ``ring_clk`` insertion, some 323 ps in all at SS, and
-the ``clk`` target follows about 169 ps later with the core's insertions of
-the sign-off build. The top's own registers clock 486.5 ps after the pin at
+the ``clk`` target follows by the difference of the core's insertions at the
+transitions that its pins see. The top's own registers clock 486.5 ps after the pin at
 SS, against 564.3 ps with the tree builder's tree. The levels' means of the
 sign-off build are listed below, as the flat session of ``make measure``
 reads them. A level's mean is that of its own registers, and the spread is
@@ -1312,7 +1312,8 @@ ps apart in shift, and flat hold in shift missed by 82 ps.
 
 The release 1.2 layouts were repaired for 937.5 ps, so their setup slack
 at 833.3 ps is roughly the slack at 937.5 ps less the 104.2 ps of the shorter
-period (a partition port loses only the 31.25 ps of its inside share). The
+period. A partition port would lose only the 31.25 ps of its inside share
+at the old share of 30%, and it gains 10.4 ps at the new share of 35%. The
 path groups that this takes below zero are listed below, with the slack of the
 placed layouts of the same RTL built at 833.3 ps (SS, scan flops, clock gates,
 OCV and uncertainty, ideal clocks at placement and propagated after the clock
@@ -1340,6 +1341,11 @@ top       egress reset to ``m_axis`` outputs           +87.9      -16.3      -62
 ========= ============================================ ========== ========== ========== ==========
 
 "None" means that no endpoint's worst path belongs to the group any more.
+The groups still short after the tree are closed by the repairs after
+routing. In a trial build of the same settings the levels signed off at
+833.3 ps with setup slack of +16.4 ps (slice), +9.6 ps (core) and +10.1 ps
+(top, with the restructured groups below), the slice's output ports
+included.
 Most of the difference between the estimate and the placed figures is
 threshold voltage. The release 1.2 layouts held 1.5% SLVT cells in a
 slice, 13.1% in the core and 4.9% in the top, because 937.5 ps asked for

@@ -6,7 +6,7 @@
 # The trunk's rule asks for twice the width on M4-M7, which the router can't
 # keep there, so the trunk is routed at the least width. This session made
 # the rule, and its estimates price the wide wire all the same, which put
-# the farther slices' taps up to 16 ps early against extraction. The rule
+# the farther slices' taps up to 15 ps early against extraction. The rule
 # is therefore taken off the trunk's nets until the trim and the repair are
 # done.
 set block [ord::get_db_block]

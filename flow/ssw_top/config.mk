@@ -120,16 +120,17 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 # Repair of the routed layout
 # ----------------------------------------------------------------------------
 
-# The egress ports' m_axis_tready hold paths count from the mean clock
-# arrival, which the constraints take at a register of their own choice,
-# and the egress registers clock about 55 ps after it. Sign-off read one of
-# them 4.1 ps below the repair stage's own session (its reference register
-# 2.5 ps earlier, its capture clock 1.1 ps later), -0.9 ps against +3.2 ps
-# in the clean build of 626796d, and with a guard of 8 ps another one 6.5
-# ps below it (+1.6 ps). The repair stage therefore counts hold short of 12
-# ps as failing at the top, and pads each such endpoint with buffers at its
+# Hold at the top's input ports counts from the mean clock arrival, which
+# each session takes at a register of its own choice, so sign-off can read
+# a port's hold lower than the repair stage's own session. On the tree of
+# release 1.1 it read up to 6.5 ps lower, and a guard of 12 ps was kept. On
+# the trunks, with the egress buffers of release 1.3, it read at most 5.2 ps
+# lower over the 1,152 m_axis_tready endpoints and 4.75 ps lower over every
+# endpoint that it read under 15 ps. The repair stage therefore counts hold
+# short of 8 ps as failing at the top, which leaves about 3 ps for the
+# layout-to-layout change, and pads each such endpoint with a buffer at its
 # input pin.
-export ECO_HOLD_GUARD = 12
+export ECO_HOLD_GUARD = 8
 export ECO_HOLD_CELL  = BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
