@@ -87,6 +87,7 @@ help:
 	@echo "make prove-ring              prove the ring-node arming rule behind another node"
 	@echo "make prove-dest              prove the slice's zero ing_dest outside headers"
 	@echo "make prove-counters          prove the slice's SEC and DED counters stop at 0xFFFF"
+	@echo "make prove-egress            prove the egress buffer equal to that of release 1.2"
 	@echo "make layout-LEVEL            clock tree, routing and GDS of a placed level"
 	@echo "make eco-LEVEL               repair what the routed level still fails, then route again"
 	@echo "make final-LEVEL             DEF, GDS, netlist, SPEF and SDC into $(BUILD)/LEVEL/final"
@@ -231,6 +232,22 @@ prove-counters:
 	    echo "prove-counters $(PROVE_COUNTERS_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
 	else \
 	    echo "prove-counters $(PROVE_COUNTERS_TASK): FAIL (see $$dir.log)"; \
+	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
+	fi
+
+# The top's egress buffer equal to the buffer of release 1.2 under the
+# credit rule (formal/egress_equiv.sby). PROVE_EGRESS_TASK=select_out_valid
+# runs the proof's bad input, which must fail.
+PROVE_EGRESS_TASK ?= prove
+
+.PHONY: prove-egress
+prove-egress:
+	@mkdir -p $(PROVE_DIR); dir=$(abspath $(PROVE_DIR))/egress_equiv_$(PROVE_EGRESS_TASK); rm -rf $$dir; \
+	if ( cd formal && sby -f -d $$dir egress_equiv.sby $(PROVE_EGRESS_TASK) ) > $$dir.log 2>&1 \
+	    && grep -q 'DONE (PASS' $$dir.log; then \
+	    echo "prove-egress $(PROVE_EGRESS_TASK): pass ($$(grep -o 'successful proof[^.]*' $$dir.log | head -1))"; \
+	else \
+	    echo "prove-egress $(PROVE_EGRESS_TASK): FAIL (see $$dir.log)"; \
 	    grep -E 'failed assertion|DONE|ERROR' $$dir.log | sed 's/^/    /'; exit 1; \
 	fi
 

@@ -451,6 +451,25 @@ the unknown word either way, so in a simulation without delays the read
 data are the same in every cycle under any input. Only a simulation with
 delays, or the silicon, could tell them apart.
 
+The top's egress buffer was restructured for timing after release 1.2, and
+it is proved equal to the buffer of that release. ``make prove-egress``
+proves by k-induction (depth 4) that the two buffers, fed the same inputs
+and started in the same, otherwise free, state, give the same
+``egr_credit``, ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tvalid`` in
+every cycle, and keep every register of the release 1.2 buffer equal to its
+counterpart (``formal/egress_equiv.sby``, task ``prove``). The inputs keep
+the credit rule, so a beat arrives only while the buffer holds fewer than
+``EGRESS_DEPTH`` beats (Design Specification, section 5.2), and
+``scan_en`` is held low. The release 1.2 buffer takes its reset through the
+register that the top's reset block had in front of it. The proof reads the
+buffer's RTL with each clock gate written as the latch and AND gate of its
+cell, and took 1 s on this commit. Its bad input, a copy of the buffer
+whose data select reads ``out_valid`` in place of ``head_valid``, starts in
+reset and is compared only on what the port shows, the beat only while
+``m_axis_tvalid`` is high. It fails at step 7, on a beat that arrives at an
+empty queue as the beat before it leaves and takes the stale queue head
+(task ``select_out_valid``, case ``prove-egress-select-out-valid``).
+
 4. Interpretations
 ==================
 

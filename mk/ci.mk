@@ -9,7 +9,7 @@ CI_LOGS   := $(CI_OUT)/logs
 CI_STATUS := $(CI_OUT)/status
 CI_JOBS   ?= 16
 
-CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long prove-ring prove-dest prove-counters \
+CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long prove-ring prove-dest prove-counters prove-egress \
     $(addprefix synth-,$(LEVELS)) place eq-place scan-shift $(addprefix xcheck-,$(LEVELS)) \
     $(addprefix early-,$(LEVELS))
 CI_STEPS ?= $(CI_ALL_STEPS)
@@ -54,6 +54,7 @@ ci_command_bench-long = $(CI_MAKE) bench-long BUILD=$(CI_OUT)/bench_long THREADS
 ci_command_prove-ring = $(CI_MAKE) prove-ring BUILD=$(CI_OUT)/prove_ring
 ci_command_prove-dest = $(CI_MAKE) prove-dest BUILD=$(CI_OUT)/prove_dest
 ci_command_prove-counters = $(CI_MAKE) prove-counters BUILD=$(CI_OUT)/prove_counters
+ci_command_prove-egress = $(CI_MAKE) prove-egress BUILD=$(CI_OUT)/prove_egress
 
 ci_command_synth-ssw_core  = $(CI_MAKE) synth-ssw_core THREADS=$(CI_LAYOUT_THREADS)
 ci_command_synth-ssw_slice = $(CI_MAKE) synth-ssw_slice THREADS=$(CI_NETLIST_THREADS)

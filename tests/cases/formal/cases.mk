@@ -25,3 +25,12 @@ case_needs_prove-counters-wraps :=
 case_input_prove-counters-wraps  = true
 case_check_prove-counters-wraps  = $(CASES_MAKE) prove-counters PROVE_COUNTERS_TASK=wraps BUILD=$$dir/build
 case_expect_prove-counters-wraps := failed assertion slice_counters_check.*a_(sec|ded)_(stays|never_falls)
+
+# The egress buffer's data select reads out_valid in place of head_valid, so
+# a beat that arrives at an empty queue as the one before it leaves takes
+# the stale queue head. The proof starts in reset and must fail on a beat.
+CASES += prove-egress-select-out-valid
+case_needs_prove-egress-select-out-valid :=
+case_input_prove-egress-select-out-valid  = true
+case_check_prove-egress-select-out-valid  = $(CASES_MAKE) prove-egress PROVE_EGRESS_TASK=select_out_valid BUILD=$$dir/build
+case_expect_prove-egress-select-out-valid := failed assertion egress_equiv_check.a_t(data|last)

@@ -117,8 +117,9 @@ It checks the locked limits, the design description, the testbench and
 coverage at every level, runs the mutants at the top and the long counters
 run of the testbench (`make bench-long`), proves the ring-node arming rule
 (`make prove-ring`), the slices' zero `ing_dest` outside headers
-(`make prove-dest`) and their SEC and DED counters stopping at `0xFFFF`
-(`make prove-counters`), synthesizes every level, checks that no control output is unknown after reset, takes the core
+(`make prove-dest`), their SEC and DED counters stopping at `0xFFFF`
+(`make prove-counters`) and the egress buffers equal to those of release 1.2
+(`make prove-egress`), synthesizes every level, checks that no control output is unknown after reset, takes the core
 through global placement with its floorplan and scan checks, shifts its
 chains, proves the placed core equal to the RTL and runs the early sign-off
 on every level.
