@@ -335,7 +335,8 @@ changes. They are listed below.
      - low
      - The clock-tree stage's comment gave the trunk estimate gap as 16 ps,
        against 14.9 ps in its record and 15 ps in section 9.6.
-     - Comment corrected.
+     - The comment went with the change, which a trial build showed to
+       widen the levels' spread at FF (section 9.6) and which is not used.
      - none needed
    * - D5
      - low

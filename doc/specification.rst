@@ -1096,9 +1096,7 @@ the 98 clock gates and then on the taps' nets, with a skew bound of 15 ps. Built
 some 110 ps after the registers beside them. The trunk's nets carry a rule
 of twice the width and spacing of each layer on M4 to M7, but the router
 keeps neither on those layers, so the trunk is routed at the least width.
-The tree stage therefore takes the rule off the trunk's nets while it trims
-and repairs, so that its estimates price the wire as it will be routed,
-and puts it back for routing.
+The tree stage's estimates price the wide wire all the same.
 
 The root, the multiplexers and the port buffers of the clock pins lie on
 every path of their clock, so they are SLVT. Below the root every trunk cell
@@ -1121,9 +1119,11 @@ partition's mean insertion from its view, at the transition that the pin
 sees. The trim after the tree works on placement estimates, so the repair
 of the routed layout trims the trunks again on extracted wires: delay
 buffers are added and sized and routed, and a last pass changes threshold
-voltages alone. Up to release 1.2 the estimates priced the trunk at the
-rule's width and put the slices' pin taps up to 15 ps early, most at slice 3,
-and the routed levels of the slices came out late.
+voltages alone. The estimates put the slices' pin taps up to 15 ps early,
+most at slice 3, and the routed levels of the slices come out late before
+that second trim. A trial build whose tree stage priced the trunk at its
+routed width ended with the levels' means 20.9 ps apart on ``clk`` at FF,
+over the limit of section 10.3, so that change is not used.
 
 The arrivals at the trunks' nodes in the sign-off build of ``3915172`` are
 listed below, as ``make measure`` reads them on extracted wires without

@@ -167,3 +167,15 @@ the fix rests on the outside session, which matched the SPEF within 2.4 ps
 on the release's routed top. The repair stage, sign-off and the core's tree
 stage were not run. The rule itself still asks for a width that the router
 does not keep on M4 to M7, and a rule that it can keep was not tried.
+
+7. Trial of the Fix
+===================
+
+The fix was built into a trial of the whole block at 833.3 ps, with the new
+egress buffers of release 1.3. Its routed levels of ``clk`` at FF, read by
+``make measure`` on extracted wires, lay 20.9 ps apart, over the 20 ps limit,
+with the top's registers at 294.1 ps against 273.2 ps for slice 0, and the
+flat run read hold at ``m_axis_tready`` 12.5 ps below the repair stage's
+reading (-0.4 ps at FF). The fix is therefore not used, and the tree stage prices
+the trunk at the rule's width as before. Which of the fix and the new egress
+placement moved the levels was not separated.

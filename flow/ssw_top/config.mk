@@ -121,16 +121,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 # ----------------------------------------------------------------------------
 
 # Hold at the top's input ports counts from the mean clock arrival, which
-# each session takes at a register of its own choice, so sign-off can read
-# a port's hold lower than the repair stage's own session. On the tree of
-# release 1.1 it read up to 6.5 ps lower, and a guard of 12 ps was kept. On
-# the trunks, with the egress buffers of release 1.3, it read at most 5.2 ps
-# lower over the 1,152 m_axis_tready endpoints and 4.75 ps lower over every
-# endpoint that it read under 15 ps. The repair stage therefore counts hold
-# short of 8 ps as failing at the top, which leaves about 3 ps for the
-# layout-to-layout change, and pads each such endpoint with a buffer at its
-# input pin.
-export ECO_HOLD_GUARD = 8
+# each session takes at registers of its own choice, so other sessions read
+# a port's hold lower than the repair stage's own. On the trunks sign-off
+# read at most 5.2 ps lower over the 1,152 m_axis_tready endpoints, and the
+# flat run, which counts from the mean of the whole block, read 6.8 ps lower
+# in release 1.2. The repair stage therefore counts hold short of 12 ps as
+# failing at the top and pads each such endpoint with a buffer at its input
+# pin, which leaves about 5 ps over the flat run's reading.
+export ECO_HOLD_GUARD = 12
 export ECO_HOLD_CELL  = BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
