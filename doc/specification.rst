@@ -1100,10 +1100,14 @@ The tree stage's estimates price the wide wire all the same.
 
 The root, the multiplexers and the port buffers of the clock pins lie on
 every path of their clock, so they are SLVT. Below the root every trunk cell
-is RVT, as the trees below the taps and inside the partitions are, so that
-every level's delay shrinks by about one ratio from SS to FF (0.55 for RVT,
-0.60 for LVT and 0.63 for SLVT). With LVT trunks the top's registers came 19
-ps later at FF than the core's, at one level at SS.
+is RVT, as the partitions' trees are, so that every level's delay shrinks
+by about one ratio from SS to FF (0.55 for RVT, 0.60 for LVT and 0.63 for
+SLVT). With LVT trunks the top's registers came 19 ps later at FF than the
+core's, at one level at SS. The tree builder is given RVT buffers for the
+trees below the taps as well. Left to choose, it took SLVT for three
+quarters of them up to release 1.2, and at 833.3 ps the levels then lay
+22.3 ps apart at FF in a trial build. The stage's repair still swaps about
+half of them to faster flavours.
 
 Each level's mean arrival is its target. The slices' ``ring_clk`` pins are
 the farthest from their multiplexer, and slice 3's, through the root, south1,
