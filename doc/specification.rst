@@ -1106,8 +1106,8 @@ SLVT). With LVT trunks the top's registers came 19 ps later at FF than the
 core's, at one level at SS. The tree builder is given RVT buffers for the
 trees below the taps as well. Left to choose, it took SLVT for three
 quarters of them up to release 1.2, and at 833.3 ps the levels then lay
-22.3 ps apart at FF in a trial build. The stage's repair still swaps about
-half of them to faster flavours.
+22.3 ps apart at FF in a trial build. About half of them still come out
+SLVT after the clock-tree stage, for a reason not yet found.
 
 Each level's mean arrival is its target. The slices' ``ring_clk`` pins are
 the farthest from their multiplexer, and slice 3's, through the root, south1,

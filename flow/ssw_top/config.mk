@@ -96,8 +96,8 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 # trunk and the partitions' trees have. Left to choose, it took SLVT for
 # three quarters of them, so the top's registers came early against the
 # slices at SS and late at FF, and the levels lay 22.3 ps apart at FF. With
-# the list about half of them stay RVT after the stage's repair, and a trial
-# put the levels 19.0 ps apart at FF.
+# the list about half of them are RVT after the clock-tree stage, and a
+# trial put the levels 19.0 ps apart at FF.
 export CTS_ARGS               = -max_skew 15 -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 export BALANCE_INSERTION_FILES = $(addsuffix _slow.insertion,$(ABSTRACTS))
 
