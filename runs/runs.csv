@@ -96,3 +96,11 @@ core_833_margin5,ssw_core,39538,5_1_grt,5.2,,,4,,,,core_congestion.rst
 core_833_density,ssw_core,39538,5_1_grt,,,,10,,,,core_congestion.rst
 core_833_sizing,ssw_core,39538,5_1_grt,,,,6,,,,core_congestion.rst
 core_833_m4,ssw_core,39538,5_1_grt,2.5,,,0,,,,core_congestion.rst
+top_833_old_rtl,ssw_top,10167,6_final,-5.4,,-1.0,0,,,,closure_833.rst
+top_833_egress,ssw_top,10967,6_final,10.1,,8.6,0,,,,closure_833.rst
+top_833_guard8,ssw_top,10967,6_final,15.9,,7.0,0,,,,closure_833.rst
+flat_833_guard8,flat,,6_final,7.7,,-0.4,,,,,closure_833.rst
+flat_833_estimates,flat,,6_final,-2.4,,3.7,,,,,closure_833.rst
+flat_833_rvt_tree,flat,,6_final,0.0,,5.0,,,,,closure_833.rst
+slice_833_t2,ssw_slice,15654,6_final,16.4,,11.6,0,,,,closure_833.rst
+core_833_t2,ssw_core,39538,6_final,9.6,,10.9,0,,,,closure_833.rst
