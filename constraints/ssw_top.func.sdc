@@ -30,6 +30,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# The timer carries no constant through a latch, so it would time each entry
+# lockup latch's half-period path into the slices' scan inputs. Its input is
+# scan_in, held at 0 above, so its output is held at 0 as well.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical {*u_lockup.u_latch}] -filter {direction == output}]
+
 # ============================================================================
 # Ports, drivers and loads
 # ============================================================================
