@@ -7,7 +7,7 @@ Paisley-SSW Documents
 =======================
 
 Paisley-SSW is a 16-port hybrid circuit and packet AXI4-Stream switch in ASAP7
-at 1,066.7 MHz. Its documents are listed below.
+at 1,200 MHz. Its documents are listed below.
 
 ======================================================================= ==============================================================
 Document                                                                Contents

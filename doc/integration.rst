@@ -9,8 +9,8 @@ Paisley-SSW Integration Notes
 1. Design
 =========
 
-Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 at 1,066.7 MHz
-(937.5 ps). It is delivered as one hard block, ``ssw_top``, that contains four
+Paisley-SSW is a 16-port AXI4-Stream switch in ASAP7 at 1,200 MHz
+(833.3 ps). It is delivered as one hard block, ``ssw_top``, that contains four
 copies of the ingress slice (``ssw_slice``) and one switch core
 (``ssw_core``). The interface row of the chip carries twelve switches side by
 side. Ingress streams enter from the interface tiles that abut the south edge,
@@ -181,7 +181,7 @@ below.
 ============== =========== ======= ======== ================== ==========================================
 Pin            Period      Layer   Edge     y (current build)  Use
 ============== =========== ======= ======== ================== ==========================================
-``clk``        937.5 ps    M4      west     104.316            main clock, ``func``
+``clk``        833.3 ps    M4      west     104.316            main clock, ``func``
 ``ring_clk``   5.0 ns      M4      west     110.604            configuration ring, ``func``
 ``scan_clk``   10.0 ns     M4      west     116.844            both trees in ``shift``
 ============== =========== ======= ======== ================== ==========================================

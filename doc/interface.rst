@@ -14,7 +14,7 @@ ports carries 32-bit data with TLAST and a valid/ready handshake, and is
 configured either as circuit-routed (a fixed connection to one or more
 egress ports) or as packet-switched (the first beat of each packet is a
 header whose stream ID selects a route-table entry). Every port moves one
-beat per cycle of ``clk`` at 1,066.7 MHz. Configuration and status registers
+beat per cycle of ``clk`` at 1,200 MHz. Configuration and status registers
 are reached over a daisy-chained byte ring on its own clock.
 
 This document states what is seen at the ports and registers. Numbers that
@@ -29,7 +29,7 @@ owns bits ``[32i+31:32i]`` of a data vector and bit ``i`` of the others.
 ================== ========= ====== ============ ===============================
 Port               Direction Width  Clock        Description
 ================== ========= ====== ============ ===============================
-``clk``            in        1                   main clock, 937.5 ps
+``clk``            in        1                   main clock, 833.3 ps
 ``rst_n``          in        1      async        main reset, active low
 ``s_axis_tdata``   in        512    ``clk``      ingress data
 ``s_axis_tlast``   in        16     ``clk``      ingress last beat
