@@ -66,9 +66,53 @@ latch, which the flat run times in functional mode. That path was not
 examined further. The guard went back to 12 ps, and the tree stage's
 estimates stay as they were.
 
-3. Not Run
+3. Clean Build of the Release 1.3 Settings
+==========================================
+
+The whole block was built once more from a fresh build folder at commit
+``8e2eb3c`` (``make signoff-build``, partitions at 4 threads). The slice's
+repair stage found nothing to repair, and the core's padded two output
+ports and ended with setup +4.35 ps and hold +0.08 ps in its own reading.
+
+* ``signoff run signoff/ssw_slice.toml`` (without ``--record``): 28 checks
+  passed, setup +16.4 ps, hold +11.6 ps; only ``record`` failed, since
+  ``runs/signoff.csv`` holds the figures of release 1.2 at 937.5 ps.
+* ``signoff run signoff/ssw_core.toml``: 23 checks passed, setup +9.6 ps,
+  hold +10.9 ps; ``sdc``, ``exceptions``, ``clocks`` and ``constrained``
+  ended with the constraint audit's time-out of 60 minutes, after 1,332 of
+  the core's 1,436 ports, and ``record`` failed as for the slice. With
+  ``patience = 6`` in the core's configuration the four checks passed in
+  3,776 s (``--only``, 4 threads, nothing else running), so the default
+  time-out would have stopped them again.
+* The top was not judged by sign-off. Its repair stage ended with two
+  setup endpoints failing, worst -47.1 ps, after three rounds.
+
+4. The Top's Egress Window
+==========================
+
+Before the repair stage the routed top met setup by 37.7 ps at its worst
+``m_axis_tready`` endpoint and hold by 2.9 ps (shift, FF), with two or three
+buffers of the flow's hold repair on each of those inputs. The stage counts
+hold short of its 12 ps guard as failing and put 497 pads at 476 endpoints,
+most of them scan inputs of egress buffer entries. The worst endpoint after
+the stage, ``m_axis_tready[13]`` to egress 13's ``tail[0]``, read 11.3 ps of
+hold before the stage, so one pad was added; it was timed at its pin with
+setup to spare, but the legalizer put it 33.2 um from its pin and 35.3 um
+from its driver, and the path came out 51.1 ps short at SS (105 ps lost).
+
+A trial of the stage that puts each pad into the free site nearest its pin,
+the endpoints with the least setup first, and keeps a pad only with 10 ps of
+setup left, found no free site within 10 um for 75 of its 490 pads, and
+ended with 12 setup endpoints failing, worst -116.4 ps. It was not kept.
+The egress strip has no room left for pads near the ``m_axis_tready``
+endpoints; the next step is room for them at placement, or hold delay
+placed once on each ``m_axis_tready`` input ahead of its fanout.
+
+5. Not Run
 ==========
 
 Sign-off's whole run was made on the release build only. The trials ran
 the ``slack`` and ``electrical`` checks, flat timing and the clock measure
-alone, and ``t5`` and ``t6`` ran no sign-off check of the top.
+alone, and ``t5`` and ``t6`` ran no sign-off check of the top. The clean
+build of section 3 ran no flat timing, clock measure, hand-off or release
+run, and its top no sign-off check.

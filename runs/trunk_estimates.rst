@@ -177,5 +177,9 @@ egress buffers of release 1.3. Its routed levels of ``clk`` at FF, read by
 with the top's registers at 294.1 ps against 273.2 ps for slice 0, and the
 flat run read hold at ``m_axis_tready`` 12.5 ps below the repair stage's
 reading (-0.4 ps at FF). The fix is therefore not used, and the tree stage prices
-the trunk at the rule's width as before. Which of the fix and the new egress
-placement moved the levels was not separated.
+the trunk at the rule's width as before.
+
+A later trial without the fix (trial ``t5`` of the record Trial Builds at
+833.3 ps, section 2) put the levels 22.3 ps apart, wider than with it, so
+the fix did not cause the spread; the share of SLVT buffers below the top's
+taps did (same record). The fix was not tried again after that.

@@ -5,6 +5,11 @@
 include = "signoff/ssw_core.limits.toml"
 design  = "designs/ssw_core.json"
 
+# The constraint audit times the core once for each of its 1,436 ports. At
+# 833.3 ps it ran past the default time-out (60 minutes) with 1,332 ports
+# done, so every tool gets twice the time.
+patience = 6
+
 # ============================================================================
 # Build results
 # ============================================================================

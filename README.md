@@ -52,9 +52,16 @@ every level: SIGNOFF PASS at `ssw_slice` (28 checks), `ssw_core` (27) and
 `ssw_top` (30). `make cases` passed 28 of 28 cases on that build (record
 Release 1.2).
 
-Nothing is listed in `signoff/pending`: the final global routes of the core
-and of the top end with no overflow, and their overflow gates let none
-through. The west-edge clock and scan pins of an abutted row of switches
+Work toward release 1.3 (the block at 1,200 MHz, 833.3 ps) is on `main`
+and is not signed off: the constraints, the limits of the new drop shares,
+the restructured egress buffer and the top's tree settings are in, and the
+slice and the core meet setup and hold at 833.3 ps in sign-off's `slack`
+check, but a clean build's top misses setup on `m_axis_tready` paths by
+47.1 ps after its repair stage, listed in `signoff/pending` (record Trial
+Builds at 833.3 ps, sections 3 and 4). Release 1.2 above stays the
+signed-off build; a build of `main` is not. For release 1.2 itself
+nothing was listed: the final global routes of the core and of the top end
+with no overflow, and their overflow gates let none through. The west-edge clock and scan pins of an abutted row of switches
 (Paisley-SSW Integration Notes, section 7) and the SRAM's typical-only
 timing view and empty layout cell stay open, and the block's hold buffers
 stay above the 10,000 aimed at.
