@@ -61,15 +61,49 @@ proc extract_wires {spef} {
 set ::hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 0}]
 set ::hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
 
+# The guard serves the checks whose reference is the mean clock arrival:
+# paths from the input ports and paths to the output ports. Paths between
+# registers count as failing below 0, whatever the guard.
+proc port_paths {delay scene slack_max} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max $slack_max -from [all_inputs -no_clocks]]
+    if {[llength [all_outputs]]} {
+        lappend paths {*}[find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max $slack_max -to [all_outputs]]
+    }
+    return $paths
+}
+
+# Endpoints short of their hold target in one scene
+proc hold_failing {scene} {
+    set failing [dict create]
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        if {[get_property $end slack] < 0} {
+            dict set failing [get_full_name [get_property $end endpoint]] 1
+        }
+    }
+    if {$::hold_guard > 0} {
+        foreach end [port_paths min $scene $::hold_guard] {
+            if {[get_property $end slack] < $::hold_guard} {
+                dict set failing [get_full_name [get_property $end endpoint]] 1
+            }
+        }
+    }
+    return $failing
+}
+
 # Failing endpoints and worst slack of one scene
 proc path_figures {scene delay} {
-    set guard [expr {$delay eq "min" ? $::hold_guard : 0}]
-    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max $guard -sort_by_slack]
-    set failing [dict create]
-    foreach end $ends {
-        if {[get_property $end slack] < $guard} {
-            dict set failing [get_full_name [get_property $end endpoint]] 1
+    if {$delay eq "min"} {
+        set failing [hold_failing $scene]
+    } else {
+        set failing [dict create]
+        foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+            if {[get_property $end slack] < 0} {
+                dict set failing [get_full_name [get_property $end endpoint]] 1
+            }
         }
     }
     set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 \
@@ -174,6 +208,24 @@ proc hold_slack {pin} {
     return $worst
 }
 
+# How far a pin stands from its hold target (negative when short): 0 for
+# every path, the guard for paths from input ports or to output ports
+proc hold_short {pin guard} {
+    set short [hold_slack $pin]
+    if {$guard > 0} {
+        foreach scene $::scenes {
+            foreach path [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1 \
+                    -from [all_inputs -no_clocks]] {
+                set short [tcl::mathfunc::min $short [expr {[get_property $path slack] - $guard}]]
+            }
+        }
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            set short [tcl::mathfunc::min $short [expr {[hold_slack $pin] - $guard}]]
+        }
+    }
+    return $short
+}
+
 # Worst setup slack at a pin over every scene
 proc setup_slack {pin} {
     set worst 1e30
@@ -186,17 +238,14 @@ proc setup_slack {pin} {
 }
 
 # Below the guard, the repair's own hold fix buffered about a thousand nets
-# for a dozen endpoints at the top, so each endpoint short of the guard
+# for a dozen endpoints at the top, so each endpoint short of its target
 # gets buffers of its own at its input pin instead, up to three, until its
-# slack meets the guard. The setup checks of the round's report catch what
+# slack meets it. The setup checks of the round's report catch what
 # they cost.
 proc pad_hold {guard} {
     set endpoints [dict create]
     foreach scene $::scenes {
-        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max $guard -sort_by_slack] {
-            dict set endpoints [get_full_name [get_property $path endpoint]] 1
-        }
+        set endpoints [dict merge $endpoints [hold_failing $scene]]
     }
     set added 0
     foreach name [dict keys $endpoints] {
@@ -212,7 +261,7 @@ proc pad_hold {guard} {
             set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
         }
         set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-        for {set count 0} {$count < 3 && [hold_slack $pin] < $guard} {incr count} {
+        for {set count 0} {$count < 3 && [hold_short $pin $guard] < 0} {incr count} {
             set buffer_name hold_pad_$added
             if {[llength $port]} {
                 set buffer [insert_buffer -buffer_cell $::hold_cell -net [get_name [$bterm getNet]] \
@@ -239,9 +288,9 @@ proc pad_hold {guard} {
             }
             incr added
         }
-        puts [format "eco: hold pad %s, %d buffers, slack %.2f" $name $count [hold_slack $pin]]
+        puts [format "eco: hold pad %s, %d buffers, slack %.2f, short %.2f" $name $count [hold_slack $pin] [hold_short $pin $guard]]
     }
-    puts "eco: $added hold pads at [dict size $endpoints] endpoints short of $guard ps"
+    puts "eco: $added hold pads at [dict size $endpoints] endpoints short of their hold target"
 }
 
 # ----------------------------------------------------------------------------

@@ -131,9 +131,13 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 # a port's hold lower than the repair stage's own. On the trunks sign-off
 # read at most 5.2 ps lower over the 1,152 m_axis_tready endpoints, and the
 # flat run, which counts from the mean of the whole block, read 6.8 ps lower
-# in release 1.2. The repair stage therefore counts hold short of 12 ps as
-# failing at the top and pads each such endpoint with a buffer at its input
-# pin, which leaves about 5 ps over the flat run's reading.
+# in release 1.2. The repair stage therefore counts hold short of 12 ps on
+# paths from input ports or to output ports as failing at the top and pads
+# each such endpoint with a buffer at its input pin, which leaves about 5 ps
+# over the flat run's reading. Paths between registers have no such
+# reference and keep 0: at 833.3 ps, guarding them too put 307 pads on the
+# scan inputs of the egress entries, which left no free site near the
+# m_axis_tready endpoints, and their pads were legalized up to 33 um away.
 export ECO_HOLD_GUARD = 12
 export ECO_HOLD_CELL  = BUFx2_ASAP7_75t_R
 
