@@ -56,14 +56,16 @@ proc extract_wires {spef} {
 # Violation counts
 # ----------------------------------------------------------------------------
 
-# A level can ask for hold to count as failing below a guard, for checks
-# that sign-off reads lower than this session does (ps)
+# A level can ask for hold and for setup to count as failing below a guard,
+# for checks that sign-off or the flat run read lower than this session
+# does (ps)
 set ::hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 0}]
+set ::setup_guard [expr {[info exists ::env(ECO_SETUP_GUARD)] ? $::env(ECO_SETUP_GUARD) : 0}]
 set ::hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
 
-# The guard serves the checks whose reference is the mean clock arrival:
+# The guards serve the checks whose reference is the mean clock arrival:
 # paths from the input ports and paths to the output ports. Paths between
-# registers count as failing below 0, whatever the guard.
+# registers count as failing below 0, whatever the guards.
 proc port_paths {delay scene slack_max} {
     set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max $slack_max -from [all_inputs -no_clocks]]
@@ -103,6 +105,13 @@ proc path_figures {scene delay} {
                 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
             if {[get_property $end slack] < 0} {
                 dict set failing [get_full_name [get_property $end endpoint]] 1
+            }
+        }
+        if {$::setup_guard > 0} {
+            foreach end [port_paths max $scene $::setup_guard] {
+                if {[get_property $end slack] < $::setup_guard} {
+                    dict set failing [get_full_name [get_property $end endpoint]] 1
+                }
             }
         }
     }
@@ -237,6 +246,23 @@ proc setup_slack {pin} {
     return $worst
 }
 
+# How far a pin stands from its setup target, as hold_short
+proc setup_short {pin} {
+    set short [setup_slack $pin]
+    if {$::setup_guard > 0} {
+        foreach scene $::scenes {
+            foreach path [find_timing_paths -path_delay max -scenes $scene -to $pin -group_path_count 1 \
+                    -from [all_inputs -no_clocks]] {
+                set short [tcl::mathfunc::min $short [expr {[get_property $path slack] - $::setup_guard}]]
+            }
+        }
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            set short [tcl::mathfunc::min $short [expr {[setup_slack $pin] - $::setup_guard}]]
+        }
+    }
+    return $short
+}
+
 # Below the guard, the repair's own hold fix buffered about a thousand nets
 # for a dozen endpoints at the top, so each endpoint short of its target
 # gets buffers of its own at its input pin instead, up to three, until its
@@ -276,7 +302,7 @@ proc pad_hold {guard} {
             set kept ""
             foreach cell [list $::hold_cell {*}[lmap flavour {L SL} {regsub {_[A-Z]+$} $::hold_cell _$flavour}]] {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
-                if {[setup_slack $pin] >= 0.0} {
+                if {[setup_short $pin] >= 0.0} {
                     set kept $cell
                     break
                 }
@@ -538,7 +564,7 @@ for {set round 1} {$round <= $rounds && $failing > 0 && $failing < $previous} {i
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
     if {[dict get $counts setup] > 0} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin [tcl::mathfunc::max $setup_margin $::setup_guard]
     }
     if {[dict get $counts hold] > 0 && $::hold_guard > 0} {
         pad_hold $::hold_guard

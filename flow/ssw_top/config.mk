@@ -139,6 +139,13 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 # scan inputs of the egress entries, which left no free site near the
 # m_axis_tready endpoints, and their pads were legalized up to 33 um away.
 export ECO_HOLD_GUARD = 12
+# Setup on the same paths has the same reference. With the hold guard kept
+# to port paths the stage ended with its worst port path at +5.4 ps, which
+# sign-off read as +3.7 ps and the flat run as -3.4 ps, at m_axis_tready[14]
+# to egress 14's count[0] (8.8 ps below the stage). Port paths short of
+# 12 ps of setup count as failing too, and the stage's setup repair aims
+# there; that leaves about 3 ps over the flat run's reading.
+export ECO_SETUP_GUARD = 12
 export ECO_HOLD_CELL  = BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
