@@ -1392,6 +1392,17 @@ The new buffer's outputs were proved equal to the old buffer's cycle for
 cycle by k-induction, for every input sequence that keeps the credit rule of
 section 5.2. It costs 47 flops and about 800 cells of the top (16 buffers).
 
+The restructured ``m_axis_tready`` paths leave a window of about 40 ps
+between setup at SS and hold at FF, and the repair stage of the routed top
+must place its hold pads inside it. Its 12 ps hold guard, which covers the
+mean-arrival reference of other sessions, applies to paths from input ports
+and to output ports only; on paths between registers it had put 307 pads on
+the egress entries' scan inputs, and the pads of ``m_axis_tready`` were
+then legalized up to 33 um from their pins. The same paths carry a 12 ps
+setup guard, since the flat run reads their setup up to 8.8 ps below the
+stage. The derivation and the trials are in the record Repair Stage on the
+Routed Layout, section 7.
+
 11. Power
 =========
 

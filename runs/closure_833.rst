@@ -108,7 +108,22 @@ The egress strip has no room left for pads near the ``m_axis_tready``
 endpoints; the next step is room for them at placement, or hold delay
 placed once on each ``m_axis_tready`` input ahead of its fanout.
 
-5. Not Run
+5. Guards Kept to Port Paths
+============================
+
+Neither of those steps was needed. Of the 497 pads, 307 sat on the scan
+inputs of egress entries, paths between registers that the guard's cause
+(the mean-arrival reference of the port budgets) does not touch. The
+repair stage now applies its 12 ps hold guard to paths from input ports and
+to output ports only, and a 12 ps setup guard to the same paths, since the
+flat run read them up to 8.8 ps below the stage. On the same routed top it
+then placed 159 pads at 138 endpoints and ended after two rounds with setup
++12.1 ps and hold +1.9 ps; sign-off's timing checks read +12.8 ps and +1.4
+ps, and flat timing passed in both modes at both corners (+6.1 ps setup,
++1.8 ps hold). The trials and the derivation of the setup guard are in the
+record Repair Stage on the Routed Layout, section 7.
+
+6. Not Run
 ==========
 
 Sign-off's whole run was made on the release build only. The trials ran

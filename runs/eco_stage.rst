@@ -250,16 +250,77 @@ With a guard of 8 ps sign-off read another ``m_axis_tready`` path 6.5 ps
 below the stage's session, so the top takes 12 ps. The partitions keep no
 guard and repair as before.
 
-7. Not Done or Not Checked
+7. Guards on Port Paths at 833.3 ps
+===================================
+
+At 833.3 ps the ``m_axis_tready`` paths of the top leave a window of about
+40 ps between setup at SS and hold at FF (Paisley-SSW Design Specification,
+section 10.4). The clean build of ``8e2eb3c`` applied the 12 ps hold guard
+to every endpoint. The stage put 497 pads at 476 endpoints, 307 of them on
+the scan inputs of egress buffer entries, whose paths between registers
+have no mean-arrival reference. The legalizer then found no free site near
+some ``m_axis_tready`` endpoints and put their pads up to 33 um away, and
+the stage ended with setup -47.1 ps after three rounds (record Trial Builds
+at 833.3 ps, section 4).
+
+The guard now applies where its reference lies: to paths from input ports
+(clock ports left out) and to output ports. Paths between registers count
+as failing below 0. In the same way a level can set a setup guard
+(``ECO_SETUP_GUARD``), below which setup on those paths counts as failing;
+the stage's setup repair then aims at the larger of the guard and the
+level's setup margin, and a hold pad is kept only where the endpoint's
+setup stays at its target. The partitions set neither guard; their stage
+read the same figures before and after the change in this session's
+builds of ``b03e716`` and ``ded72a0``.
+
+The stages below ran on the routed top of one working build of
+``b03e716``, with four threads each. With the old guard the stage ended
+there as in the clean build, 497 pads and setup -47.1 ps after three
+rounds. Sign-off ran with ``--only timing``; the flat run is ``make
+flat-timing``.
+
+=========================== ================ =================== ================= =================
+Stage                       Pads             Stage's own         Sign-off top,     Flat, worst
+                                             reading at the end  setup / hold      setup / hold
+=========================== ================ =================== ================= =================
+hold guard 12 ps on every   497 at 476       setup -47.1 ps      not run           not run
+endpoint (``b03e716``)      endpoints        (3 rounds)
+hold guard on port paths    159 at 138       +5.4 / +1.9 ps      +3.7 / +1.3 ps    -3.4 / +1.8 ps,
+(``ded72a0``)               endpoints        (2 rounds)                            5 setup endpoints
+as above, setup guard 9 ps  159 at 138       +11.2 / +1.8 ps     not run           not run
+as above, setup guard 12 ps 159 at 138       +12.1 / +1.9 ps     +12.8 / +1.4 ps   +6.1 / +1.8 ps
+(``98af2a9``)               endpoints        (2 rounds)
+=========================== ================ =================== ================= =================
+
+The flat run's worst path in the second build was ``m_axis_tready[14]`` to
+egress 14's ``count[0]``, 8.8 ps below the stage's worst and 7.2 ps below
+sign-off's reading of the same endpoint. Flat and sign-off took reference
+registers 0.4 ps apart (503.3 and 503.7 ps at SS); the flat run's capture
+clock at ``count[0]`` came 4.1 ps earlier on the flow's extracted wires,
+and it reported the rising edge through the input's inverter, whose setup
+time is 32.0 ps against 19.9 ps for the falling edge that sign-off
+reported. The top therefore takes a setup guard of 12 ps, as for hold,
+which leaves about 3 ps over the flat run's reading. In the stage's second
+round the setup repair resized ten cells and added or removed none.
+
+Sign-off's worst hold of the top at the end, +1.4 ps, is on a path between
+registers (an egress entry's output to the next register's scan input in
+functional mode, FF); the stage read its worst hold at +1.9 ps and the flat
+run at +1.8 ps.
+
+8. Not Done or Not Checked
 ==========================
 
 * No input broke a capacitance or fanout limit. Neither Liberty nor the SDC
   limits fanout, and the weakened drivers broke slew only.
 * The router never stopped on a pin that it could not reach, and the stage
   has no second attempt for that case. Such a stop fails the stage.
-* The repaired top misses sign-off's setup by 0.5 ps (section 3). A small
-  setup margin for the stage at the top, or a second look at the top's
-  setup margin of 0, would cover the difference between the two timers.
+* The repaired top missed sign-off's setup by 0.5 ps (section 3). Port
+  paths now carry the top's setup guard (section 7); paths between
+  registers keep the stage's setup margin of 5 ps, and nothing was found
+  to show that sign-off reads them lower.
+* The cause of the 4.1 ps between the flat run's and sign-off's capture
+  clock at ``count[0]`` (section 7) was not traced.
 * Only sign-off's slack and electrical checks were run on the repaired
   layouts. Its rule check, LVS and equivalence were not.
 * The degrading sessions live in the build folder and are not part of the

@@ -104,3 +104,7 @@ flat_833_estimates,flat,,6_final,-2.4,,3.7,,,,,closure_833.rst
 flat_833_rvt_tree,flat,,6_final,0.0,,5.0,,,,,closure_833.rst
 slice_833_t2,ssw_slice,15654,6_final,16.4,,11.6,0,,,,closure_833.rst
 core_833_t2,ssw_core,39538,6_final,9.6,,10.9,0,,,,closure_833.rst
+top_833_guard_ports,ssw_top,,6_final,3.7,,1.3,,,,,eco_stage.rst
+flat_833_guard_ports,flat,,6_final,-3.4,-11.0,1.8,,,,,eco_stage.rst
+top_833_setup_guard12,ssw_top,,6_final,12.8,,1.4,,,,,eco_stage.rst
+flat_833_setup_guard12,flat,,6_final,6.1,0.0,1.8,,,,,eco_stage.rst
