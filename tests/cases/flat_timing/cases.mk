@@ -11,7 +11,7 @@ case_flat_check = $(CASES_MAKE) flat-timing BUILD=$(CASES_FROM) FLAT_FROM=final 
 CASES += flat-cut-period
 case_needs_flat-cut-period := $(case_flat_needs)
 case_input_flat-cut-period  = sed -f $(CASES_SRC)/flat_timing/cut_period.sed constraints/ssw_top.func.sdc \
-    > $$dir/ssw_top.func.cut.sdc && grep -q '^set clk_period 750.0$' $$dir/ssw_top.func.cut.sdc
+    > $$dir/ssw_top.func.cut.sdc && grep -q '^set clk_period 750.0$$' $$dir/ssw_top.func.cut.sdc
 case_check_flat-cut-period  = $(case_flat_check) FLAT_SDC_func=$$dir/ssw_top.func.cut.sdc
 # The layouts may miss flat setup by a few ps on their own, so the case asks
 # for a miss of 10 ps or more.
