@@ -403,6 +403,10 @@ foreach corner $corners {{
 }}
 create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+# The design bounds the paths between the two clocks by a maximum delay, not
+# by their edges, and at 833.3 ps and 5 ns the clocks have no common period,
+# which the timer warns of. The read-back leaves those paths out.
+set_clock_groups -asynchronous -group clk -group ring_clk
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 """)
