@@ -523,3 +523,39 @@ SRAM inputs                             the 55 ps hold of the derated typical vi
 repair stage pads                       the top's 12 ps guard on the mean-arrival register, which was not
                                         examined again on the new trunks
 ======================================= ===================================================================
+
+10. The Block at 833.3 ps
+=========================
+
+The release build of ``98af2a9`` (1,200 MHz) was classed by
+``scripts/hold_buffers.tcl`` on the routed layouts with their SPEF, on a
+working build whose DEFs equal the release build's byte for byte. The
+repair stage's pads are counted apart, as in section 9: two in the core and
+159 in the top (153 RVT, four LVT and two SLVT ``BUFx2``). The first figure
+of each pair is release 1.2 (section 9), the second the build at 833.3 ps;
+the block counts the slice four times.
+
+======================================= ============= ============= ============= =================
+Class                                   Slice         Core          Top           Block
+======================================= ============= ============= ============= =================
+scan shift (SI pin or lockup latch)     8 / 17        604 / 520     333 / 395     969 / 983
+SRAM inputs                             158 / 163     none          none          632 / 652
+top ports                               none          none          624 / 295     624 / 295
+partition boundary                      789 / 800     2,999 / 3,073 313 / 118     6,468 / 6,391
+ring domain or crossing                 300 / 317     160 / 157     734 / 703     2,094 / 2,128
+register to register                    5 / 11        127 / 73      201 / 1       348 / 118
+repair stage pads                       0 / 0         6 / 2         404 / 159     410 / 161
+**total**                               1,260 / 1,308 3,896 / 3,825 2,609 / 1,671 11,545 / 10,728
+======================================= ============= ============= ============= =================
+
+The block holds 817 fewer buffers and pads than release 1.2, 10,728 against
+the 10,000 aimed at. The top lost most: its port class fell from 624 to
+295, its register to register class from 201 to one, and the repair
+stage's pads from 404 to 159 once its guard was kept to port paths (record
+Repair Stage on the Routed Layout, section 7). The top's RTL (the
+restructured egress buffer of Paisley-SSW Design Specification, section
+10.4), its tree settings and the period all changed between the two
+builds, and the other changes of the top's classes were not traced to one
+of them. The partitions' classes moved by at most 84 buffers. The causes of
+section 9 stand for the classes that remain, with the repair stage's pads
+now only at port paths under the 12 ps guard.
