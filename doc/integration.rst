@@ -322,20 +322,20 @@ will be taken from the chip's bump map once it is known.
 
 Power is read at TT (0.70 V, 25 C) with the activity of the testbench's
 ``workload`` run, each level on its own layout. The figures of the whole
-sign-off runs of release 1.2 are listed below against the shares of the 3%
+sign-off runs of release 1.3 are listed below against the shares of the 3%
 limit, which are 0.9% for each partition and 2.1% for the top (2.0% and 1.0%
 up to release 1.2).
 
 =================== ============ ============ ============ ========= ============
 Level               Power (mW)   Drop VDD     Drop VSS     Share     Result
 =================== ============ ============ ============ ========= ============
-each slice          32.84        0.72%        0.73%        0.9%      met
-core                13.67        0.27%        0.26%        0.9%      met
-top, whole block    149.43       1.81%        1.83%        2.1%      met
+each slice          36.17        0.79%        0.80%        0.9%      met
+core                14.84        0.36%        0.35%        0.9%      met
+top, whole block    164.24       1.99%        2.01%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
-The block draws about 212 mA on each of VDD and VSS at 0.70 V (estimate). Of
-each slice's power, 29.48 mW is counted for its four SRAMs: the sign-off
+The block draws about 235 mA on each of VDD and VSS at 0.70 V (estimate). Of
+each slice's power, 32.34 mW is counted for its four SRAMs: the sign-off
 analysis takes each SRAM's Liberty power at the workload's activity, which
 rests on the typical-only view and is an estimate, plus the 1.5 mW per SRAM
 of the Paisley-SSW Design Specification. That is the condition signed off

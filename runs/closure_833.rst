@@ -131,3 +131,6 @@ the ``slack`` and ``electrical`` checks, flat timing and the clock measure
 alone, and ``t5`` and ``t6`` ran no sign-off check of the top. The clean
 build of section 3 ran no flat timing, clock measure, hand-off or release
 run, and its top no sign-off check.
+
+The release build of ``98af2a9`` then ran ``make signoff`` whole, with every
+project check, and the release runs of every level (record Release 1.3).

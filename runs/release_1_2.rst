@@ -9,6 +9,9 @@ Release 1.2
 1. Commands
 ===========
 
+Release 1.3 (record Release 1.3) is the block at 1,200 MHz; this release
+stays the signed-off build at 937.5 ps.
+
 Release 1.2 is the layout of commit ``3915172``. It was made from a fresh
 clone of that commit with an empty ``build/``, with the commands below run
 one after another on the 15 cores of one machine on 22 December 2026. The

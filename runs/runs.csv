@@ -108,3 +108,7 @@ top_833_guard_ports,ssw_top,,6_final,3.7,,1.3,,,,,eco_stage.rst
 flat_833_guard_ports,flat,,6_final,-3.4,-11.0,1.8,,,,,eco_stage.rst
 top_833_setup_guard12,ssw_top,,6_final,12.8,,1.4,,,,,eco_stage.rst
 flat_833_setup_guard12,flat,,6_final,6.1,0.0,1.8,,,,,eco_stage.rst
+release_1_3_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,release_1_3.rst
+release_1_3_core,ssw_core,39538,6_final,9.6,,10.9,0,8097.7,52857,,release_1_3.rst
+release_1_3_top,ssw_top,10988,6_final,12.8,,1.4,0,2860.7,17906,,release_1_3.rst
+release_1_3_flat,flat,,6_final,6.1,0.0,1.8,,,,,release_1_3.rst
