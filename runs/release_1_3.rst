@@ -28,6 +28,7 @@ Command                                                 Time       Result
                                                                    back, 77 checks passed
 ``make cases``                                          11.5 min   31 of 31 cases passed
 ``signoff run signoff/ssw_top.toml --release -j 12``    23.4 min   SIGNOFF PASS, 30 checks
+``.ci/run`` on a clean clone of ``69b6af2``              7.0 min    22 of 22 steps passed
 ======================================================= ========== ==========================================
 
 The verdicts of the release runs are below.

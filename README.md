@@ -142,8 +142,8 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `2c542fd`, the record of release 1.2,
-ran all 20 steps through `.ci/run` in 7 min 43 s on the 15 cores, with no
+the steps whose results they need. A clean clone of `69b6af2`, the record of release 1.3,
+ran all 22 steps through `.ci/run` in 7 min 1 s on the 15 cores, with no
 other run on the machine.
 
 `make cases` runs the project's own checks on the bad inputs kept in
