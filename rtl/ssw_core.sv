@@ -95,6 +95,8 @@ module ssw_core
   logic [PORTS-1:0]                start_ok;
   logic [PORTS-1:0]                taken;
   logic [PORTS-1:0]                pointer;
+  logic [PORTS-1:0]                deferred;
+  logic [PORTS-1:0]                claimed;
 
   logic [PORTS-1:0][DATA_BITS-1:0] head_data;
   logic [PORTS-1:0]                head_last;
@@ -157,6 +159,8 @@ module ssw_core
       .owned_next      (owned_next),
       .select_next     (select_next_by_input[i]),
       .output_stalled  (output_stalled),
+      .output_claimed  (claimed),
+      .deferred        (deferred[i]),
       .head_data       (head_data[i]),
       .head_last       (head_last[i]),
       .move            (move[i]),
@@ -196,7 +200,11 @@ module ssw_core
     .start          (start),
     .header_discard (header_discard),
     .stalled        (stalled),
-    .pointer        (pointer)
+    .request        (request_by_output),
+    .output_stalled (output_stalled),
+    .pointer        (pointer),
+    .deferred       (deferred),
+    .claimed        (claimed)
   );
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
@@ -216,6 +224,8 @@ module ssw_core
       .next_unicast   (next_unicast),
       .next_within    (next_within),
       .pointer        (pointer),
+      .deferred       (deferred),
+      .claimed        (claimed[o]),
       .start          (start),
       .finish         (finish),
       .target         (target_by_output[o]),
@@ -378,10 +388,32 @@ module ssw_core
     end
   end
 
+  // Watchdog on a header that waits while every output is idle, with no
+  // packet held, no beat leaving and no output stalled. The pointer then
+  // reaches a header that can start within 16 cycles, whatever the length
+  // of the packets before.
+  localparam int IDLE_WAIT_BOUND = 64;
+
+  logic outputs_idle;
+
+  assign outputs_idle = ~(|held) & ~(|egr_valid) & ~(|output_stalled);
+
   // Every beat of a packet reaches all its targets in the same cycle
   for (genvar i = 0; i < PORTS; i++) begin : g_check
+    logic [6:0] idle_wait;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n || !waiting[i] || !outputs_idle || start[i] || header_discard[i]) begin
+        idle_wait <= '0;
+      end
+      else if (idle_wait != 7'(IDLE_WAIT_BOUND)) begin
+        idle_wait <= idle_wait + 7'd1;
+      end
+    end
+
     a_all_targets : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) !move[i] || (target_by_input[i] != '0 && (target_by_input[i] & ~taken) == '0));
     a_owned_copy : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) g_input[i].u_input.circuit_owned == owned && g_input[i].u_input.circuit_select == circuit_by_input[i]);
+    a_idle_wait : assert property (@(posedge clk) disable iff (!checking || local_rst_n !== 1'b1) idle_wait < 7'(IDLE_WAIT_BOUND));
   end
 `endif
 

@@ -24,6 +24,8 @@ module ssw_core_arbiter
   input  logic [PORTS-1:0] next_unicast,
   input  logic [PORTS-1:0] next_within,
   input  logic [PORTS-1:0] pointer,
+  input  logic [PORTS-1:0] deferred,
+  input  logic             claimed,
 
   // Moves, one bit per input
   input  logic [PORTS-1:0] start,
@@ -106,9 +108,9 @@ module ssw_core_arbiter
   assign ending   = |(finish & target);
   assign starting = |(start & target);
 
-  // An unstarted grant survives only for a unicast header at the head or for
-  // the header at the shared pointer.
-  assign legal = |(grant & request & waiting & (unicast | pointer));
+  // An unstarted grant survives only for a unicast header at the head, for
+  // the header at the shared pointer, or for the deferred header here.
+  assign legal = |(grant & request & waiting & (unicast | pointer | (deferred & {PORTS{claimed}})));
 
   assign keep_held    = held & ~ending;
   assign take_held    = ~held & starting & ~ending;
@@ -124,6 +126,7 @@ module ssw_core_arbiter
   logic [PORTS-1:0] pick_above;
   logic [PORTS-1:0] pick_any;
   logic [PORTS-1:0] pick;
+  logic             deferred_claim;
   logic             pointer_claim;
   logic             others_waiting;
   logic             keep_input;
@@ -142,6 +145,9 @@ module ssw_core_arbiter
   assign pick_any   = first_set(round_robin_request);
   assign pick       = (|(round_robin_request & above)) ? pick_above : pick_any;
 
+  // The deferred header's claim comes first, so the header at the pointer
+  // never takes an output that it claims. The pointer passes such a header.
+  assign deferred_claim = claimed & ~(|(deferred & grant));
   assign pointer_claim  = |(pointer & waiting & request) & ~(|(pointer & grant));
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
@@ -150,6 +156,9 @@ module ssw_core_arbiter
     choice_round_robin = 1'b0;
     if (owned || change_waiting) begin
       choice = '0;
+    end
+    else if (deferred_claim) begin
+      choice = deferred;
     end
     else if (pointer_claim) begin
       choice = pointer;
@@ -185,8 +194,8 @@ module ssw_core_arbiter
   // ==========================================================================
 
   // Beats are seen on the registered egress valid, a cycle after they move,
-  // to keep the move decision off this counter. A count of 15 therefore
-  // stands for 16 held cycles with no beat.
+  // to keep the move decision off this counter. The count reaches 15 at the
+  // edge that loads a beat after 15 idle cycles, so that beat cancels it.
   logic [3:0] idle_cycles;
 
   always_ff @(posedge clk) begin
@@ -198,7 +207,7 @@ module ssw_core_arbiter
     end
   end
 
-  assign paused = &idle_cycles;
+  assign paused = (&idle_cycles) & ~moved;
 
   // ==========================================================================
   // Assertions

@@ -26,6 +26,8 @@ module ssw_core_input
   input  logic [PORTS-1:0]     owned_next,
   input  logic [PORTS-1:0]     select_next,
   input  logic [PORTS-1:0]     output_stalled,
+  input  logic [PORTS-1:0]     output_claimed,
+  input  logic                 deferred,
 
   // Head beat
   output logic [DATA_BITS-1:0] head_data,
@@ -382,7 +384,8 @@ module ssw_core_input
   // the head decode off the unicast check.
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
-  assign stalled         = waiting & (|(dest & output_stalled));
+  // Outputs claimed by the deferred header count as stalled for the others
+  assign stalled         = waiting & (|(dest & (output_stalled | (output_claimed & {PORTS{~deferred}}))));
 
   // ==========================================================================
   // Status
@@ -427,23 +430,6 @@ module ssw_core_input
   a_head_first : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(buffered && !head_full));
   a_header_framing : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && head_valid && head_header));
   a_open_holds : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !(packet_open && hold == '0));
-
-  // Watchdog on a header that waits while no target is stalled. The bound
-  // allows each other input one packet of up to 62 beats ahead of it.
-  localparam int WAIT_BOUND = 1024;
-
-  logic [10:0] wait_cycles;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !waiting || stalled || header_go || header_discard) begin
-      wait_cycles <= '0;
-    end
-    else if (wait_cycles != 11'(WAIT_BOUND)) begin
-      wait_cycles <= wait_cycles + 11'd1;
-    end
-  end
-
-  a_wait_bound : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) wait_cycles < 11'(WAIT_BOUND));
 `endif
 
 endmodule

@@ -126,6 +126,6 @@ reason = "reply held in the main domain and read once the synchronized acknowled
 # ============================================================================
 
 [[coverage.exclude]]
-module = "ssw_core_input"
-text   = ["else if (wait_cycles != 11'(WAIT_BOUND))"]
-reason = "the simulation watchdog of a waiting header stops at its bound only when assertion a_wait_bound fails, so no passing run takes that arm"
+module = "ssw_core"
+text   = ["else if (idle_wait != 7'(IDLE_WAIT_BOUND))"]
+reason = "the simulation watchdog of a header that waits beside idle outputs stops at its bound only when assertion a_idle_wait fails, so no passing run takes that arm"

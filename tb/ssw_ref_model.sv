@@ -312,9 +312,9 @@ class ssw_ref_model;
     // Error injection on the FIFO word
     flips = 0;
     if (err_inject[port][6] && err_inject[port][5:0] <= 45)
-      flips[err_inject[port][5:0]] = ~flips[err_inject[port][5:0]];
+      flips[err_inject[port][5:0]] = 1'b1;
     if (err_inject[port][14] && err_inject[port][13:8] <= 45)
-      flips[err_inject[port][13:8]] = ~flips[err_inject[port][13:8]];
+      flips[err_inject[port][13:8]] = 1'b1;
     err_inject[port][6] = 0;
     err_inject[port][14] = 0;
     errors_in_word = $countones(flips);

@@ -142,8 +142,13 @@ module ssw_tb;
   logic [4:0]   traffic_sid   [16];
   int           traffic_sid_span [16];
 
-  // Egress ready
+  // Idle cycles that a pausing source leaves between the beats of a packet
+  int           source_gap    [16];
+  int           gap_left      [16];
+
+  // Egress ready, at random or on every n-th edge
   int           ready_pct     [16];
+  int           ready_period  [16];
 
   // Main reset request and tracking
   bit           reset_request;
@@ -272,14 +277,17 @@ module ssw_tb;
     // Ingress: retire accepted beats, then offer
     for (int i = 0; i < 16; i++) begin
       if (accepted_last[i]) begin
+        gap_left[i] = send_queue[i][0][32] ? 0 : source_gap[i];
         void'(send_queue[i].pop_front());
         s_axis_tvalid[i] = 0;
         accepted_last[i] = 0;
       end
       if (traffic_on[i] && send_queue[i].size() < 4)
         refill(i);
-      if (!s_axis_tvalid[i] && !paused[i] && send_queue[i].size() > 0 &&
-          random_below(100) < valid_pct[i]) begin
+      if (!s_axis_tvalid[i] && gap_left[i] > 0)
+        gap_left[i]--;
+      else if (!s_axis_tvalid[i] && !paused[i] && send_queue[i].size() > 0 &&
+               random_below(100) < valid_pct[i]) begin
         s_axis_tvalid[i] = 1;
         s_axis_tdata[32*i +: 32] = send_queue[i][0][31:0];
         s_axis_tlast[i] = send_queue[i][0][32];
@@ -288,7 +296,10 @@ module ssw_tb;
 
     // Egress ready
     for (int o = 0; o < 16; o++) begin
-      m_axis_tready[o] = (random_below(100) < ready_pct[o]);
+      if (ready_period[o] > 0)
+        m_axis_tready[o] = (edge_index % ready_period[o] == 0);
+      else
+        m_axis_tready[o] = (random_below(100) < ready_pct[o]);
       if (!m_axis_tready[o])
         model.stalled_ever[o] = 1;
     end
@@ -897,6 +908,20 @@ module ssw_tb;
 
   task automatic close_packet(int port);
     queue_beats(port, 1, 1);
+  endtask
+
+  // Drops the queued beats of a port that follow its next TLAST, so that
+  // the packet under way still ends
+  task automatic stop_after_packet(int port);
+    int keep;
+    keep = send_queue[port].size();
+    for (int k = 0; k < send_queue[port].size(); k++)
+      if (send_queue[port][k][32]) begin
+        keep = k + 1;
+        break;
+      end
+    while (send_queue[port].size() > keep)
+      void'(send_queue[port].pop_back());
   endtask
 
   // ==========================================================================
@@ -2150,6 +2175,148 @@ module ssw_tb;
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1, 0);
     ring_settle();
+
+    // Stall threshold, slow consumers, pausing sources and a long wait
+    post_circuit(8, 0, 8);
+    post_mode(8, 1);
+    check_stall_threshold(15, 0);
+    check_stall_threshold(17, 1);
+    check_slow_consumer();
+    check_paused_sources(2, 13, 10, 16'hC108, 18, 3);
+    check_paused_sources(6, 9, 14, 16'h8C01, 26, 4);
+    check_paused_sources(3, 4, 14, 16'h0103, 32, 3);
+    check_paused_sources(11, 14, 9, 16'h34C0, 32, 6);
+    check_paused_sources(14, 1, 10, 16'h81A1, 35, 3);
+    check_paused_sources(11, 7, 6, 16'h8434, 31, 6);
+    check_long_wait();
+    for (int i = 0; i < 16; i++)
+      post_port_reads(i, 1, 0);
+    ring_settle();
+  endtask
+
+  // A packet whose beats keep coming never makes its egress port stalled,
+  // and one that has moved no beat for 16 cycles does. Ingress 0 holds
+  // egress 12 with a packet whose source leaves gap cycles between beats.
+  // Ingress 1 then waits at the pointer with a multicast to {12, 13}, and
+  // behind it ingress 2 with a multicast to the free {14, 15} and ingress 3
+  // with a unicast to the reserved egress 13. Both may start before the slow
+  // packet ends only if the pointer has passed ingress 1.
+  task automatic check_stall_threshold(int gap, bit stalls);
+    int waited;
+    post_route(0, 0, 1, 5'h00, 5'h00, 16'h1000);
+    post_route(1, 0, 1, 5'h00, 5'h00, 16'h3000);
+    post_route(2, 0, 1, 5'h00, 5'h00, 16'hC000);
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'h2000);
+    ring_wait_applied();
+    source_gap[0] = gap;
+    queue_packet(0, 5'h00, 14);
+    wait_cycles(20);
+    queue_packet(1, 5'h00, 1);
+    wait_cycles(20);
+    queue_packet(2, 5'h00, 1);
+    wait_cycles(20);
+    queue_packet(3, 5'h00, 1);
+    waited = 0;
+    while (model.pending_from(0, 12) + send_queue[0].size() > 2 && waited < 14 * (gap + 1) + 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (stalls && model.pending_from(2, 14) > 0)
+      model.fail($sformatf("stall threshold: egress 12 did not count as stalled with %0d cycles between beats", gap));
+    if (!stalls && model.pending_from(2, 14) == 0)
+      model.fail($sformatf("stall threshold: egress 12 counted as stalled with a beat every %0d cycles, so the multicast at the pointer was passed", gap + 1));
+    if (!stalls && model.pending_from(3, 13) == 0)
+      model.fail($sformatf("stall threshold: a unicast took egress 13 while the multicast at the pointer reserved it (a beat every %0d cycles on egress 12)", gap + 1));
+    source_gap[0] = 0;
+    quiesce(2000);
+  endtask
+
+  // A multicast that needs an egress port which drains slowly but steadily
+  // starts within a bounded time while unicast packets keep coming for that
+  // port. Egress 9 takes a beat on every third edge, ingress 4 to 7 keep
+  // 8-beat packets waiting for it, and ingress 11 sends a multicast to
+  // {9, 10}. A unicast packet holds egress 9 for about P = 8 x 3 + 8 cycles,
+  // so the bound 16 x (P + 2) is 544 cycles.
+  task automatic check_slow_consumer();
+    longint since;
+    int     bound;
+    for (int i = 4; i < 8; i++)
+      post_route(i, 0, 1, 5'h00, 5'h00, 16'h0200);
+    post_route(11, 0, 1, 5'h00, 5'h00, 16'h0600);
+    ring_wait_applied();
+    ready_period[9] = 3;
+    for (int i = 4; i < 8; i++)
+      for (int k = 0; k < 40; k++)
+        queue_packet(i, 5'h00, 8);
+    wait_cycles(200);
+    queue_packet(11, 5'h00, 2);
+    wait_port_idle(11, 100);
+    since = edge_index;
+    bound = 16 * (8 * 3 + 8 + 2);
+    while (model.pending_from(11, 10) == 2 && edge_index - since <= bound)
+      wait_cycles(1);
+    if (model.pending_from(11, 10) == 2)
+      model.fail($sformatf("slow consumer: the multicast to {9, 10} has waited %0d cycles while egress 9 drains a beat in three",
+                           edge_index - since));
+    else
+      $display("slow consumer: the multicast to {9, 10} started after %0d cycles (bound %0d)", edge_index - since, bound);
+    for (int i = 4; i < 8; i++)
+      stop_after_packet(i);
+    ready_period[9] = 0;
+    quiesce(4000);
+  endtask
+
+  // A multicast to {x, f} waits while the unicast packets of the sources
+  // take egress x in turn, pausing gap cycles before each beat. It starts
+  // within 16 x (P + 2) cycles, P being the time that such a packet holds
+  // egress x.
+  task automatic check_paused_sources(int x, int f, int m, logic [15:0] sources, int gap, int length);
+    longint since;
+    int     bound;
+    for (int i = 0; i < 16; i++)
+      if (sources[i])
+        post_route(i, 0, 1, 5'h00, 5'h00, 16'(1 << x));
+    post_route(m, 0, 1, 5'h00, 5'h00, 16'((1 << x) | (1 << f)));
+    ring_wait_applied();
+    for (int i = 0; i < 16; i++)
+      if (sources[i]) begin
+        source_gap[i] = gap;
+        for (int k = 0; k < 40; k++)
+          queue_packet(i, 5'h00, length);
+      end
+    wait_cycles(200);
+    queue_packet(m, 5'h00, 2);
+    wait_port_idle(m, 100);
+    since = edge_index;
+    bound = 16 * (length * (gap + 1) + 8 + 2);
+    while (model.pending_from(m, f) == 2 && edge_index - since <= bound)
+      wait_cycles(1);
+    if (model.pending_from(m, f) == 2)
+      model.fail($sformatf("paused sources: the multicast from ingress %0d to {%0d, %0d} has waited %0d cycles (bound %0d)",
+                           m, x, f, edge_index - since, bound));
+    else
+      $display("paused sources: the multicast from ingress %0d to {%0d, %0d} started after %0d cycles (bound %0d)",
+               m, x, f, edge_index - since, bound);
+    for (int i = 0; i < 16; i++)
+      if (sources[i]) begin
+        stop_after_packet(i);
+        source_gap[i] = 0;
+      end
+    quiesce(4000);
+  endtask
+
+  // Headers wait behind a packet of 1,100 beats and start once it ends.
+  // Packet length has no limit.
+  task automatic check_long_wait();
+    post_route(0, 0, 1, 5'h00, 5'h00, 16'h0008);
+    post_route(1, 0, 1, 5'h00, 5'h00, 16'h0048);
+    post_route(2, 0, 1, 5'h00, 5'h00, 16'h0008);
+    ring_wait_applied();
+    queue_packet(0, 5'h00, 1100);
+    wait_cycles(20);
+    queue_packet(1, 5'h00, 3);
+    queue_packet(2, 5'h00, 3);
+    quiesce(4000);
   endtask
 
   // ==========================================================================
@@ -2776,8 +2943,11 @@ module ssw_tb;
     int total;
     stop_traffic();
     all_ready();
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 16; i++) begin
       paused[i] = 0;
+      source_gap[i] = 0;
+      ready_period[i] = 0;
+    end
     wait_all_idle(4000);
     drain(4000);
     ring_settle();
@@ -2835,6 +3005,9 @@ module ssw_tb;
       model_skip[i] = 0;
       valid_pct[i] = 100;
       ready_pct[i] = 100;
+      ready_period[i] = 0;
+      source_gap[i] = 0;
+      gap_left[i] = 0;
       sequence_number[i] = 0;
       traffic_on[i] = 0;
       traffic_packet[i] = 0;
