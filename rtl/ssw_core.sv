@@ -97,6 +97,7 @@ module ssw_core
   logic [PORTS-1:0]                pointer;
   logic [PORTS-1:0]                deferred;
   logic [PORTS-1:0]                claimed;
+  logic [PORTS-1:0]                pointer_request;
 
   logic [PORTS-1:0][DATA_BITS-1:0] head_data;
   logic [PORTS-1:0]                head_last;
@@ -194,50 +195,51 @@ module ssw_core
   logic [PORTS-1:0][3:0] source_next;
 
   ssw_core_pointer u_pointer (
-    .clk            (clk),
-    .rst_n          (local_rst_n),
-    .waiting        (waiting),
-    .start          (start),
-    .header_discard (header_discard),
-    .stalled        (stalled),
-    .request        (request_by_output),
-    .output_stalled (output_stalled),
-    .pointer        (pointer),
-    .deferred       (deferred),
-    .claimed        (claimed)
+    .clk             (clk),
+    .rst_n           (local_rst_n),
+    .waiting         (waiting),
+    .start           (start),
+    .header_discard  (header_discard),
+    .stalled         (stalled),
+    .pointer_request (pointer_request),
+    .output_stalled  (output_stalled),
+    .pointer         (pointer),
+    .deferred        (deferred),
+    .claimed         (claimed)
   );
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
     ssw_core_arbiter u_arbiter (
-      .clk            (clk),
-      .rst_n          (local_rst_n),
-      .circuit_enable (circuit_enable[o]),
-      .circuit_source (circuit_source[o]),
-      .enable_next    (enable_next[o]),
-      .source_next    (source_next[o]),
-      .credit_ok      (credit_ok[o]),
-      .moved          (egr_valid[o]),
-      .request        (request_by_output[o]),
-      .unicast        (unicast),
-      .waiting        (waiting),
-      .next_request   (next_by_output[o]),
-      .next_unicast   (next_unicast),
-      .next_within    (next_within),
-      .pointer        (pointer),
-      .deferred       (deferred),
-      .claimed        (claimed[o]),
-      .start          (start),
-      .finish         (finish),
-      .target         (target_by_output[o]),
-      .grant          (grant_by_output[o]),
-      .held           (held[o]),
-      .paused         (paused[o]),
-      .owned          (owned[o]),
-      .owner          (owner[o]),
-      .circuit_select (circuit_by_output[o]),
-      .change_waiting (change_waiting[o]),
-      .owned_next     (owned_next[o]),
-      .select_next    (select_next_by_output[o])
+      .clk             (clk),
+      .rst_n           (local_rst_n),
+      .circuit_enable  (circuit_enable[o]),
+      .circuit_source  (circuit_source[o]),
+      .enable_next     (enable_next[o]),
+      .source_next     (source_next[o]),
+      .credit_ok       (credit_ok[o]),
+      .moved           (egr_valid[o]),
+      .request         (request_by_output[o]),
+      .unicast         (unicast),
+      .waiting         (waiting),
+      .next_request    (next_by_output[o]),
+      .next_unicast    (next_unicast),
+      .next_within     (next_within),
+      .pointer         (pointer),
+      .deferred        (deferred),
+      .claimed         (claimed[o]),
+      .start           (start),
+      .finish          (finish),
+      .target          (target_by_output[o]),
+      .grant           (grant_by_output[o]),
+      .held            (held[o]),
+      .paused          (paused[o]),
+      .owned           (owned[o]),
+      .owner           (owner[o]),
+      .circuit_select  (circuit_by_output[o]),
+      .change_waiting  (change_waiting[o]),
+      .pointer_request (pointer_request[o]),
+      .owned_next      (owned_next[o]),
+      .select_next     (select_next_by_output[o])
     );
   end
 

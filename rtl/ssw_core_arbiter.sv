@@ -41,7 +41,8 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] circuit_select,
   output logic             change_waiting,
 
-  // Next ownership, for the copies in the inputs
+  // Pointer's request here, and the next ownership for the input copies
+  output logic             pointer_request,
   output logic             owned_next,
   output logic [PORTS-1:0] select_next
 );
@@ -108,9 +109,10 @@ module ssw_core_arbiter
   assign ending   = |(finish & target);
   assign starting = |(start & target);
 
-  // An unstarted grant survives only for a unicast header at the head, for
-  // the header at the shared pointer, or for the deferred header here.
-  assign legal = |(grant & request & waiting & (unicast | pointer | (deferred & {PORTS{claimed}})));
+  // An unstarted grant survives only for a unicast header at the head or for
+  // the header at the shared pointer. A claimed output chooses the deferred
+  // header again in every cycle instead.
+  assign legal = |(grant & request & waiting & (unicast | pointer));
 
   assign keep_held    = held & ~ending;
   assign take_held    = ~held & starting & ~ending;
@@ -126,8 +128,9 @@ module ssw_core_arbiter
   logic [PORTS-1:0] pick_above;
   logic [PORTS-1:0] pick_any;
   logic [PORTS-1:0] pick;
-  logic             deferred_claim;
   logic             pointer_claim;
+  logic             reserve_claim;
+  logic [PORTS-1:0] reserve;
   logic             others_waiting;
   logic             keep_input;
   logic [PORTS-1:0] choice;
@@ -147,8 +150,12 @@ module ssw_core_arbiter
 
   // The deferred header's claim comes first, so the header at the pointer
   // never takes an output that it claims. The pointer passes such a header.
-  assign deferred_claim = claimed & ~(|(deferred & grant));
-  assign pointer_claim  = |(pointer & waiting & request) & ~(|(pointer & grant));
+  // Both selects come from registers, which keeps the claim off the late
+  // request path.
+  assign pointer_request = |(pointer & waiting & request);
+  assign pointer_claim   = pointer_request & ~(|(pointer & grant));
+  assign reserve_claim   = claimed | pointer_claim;
+  assign reserve         = claimed ? deferred : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -157,11 +164,8 @@ module ssw_core_arbiter
     if (owned || change_waiting) begin
       choice = '0;
     end
-    else if (deferred_claim) begin
-      choice = deferred;
-    end
-    else if (pointer_claim) begin
-      choice = pointer;
+    else if (reserve_claim) begin
+      choice = reserve;
     end
     else if (keep_input) begin
       choice = grant;

@@ -14,8 +14,8 @@ module ssw_core_pointer
   input  logic [PORTS-1:0]            header_discard,
   input  logic [PORTS-1:0]            stalled,
 
-  // Requests and stalls, by output
-  input  logic [PORTS-1:0][PORTS-1:0] request,
+  // Pointer's requests and stalls, by output
+  input  logic [PORTS-1:0]            pointer_request,
   input  logic [PORTS-1:0]            output_stalled,
 
   output logic [PORTS-1:0]            pointer,
@@ -94,11 +94,7 @@ module ssw_core_pointer
   assign defer_new     = passed & ~keep_deferred & (|(pointer & candidate)) & (|stalled_here);
   assign defer_more    = passed & keep_deferred & (|(pointer & deferred));
 
-  always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      stalled_here[o] = (|(pointer & waiting & request[o])) & output_stalled[o];
-    end
-  end
+  assign stalled_here = pointer_request & output_stalled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
