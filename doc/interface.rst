@@ -74,11 +74,16 @@ still be applied, in full or in part. Registers are set up before
 
 ``rst_n`` is synchronized inside the block and acts as a synchronous reset of
 the whole main domain. It must be held low for at least 8 cycles of ``clk``.
-From the fourth rising edge of ``clk`` at which ``rst_n`` is sampled low until
-the fourth rising edge at which it is sampled high, every ``s_axis_tready`` and
-every ``m_axis_tvalid`` is low. After that, ``s_axis_tready`` of every port
-is high within 8 cycles, and a beat offered in the first cycle in which it is
-high is accepted and delivered as usual.
+After power-up or a scan shift its release also waits for the ring reset
+(section 3.3). From the fourth rising edge of ``clk`` at which ``rst_n`` is
+sampled low until the fourth rising edge at which it is sampled high, every
+``s_axis_tready`` and every ``m_axis_tvalid`` is low. After that,
+``s_axis_tready`` of every port is high within 8 cycles, and a beat offered in
+the first cycle in which it is high is accepted and delivered as usual.
+
+The reset in effect is ``rst_n`` delayed by four ``clk`` edges, so a release
+shorter than four cycles ends it for as many cycles, and ``s_axis_tready`` is
+high in those cycles.
 
 A main reset empties every FIFO and buffer, so beats in flight are lost, and
 returns every register of every node to its reset value. A ring access that
@@ -90,12 +95,24 @@ never applied later. The ring continues to forward frames.
 
 ``ring_rst_n`` is synchronized inside the block and acts as a synchronous
 reset of the ring domain, with the same latency as the main reset counted in
-``ring_clk`` cycles. While it acts, ``ring_out_frame`` is low and no frame is
+``ring_clk`` cycles. It must be held low for at least 8 cycles of
+``ring_clk``. While it acts, ``ring_out_frame`` is low and no frame is
 forwarded. Traffic continues and no register changes, except that a write
 whose frame had reached its node before the reset may have been applied
-although its frame never returns. A frame that is cut by
-a ring reset is dropped by every node (section 7.4). After the reset, a node
-ignores the ring until it has seen ``ring_in_frame`` low.
+although its frame never returns. A frame that is cut by a ring reset is
+dropped by every node (section 7.4).
+
+After the reset, a node ignores the ring until it has seen ``ring_in_frame``
+low. A strobe sampled low at the fourth edge of ``ring_clk`` at which
+``ring_rst_n`` is sampled high, the last edge of the reset, counts as seen
+low, so a frame whose byte 0 is sampled at the next edge is acted on.
+
+After power-up or a scan shift, ``rst_n`` must stay low until ``ring_rst_n``
+has been low for 8 cycles of ``ring_clk``. The ring reset reaches the nodes
+only at the fourth edge of ``ring_clk`` at which ``ring_rst_n`` is sampled
+low, and until then the ring side of each node runs on the state left by
+power-up or the shift. It can raise a request, which a main side already out
+of reset would carry out with address and data that were never reset.
 
 4. Data Path
 ============
@@ -212,9 +229,11 @@ These rules give the properties below, which the testbench checks.
 
 Each ingress port ``i`` of the core has a request-and-grant status word. Its
 ``REQUEST`` field is the destination of the packet at the head of that input
-after circuit-owned egress ports are removed (0 if none), and its ``GRANT``
-field is the set of egress ports whose arbiter grants that input. A write to
-``SNAPSHOT`` captures the status words of all sixteen inputs in one cycle.
+after circuit-owned egress ports are removed (0 if none). A started packet
+shows its destination in ``REQUEST`` until its TLAST beat has left. The
+``GRANT`` field is the set of egress ports whose arbiter grants that input. A
+write to ``SNAPSHOT`` captures the status words of all sixteen inputs in one
+cycle.
 
 5.5 Draining a circuit
 ----------------------
@@ -252,6 +271,7 @@ bit. A single-bit error in any of the 46 bits is corrected and counted in
 A write to a port's ``ERR_INJECT`` register arms an inversion of one or two
 chosen bits of the next word written into that port's FIFO after the write.
 The word is stored inverted at those bits, and the enables clear once used.
+A bit chosen by both ``BIT_A`` and ``BIT_B`` is inverted once.
 
 6.3 Double errors
 -----------------
@@ -267,7 +287,9 @@ After a double error in packet mode, the following beats are discarded up to
 and including the next clean beat with TLAST, or up to, and not including,
 the next clean beat with the header flag set, whichever comes first, or up to
 the first beat accepted in circuit mode. A clean beat has no error or a
-corrected single error. Discarded beats are counted in ``DISCARD_BEATS``.
+corrected single error. A clean beat with both the header flag and TLAST, a
+one-beat packet, ends the discard and is kept. Discarded beats are counted in
+``DISCARD_BEATS``.
 
 7. Configuration Ring
 =====================
@@ -321,8 +343,8 @@ counts above 7 pass through to the next switch of the row.
 ---------------------
 
 The target node replaces the status byte with the result below, and for a
-read replaces the data bytes with the read data. A read of a write-only
-register returns 0.
+read replaces the data bytes with the read data. The status byte has exactly
+one bit set.
 
 === ============= =================================================
 Bit Name          Meaning
@@ -333,10 +355,16 @@ Bit Name          Meaning
 3   ``COMMAND``   unknown command; nothing was done
 === ============= =================================================
 
+An unknown command returns ``COMMAND`` at any address. A read of a
+write-only register returns 0, and a write to a read-only register returns
+``DONE`` and changes nothing. A read that ends with ``TIMEOUT`` or ``DECODE``
+returns 0 in the data bytes.
+
 A write is applied in one ``clk`` cycle, so any hardware use of the register
 sees either the old or the new value of all 32 bits. An access that ends with
-``TIMEOUT`` is never applied later. A read of a ``TIMEOUT`` access returns 0
-in the data bytes.
+``TIMEOUT`` is never applied later. Register accesses are specified for a
+``clk`` period of at most 937.5 ps. With a slower ``clk`` an access can end
+with ``TIMEOUT`` and still be applied.
 
 7.4 Cut and long frames
 -----------------------
@@ -394,7 +422,7 @@ Offset    Name              Type Reset Description
 ========= ================= ==== ===== ========================================
 
 ``e`` runs from 0 to ``ROUTE_ENTRIES`` - 1. An ``ERR_INJECT`` bit index above
-45 has no effect.
+45 inverts no bit, and its enable still clears at the next word.
 
 8.3 Core node
 -------------
@@ -414,7 +442,9 @@ Address    Name                 Type Reset Description
 0x200 + 4i ``CORE_DISCARDS[i]`` CNT  0     packets discarded in the core
 0x240 + 4i ``DRAIN_BEATS[i]``   CNT  0     circuit beats discarded (section 5.5)
 0x280 + 4o ``OWNER[o]``         RO   0     ownership in effect: bit 4 circuit,
-                                           bits 3:0 source, bit 8 change waiting
+                                           bits 3:0 source, read 0 while bit 4
+                                           is 0, bit 8 set while ``CIRCUIT``
+                                           differs from the ownership in effect
 0x2C0 + 4i ``INPUT_STATUS[i]``  RO   0     bits 3:0 beats in the core's input
                                            buffer, bit 8 circuit beat at head
 ========== ==================== ==== ===== =======================================

@@ -405,12 +405,14 @@ beat is delivered with TLAST set, which closes the packet at all its egress
 ports.
 
 After a double error in packet mode the read side discards beats until one of
-three things ends the discard. A clean beat with TLAST ends it and is itself
-discarded. A clean beat with the header flag ends it and is kept as the next
-packet's header. The first beat accepted in circuit mode ends it and is kept. A
-double error on a packet's last beat therefore costs no following packet. Each
-beat discarded after the FIFO read is counted in ``DISCARD_BEATS`` and returns
-its core credit inside the slice.
+three things ends the discard. A clean beat with TLAST and without the header
+flag ends it and is itself discarded. A clean beat with the header flag ends it
+and is kept as the next packet's header. A clean beat with both the header flag
+and TLAST, a one-beat packet, ends the discard and is kept. The first beat
+accepted in circuit mode ends it and is kept. A double error on a packet's last
+beat therefore costs no following packet. Each beat discarded after the FIFO
+read is counted in ``DISCARD_BEATS`` and returns its core credit inside the
+slice.
 
 The core sees only whole packets, and it tells packet beats from circuit beats
 by framing alone. A header opens a packet unless it also has TLAST. A beat
