@@ -482,11 +482,6 @@ the reading given here.
   data is not compared.
 * A header that matches an entry with ``DEST`` 0 is counted in
   ``CORE_DISCARDS``, not in ``ROUTE_MISS``.
-* A write to a read-only register may return ``DONE`` or ``DECODE``, but it
-  must not change the register.
-* Decode and command errors return exactly the one status bit.
-* The first frame after a ring reset starts two ``ring_clk`` cycles after the
-  fourth high sample of ``ring_rst_n``, so the node has seen the strobe low.
 
 5. Open Items
 =============
