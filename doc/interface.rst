@@ -438,7 +438,10 @@ Address    Name                 Type Reset Description
 0x100 + 8i ``STATUS_RG[i]``     RO   0     bits 31:16 ``GRANT``, 15:0 ``REQUEST``,
                                            as captured
 0x104 + 8i ``STATUS_ID[i]``     RO   0     bits 4:0 stream ID of the started
-                                           packet, bit 8 ``STARTED``, as captured
+                                           packet, bit 8 ``STARTED``, as captured.
+                                           While ``STARTED`` is 0, bits 4:0 keep
+                                           the ID of the last packet that started
+                                           at the input (0 after reset)
 0x200 + 4i ``CORE_DISCARDS[i]`` CNT  0     packets discarded in the core
 0x240 + 4i ``DRAIN_BEATS[i]``   CNT  0     circuit beats discarded (section 5.5)
 0x280 + 4o ``OWNER[o]``         RO   0     ownership in effect: bit 4 circuit,
