@@ -160,8 +160,6 @@ module ssw_core
       .owned_next      (owned_next),
       .select_next     (select_next_by_input[i]),
       .output_stalled  (output_stalled),
-      .output_claimed  (claimed),
-      .deferred        (deferred[i]),
       .head_data       (head_data[i]),
       .head_last       (head_last[i]),
       .move            (move[i]),

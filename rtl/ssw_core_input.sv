@@ -26,8 +26,6 @@ module ssw_core_input
   input  logic [PORTS-1:0]     owned_next,
   input  logic [PORTS-1:0]     select_next,
   input  logic [PORTS-1:0]     output_stalled,
-  input  logic [PORTS-1:0]     output_claimed,
-  input  logic                 deferred,
 
   // Head beat
   output logic [DATA_BITS-1:0] head_data,
@@ -384,8 +382,7 @@ module ssw_core_input
   // the head decode off the unicast check.
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
-  // Outputs claimed by the deferred header count as stalled for the others
-  assign stalled         = waiting & (|(dest & (output_stalled | (output_claimed & {PORTS{~deferred}}))));
+  assign stalled         = waiting & (|(dest & output_stalled));
 
   // ==========================================================================
   // Status

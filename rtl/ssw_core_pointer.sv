@@ -49,9 +49,14 @@ module ssw_core_pointer
   logic [PORTS-1:0] others;
   logic [PORTS-1:0] pick;
 
+  // Outputs claimed by the deferred header count as stalled for the others
+  logic blocked;
+
+  assign blocked = |(pointer_request & (output_stalled | (claimed & {PORTS{~(|(pointer & deferred))}})));
+
   assign present = |(pointer & waiting);
   assign leaving = |(pointer & (start | header_discard));
-  assign passed  = present & ~leaving & (|(pointer & stalled));
+  assign passed  = present & ~leaving & blocked;
   assign advance = ~present | leaving | passed;
 
   // Next input with a waiting header, in turn after the current one
