@@ -95,9 +95,9 @@ module ssw_core
   logic [PORTS-1:0]                start_ok;
   logic [PORTS-1:0]                taken;
   logic [PORTS-1:0]                pointer;
-  logic [PORTS-1:0]                deferred;
-  logic [PORTS-1:0]                claimed;
   logic [PORTS-1:0]                pointer_request;
+  logic [PORTS-1:0]                claimed_other;
+  logic                            claim_now;
 
   logic [PORTS-1:0][DATA_BITS-1:0] head_data;
   logic [PORTS-1:0]                head_last;
@@ -110,7 +110,6 @@ module ssw_core
   logic [PORTS-1:0]                unicast;
   logic [PORTS-1:0]                next_unicast;
   logic [PORTS-1:0]                next_within;
-  logic [PORTS-1:0]                stalled;
   logic [PORTS-1:0]                started;
   logic [PORTS-1:0][SID_BITS-1:0]  stream_id;
   logic [PORTS-1:0][3:0]           level;
@@ -133,8 +132,9 @@ module ssw_core
   // New headers start only on outputs with room and no ownership change
   assign start_ok = credit_ok & ~change_waiting;
 
-  // An output is stalled while its consumer has stopped (no credit) or the
-  // packet that holds it has paused
+  // An output is stalled while it has no credit, its consumer having
+  // stopped or taking beats slowly, or while the packet that holds it has
+  // paused
   assign output_stalled = ~credit_ok | paused;
 
   // ==========================================================================
@@ -159,7 +159,6 @@ module ssw_core
       .held            (held),
       .owned_next      (owned_next),
       .select_next     (select_next_by_input[i]),
-      .output_stalled  (output_stalled),
       .head_data       (head_data[i]),
       .head_last       (head_last[i]),
       .move            (move[i]),
@@ -174,7 +173,6 @@ module ssw_core
       .next_request    (next_by_input[i]),
       .next_unicast    (next_unicast[i]),
       .next_within     (next_within[i]),
-      .stalled         (stalled[i]),
       .status_request  (status_request[i]),
       .started         (started[i]),
       .stream_id       (stream_id[i]),
@@ -198,12 +196,12 @@ module ssw_core
     .waiting         (waiting),
     .start           (start),
     .header_discard  (header_discard),
-    .stalled         (stalled),
+    .unicast         (unicast),
     .pointer_request (pointer_request),
     .output_stalled  (output_stalled),
+    .claimed_other   (claimed_other),
     .pointer         (pointer),
-    .deferred        (deferred),
-    .claimed         (claimed)
+    .claim_now       (claim_now)
   );
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
@@ -223,8 +221,7 @@ module ssw_core
       .next_unicast    (next_unicast),
       .next_within     (next_within),
       .pointer         (pointer),
-      .deferred        (deferred),
-      .claimed         (claimed[o]),
+      .claim_now       (claim_now),
       .start           (start),
       .finish          (finish),
       .target          (target_by_output[o]),
@@ -236,6 +233,7 @@ module ssw_core
       .circuit_select  (circuit_by_output[o]),
       .change_waiting  (change_waiting[o]),
       .pointer_request (pointer_request[o]),
+      .claimed_other   (claimed_other[o]),
       .owned_next      (owned_next[o]),
       .select_next     (select_next_by_output[o])
     );

@@ -24,8 +24,7 @@ module ssw_core_arbiter
   input  logic [PORTS-1:0] next_unicast,
   input  logic [PORTS-1:0] next_within,
   input  logic [PORTS-1:0] pointer,
-  input  logic [PORTS-1:0] deferred,
-  input  logic             claimed,
+  input  logic             claim_now,
 
   // Moves, one bit per input
   input  logic [PORTS-1:0] start,
@@ -41,8 +40,10 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] circuit_select,
   output logic             change_waiting,
 
-  // Pointer's request here, and the next ownership for the input copies
+  // Pointer's request and claims here, and the next ownership for the
+  // input copies
   output logic             pointer_request,
+  output logic             claimed_other,
   output logic             owned_next,
   output logic [PORTS-1:0] select_next
 );
@@ -110,13 +111,39 @@ module ssw_core_arbiter
   assign starting = |(start & target);
 
   // An unstarted grant survives only for a unicast header at the head or for
-  // the header at the shared pointer. A claimed output chooses the deferred
+  // the header at the shared pointer. A claimed output chooses its claiming
   // header again in every cycle instead.
   assign legal = |(grant & request & waiting & (unicast | pointer));
 
   assign keep_held    = held & ~ending;
   assign take_held    = ~held & starting & ~ending;
   assign keep_waiting = granted & ~held & ~starting & legal & ~change_waiting;
+
+  // ==========================================================================
+  // Claim of a passed header
+  // ==========================================================================
+
+  // A header that the pointer passes while this output is stalled claims it.
+  // The claim ends when that header starts, and once it no longer waits for
+  // this output, because it was discarded or the output became a circuit.
+  // The start is decoded on its own, because a header behind a one-beat
+  // packet keeps the input waiting with no idle cycle.
+  logic [PORTS-1:0] claim_owner;
+  logic             claimed;
+  logic             stalled;
+
+  assign claimed       = |claim_owner;
+  assign claimed_other = claimed & ~(|(claim_owner & pointer));
+  assign stalled       = ~credit_ok | paused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (claimed && (!(|(claim_owner & waiting & request)) || (|(claim_owner & start))))) begin
+      claim_owner <= '0;
+    end
+    else if (claim_now && pointer_request && stalled && !claimed) begin
+      claim_owner <= pointer;
+    end
+  end
 
   // ==========================================================================
   // Next owner
@@ -148,14 +175,13 @@ module ssw_core_arbiter
   assign pick_any   = first_set(round_robin_request);
   assign pick       = (|(round_robin_request & above)) ? pick_above : pick_any;
 
-  // The deferred header's claim comes first, so the header at the pointer
-  // never takes an output that it claims. The pointer passes such a header.
-  // Both selects come from registers, which keeps the claim off the late
-  // request path.
+  // A claim comes before the pointer's reservation, and the pointer passes
+  // any other header that needs a claimed output. Both selects come from
+  // registers, which keeps the claim off the late request path.
   assign pointer_request = |(pointer & waiting & request);
   assign pointer_claim   = pointer_request & ~(|(pointer & grant));
   assign reserve_claim   = claimed | pointer_claim;
-  assign reserve         = claimed ? deferred : pointer;
+  assign reserve         = claimed ? claim_owner : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -242,6 +268,7 @@ module ssw_core_arbiter
     end
   end
 
+  a_one_claim : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (claim_owner & (claim_owner - 1'b1)) == '0);
   a_one_holder : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
   a_one_source : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (target & (target - 1'b1)) == '0);
   a_change_waiting : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) change_waiting == ((circuit_enable != owned) | (circuit_enable & (circuit_source != owner))));

@@ -25,7 +25,6 @@ module ssw_core_input
   input  logic [PORTS-1:0]     held,
   input  logic [PORTS-1:0]     owned_next,
   input  logic [PORTS-1:0]     select_next,
-  input  logic [PORTS-1:0]     output_stalled,
 
   // Head beat
   output logic [DATA_BITS-1:0] head_data,
@@ -44,7 +43,6 @@ module ssw_core_input
   output logic [PORTS-1:0]     next_request,
   output logic                 next_unicast,
   output logic                 next_within,
-  output logic                 stalled,
 
   // Status
   output logic [PORTS-1:0]     status_request,
@@ -382,7 +380,6 @@ module ssw_core_input
   // the head decode off the unicast check.
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
-  assign stalled         = waiting & (|(dest & output_stalled));
 
   // ==========================================================================
   // Status

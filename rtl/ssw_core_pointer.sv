@@ -1,26 +1,26 @@
 // ============================================================================
-// ssw_core_pointer.sv : shared rotating pointer and deferred header
+// ssw_core_pointer.sv : rotating pointer shared by all arbiters
 // ============================================================================
 
 module ssw_core_pointer
   import ssw_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
   // Head state, one bit per input
-  input  logic [PORTS-1:0]            waiting,
-  input  logic [PORTS-1:0]            start,
-  input  logic [PORTS-1:0]            header_discard,
-  input  logic [PORTS-1:0]            stalled,
+  input  logic [PORTS-1:0] waiting,
+  input  logic [PORTS-1:0] start,
+  input  logic [PORTS-1:0] header_discard,
+  input  logic [PORTS-1:0] unicast,
 
-  // Pointer's requests and stalls, by output
-  input  logic [PORTS-1:0]            pointer_request,
-  input  logic [PORTS-1:0]            output_stalled,
+  // Pointer's requests, stalls and claims of other headers, by output
+  input  logic [PORTS-1:0] pointer_request,
+  input  logic [PORTS-1:0] output_stalled,
+  input  logic [PORTS-1:0] claimed_other,
 
-  output logic [PORTS-1:0]            pointer,
-  output logic [PORTS-1:0]            deferred,
-  output logic [PORTS-1:0]            claimed
+  output logic [PORTS-1:0] pointer,
+  output logic             claim_now
 );
 
   // Bits above the lowest set bit of a vector
@@ -49,14 +49,10 @@ module ssw_core_pointer
   logic [PORTS-1:0] others;
   logic [PORTS-1:0] pick;
 
-  // Outputs claimed by the deferred header count as stalled for the others
-  logic blocked;
-
-  assign blocked = |(pointer_request & (output_stalled | (claimed & {PORTS{~(|(pointer & deferred))}})));
-
+  // An output claimed by another header counts as stalled for this one
   assign present = |(pointer & waiting);
   assign leaving = |(pointer & (start | header_discard));
-  assign passed  = present & ~leaving & blocked;
+  assign passed  = present & ~leaving & (|(pointer_request & (output_stalled | claimed_other)));
   assign advance = ~present | leaving | passed;
 
   // Next input with a waiting header, in turn after the current one
@@ -74,52 +70,12 @@ module ssw_core_pointer
     end
   end
 
-  // ==========================================================================
-  // Deferred header and its claims
-  // ==========================================================================
-
-  // A header passed under the stall rule keeps the outputs that were stalled
-  // when it was passed. A claimed output grants that header and no other as
-  // soon as it is free, so a header passed for a slow consumer or a pausing
-  // source is not overtaken there. Only one header at a time holds claims,
-  // which keeps claims from being held against each other. Headers take that
-  // place in turn after the last one that held it.
-  logic [PORTS-1:0] last_deferred;
-  logic [PORTS-1:0] stalled_after;
-  logic [PORTS-1:0] candidate;
-  logic             keep_deferred;
-  logic             defer_new;
-  logic             defer_more;
-  logic [PORTS-1:0] stalled_here;
-
-  assign stalled_after = stalled & after(last_deferred);
-  assign candidate     = (|stalled_after) ? first_set(stalled_after) : first_set(stalled);
-
-  assign keep_deferred = |(deferred & waiting & ~start & ~header_discard);
-  assign defer_new     = passed & ~keep_deferred & (|(pointer & candidate)) & (|stalled_here);
-  assign defer_more    = passed & keep_deferred & (|(pointer & deferred));
-
-  assign stalled_here = pointer_request & output_stalled;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      deferred      <= '0;
-      claimed       <= '0;
-      last_deferred <= PORTS'(1) << (PORTS - 1);
-    end
-    else if (defer_new) begin
-      deferred      <= pointer;
-      claimed       <= stalled_here;
-      last_deferred <= pointer;
-    end
-    else if (defer_more) begin
-      claimed <= claimed | stalled_here;
-    end
-    else if (!keep_deferred) begin
-      deferred <= '0;
-      claimed  <= '0;
-    end
-  end
+  // A passed multicast header claims its stalled outputs, but only while
+  // none of its outputs is claimed by another header. Every header that
+  // holds claims then needs no output claimed before its own last claim, so
+  // claims are never held against each other. A unicast header needs no
+  // claim, because its output serves it in round robin.
+  assign claim_now = passed & ~(|(pointer & unicast)) & ~(|(pointer_request & claimed_other));
 
 `ifndef SYNTHESIS
   // Checks start once rst_n has been seen low for 8 cycles, the shortest
@@ -146,8 +102,6 @@ module ssw_core_pointer
     end
   end
 
-  a_one_deferred : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (deferred & (deferred - 1'b1)) == '0);
-  a_claims_held : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) deferred != '0 || claimed == '0);
   a_one_pointer : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) pointer != '0 && (pointer & (pointer - 1'b1)) == '0);
 `endif
 
