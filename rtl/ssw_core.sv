@@ -97,6 +97,8 @@ module ssw_core
   logic [PORTS-1:0]                pointer;
   logic [PORTS-1:0]                pointer_request;
   logic [PORTS-1:0]                claimed_other;
+  logic [PORTS-1:0]                claim_stalled;
+  logic [3:0]                      pointer_index;
   logic                            claim_now;
 
   logic [PORTS-1:0][DATA_BITS-1:0] head_data;
@@ -200,7 +202,9 @@ module ssw_core
     .pointer_request (pointer_request),
     .output_stalled  (output_stalled),
     .claimed_other   (claimed_other),
+    .claim_stalled   (claim_stalled),
     .pointer         (pointer),
+    .pointer_index   (pointer_index),
     .claim_now       (claim_now)
   );
 
@@ -221,6 +225,7 @@ module ssw_core
       .next_unicast    (next_unicast),
       .next_within     (next_within),
       .pointer         (pointer),
+      .pointer_index   (pointer_index),
       .claim_now       (claim_now),
       .start           (start),
       .finish          (finish),
@@ -234,6 +239,7 @@ module ssw_core
       .change_waiting  (change_waiting[o]),
       .pointer_request (pointer_request[o]),
       .claimed_other   (claimed_other[o]),
+      .claim_stalled   (claim_stalled[o]),
       .owned_next      (owned_next[o]),
       .select_next     (select_next_by_output[o])
     );

@@ -24,6 +24,7 @@ module ssw_core_arbiter
   input  logic [PORTS-1:0] next_unicast,
   input  logic [PORTS-1:0] next_within,
   input  logic [PORTS-1:0] pointer,
+  input  logic [3:0]       pointer_index,
   input  logic             claim_now,
 
   // Moves, one bit per input
@@ -44,6 +45,7 @@ module ssw_core_arbiter
   // input copies
   output logic             pointer_request,
   output logic             claimed_other,
+  output logic             claim_stalled,
   output logic             owned_next,
   output logic [PORTS-1:0] select_next
 );
@@ -128,22 +130,42 @@ module ssw_core_arbiter
   // this output, because it was discarded or the output became a circuit.
   // The start is decoded on its own, because a header behind a one-beat
   // packet keeps the input waiting with no idle cycle.
-  logic [PORTS-1:0] claim_owner;
   logic             claimed;
+  logic [3:0]       claim_index;
+  logic [PORTS-1:0] claim_owner;
   logic             stalled;
 
-  assign claimed       = |claim_owner;
+  assign claim_owner   = {PORTS{claimed}} & (PORTS'(1) << claim_index);
   assign claimed_other = claimed & ~(|(claim_owner & pointer));
   assign stalled       = ~credit_ok | paused;
+  assign claim_stalled = claimed & ~claimed_other & stalled;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (claimed && (!(|(claim_owner & waiting & request)) || (|(claim_owner & start))))) begin
-      claim_owner <= '0;
+      claimed <= 1'b0;
     end
     else if (claim_now && pointer_request && stalled && !claimed) begin
-      claim_owner <= pointer;
+      claimed <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (claim_now && pointer_request && stalled && !claimed) begin
+      claim_index <= pointer_index;
+    end
+  end
+
+  // After a packet taken through a claim, a waiting unicast header gets the
+  // output before the next claim, so that back-to-back claims of multicast
+  // headers cannot keep a slowly draining output from its round robin.
+  logic claim_served;
+  logic unicast_waiting;
+  logic yielding;
+  logic claim_active;
+
+  assign unicast_waiting = |(request & unicast & waiting & ~grant);
+  assign yielding        = claim_served & unicast_waiting;
+  assign claim_active    = claimed & ~yielding;
 
   // ==========================================================================
   // Next owner
@@ -180,8 +202,8 @@ module ssw_core_arbiter
   // registers, which keeps the claim off the late request path.
   assign pointer_request = |(pointer & waiting & request);
   assign pointer_claim   = pointer_request & ~(|(pointer & grant));
-  assign reserve_claim   = claimed | pointer_claim;
-  assign reserve         = claimed ? claim_owner : pointer;
+  assign reserve_claim   = claim_active | (pointer_claim & ~yielding);
+  assign reserve         = claim_active ? claim_owner : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -204,16 +226,21 @@ module ssw_core_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant    <= '0;
-      held     <= 1'b0;
-      previous <= '0;
+      grant        <= '0;
+      held         <= 1'b0;
+      previous     <= '0;
+      claim_served <= 1'b0;
     end
     else begin
       held <= keep_held | take_held;
+      if (take_held && (|(grant & claim_owner))) begin
+        claim_served <= 1'b1;
+      end
       if (!(keep_held || take_held || keep_waiting)) begin
         grant <= choice;
         if (choice_round_robin) begin
-          previous <= pick;
+          previous     <= pick;
+          claim_served <= 1'b0;
         end
       end
     end
@@ -268,7 +295,7 @@ module ssw_core_arbiter
     end
   end
 
-  a_one_claim : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (claim_owner & (claim_owner - 1'b1)) == '0);
+  a_claim_waits : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !claimed || (|(claim_owner & waiting)));
   a_one_holder : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
   a_one_source : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) (target & (target - 1'b1)) == '0);
   a_change_waiting : assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) change_waiting == ((circuit_enable != owned) | (circuit_enable & (circuit_source != owner))));

@@ -18,8 +18,10 @@ module ssw_core_pointer
   input  logic [PORTS-1:0] pointer_request,
   input  logic [PORTS-1:0] output_stalled,
   input  logic [PORTS-1:0] claimed_other,
+  input  logic [PORTS-1:0] claim_stalled,
 
   output logic [PORTS-1:0] pointer,
+  output logic [3:0]       pointer_index,
   output logic             claim_now
 );
 
@@ -74,8 +76,17 @@ module ssw_core_pointer
   // none of its outputs is claimed by another header. Every header that
   // holds claims then needs no output claimed before its own last claim, so
   // claims are never held against each other. A unicast header needs no
-  // claim, because its output serves it in round robin.
-  assign claim_now = passed & ~(|(pointer & unicast)) & ~(|(pointer_request & claimed_other));
+  // claim, because its output serves it in round robin. No claim is added
+  // while an output already claimed is stalled, so a header that waits for
+  // a stopped output does not collect more.
+  assign claim_now = passed & ~(|(pointer & unicast)) & ~(|(pointer_request & claimed_other)) & ~(|claim_stalled);
+
+  always_comb begin
+    pointer_index = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      pointer_index = pointer_index | ({4{pointer[k]}} & 4'(k));
+    end
+  end
 
 `ifndef SYNTHESIS
   // Checks start once rst_n has been seen low for 8 cycles, the shortest
