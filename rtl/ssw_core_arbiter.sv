@@ -157,15 +157,25 @@ module ssw_core_arbiter
 
   // After a packet taken through a claim, a waiting unicast header gets the
   // output before the next claim, so that back-to-back claims of multicast
-  // headers cannot keep a slowly draining output from its round robin.
+  // headers cannot keep a slowly draining output from its round robin. The
+  // waiting unicast header is seen a cycle late, to keep the request decode
+  // off the claim select. A header that has just left costs one idle cycle.
   logic claim_served;
   logic unicast_waiting;
   logic yielding;
   logic claim_active;
 
-  assign unicast_waiting = |(request & unicast & waiting & ~grant);
-  assign yielding        = claim_served & unicast_waiting;
-  assign claim_active    = claimed & ~yielding;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unicast_waiting <= 1'b0;
+    end
+    else begin
+      unicast_waiting <= |(request & unicast & waiting);
+    end
+  end
+
+  assign yielding     = claim_served & unicast_waiting;
+  assign claim_active = claimed & ~yielding;
 
   // ==========================================================================
   // Next owner
