@@ -163,10 +163,17 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 ECO_THREADS ?= 4
 ECO_ROUNDS  ?= 3
 
+# The core's repair rounds read its port paths from another register than
+# sign-off does, and at 833.3 ps they padded about 700 endpoints for hold that
+# sign-off found met, which cost a register path 4 ps of setup. The core
+# takes only the input-buffer step (ECO_INPUT_GUARD in its settings).
+ECO_ROUNDS_ssw_core ?= 0
+eco_rounds = $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS))
+
 eco_results = $(call flow_work,$(1))/results/asap7/$(1)/eco
 eco_log     = $(call flow_work,$(1))/logs/asap7/$(1)/eco/eco.log
 eco_files   = odb def v spef gds
-eco_make    = $(call flow_make,$(1)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=$(ECO_ROUNDS)
+eco_make    = $(call flow_make,$(1)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=$(call eco_rounds,$(1))
 
 # The stage reruns when the content of any of these changes. The top also
 # depends on its partitions' views and GDS.
@@ -182,7 +189,7 @@ $(addprefix eco-,$(FLOW_LEVELS)): eco-%:
 	@mkdir -p $(call eco_results,$*)
 	@{ for file in $(call eco_inputs,$*); do \
 	    md5sum < $$file || { echo "error: no $$file for the repair of $*" >&2; exit 1; }; \
-	done; echo "rounds $(ECO_ROUNDS)"; } > $(call eco_results,$*)/stamp.new
+	done; echo "rounds $(call eco_rounds,$*)"; } > $(call eco_results,$*)/stamp.new
 	@if cmp -s $(call eco_results,$*)/stamp.new $(call eco_results,$*)/stamp; then \
 	    echo "eco: inputs of $* unchanged since the last repair, not rerun"; \
 	else \

@@ -524,6 +524,77 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
 }
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# and sign-off picks that register on its own extraction, so an input path
+# can read several ps worse there than here. Where a path from an input port
+# keeps less setup slack than ECO_INPUT_GUARD, the port's input buffer takes
+# the first of a few sizes that brings it to the guard while every endpoint
+# it drives keeps the level's hold margin, and keeps its size otherwise.
+set input_guard [expr {[info exists ::env(ECO_INPUT_GUARD)] ? $::env(ECO_INPUT_GUARD) : 0}]
+if {$input_guard > 0} {
+    set input_sizes {BUFx3 BUFx4f BUFx6f BUFx8}
+    set short_ports [dict create]
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000                 -endpoint_path_count 1 -slack_max $input_guard -from [all_inputs -no_clocks]] {
+            dict set short_ports [get_full_name [get_property $path startpoint]] 1
+        }
+    }
+    take_snapshot
+    global_route -start_incremental
+    set resized 0
+    foreach port_name [dict keys $short_ports] {
+        set net [get_nets -quiet -of_objects [get_ports $port_name]]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set buffer [get_cells -of_objects $loads]
+        set master [get_property $buffer ref_name]
+        if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+            continue
+        }
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay max -from [get_ports $port_name] -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            lappend endpoints [get_property $path endpoint]
+        }
+        set inst [sta::sta_to_db_inst $buffer]
+        set kept ""
+        foreach size $input_sizes {
+            set cell ${size}_ASAP7_75t_$flavour
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set setup 1e30
+            set hold 1e30
+            foreach endpoint $endpoints {
+                set setup [tcl::mathfunc::min $setup [setup_slack $endpoint]]
+                set hold [tcl::mathfunc::min $hold [hold_slack $endpoint]]
+            }
+            if {$setup >= $input_guard && $hold >= $::env(HOLD_SLACK_MARGIN)} {
+                set kept $cell
+                break
+            }
+        }
+        if {$kept eq ""} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            puts "eco: input buffer of $port_name left as $master"
+        } else {
+            incr resized
+            puts [format "eco: input buffer of %s sized from %s to %s, setup %.2f, hold %.2f" \
+                $port_name $master $kept $setup $hold]
+        }
+    }
+    if {$resized > 0} {
+        route_changes "input buffers"
+    } else {
+        global_route -end_incremental
+        filler_placement $::env(FILL_CELLS)
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
 

@@ -98,3 +98,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/modes.tcl
 # router is left to clear it.
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route.tcl
 export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
+
+# Repair stage: the core's worst path in sign-off came from an input port
+# through its input buffer and a hold buffer, 4.6 ps short with 31 ps of
+# hold to spare, where the flow read 1.5 ps over. Input paths are brought to
+# this guard by sizing their input buffer (flow/scripts/eco.tcl), and the
+# core takes no repair rounds (flow/flow.mk).
+export ECO_INPUT_GUARD = 12
