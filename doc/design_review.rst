@@ -352,3 +352,161 @@ difference at ``m_axis`` or ``egr_credit``. The credit loops' round trips,
 the egress counter's floor of 2, the circuit latency of 8 cycles, the
 reset copies' edges, the clock gates' test enables in shift and the budget
 arithmetic were found sound.
+
+4. The Arbitration Repair
+=========================
+
+Stall rule (c) of the Design Specification, section 6.4, let a multicast
+header starve behind traffic to a slowly draining or pausing port. Its repair
+changes the arbitration, so it was reviewed twice by reviewers who had no part
+in it, given the requirements and the changed sections 5.2 and 6.1 to 6.9 of
+the Design Specification and section 5 of the Interface Specification. A1 to
+A3 are the faults that started the repair. E1 to E8 are the findings of the
+first review, of a form in which one deferred header at a time held claims,
+and F1 to F7 those of the second review, of per-port claims taken by passed
+multicast headers. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - A multicast to {9, 10} waits beside unicast packets to port 9, which
+       takes a beat on every third edge, or to a port held by pausing
+       sources. Rule (c) drops its reservation whenever the port has no
+       credit or has paused, and the port's round robin grants the next
+       unicast header at every end of packet (545 and 1,073 cycles against
+       limits of 544 and 1,072, 3,518 when left to run).
+     - A passed multicast header claims its stalled ports, which grant it
+       and no other when free (section 6.4).
+     - ``arbitration`` run, slow-consumer and six pausing-source cases
+   * - A2
+     - medium
+     - The idle count reaches 15 at the edge that loads a beat after 15
+       idle cycles, so a packet with a beat every 16 cycles stalls its port
+       for one cycle.
+     - The beat in the egress register cancels the count (section 6.4).
+     - ``arbitration`` run, stall threshold at 15 and 17 idle cycles
+   * - A3
+     - medium
+     - The input watchdog of 1,024 cycles fails on a legal packet of 1,100
+       beats.
+     - The watchdog counts only cycles in which no port is held, stalled or
+       sending (section 6.8).
+     - ``arbitration`` run, long wait; the assertion fails on a copy whose
+       arbiters ignore the reservation
+   * - E1
+     - high
+     - A unicast header to a port stopped for good becomes the only
+       deferred header and keeps that place for ever, so every later
+       multicast behind a slow port starves again.
+     - Claims are held per port, by any passed multicast header whose ports
+       carry no other header's claim.
+     - reasoning only, no run
+   * - E2
+     - medium
+     - A free claimed port stays idle while another port of its header is
+       stalled, for good if that port has stopped.
+     - Kept, because holding is what bounds the claimed header's wait. A
+       header adds no claim while a claimed port is stalled, and sections
+       6.8 and 6.9 and the Interface Specification, section 5.3, state the
+       cost.
+     - reasoning only, no run
+   * - E3
+     - medium
+     - The turn of the single deferred place can leave it unused while a
+       multicast keeps being passed.
+     - Gone with the single place (E1).
+     - none needed
+   * - E4
+     - medium
+     - The bounds for deferred and passed headers did not follow from the
+       argument, and the run's limits were quoted as bounds.
+     - Bounds derived again from the head of the input, the run's limits
+       called limits, and the gap for a header that keeps losing a claimed
+       port stated (section 6.8).
+     - none needed
+   * - E5
+     - low
+     - The 300-cycle limit of the arbitration run is below the bound of its
+       own long-wait case.
+     - The limit applies to the deadlock cases only, as the table of
+       section 6.8 now says.
+     - none needed
+   * - E6
+     - low
+     - The idle count was not said to hold at 15.
+     - Stated (section 6.4).
+     - none needed
+   * - E7
+     - low
+     - Sentences said that only the pointer holds unstarted grants and that
+       a multicast starts only through the reservation.
+     - Claims added to each (sections 6.4 and 6.8, Interface Specification
+       5.2 and 5.3).
+     - none needed
+   * - E8
+     - low
+     - A claim and a pending ``CIRCUIT`` change meet on one port.
+     - The change takes effect first and ends the claim (section 6.4,
+       Interface Specification 5.1).
+     - ``arbitration`` run, header losing its port (unclaimed case only)
+   * - F1
+     - high
+     - A multicast to {2, 5} with port 2 stopped for good claims port 5 when
+       it stalls briefly, and keeps it idle for good.
+     - No claim is added while a claimed port is stalled (section 6.4). A
+       port claimed before its header's other port stopped is still kept.
+     - reasoning only, no run
+   * - F2
+     - high
+     - Two inputs alternate multicast packets to {0, 1}, port 0 drains a
+       beat in three, and a unicast header to port 0 never gets it, since a
+       new claim takes port 0 at every end of packet.
+     - After a packet taken through a claim, a port serves a waiting
+       unicast header first (section 6.4).
+     - reasoning only, no run
+   * - F3
+     - medium
+     - A multicast behind a packet of the same input waits for the pointer,
+       which the Interface Specification, section 5.2, did not say.
+     - Stated there. The pointer is the architecture's way of starting
+       multicast without deadlock, so it stays.
+     - none needed
+   * - F4
+     - low
+     - The quoted 544-cycle figure is the run's limit, not the bound of a
+       passed header.
+     - As E4.
+     - none needed
+   * - F5
+     - low
+     - Section 6.8 still said that one header at a time holds unstarted
+       grants.
+     - Corrected.
+     - none needed
+   * - F6
+     - low
+     - The outcome of a ``CIRCUIT`` write applied at the edge that loads a
+       header's grant was not stated.
+     - Stated in the Interface Specification, section 5.1, from the RTL:
+       the change comes first, and a header granted an edge earlier starts.
+     - reasoning only, no run
+   * - F7
+     - low
+     - A packet with a beat every 16 cycles never stalls its port, so a
+       header waiting for it keeps the pointer for the packet's whole length.
+     - Kept. The bound grows with the longest packet on any port, as the
+       Interface Specification, section 5.3, says.
+     - ``arbitration`` run, stall threshold at 15 idle cycles
+
+The reviewers found sound the credit loops and the counter floor of 2, the
+idle threshold, the ordering of claims against cycles of waiting, the ring
+cases of R1, look-ahead grants beside claims, back-to-back unicast traffic,
+and the original slow-port and pausing-source cases under the repair.

@@ -180,10 +180,14 @@ in ``DISCARD_BEATS``.
 Each egress port is owned either by a circuit connection (``ENABLE`` set in
 its ``CIRCUIT`` register) or by packet traffic. A write that changes an
 egress port's ``CIRCUIT`` register takes effect as soon as no started packet
-holds that egress port. A circuit-owned egress port serves no packet, and is
-removed from the destination of every waiting header at every decision. A
-header whose destination becomes empty is discarded with the rest of its
-packet and counted in ``CORE_DISCARDS``.
+holds that egress port. A header whose grant for that egress port is
+loaded at the edge at which the write is applied does not start there, and
+goes on waiting for its other egress ports. A header granted one edge
+earlier starts at that edge, and the change waits for its TLAST beat. A
+circuit-owned egress port serves no packet, and is removed from the
+destination of every waiting header at every decision. A header whose
+destination becomes empty is discarded with the rest of its packet and
+counted in ``CORE_DISCARDS``.
 
 5.2 Packets
 -----------
@@ -196,7 +200,9 @@ them together. Packets from different ingress ports to one egress port
 follow each other with no idle cycle when both are waiting. Packets from one
 ingress port follow each other with no idle cycle, to the same or to
 different egress ports, when their egress ports are free. These hold while
-the egress ports are not reserved for another header (section 5.3).
+the egress ports are neither reserved nor kept for another header (section
+5.3). A multicast header also waits for the rotating pointer of section 5.3,
+which can leave idle cycles before it.
 
 5.3 Arbitration
 ---------------
@@ -206,23 +212,45 @@ ingress port. One rotating pointer, shared by all egress ports, visits in
 turn every ingress port that has a waiting header. The header at the pointer
 reserves its destination: each egress port in it grants that header next, as
 soon as it is free, and a multicast header starts only through this
-reservation. The pointer moves on to the next ingress port with a waiting
-header when the header at the pointer starts, when it is discarded or its
-destination becomes empty, or when any egress port in its destination is
-stalled. An egress port is stalled while it has no room for a beat (its
-consumer has stopped), and while it is held by a started packet that has
-moved no beat for 16 cycles (its source has paused). The pointer comes back
-to a passed header in a later turn.
+reservation or through the kept ports below. The pointer moves on to the
+next ingress port with a waiting header when the header at the pointer
+starts, when it is discarded or its destination becomes empty, or when any
+egress port in its destination is stalled or kept for another header. The
+pointer comes back to a passed header in a later turn.
+
+An egress port is stalled while it has no room for a beat, because its
+consumer has stopped or takes beats more slowly than the port sends them,
+and while it is held by a started packet that has moved no beat for 16
+cycles, because its source has paused. A packet that moves a beat at least
+once in every 16 cycles never stalls its egress port.
+
+A multicast header that the pointer passes because of a stall keeps the
+egress ports that were stalled, and those that stall at its later passes,
+unless another header already keeps one of its egress ports. Each kept port,
+once free, grants that header and no other until it starts, and the pointer
+passes every other header that needs it. A header whose egress ports are all
+kept starts as soon as they are free. A pending change of ``CIRCUIT`` on a
+kept port takes effect first and ends the keeping. A unicast header keeps no
+port, because its egress port serves it in round robin.
 
 These rules give the properties below, which the testbench checks.
 
 * No set of waiting headers deadlocks while the egress ports they need keep
   draining.
-* A multicast header whose egress ports are all ready starts, even if another
-  egress port stays stalled for good, whether by its consumer or by the
-  source of the packet that holds it.
+* A multicast header whose egress ports are all ready (not stalled and not
+  kept for another header) starts, even if another egress port stays
+  stalled for good, whether by its consumer or by the source of the packet
+  that holds it.
 * Every waiting header starts within a bounded time while its egress ports
-  keep draining, whatever other traffic there is.
+  keep draining, at any rate at which the consumers take and the sources
+  send beats, whatever other traffic there is. The bound grows with the
+  longest time that any started packet holds an egress port, whatever port
+  it holds, because a multicast header whose egress ports are all free waits
+  while the pointer serves a header that waits for a long packet elsewhere.
+  Packet length has no limit. The Paisley-SSW Design Specification, section
+  6.8, derives the bound. It gives none for a multicast header that finds an
+  egress port kept for another header while other multicast headers keep
+  being passed for that port, since each of them can keep it first.
 
 5.4 Status words
 ----------------

@@ -529,9 +529,11 @@ Edge  Level    Event
 The round trip is 5 cycles, and 6 through the buffer. The depth is 5 + 1 = 6,
 which equals ``EGRESS_DEPTH``. The egress buffer holds 6 beats, its output
 register included. With ``m_axis_tready`` held high at most 4 credits are out at
-any edge, so the counter does not fall below 2. A counter at 0 therefore means
-that the consumer has stopped taking beats, which the arbitration uses (section
-6.4).
+any edge, so the counter does not fall below 2. The counter reaches 0 when the
+consumer has stopped, and also when it takes beats more slowly than the port
+sends them. The packet that holds such a port spends each returned credit on
+its next beat, so the counter is 0 in most cycles. The arbitration counts a port
+at 0 as stalled in both cases (section 6.4).
 
 The testbench checks both loops in the workload run, where each port must
 sustain one beat per cycle.
@@ -598,39 +600,67 @@ the pointer has to move to its input first.
 
 Each egress port serves waiting unicast headers in round-robin order of input.
 It grants a unicast header only when it is free or its current packet's last
-beat moves in that cycle, when it is not reserved, and when it keeps a credit
-for the header. No other packet can then take that credit, so the granted header
-starts in the next cycle. No arbiter holds a grant for a header that has not
-started, except through the pointer.
+beat moves in that cycle, when it is neither reserved nor claimed (but see the
+turn after a claimed packet, below), and when it keeps a credit for the header. No other packet can then take that credit, so the
+granted header starts in the next cycle. No arbiter holds a grant for a header
+that has not started, except through the pointer or a claim.
 
 One rotating pointer, shared by all ports, visits in turn every input that has a
 waiting header, unicast or multicast. The header at the pointer reserves its
 effective destination. Each reserved port grants that header next, as soon as it
 is free, ahead of any round-robin choice and ahead of the next header of the
-input that it serves. A multicast header starts only through this reservation.
+input that it serves. A multicast header starts only through this reservation
+or through claims (below).
 The pointer moves on to the next input with a waiting header when one of the
 following occurs:
 
 a. the header at the pointer starts,
 b. it is discarded, or its effective destination becomes empty,
-c. any port in its destination is stalled.
+c. any port in its destination is stalled, or is claimed by another header.
 
 A port is stalled while it has no egress credit, because its consumer has
-stopped, and while it is held by a started packet that has moved no beat for 16
-cycles, because that packet's source has paused. Each port keeps a 4-bit idle
-count for the second case. It is cleared when a beat moves or the port is
-released, and it reads the registered ``egr_valid``, so the count of 15 stands
-for 16 cycles without a beat. A header that is passed is visited again in a
-later turn. The first part of rule (c) applies only to a consumer that has
-stopped, because a draining port keeps at least 2 credits (section 5.2). A
-packet whose beats arrive slowly but keep moving never makes its port stalled.
+stopped or takes beats more slowly than the port sends them (section 5.2), and
+while it is held by a started packet that has moved no beat for 16 cycles,
+because that packet's source has paused. Each port keeps a 4-bit idle count for
+the second case. It is cleared when a beat moves or the port is released, holds
+at 15, and counts the cycles without the registered ``egr_valid``. It therefore reaches
+15 at the edge that loads the beat that follows 15 idle cycles, and that beat
+in the register cancels it. The port counts as paused only from the 16th cycle
+without a beat, so a packet with a beat every 16 cycles never makes its port
+stalled, and one with 16 idle cycles between beats does. A header that is
+passed is visited again in a later turn.
+
+A multicast header passed under rule (c) claims each port of its destination
+that is stalled at that pass, and adds the stalled ports at its later passes,
+as long as no port of its destination is claimed by another header. A claimed
+port grants the claiming header and no other as soon as it is free, ahead of
+the pointer's reservation and of any round-robin choice, and keeps that grant
+while the header waits. The pointer passes every other header that needs a
+claimed port. When the pointer next reaches the claiming header, it reserves
+the other ports, and the header starts once all of them are free. A header
+whose ports are all claimed starts as soon as they are free, without the
+pointer. A claim ends when its header starts or is discarded, and when the
+port becomes circuit-owned, since a pending ``CIRCUIT`` change takes effect
+first (section 6.1). A unicast header makes no claim, because its port serves
+it in round robin. A port that never stalls is never claimed.
+
+A header adds no claim while a port that it already claims is stalled, so a
+header that waits for a stopped port does not collect the ports that stall
+briefly meanwhile. After a packet taken through a claim, a port serves a
+waiting unicast header through its round robin before the next claim or
+reservation, so back-to-back claims of multicast headers cannot keep a slowly
+draining port from its unicast headers.
+
 Rule (c) keeps one stalled port from parking the pointer, so multicast headers
-that do not need that port keep starting.
+that do not need that port keep starting. The claims keep a passed multicast
+header from being overtaken, at each end of packet, on the ports that it was
+passed for. A header claims only while no port of its destination is claimed by
+another, so claims are never held against each other (section 6.8).
 
 The pointer visits headers at the head of their input. A header behind a packet
 reaches the pointer once the packet's last beat has moved.
 
-A reserved port stays idle until the pointer's header can start, even if a
+A reserved or claimed port stays idle until its header can start, even if a
 unicast header for it waits. This is the cost of starting multicast packets
 fairly. It does not arise in the workload run, whose mapping is one-to-one.
 
@@ -680,43 +710,90 @@ Each input of the core has a request-and-grant status word and a stream-ID word,
 as the status registers in *ATOLL: A Next Generation System Area Network*,
 section 4.1, are meant to show which message holds which port. ``REQUEST`` is
 the effective destination of the head packet, or 0. ``GRANT`` is the set of
-ports whose arbiter grants the input, whether for a started packet or for a
-reservation. ``STATUS_ID`` holds the stream ID of the started packet and a
-``STARTED`` bit. A write to ``SNAPSHOT`` captures the words of all 16 inputs in
-one cycle, through one clock gate, so software reads one consistent state of the
-ownership of all ports. Two inputs that request one port, with only one holding
-its grant, show a blocking.
+ports whose arbiter grants the input, whether for a started packet, a
+reservation or a claim. ``STATUS_ID`` holds the stream ID of the started packet
+and a ``STARTED`` bit. A write to ``SNAPSHOT`` captures the words of all 16
+inputs in one cycle, through one clock gate, so software reads one consistent
+state of the ownership of all ports. Two inputs that request one port, with only
+one holding its grant, show a blocking.
 
 6.8 Freedom from deadlock and starvation
 ----------------------------------------
 
 The arbitration is free of deadlock because nothing that waits holds anything
-that another waiter needs, apart from one header at a time. A started packet
+that another waiter needs, apart from the header at the pointer and the headers
+that hold claims, which are ordered as below. A started packet
 holds its ports and waits only for their credits and for the beats of its
 source. Credits return as the consumers take beats, and the slice delivers whole
 packets only, so a started packet ends once its source sends its last beat. A
 unicast grant is made only when the header can start in the next cycle, so it is
 not held while waiting. This includes a grant to a look-ahead header, which is
 made in the cycle in which the beat ahead of it leaves. The only grants held for
-a header that has not started are the reservations of the header at the pointer.
-With a single holder of unstarted grants, no cycle of waiting can form. The case
-of two multicast headers that each hold one of two ports cannot occur.
+a header that has not started are the reservations of the header at the pointer
+and the claims of passed multicast headers. Claims come first at every port, and
+the pointer passes any header that needs a port claimed by another, so the header
+at the pointer never waits for a claim. A header takes claims only while no port
+of its destination is claimed by another. A header that waits for another
+header's claim therefore holds no claim made after that one, and the other
+header needs none of its claimed ports. Such waits run forward in the order of
+the claims and cannot close into a cycle. The case of
+two multicast headers that each hold one of two ports cannot occur.
 
 The header at the pointer starts in bounded time while its ports drain. Each of
 its ports finishes its current packet, then grants the reserved header and no
 other. When the last one is free the header holds all its grants and starts in
-the next cycle. If one of its ports has a stopped consumer, or is held by a
-paused packet, rule (c) moves the pointer on and releases the reservations. A
-stalled port therefore blocks only the headers that need it, and multicast headers that do not need it
-keep starting. Rule (b) moves the pointer on from a header that is discarded.
+the next cycle. If one of its ports is stalled, rule (c) moves the pointer on
+and releases the reservations, and a multicast header claims its stalled ports.
+A stalled port therefore blocks only the headers that need it and those that
+need a port claimed with it, and multicast headers whose ports never stall keep
+starting. Rule (b) moves the pointer on from a header that is discarded.
 
 Let ``P`` be the longest time, in cycles, that any started packet holds a port,
-with all ``m_axis_tready`` high. A visit of the pointer lasts at most ``P`` + 2
-cycles, and one cycle when it passes a header under rule (b) or (c). The pointer
-reaches any input after at most 15 other visits, so any waiting header starts
-within 16 x (``P`` + 2) cycles. A unicast header may start earlier through its
-port's round robin. With packets of up to 8 beats sent at full rate, ``P`` is 8
-and the bound is 160 cycles.
+or that a free port waits for a credit, at the rates at which the sources send
+and the consumers take beats. A packet of 8 beats into a consumer that takes a
+beat on every third edge holds its port for about 8 x 3 + 8 = 32 cycles. A
+packet of 3 beats whose source leaves 18 idle cycles before each beat after the
+header holds it for about 3 x 19 + 8 = 65 cycles. ``P`` is therefore defined for
+a slowly draining consumer and for a pausing source, and it grows with the
+longest packet on any port.
+
+A visit of the pointer lasts at most ``P`` + 2 cycles, and one cycle when it
+passes a header under rule (b) or (c). The pointer reaches any input after at
+most 15 other visits, so a waiting header that is not passed starts within
+16 x (``P`` + 2) cycles. A unicast header may start earlier through its port's
+round robin. With packets of up to 8 beats sent at full rate, ``P`` is 8 and the
+bound is 160 cycles.
+
+A multicast header's claimed ports are free within ``P`` cycles of the pass
+that claims them, and from then on they hold its grants. Its other ports were
+not stalled at that pass. The pointer reaches it again within 16 x (``P`` + 2)
+cycles and reserves them, and the header starts within ``P`` + 2 cycles unless
+one of them has stalled meanwhile, which that pass claims. A header therefore
+starts within ``P`` + 16 x (``P`` + 2) cycles of its last claim, within
+(``c`` + 1) x (``P`` + 16 x (``P`` + 2)) cycles of its first, ``c`` being the
+number of its ports claimed at later passes (at most 15), and within
+16 x (``P`` + 2) + (``c`` + 1) x (``P`` + 16 x (``P`` + 2)) cycles of reaching the
+head of its input. In the arbitration run's slow-consumer and pausing-source
+cases the multicast claims the stalled port at its first pass, its other port
+is free, and it starts within 34 to 143 cycles. The run's limits of
+16 x (``P`` + 2) cycles (544 to 3,328) hold for its light traffic and are not
+the bound.
+
+A multicast header that is passed while a port of its destination is claimed by
+another header makes no claim and waits for that claim to end. It claims at a
+later pass, unless another passed multicast header that needs the same port
+claims it first. The pointer's turn decides between them, so a header loses
+only to the multicast headers that the pointer passes between the end of one
+claim and its own next pass. No bound is derived for traffic in which such
+headers keep arriving. A passed unicast header is granted by its port's round
+robin after at most 15 other unicast packets, besides the multicast packets that
+the port serves through reservations and claims meanwhile, each of which holds
+it for at most ``P`` cycles. Between two of its unicast packets the port serves
+at most one packet taken through a claim.
+
+The bound of every header grows with ``P`` whatever port holds the longest
+packet, because a multicast header whose ports are all free waits for the
+pointer while it serves a header that waits for a long packet elsewhere.
 
 The testbench asserts these properties as follows.
 
@@ -731,11 +808,21 @@ arbitration         A multicast header starts while a unicast header waits for a
                     whose consumer has stopped for good.
 arbitration         A header whose only port becomes circuit-owned is discarded, and
                     multicast headers behind it start.
-arbitration         A watchdog fails the run if no header starts for
-                    16 x (``P`` + 2) cycles while headers wait and all consumers are
-                    ready.
-random              Each header starts within 16 x (``P`` + 2) cycles, with ``P``
-                    taken from the traffic of the run and all consumers ready.
+arbitration         A packet with a beat every 16 cycles does not stall its port, and
+                    one with 17 cycles between beats does.
+arbitration         A multicast behind unicast packets to a port that takes a beat
+                    on every third edge starts within 16 x (``P`` + 2) cycles.
+arbitration         Six multicasts behind unicast packets from pausing sources start
+                    within 16 x (``P`` + 2) cycles.
+arbitration         Two headers wait behind a packet of 1,100 beats and start when it
+                    ends.
+arbitration         In the deadlock cases, a header whose ports are all ready fails the
+                    run if it waits for more than 300 cycles.
+every run           Assertion ``a_idle_wait`` fails if a header waits for 64 cycles
+                    while no port is held, stalled or sending a beat.
+random              A header whose ports are all ready fails the run if it waits for
+                    more than 4,000 cycles. The run's packets and rates are random
+                    and ``P`` is not computed.
 =================== ===================================================================
 
 6.9 A packet that does not end
@@ -746,10 +833,13 @@ the source waits. The block does not time out an open packet, because an
 AXI4-Stream source may pause. A ``CIRCUIT`` change on such a port waits, with
 ``OWNER`` bit 8 set. After 16 cycles without a beat the port counts as stalled,
 so a header at the pointer that needs it is passed (rule (c) of section 6.4),
-and multicast headers that do not need the port keep starting. Only the headers
-that need the port wait for the pause, and the bound of section 6.8 grows for
-them, since ``P`` includes it. The state shows in a snapshot, and it is cleared
-when the source ends the packet or by a main reset.
+a passed multicast header claims the port, and multicast headers that do not
+need the port keep starting. Only the headers that need the port wait for the
+pause, and the bound of section 6.8 grows for them, since ``P`` includes it. A
+port that a multicast header claims while it waits for such a packet is kept
+for it until the packet ends, so the headers that need that port wait too. The
+state shows in a snapshot, and it is cleared when the source ends the packet or
+by a main reset.
 
 7. Configuration Ring
 =====================

@@ -78,9 +78,12 @@ Plusargs                    Result  Time   Stimulus
                                            registers of every port
 ``+test=reconfig``          pass    22     ownership, teardown and drain, mode and route
                                            changes in traffic, status snapshots
-``+test=arbitration``       pass    14     multicast deadlock cases, starvation bound, egress
+``+test=arbitration``       pass    28     multicast deadlock cases, starvation bound, egress
                                            port stalled by its consumer and by a paused source,
-                                           header losing its port
+                                           header losing its port, stall threshold at 15 and
+                                           17 idle cycles, multicast beside a slowly draining
+                                           port and beside pausing sources, headers behind a
+                                           1,100-beat packet
 ``+test=random +seed=1``    pass    17     random configuration, traffic and back-pressure
 ``+test=random +seed=2``    pass    18     as above
 ``+test=test_mode``         pass    5      traffic and ring forwarding on ``scan_clk`` with
@@ -298,11 +301,13 @@ top    100% (730 of 730)  100% (294 of 294)    ``cac6ad3``
 ====== ================== ==================== ==================
 
 The one branch that no run takes is in the simulation watchdog of
-``ssw_core_input``, which counts the cycles that a header waits while none of
-its egress ports is stalled. The arm that holds the count at its bound of
-1,024 cycles is reached only when assertion ``a_wait_bound`` fails, so a
-passing run never takes it. Its line, with both arms, is excluded from the
-core and top figures for that reason.
+``ssw_core``, which counts the cycles that a header waits while no egress
+port is held, stalled or sending a beat. The arm that holds the count at its
+bound of 64 cycles is reached only when assertion ``a_idle_wait`` fails, so
+a passing run never takes it. Its line, with both arms, is excluded from the
+core and top figures for that reason. The assertion was seen to fail, about
+900 cycles before the scoreboard's own timeout, on a copy of the RTL whose
+arbiters ignore the pointer's reservation.
 
 3.2 Mutants
 -----------
@@ -516,10 +521,12 @@ The checks below are missing or weaker than asked.
   Counters of the affected ports are not compared after such a change.
 * The deadlock and starvation bound is a fixed wait (300 cycles in
   ``arbitration``, 4,000 in ``random``) for a header whose egress ports are
-  all ready. It does not follow draining under back-pressure.
-* A source that pauses in the middle of a packet (the stall rule of the
-  Interface Specification, section 5.3) is checked only with pauses far
-  longer than 16 cycles, so the threshold itself is not checked.
+  all ready. Under back-pressure it is checked only in the slow-consumer and
+  pausing-source cases of ``arbitration``, one multicast at a time.
+* No run passes two multicast headers that need one stalled egress port, so
+  a header that waits for another header's claim, and the order in which
+  such headers claim, are not checked. Only the stall rule's outcome is
+  checked, not which egress ports are claimed.
 * Snapshot checks cover grant exclusivity and circuit-owned ports only.
   ``STATUS_ID`` is compared only after reset.
 * ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only
