@@ -112,3 +112,19 @@ release_1_3_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,release_1_3
 release_1_3_core,ssw_core,39538,6_final,9.6,,10.9,0,8097.7,52857,,release_1_3.rst
 release_1_3_top,ssw_top,10988,6_final,12.8,,1.4,0,2860.7,17906,,release_1_3.rst
 release_1_3_flat,flat,,6_final,6.1,0.0,1.8,,,,,release_1_3.rst
+arb_core_8e3af96,ssw_core,42124,5_1_grt,,,,3,,,,arbitration_repair.rst
+arb_core_395b6cc,ssw_core,39831,5_1_grt,,,,7,,,,arbitration_repair.rst
+arb_core_81e2e29,ssw_core,42603,5_1_grt,,,,8,,,,arbitration_repair.rst
+arb_core_81e2e29_m2_020,ssw_core,42603,5_1_grt,,,,3,,,,arbitration_repair.rst
+arb_core_2028c86_m2_020,ssw_core,42666,5_1_grt,,,,37,,,,arbitration_repair.rst
+arb_core_2028c86_m2_015,ssw_core,42666,5_1_grt,,,,18,,,,arbitration_repair.rst
+arb_core_965dcaf,ssw_core,42666,6_final,-4.6,,9.4,61,8689.3,58326,,arbitration_repair.rst
+arb_core_965dcaf_no_repair,ssw_core,42666,5_route,-5.3,,2.4,61,,,,arbitration_repair.rst
+arb_core_965dcaf_port_guards,ssw_core,42666,6_final,-6.4,,2.1,61,,,,arbitration_repair.rst
+arb_core_965dcaf_inputs_rounds,ssw_core,42666,6_final,-4.3,,10.8,61,,,,arbitration_repair.rst
+arb_core_965dcaf_inputs,ssw_core,42666,6_final,1.1,,2.3,61,,,,arbitration_repair.rst
+arb_core_claims_via_pointer,ssw_core,42271,6_final,-20.7,,,22,,,,arbitration_repair.rst
+arb_f70ed3b_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,arbitration_repair.rst
+arb_f70ed3b_core,ssw_core,42666,6_final,1.1,,2.3,61,8635.4,57627,,arbitration_repair.rst
+arb_f70ed3b_top,ssw_top,10988,6_final,17.1,,4.5,2,2929.6,18673,,arbitration_repair.rst
+arb_f70ed3b_flat,flat,,6_final,-0.4,-0.4,-10.2,,,,,arbitration_repair.rst
