@@ -334,7 +334,10 @@ core                14.84        0.36%        0.35%        0.9%      met
 top, whole block    164.24       1.99%        2.01%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
-The block draws about 235 mA on each of VDD and VSS at 0.70 V (estimate). Of
+The clean build of ``f70ed3b``, with the core's arbitration repair, reads
+16.15 mW in the core (0.36% and 0.31%) and 165.55 mW in the whole block
+(1.99% and 2.01%), the slices unchanged. The block draws about 235 mA on
+each of VDD and VSS at 0.70 V (estimate). Of
 each slice's power, 32.34 mW is counted for its four SRAMs: the sign-off
 analysis takes each SRAM's Liberty power at the workload's activity, which
 rests on the typical-only view and is an estimate, plus the 1.5 mW per SRAM

@@ -1289,7 +1289,7 @@ areas are the partitions and the placement blockages of the channels.
 .. figure:: ../runs/ssw_top_routed.png
    :width: 100%
 
-   Routed top of the sign-off build.
+   Routed top of the clean build of ``f70ed3b``.
 
 10. Budgets
 ===========

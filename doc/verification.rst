@@ -52,7 +52,7 @@ Plusargs                    Result  Time   Stimulus
                                            ``FIGURE egress_beats_per_cycle``
 ``+test=latency``           pass    4      circuit beats from all 16 ports under three mappings,
                                            ``FIGURE circuit_latency_cycles``
-``+test=packets``           pass    58     unicast, multicast, masks, misses, DEST 0, merges
+``+test=packets``           pass    59     unicast, multicast, masks, misses, DEST 0, merges
                                            on every egress port, back-to-back unicast and
                                            multicast, changing and exchanged outputs, every
                                            route entry of every port hit once, route entries
@@ -68,7 +68,7 @@ Plusargs                    Result  Time   Stimulus
                                            during reset, reset ended while write requests wait
                                            at every node, every counter made nonzero and read
                                            after a clearing write or a reset, drain after reset
-``+test=ring_reset``        pass    15     reset in mid-traffic and while a frame leaves,
+``+test=ring_reset``        pass    14     reset in mid-traffic and while a frame leaves,
                                            first frame after reset, the settings of every
                                            node and the probe ports' counters kept, reset
                                            ending while a long frame still enters
@@ -78,14 +78,14 @@ Plusargs                    Result  Time   Stimulus
                                            registers of every port
 ``+test=reconfig``          pass    22     ownership, teardown and drain, mode and route
                                            changes in traffic, status snapshots
-``+test=arbitration``       pass    28     multicast deadlock cases, starvation bound, egress
+``+test=arbitration``       pass    29     multicast deadlock cases, starvation bound, egress
                                            port stalled by its consumer and by a paused source,
                                            header losing its port, stall threshold at 15 and
                                            17 idle cycles, multicast beside a slowly draining
                                            port and beside pausing sources, headers behind a
                                            1,100-beat packet
-``+test=random +seed=1``    pass    17     random configuration, traffic and back-pressure
-``+test=random +seed=2``    pass    18     as above
+``+test=random +seed=1``    pass    18     random configuration, traffic and back-pressure
+``+test=random +seed=2``    pass    19     as above
 ``+test=test_mode``         pass    5      traffic and ring forwarding on ``scan_clk`` with
                                            ``clk`` and ``ring_clk`` stopped, then back to
                                            functional mode through both resets
@@ -273,6 +273,11 @@ Run                      Simulated    Wall time
 ``test=test_mode``       5            0.43
 all                      267          25.4
 ======================== ============ ===========
+
+With the stall-threshold, slow-consumer, pausing-source and long-wait cases
+in ``arbitration``, the sign-off bench of the core on the RTL of ``965dcaf``
+ran the twelve runs in 32.1 s, the arbitration run in 3.1 s (29 us
+simulated), while the slice's sign-off ran beside it.
 
 3. Coverage
 ===========
@@ -475,6 +480,27 @@ reset and is compared only on what the port shows, the beat only while
 empty queue as the beat before it leaves and takes the stale queue head
 (task ``select_out_valid``, case ``prove-egress-select-out-valid``).
 
+With the arbitration repair (RTL of ``2028c86``) the draws change. The
+core's sign-off run on that RTL caught 27 of 30 mutants and 19 of 20 in
+control logic, and ``signoff run signoff/ssw_top.toml --only mutants`` on
+commit ``f70ed3b`` caught 28 of 30 and 20 of 20. Three survivors are new
+and lie in the claims, and none of them was given a test, because the
+testbench is locked and no bench of the project's own was added. They are
+listed as open items (section 5).
+
+* Core, ``ssw_core_arbiter`` line 238: the reset of ``claim_served``
+  inverted, so that an output never serves a waiting unicast header before
+  the next claim. No run passes two multicast headers in turn through a
+  claim on one slowly draining port while a unicast header waits for it.
+* Core, ``ssw_core_arbiter`` line 153: the load condition of
+  ``claim_index`` inverted, so that the index follows the pointer while the
+  output is not claimed and keeps it when the claim is taken. It differs
+  from the design only when a header is claimed in the first cycle in which
+  the pointer reaches it.
+* Top, ``ssw_core_pointer`` line 87: bit 2 of the pointer's index stuck at
+  0 while the pointer is at input 6, so that a claim of input 6 names
+  input 2. No run has a multicast header of input 6 claim a port.
+
 4. Interpretations
 ==================
 
@@ -526,7 +552,9 @@ The checks below are missing or weaker than asked.
 * No run passes two multicast headers that need one stalled egress port, so
   a header that waits for another header's claim, and the order in which
   such headers claim, are not checked. Only the stall rule's outcome is
-  checked, not which egress ports are claimed.
+  checked, not which egress ports are claimed. The turn that a slowly
+  draining port gives a waiting unicast header after a claimed packet has
+  no run either, and three mutants of the claims survive (section 3.2).
 * Snapshot checks cover grant exclusivity and circuit-owned ports only.
   ``STATUS_ID`` is compared only after reset.
 * ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only

@@ -4,10 +4,20 @@
 
 # Paisley-SSW
 
+**The current build**, the layouts of commit `f70ed3b`, repairs the core's
+arbitration: a multicast header passed by the stall rule now claims the
+stalled egress ports, a pause counts from the 16th idle cycle, and the wait
+watchdog no longer bounds packet length (Paisley-SSW Design Specification,
+section 6.4). A fresh build of it gives SIGNOFF PASS at the slice (28 checks)
+and the core (27), but the top fails one check by 0.4 ps and the flat
+timing misses in two places, so **the current build is not signed off**.
+The misses are listed in `signoff/pending` and in the record Arbitration
+Repair, section 4.
+
 **Release 1.3**, the layout of commit `98af2a9`, is the block at 1,200
-MHz (833.3 ps), and it is signed off: SIGNOFF PASS at every level in the
-release runs of a fresh build, with every project check passing (see
-Status). **Release 1.2** (`3915172`) stays the signed-off build at 937.5
+MHz (833.3 ps) before that repair, and it is signed off: SIGNOFF PASS at
+every level in the release runs of a fresh build, with every project check
+passing. **Release 1.2** (`3915172`) stays the signed-off build at 937.5
 ps (1,066.7 MHz).
 
 Paisley-SSW is a 16-port hybrid circuit and packet AXI4-Stream switch in
@@ -22,12 +32,42 @@ muxes and reset synchronizers).
 
 <img src="runs/ssw_top_routed.png" alt="Routed top level" width="480">
 
-The picture shows the routed top of the release 1.3 build of commit
-`98af2a9`: four slices along the south edge over a strip of port buffers,
+The picture shows the routed top of the clean build of commit `f70ed3b`:
+four slices along the south edge over a strip of port buffers,
 the core above them, and the egress strip along the north edge, on a
 329.94 x 164.97 um (2:1) die.
 
 ## Status
+
+### Current build
+
+Commit `f70ed3b` holds the arbitration repair (RTL of `2028c86`), the
+repair stage's input-buffer step with the core taking no repair rounds, and
+the core's and the top's final global routes listed as open at their
+overflow gates (61 edges by 63 tracks at the core, 2 by 2 at the top, both
+routed with no violation). A fresh clone ran `make signoff
+SIGNOFF_RECORD=--record` (resumed once at the top's gate, record
+Arbitration Repair, section 4). Results:
+
+| Check | Result |
+|---|---|
+| `ssw_slice` sign-off | SIGNOFF PASS, 28 checks; setup +16.4 ps, hold +11.6 ps |
+| `ssw_core` sign-off | SIGNOFF PASS, 27 checks; setup +1.1 ps, hold +2.3 ps; 42,666 cells synthesized, 57,627 routed; SLVT 23.9% |
+| `ssw_top` sign-off | SIGNOFF FAIL, 28 of 29 checks pass; setup +17.1 ps, hold +4.5 ps; `slack` fails the minimum period of the core's `clk` pin in its timing view by 0.4 ps |
+| `make flat-timing` | FAIL: func setup at SS -0.4 ps at one endpoint; shift hold at FF -10.2 ps at 153 endpoints, ring-to-main paths inside the slices; every partition budget met |
+| `make measure` | pass: clk levels 14.3 and 18.2 ps at SS and FF, ring_clk 7.4 and 10.5 ps, scan_clk 19.3 and 13.8 ps; SLVT 10.9% of the block |
+| `make scan-shift`, `make xcheck` | pass (28 chains) |
+| Static IR drop | slice 0.79% and 0.80%, core 0.36% and 0.31%, top 1.99% and 2.01% (shares 0.9% and 2.1%) |
+| Testbench | all runs pass, 16.0 beats per cycle, latency 8; mutants caught: core 27 of 30 and 19 of 20, top 28 of 30 and 20 of 20 |
+
+The shift hold miss follows from the core's deeper `clk` tree, which moved
+the top's `clk` target later against its `ring_clk` target, and the
+minimum period from the core's thin margin between registers (record
+Arbitration Repair, section 4). Not run on this build: the release runs,
+`make handoff`, `make cases` and the hold-buffer count. The figures of the
+table below are those of release 1.3.
+
+### Release 1.3
 
 **Release 1.3** is the layout of commit `98af2a9`, and it is signed off at
 833.3 ps. The commits after it change documents, records, the check cases
@@ -63,8 +103,8 @@ SRAM's typical-only timing view and empty layout cell; one branch of the
 restructured egress buffer (the head pointer's step on a pop while
 `m_axis_tready` is low) is not taken by the sign-off bench, so the top's
 branch coverage is 99.7% (limit 90%); the top's hold margin is thin, +1.4
-ps in sign-off, on paths between registers. `signoff/pending` lists
-nothing.
+ps in sign-off, on paths between registers. `signoff/pending` listed
+nothing at that release.
 
 The targets and the figures measured are listed below. Each figure names
 the run of the release 1.3 build that made it.
@@ -142,9 +182,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `69b6af2`, the record of release 1.3,
-ran all 22 steps through `.ci/run` in 7 min 1 s on the 15 cores, with no
-other run on the machine.
+the steps whose results they need. A clean clone of `f70ed3b`, the current
+build, ran all 22 steps through `.ci/run` in 7 min 59 s on the 15 cores, with
+no other run on the machine.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
