@@ -85,7 +85,7 @@ module ssw_core
   logic [PORTS-1:0][PORTS-1:0]     select_next_by_input;
 
   logic [PORTS-1:0]                held;
-  logic [PORTS-1:0]                paused;
+  logic [PORTS-1:0]                stalled;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
   logic [PORTS-1:0]                owned_next;
@@ -97,6 +97,7 @@ module ssw_core
   logic [PORTS-1:0]                pointer;
   logic [PORTS-1:0]                pointer_request;
   logic [PORTS-1:0]                claimed_other;
+  logic [PORTS-1:0]                claimed_block;
   logic [PORTS-1:0]                claim_stalled;
   logic [3:0]                      pointer_index;
   logic                            claim_now;
@@ -134,10 +135,29 @@ module ssw_core
   // New headers start only on outputs with room and no ownership change
   assign start_ok = credit_ok & ~change_waiting;
 
-  // An output is stalled while it has no credit, its consumer having
-  // stopped or taking beats slowly, or while the packet that holds it has
-  // paused
-  assign output_stalled = ~credit_ok | paused;
+  // An output is stalled after 16 cycles without a beat while a packet
+  // holds it, or without a credit while it is free
+  assign output_stalled = stalled;
+
+  // Ticks for the claims: keep_ticks[k] is high for one cycle in every
+  // 2^(KEEP_BASE + k) cycles
+  logic [KEEP_BASE+KEEP_LEVELS-2:0] keep_time;
+  logic [KEEP_LEVELS-1:0]           keep_ticks;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      keep_time <= '0;
+    end
+    else begin
+      keep_time <= keep_time + 1'b1;
+    end
+  end
+
+  assign keep_ticks[0] = &keep_time[KEEP_BASE-1:0];
+
+  for (genvar k = 1; k < KEEP_LEVELS; k++) begin : g_keep_tick
+    assign keep_ticks[k] = keep_ticks[k-1] & keep_time[KEEP_BASE+k-1];
+  end
 
   // ==========================================================================
   // Inputs
@@ -202,6 +222,7 @@ module ssw_core
     .pointer_request (pointer_request),
     .output_stalled  (output_stalled),
     .claimed_other   (claimed_other),
+    .claimed_block   (claimed_block),
     .claim_stalled   (claim_stalled),
     .pointer         (pointer),
     .pointer_index   (pointer_index),
@@ -218,6 +239,7 @@ module ssw_core
       .source_next     (source_next[o]),
       .credit_ok       (credit_ok[o]),
       .moved           (egr_valid[o]),
+      .keep_ticks      (keep_ticks),
       .request         (request_by_output[o]),
       .unicast         (unicast),
       .waiting         (waiting),
@@ -232,13 +254,14 @@ module ssw_core
       .target          (target_by_output[o]),
       .grant           (grant_by_output[o]),
       .held            (held[o]),
-      .paused          (paused[o]),
+      .stalled         (stalled[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),
       .change_waiting  (change_waiting[o]),
       .pointer_request (pointer_request[o]),
       .claimed_other   (claimed_other[o]),
+      .claimed_block   (claimed_block[o]),
       .claim_stalled   (claim_stalled[o]),
       .owned_next      (owned_next[o]),
       .select_next     (select_next_by_output[o])

@@ -15,6 +15,7 @@ module ssw_core_arbiter
   input  logic [3:0]       source_next,
   input  logic             credit_ok,
   input  logic             moved,
+  input  logic [KEEP_LEVELS-1:0] keep_ticks,
 
   // Requests, one bit per input
   input  logic [PORTS-1:0] request,
@@ -35,7 +36,7 @@ module ssw_core_arbiter
   // Grant and ownership in effect
   output logic [PORTS-1:0] grant,
   output logic             held,
-  output logic             paused,
+  output logic             stalled,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -45,6 +46,7 @@ module ssw_core_arbiter
   // input copies
   output logic             pointer_request,
   output logic             claimed_other,
+  output logic             claimed_block,
   output logic             claim_stalled,
   output logic             owned_next,
   output logic [PORTS-1:0] select_next
@@ -133,11 +135,16 @@ module ssw_core_arbiter
   logic             claimed;
   logic [3:0]       claim_index;
   logic [PORTS-1:0] claim_owner;
-  logic             stalled;
+  logic             open;
 
+  // Claims of other headers stop new claims while they last. Only a closed
+  // claim makes the pointer pass a header that needs this output, and not
+  // once its claimer holds the grant here: that header starts in this
+  // cycle if it holds all its grants, and the header at the pointer must
+  // not be passed for a claim that ends as it starts.
   assign claim_owner   = {PORTS{claimed}} & (PORTS'(1) << claim_index);
   assign claimed_other = claimed & ~(|(claim_owner & pointer));
-  assign stalled       = ~credit_ok | paused;
+  assign claimed_block = claimed_other & ~open & ~(|(claim_owner & grant));
   assign claim_stalled = claimed & ~claimed_other & stalled;
 
   always_ff @(posedge clk) begin
@@ -175,7 +182,42 @@ module ssw_core_arbiter
   end
 
   assign yielding     = claim_served & unicast_waiting;
-  assign claim_active = claimed & ~yielding;
+  assign claim_active = claimed & ~yielding & ~open;
+
+  // A free output kept idle for its claim opens after two ticks of period
+  // 64 x 2^keep_level cycles, and then serves the next packet of any other
+  // header as if it were not claimed. The claim stays, and the output is
+  // kept again once that packet ends, with a level one higher. A claimer
+  // that waits for an output stalled for good thus leaves its free outputs
+  // to other headers, while the doubling period lets a claimer whose
+  // outputs keep draining find them all free (Design Specification 6.8).
+  logic                           kept;
+  logic                           tick;
+  logic                           tick_seen;
+  logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
+
+  logic                           level_step;
+
+  assign kept       = claimed & ~open & ~held;
+  assign level_step = open & ~(&keep_level);
+  assign tick = keep_ticks[keep_level];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !claimed) begin
+      open       <= 1'b0;
+      tick_seen  <= 1'b0;
+      keep_level <= '0;
+    end
+    else if (take_held) begin
+      open       <= 1'b0;
+      tick_seen  <= 1'b0;
+      keep_level <= keep_level + $clog2(KEEP_LEVELS)'(level_step);
+    end
+    else if (kept && tick) begin
+      open      <= tick_seen;
+      tick_seen <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Next owner
@@ -208,12 +250,15 @@ module ssw_core_arbiter
   assign pick       = (|(round_robin_request & above)) ? pick_above : pick_any;
 
   // A claim comes before the pointer's reservation, and the pointer passes
-  // any other header that needs a claimed output. Both selects come from
-  // registers, which keeps the claim off the late request path.
+  // any other header that needs a claimed output. A claimed output grants
+  // its claimer only while the pointer is at it, and nobody otherwise, so
+  // a claimed header starts through the pointer's visit, which then moves
+  // on from it. Both selects come from registers, which keeps the claim off
+  // the late request path.
   assign pointer_request = |(pointer & waiting & request);
   assign pointer_claim   = pointer_request & ~(|(pointer & grant));
   assign reserve_claim   = claim_active | (pointer_claim & ~yielding);
-  assign reserve         = claim_active ? claim_owner : pointer;
+  assign reserve         = claim_active ? (claim_owner & pointer) : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -257,24 +302,32 @@ module ssw_core_arbiter
   end
 
   // ==========================================================================
-  // Pause of the holding packet
+  // Stall
   // ==========================================================================
 
-  // Beats are seen on the registered egress valid, a cycle after they move,
-  // to keep the move decision off this counter. The count reaches 15 at the
-  // edge that loads a beat after 15 idle cycles, so that beat cancels it.
+  // The output is stalled after 16 cycles in which it moved no beat while a
+  // started packet held it, whether its source paused or its consumer took
+  // no beat, and after 16 cycles without a credit while it is free. A
+  // consumer that takes a beat at least once in every 16 cycles therefore
+  // never stalls the output. Beats are seen on the registered egress valid,
+  // a cycle after they move, to keep the move decision off this counter.
+  // The count reaches 15 at the edge that loads a beat after 15 idle
+  // cycles, so that beat cancels it.
   logic [3:0] idle_cycles;
+  logic       waits;
+
+  assign waits = held | ~credit_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !held || moved) begin
+    if (!rst_n || !waits || moved) begin
       idle_cycles <= '0;
     end
-    else if (!paused) begin
+    else if (!(&idle_cycles)) begin
       idle_cycles <= idle_cycles + 4'd1;
     end
   end
 
-  assign paused = (&idle_cycles) & ~moved;
+  assign stalled = (&idle_cycles) & ~moved & waits;
 
   // ==========================================================================
   // Assertions

@@ -18,6 +18,7 @@ module ssw_core_pointer
   input  logic [PORTS-1:0] pointer_request,
   input  logic [PORTS-1:0] output_stalled,
   input  logic [PORTS-1:0] claimed_other,
+  input  logic [PORTS-1:0] claimed_block,
   input  logic [PORTS-1:0] claim_stalled,
 
   output logic [PORTS-1:0] pointer,
@@ -51,10 +52,11 @@ module ssw_core_pointer
   logic [PORTS-1:0] others;
   logic [PORTS-1:0] pick;
 
-  // An output claimed by another header counts as stalled for this one
+  // An output claimed by another header counts as stalled for this one,
+  // unless the claim is open
   assign present = |(pointer & waiting);
   assign leaving = |(pointer & (start | header_discard));
-  assign passed  = present & ~leaving & (|(pointer_request & (output_stalled | claimed_other)));
+  assign passed  = present & ~leaving & (|(pointer_request & (output_stalled | claimed_block)));
   assign advance = ~present | leaving | passed;
 
   // Next input with a waiting header, in turn after the current one

@@ -26,6 +26,11 @@ package ssw_pkg;
   localparam int WORD_HEADER     = 38;
   localparam int WORD_CHECK_LSB  = 39;
 
+  // Claims of the arbitration: a free output kept for its claimer opens
+  // after two ticks of period 2^(KEEP_BASE + level), level < KEEP_LEVELS
+  localparam int KEEP_BASE       = 6;
+  localparam int KEEP_LEVELS     = 32;
+
   // Credit-managed buffers
   localparam int CORE_IN_DEPTH   = 8;
   localparam int EGRESS_DEPTH    = 6;

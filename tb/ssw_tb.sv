@@ -2189,9 +2189,127 @@ module ssw_tb;
     check_paused_sources(14, 1, 10, 16'h81A1, 35, 3);
     check_paused_sources(11, 7, 6, 16'h8434, 31, 6);
     check_long_wait();
+    check_kept_port(1);
+    check_kept_port(0);
+    check_claim_competition(4, 2, 16'h5C00, 16'h0000, '{10: 1, 11: 13, 12: 5, 14: 15, default: 0}, 7, 0);
+    check_claim_competition(11, 0, 16'h0208, 16'h0080, '{3: 15, 9: 2, default: 0}, 3, 26);
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1, 0);
     ring_settle();
+  endtask
+
+  // A port kept for a waiting multicast serves the headers that need only
+  // free, ready ports while another port of that multicast stays stalled.
+  // Ingress 0 holds egress 12 with a packet that pauses, and egress 13 is
+  // stalled: its consumer stops with a packet of ingress 1 in it, or that
+  // packet pauses. Ingress 2 sends a multicast to {12, 13}, which waits, and
+  // ingress 0 then ends its packet. A multicast of ingress 3 to the free
+  // {12, 14} and a unicast of ingress 4 to egress 12 must then start while
+  // egress 13 stays stalled.
+  task automatic check_kept_port(bit consumer);
+    longint since;
+    post_route(0, 0, 1, 5'h00, 5'h00, 16'h1000);
+    post_route(1, 0, 1, 5'h00, 5'h00, 16'h2000);
+    post_route(2, 0, 1, 5'h00, 5'h00, 16'h3000);
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'h5000);
+    post_route(4, 0, 1, 5'h00, 5'h00, 16'h1000);
+    ring_wait_applied();
+    open_packet(0, 5'h00);
+    if (consumer) begin
+      ready_pct[13] = 0;
+      queue_packet(1, 5'h00, 12);
+    end else
+      open_packet(1, 5'h00);
+    wait_cycles(60);
+    queue_packet(2, 5'h00, 2);
+    wait_cycles(60);
+    close_packet(0);
+    wait_cycles(40);
+    queue_packet(3, 5'h00, 3);
+    queue_packet(4, 5'h00, 3);
+    since = edge_index;
+    while ((!port_idle(3) || !port_idle(4) || model.pending_from(3, 12) > 0 || model.pending_from(4, 12) > 0) &&
+           edge_index - since <= 2000)
+      wait_cycles(1);
+    if (!port_idle(3) || !port_idle(4) || model.pending_from(3, 12) > 0 || model.pending_from(4, 12) > 0)
+      model.fail($sformatf("kept port: with egress 13 stalled by its %s, the packets of ingress 3 to {12, 14} and of ingress 4 to 12 have not left after %0d cycles",
+                           consumer ? "consumer" : "source", edge_index - since));
+    else
+      $display("kept port: with egress 13 stalled by its %s, the packets to the free egress 12 left within %0d cycles",
+               consumer ? "consumer" : "source", edge_index - since);
+    if (consumer)
+      ready_pct[13] = 100;
+    else
+      close_packet(1);
+    quiesce(4000);
+  endtask
+
+  // Multicast inputs (free egress port free_port[i] each) and unicast inputs
+  // keep 40 packets each waiting for egress x, which takes a beat on every
+  // period-th edge (0: every edge) while the sources leave gap cycles before
+  // each beat after the header. The pointer reaches any input after at most
+  // 15 other visits, so no input starts 16 packets on egress x while a header
+  // of another one waits for it.
+  task automatic check_claim_competition(int x, int period, logic [15:0] multicast, logic [15:0] unicast,
+                                         int free_port [16], int length, int gap);
+    int     started  [16];
+    int     overtaken[16][16];
+    int     previous;
+    int     current;
+    bit     reported;
+    longint since;
+    for (int i = 0; i < 16; i++) begin
+      if (multicast[i])
+        post_route(i, 0, 1, 5'h00, 5'h00, 16'((1 << x) | (1 << free_port[i])));
+      if (unicast[i])
+        post_route(i, 0, 1, 5'h00, 5'h00, 16'(1 << x));
+    end
+    ring_wait_applied();
+    ready_period[x] = period;
+    for (int i = 0; i < 16; i++) begin
+      started[i] = 0;
+      for (int k = 0; k < 16; k++)
+        overtaken[i][k] = 0;
+      if (multicast[i] || unicast[i]) begin
+        source_gap[i] = gap;
+        for (int k = 0; k < 40; k++)
+          queue_packet(i, 5'h00, length);
+      end
+    end
+    previous = -1;
+    reported = 0;
+    since = edge_index;
+    while (edge_index - since < 200000) begin
+      bit all_started;
+      wait_cycles(1);
+      current = model.lock_source[x];
+      if (current >= 0 && current != previous) begin
+        started[current]++;
+        for (int k = 0; k < 16; k++)
+          overtaken[current][k] = 0;
+        for (int i = 0; i < 16; i++)
+          if ((multicast[i] || unicast[i]) && i != current && started[i] < 40) begin
+            overtaken[i][current]++;
+            if (overtaken[i][current] == 16 && !reported) begin
+              model.fail($sformatf("claim competition on egress %0d: ingress %0d started 16 packets while a header of ingress %0d waited (%0d of its 40 packets started)",
+                                   x, current, i, started[i]));
+              reported = 1;
+            end
+          end
+      end
+      previous = current;
+      all_started = 1;
+      for (int i = 0; i < 16; i++)
+        if ((multicast[i] || unicast[i]) && started[i] < 40)
+          all_started = 0;
+      if (all_started)
+        break;
+    end
+    $display("claim competition on egress %0d: all packets started after %0d cycles", x, edge_index - since);
+    ready_period[x] = 0;
+    for (int i = 0; i < 16; i++)
+      source_gap[i] = 0;
+    quiesce(20000);
   endtask
 
   // A packet whose beats keep coming never makes its egress port stalled,
