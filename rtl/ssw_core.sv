@@ -86,6 +86,9 @@ module ssw_core
 
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                stalled;
+  logic [PORTS-1:0]                stalled_opened;
+  logic [PORTS-1:0]                blocked;
+  logic [PORTS-1:0]                blocked_opened;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
   logic [PORTS-1:0]                owned_next;
@@ -138,6 +141,16 @@ module ssw_core
   // An output is stalled after 16 cycles without a beat while a packet
   // holds it, or without a credit while it is free
   assign output_stalled = stalled;
+
+  // An input is blocked while a port in the destination of its head header
+  // is stalled, and blocked by an opening while one of those is held by a
+  // packet that started through an opening of a claimed output
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      blocked[i]        = |(request_by_input[i] & output_stalled);
+      blocked_opened[i] = |(request_by_input[i] & stalled_opened);
+    end
+  end
 
   // Ticks for the claims: keep_ticks[k] is high for one cycle in every
   // 2^(KEEP_BASE + k) cycles
@@ -240,6 +253,8 @@ module ssw_core
       .credit_ok       (credit_ok[o]),
       .moved           (egr_valid[o]),
       .keep_ticks      (keep_ticks),
+      .blocked         (blocked),
+      .blocked_opened  (blocked_opened),
       .request         (request_by_output[o]),
       .unicast         (unicast),
       .waiting         (waiting),
@@ -255,6 +270,7 @@ module ssw_core
       .grant           (grant_by_output[o]),
       .held            (held[o]),
       .stalled         (stalled[o]),
+      .stalled_opened  (stalled_opened[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),

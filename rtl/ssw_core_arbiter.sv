@@ -16,6 +16,8 @@ module ssw_core_arbiter
   input  logic             credit_ok,
   input  logic             moved,
   input  logic [KEEP_LEVELS-1:0] keep_ticks,
+  input  logic [PORTS-1:0] blocked,
+  input  logic [PORTS-1:0] blocked_opened,
 
   // Requests, one bit per input
   input  logic [PORTS-1:0] request,
@@ -37,6 +39,7 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] grant,
   output logic             held,
   output logic             stalled,
+  output logic             stalled_opened,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -184,23 +187,33 @@ module ssw_core_arbiter
   assign yielding     = claim_served & unicast_waiting;
   assign claim_active = claimed & ~yielding & ~open;
 
-  // A free output kept idle for its claim opens after two ticks of period
-  // 64 x 2^keep_level cycles, and then serves the next packet of any other
-  // header as if it were not claimed. The claim stays, and the output is
-  // kept again once that packet ends, with a level one higher. A claimer
-  // that waits for an output stalled for good thus leaves its free outputs
-  // to other headers, while the doubling period lets a claimer whose
-  // outputs keep draining find them all free (Design Specification 6.8).
+  // A free output kept idle for its claim while its claimer is blocked, a
+  // port of its destination being stalled, opens at the second tick of
+  // period 64 x 2^keep_level cycles. It then serves the next packet of any
+  // other header as if it were not claimed, and is kept again once that
+  // packet has started. It closes as well when its claimer is no longer
+  // blocked. The claim stays throughout. A claimer that waits for an output
+  // stalled for good thus leaves its free outputs to other headers, one
+  // packet in every 64 to 128 idle cycles. The level rises by one at each
+  // opening made while the claimer is blocked by a packet that started
+  // through an opening, since only such packets can keep a claimer's
+  // outputs taking turns for ever; the doubling wait then lets a claimer
+  // whose outputs keep draining find them all free (Design Specification,
+  // section 6.8).
   logic                           kept;
   logic                           tick;
   logic                           tick_seen;
   logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
-
+  logic                           claim_blocked;
+  logic                           claim_blocked_opened;
   logic                           level_step;
+  logic                           opened_held;
 
-  assign kept       = claimed & ~open & ~held;
-  assign level_step = open & ~(&keep_level);
-  assign tick = keep_ticks[keep_level];
+  assign kept                 = claimed & ~open & ~held;
+  assign tick                 = keep_ticks[keep_level];
+  assign claim_blocked        = |(claim_owner & blocked);
+  assign claim_blocked_opened = |(claim_owner & blocked_opened);
+  assign level_step           = tick_seen & claim_blocked_opened & ~(&keep_level);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed) begin
@@ -208,16 +221,28 @@ module ssw_core_arbiter
       tick_seen  <= 1'b0;
       keep_level <= '0;
     end
-    else if (take_held) begin
-      open       <= 1'b0;
-      tick_seen  <= 1'b0;
-      keep_level <= keep_level + $clog2(KEEP_LEVELS)'(level_step);
+    else if (take_held || !claim_blocked) begin
+      open      <= 1'b0;
+      tick_seen <= 1'b0;
     end
     else if (kept && tick) begin
-      open      <= tick_seen;
-      tick_seen <= 1'b1;
+      open       <= tick_seen;
+      tick_seen  <= 1'b1;
+      keep_level <= keep_level + $clog2(KEEP_LEVELS)'(level_step);
     end
   end
+
+  // The packet that holds this output started through an opening
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened_held <= 1'b0;
+    end
+    else begin
+      opened_held <= (take_held & open) | (keep_held & opened_held);
+    end
+  end
+
+  assign stalled_opened = stalled & opened_held;
 
   // ==========================================================================
   // Next owner
