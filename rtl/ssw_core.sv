@@ -86,9 +86,10 @@ module ssw_core
 
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                stalled;
-  logic [PORTS-1:0]                stalled_opened;
   logic [PORTS-1:0]                blocked;
-  logic [PORTS-1:0]                blocked_opened;
+  logic [PORTS-1:0]                opened_start;
+  logic [PORTS-1:0][PORTS-1:0]     claim_owner;
+  logic [PORTS-1:0]                opening_started;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
   logic [PORTS-1:0]                owned_next;
@@ -142,13 +143,14 @@ module ssw_core
   // holds it, or without a credit while it is free
   assign output_stalled = stalled;
 
-  // An input is blocked while a port in the destination of its head header
-  // is stalled, and blocked by an opening while one of those is held by a
-  // packet that started through an opening of a claimed output
+  // Blocked inputs and openings by claimer
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      blocked[i]        = |(request_by_input[i] & output_stalled);
-      blocked_opened[i] = |(request_by_input[i] & stalled_opened);
+      blocked[i]         = |(request_by_input[i] & output_stalled);
+      opening_started[i] = 1'b0;
+      for (int o = 0; o < PORTS; o++) begin
+        opening_started[i] = opening_started[i] | (claim_owner[o][i] & opened_start[o]);
+      end
     end
   end
 
@@ -254,7 +256,7 @@ module ssw_core
       .moved           (egr_valid[o]),
       .keep_ticks      (keep_ticks),
       .blocked         (blocked),
-      .blocked_opened  (blocked_opened),
+      .opening_started (opening_started),
       .request         (request_by_output[o]),
       .unicast         (unicast),
       .waiting         (waiting),
@@ -270,7 +272,8 @@ module ssw_core
       .grant           (grant_by_output[o]),
       .held            (held[o]),
       .stalled         (stalled[o]),
-      .stalled_opened  (stalled_opened[o]),
+      .opened_start    (opened_start[o]),
+      .claim_owner     (claim_owner[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),

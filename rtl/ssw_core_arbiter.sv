@@ -17,7 +17,7 @@ module ssw_core_arbiter
   input  logic             moved,
   input  logic [KEEP_LEVELS-1:0] keep_ticks,
   input  logic [PORTS-1:0] blocked,
-  input  logic [PORTS-1:0] blocked_opened,
+  input  logic [PORTS-1:0] opening_started,
 
   // Requests, one bit per input
   input  logic [PORTS-1:0] request,
@@ -39,7 +39,8 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] grant,
   output logic             held,
   output logic             stalled,
-  output logic             stalled_opened,
+  output logic             opened_start,
+  output logic [PORTS-1:0] claim_owner,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -137,8 +138,8 @@ module ssw_core_arbiter
   // packet keeps the input waiting with no idle cycle.
   logic             claimed;
   logic [3:0]       claim_index;
-  logic [PORTS-1:0] claim_owner;
   logic             open;
+  logic             opened_held;
 
   // Claims of other headers stop new claims while they last. Only a closed
   // claim makes the pointer pass a header that needs this output, and not
@@ -148,7 +149,7 @@ module ssw_core_arbiter
   assign claim_owner   = {PORTS{claimed}} & (PORTS'(1) << claim_index);
   assign claimed_other = claimed & ~(|(claim_owner & pointer));
   assign claimed_block = claimed_other & ~open & ~(|(claim_owner & grant));
-  assign claim_stalled = claimed & ~claimed_other & stalled;
+  assign claim_stalled = claimed & ~claimed_other & stalled & ~opened_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (claimed && (!(|(claim_owner & waiting & request)) || (|(claim_owner & start))))) begin
@@ -185,35 +186,35 @@ module ssw_core_arbiter
   end
 
   assign yielding     = claim_served & unicast_waiting;
-  assign claim_active = claimed & ~yielding & ~open;
+  assign claim_active = claimed & ~yielding;
 
   // A free output kept idle for its claim while its claimer is blocked, a
   // port of its destination being stalled, opens at the second tick of
-  // period 64 x 2^keep_level cycles. It then serves the next packet of any
-  // other header as if it were not claimed, and is kept again once that
-  // packet has started. It closes as well when its claimer is no longer
-  // blocked. The claim stays throughout. A claimer that waits for an output
-  // stalled for good thus leaves its free outputs to other headers, one
-  // packet in every 64 to 128 idle cycles. The level rises by one at each
-  // opening made while the claimer is blocked by a packet that started
-  // through an opening, since only such packets can keep a claimer's
-  // outputs taking turns for ever; the doubling wait then lets a claimer
-  // whose outputs keep draining find them all free (Design Specification,
+  // period 64 x 2^keep_level cycles. An open output grants the header at the
+  // pointer, whatever it is, and closes when a packet starts on it or its
+  // claimer is no longer blocked. The claim stays throughout. A claimer that
+  // waits for an output stalled for good thus leaves each of its free
+  // outputs to the pointer's headers, one packet in every 64 to 128 idle
+  // cycles. The level rises at an opening only if another output of the
+  // same claimer has started a packet through an opening since this one
+  // last opened, since only outputs that take turns like this can keep a
+  // claimer waiting for ever while its ports drain (Design Specification,
   // section 6.8).
   logic                           kept;
   logic                           tick;
   logic                           tick_seen;
+  logic                           opening;
+  logic                           other_opened;
   logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
   logic                           claim_blocked;
-  logic                           claim_blocked_opened;
   logic                           level_step;
-  logic                           opened_held;
 
-  assign kept                 = claimed & ~open & ~held;
-  assign tick                 = keep_ticks[keep_level];
-  assign claim_blocked        = |(claim_owner & blocked);
-  assign claim_blocked_opened = |(claim_owner & blocked_opened);
-  assign level_step           = tick_seen & claim_blocked_opened & ~(&keep_level);
+  assign kept          = claimed & ~open & ~held;
+  assign tick          = keep_ticks[keep_level];
+  assign claim_blocked = |(claim_owner & blocked);
+  assign opening       = kept & claim_blocked & tick & tick_seen & ~starting;
+  assign level_step    = other_opened & ~(&keep_level);
+  assign opened_start  = starting & open;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed) begin
@@ -221,14 +222,24 @@ module ssw_core_arbiter
       tick_seen  <= 1'b0;
       keep_level <= '0;
     end
-    else if (take_held || !claim_blocked) begin
+    else if (starting || !claim_blocked) begin
       open      <= 1'b0;
       tick_seen <= 1'b0;
     end
     else if (kept && tick) begin
       open       <= tick_seen;
       tick_seen  <= 1'b1;
-      keep_level <= keep_level + $clog2(KEEP_LEVELS)'(level_step);
+      keep_level <= keep_level + $clog2(KEEP_LEVELS)'(opening & level_step);
+    end
+  end
+
+  // Openings of the claimer's other outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n || !claimed || opening) begin
+      other_opened <= 1'b0;
+    end
+    else if ((|(claim_owner & opening_started)) && !opened_start) begin
+      other_opened <= 1'b1;
     end
   end
 
@@ -241,8 +252,6 @@ module ssw_core_arbiter
       opened_held <= (take_held & open) | (keep_held & opened_held);
     end
   end
-
-  assign stalled_opened = stalled & opened_held;
 
   // ==========================================================================
   // Next owner
@@ -275,15 +284,15 @@ module ssw_core_arbiter
   assign pick       = (|(round_robin_request & above)) ? pick_above : pick_any;
 
   // A claim comes before the pointer's reservation, and the pointer passes
-  // any other header that needs a claimed output. A claimed output grants
-  // its claimer only while the pointer is at it, and nobody otherwise, so
-  // a claimed header starts through the pointer's visit, which then moves
-  // on from it. Both selects come from registers, which keeps the claim off
-  // the late request path.
+  // any other header that needs a closed claimed output. A claimed output
+  // grants only the header at the pointer: its claimer while closed, any
+  // header that requests it while open. A claimed header thus starts
+  // through the pointer's visit, which then moves on from it. Both selects
+  // come from registers, which keeps the claim off the late request path.
   assign pointer_request = |(pointer & waiting & request);
   assign pointer_claim   = pointer_request & ~(|(pointer & grant));
   assign reserve_claim   = claim_active | (pointer_claim & ~yielding);
-  assign reserve         = claim_active ? (claim_owner & pointer) : pointer;
+  assign reserve         = claim_active ? (pointer & (claim_owner | {PORTS{open & pointer_request}})) : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -313,7 +322,7 @@ module ssw_core_arbiter
     end
     else begin
       held <= keep_held | take_held;
-      if (take_held && (|(grant & claim_owner))) begin
+      if (starting && (|(grant & claim_owner))) begin
         claim_served <= 1'b1;
       end
       if (!(keep_held || take_held || keep_waiting)) begin
