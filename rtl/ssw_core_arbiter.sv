@@ -186,7 +186,7 @@ module ssw_core_arbiter
   end
 
   assign yielding     = claim_served & unicast_waiting;
-  assign claim_active = claimed & ~yielding;
+  assign claim_active = claimed & ~yielding & ~open;
 
   // A free output kept idle for its claim while its claimer is blocked, a
   // port of its destination being stalled, opens at the second tick of
@@ -212,9 +212,8 @@ module ssw_core_arbiter
   assign kept          = claimed & ~open & ~held;
   assign tick          = keep_ticks[keep_level];
   assign claim_blocked = |(claim_owner & blocked);
-  assign opening       = kept & claim_blocked & tick & tick_seen & ~starting;
+  assign opening       = kept & claim_blocked & tick & tick_seen;
   assign level_step    = other_opened & ~(&keep_level);
-  assign opened_start  = starting & open;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed) begin
@@ -234,6 +233,17 @@ module ssw_core_arbiter
   end
 
   // Openings of the claimer's other outputs
+  // A start through an opening is seen a cycle late, to keep the start
+  // decision off the claimers' OR of all outputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened_start <= 1'b0;
+    end
+    else begin
+      opened_start <= starting & open;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed || opening) begin
       other_opened <= 1'b0;
@@ -292,7 +302,7 @@ module ssw_core_arbiter
   assign pointer_request = |(pointer & waiting & request);
   assign pointer_claim   = pointer_request & ~(|(pointer & grant));
   assign reserve_claim   = claim_active | (pointer_claim & ~yielding);
-  assign reserve         = claim_active ? (pointer & (claim_owner | {PORTS{open & pointer_request}})) : pointer;
+  assign reserve         = claim_active ? (claim_owner & pointer) : pointer;
   assign others_waiting = pointer_claim | (|(round_robin_request & ~grant));
   assign keep_input     = ending & credit_ok & (|(grant & next_within & next_request)) & ~others_waiting;
 
@@ -303,6 +313,9 @@ module ssw_core_arbiter
     end
     else if (reserve_claim) begin
       choice = reserve;
+    end
+    else if (open && !yielding) begin
+      choice = '0;
     end
     else if (keep_input) begin
       choice = grant;
