@@ -14,6 +14,12 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
     source [file join [file dirname [info script]] clock_trim.tcl]
 }
 
+# A level whose clk tree is much deeper than its ring tree delays the ring
+# tree at its pin
+if {[info exists ::env(RING_CLOCK_GAP)] && $::env(RING_CLOCK_GAP) ne ""} {
+    source [file join [file dirname [info script]] ring_delay.tcl]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -530,9 +530,10 @@ if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
 # The port budgets count from the register nearest the mean clock arrival,
 # and sign-off picks that register on its own extraction, so an input path
 # can read several ps worse there than here. Where a path from an input port
-# keeps less setup slack than ECO_INPUT_GUARD, the port's input buffer takes
-# the first of a few sizes that brings it to the guard while every endpoint
-# it drives keeps the level's hold margin, and keeps its size otherwise.
+# keeps less setup slack than ECO_INPUT_GUARD, the last buffer of the port's
+# input chain takes the first of a few sizes that brings it to the guard
+# while every endpoint it drives keeps the level's hold margin, and keeps its
+# size otherwise.
 set input_guard [expr {[info exists ::env(ECO_INPUT_GUARD)] ? $::env(ECO_INPUT_GUARD) : 0}]
 if {$input_guard > 0} {
     set input_sizes {BUFx3 BUFx4f BUFx6f BUFx8}
@@ -552,6 +553,17 @@ if {$input_guard > 0} {
             continue
         }
         set buffer [get_cells -of_objects $loads]
+
+        # Hold buffers may stand between the port and the buffer that drives
+        # the wire to the register, which is the one sized
+        while {1} {
+            set output [get_pins -quiet -of_objects $buffer -filter "direction == output"]
+            set next [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+            if {[llength $next] != 1 || ![string match BUFx* [get_property [get_cells -of_objects $next] ref_name]]} {
+                break
+            }
+            set buffer [get_cells -of_objects $next]
+        }
         set master [get_property $buffer ref_name]
         if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
             continue

@@ -79,6 +79,16 @@ export CTS_ARGS               = -max_skew 30
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# In shift the top brings every partition's ring registers to one level and
+# its main registers to another, so the partitions must share one difference
+# of mean clk and ring_clk insertions, or the paths between their trees miss
+# hold. The slice's is 104.4 ps at SS. The core's clk tree, 11,300 sinks
+# deep, set 174 to 235 ps in its last layouts, which moved the slices' ring
+# pins 70 to 131 ps early against their clk pins and missed flat shift hold
+# by 10.2 ps. The core's ring tree is delayed at its pin to this difference
+# (flow/scripts/ring_delay.tcl).
+export RING_CLOCK_GAP         = 105
+
 # The chains are stitched again on the built tree, each clock leaf's flops
 # in a row, so that scan hops rarely cross to a leaf that arrives later.
 export SCAN_RESTITCH          = 1
@@ -102,6 +112,10 @@ export GLOBAL_ROUTE_OVERFLOW_OPEN = 1
 # Repair stage: the core's worst path in sign-off came from an input port
 # through its input buffer and a hold buffer, 4.6 ps short with 31 ps of
 # hold to spare, where the flow read 1.5 ps over. Input paths are brought to
-# this guard by sizing their input buffer (flow/scripts/eco.tcl), and the
-# core takes no repair rounds (flow/flow.mk).
+# this guard by sizing the last buffer of their input chain, which drives the
+# wire to the register (flow/scripts/eco.tcl).
 export ECO_INPUT_GUARD = 12
+
+# The round's hold step pads only endpoints short of hold, and port paths
+# short of 1 ps, one buffer at a time (flow/scripts/eco.tcl).
+export ECO_HOLD_GUARD  = 1
