@@ -413,11 +413,10 @@ multicast headers. They are listed below.
      - medium
      - A free claimed port stays idle while another port of its header is
        stalled, for good if that port has stopped.
-     - Kept, because holding is what bounds the claimed header's wait. A
-       header adds no claim while a claimed port is stalled, and sections
-       6.8 and 6.9 and the Interface Specification, section 5.3, state the
-       cost.
-     - reasoning only, no run
+     - A free claimed port opens while its claimer is blocked, and serves
+       one packet of the header at the pointer after each 64 to 128 idle
+       cycles (B1, G1).
+     - ``arbitration`` run, kept-port cases
    * - E3
      - medium
      - The turn of the single deferred place can leave it unused while a
@@ -506,7 +505,91 @@ multicast headers. They are listed below.
        Interface Specification, section 5.3, says.
      - ``arbitration`` run, stall threshold at 15 idle cycles
 
+The claims were then changed once more, since they broke two properties of
+the Interface Specification, section 5.3 (B1 and B2 below). The new form, in
+which claimed ports open and a claimed header starts only at the pointer, was
+reviewed on paper and in simulation by a reviewer who had no part in it,
+given the RTL of the arbitration and the changed sections 5.2, 6.4, 6.8 and
+6.9 of the Design Specification and 5.3 of the Interface Specification. Its
+findings are G1 to G6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - A multicast claims ports 12 and 13 while both stall. Port 12 frees
+       and stays idle for as long as port 13 stays stalled, so a multicast
+       to {12, 14} and a unicast to 12 wait for good.
+     - A free claimed port opens while its claimer is blocked (section 6.4).
+     - ``arbitration`` run, kept-port cases (consumer and source)
+   * - B2
+     - high
+     - A multicast that finds its port claimed by another makes no claim,
+       and the claim ends as its holder starts, so the header at the pointer
+       in that cycle is passed. In periodic traffic one input is at the
+       pointer at every hand-over, and another starts 16 packets on the port
+       meanwhile.
+     - A claimed header starts only at the pointer's visit, which then moves
+       on in turn, and the pointer does not pass a header for a claim whose
+       holder holds its grant (section 6.4). A port at 0 credits with beats
+       still moving is no longer stalled.
+     - ``arbitration`` run, claim-competition cases on ports 4 and 11
+   * - G1
+     - high
+     - The round robin took every opening of a claimed port, so a multicast
+       to that port and a free one never started in 1,000,000 cycles of a
+       reviewer's run.
+     - An open port grants only the header at the pointer (section 6.4). The
+       same run then started it at cycle 785.
+     - reviewer's run, not in the testbench
+   * - G2
+     - high
+     - A claimer whose claimed port is stalled by a packet that started
+       through an opening makes no new claim, so another of its ports can
+       keep stalling by other traffic without bound.
+     - Such a stall no longer stops new claims (section 6.4).
+     - reasoning only, no run
+   * - G3
+     - medium
+     - A packet started through an opening that stops for good made the
+       claimer's other ports double their wait at every opening, until they
+       served almost nothing.
+     - The wait doubles only after another claimed port of the same header
+       has opened since (section 6.4).
+     - reasoning only, no run
+   * - G4
+     - medium
+     - A one-beat packet is never held, so it neither closed an opening nor
+       set the unicast turn after a claimed packet.
+     - Both follow any start (section 6.4).
+     - reasoning only, no run
+   * - G5
+     - medium
+     - The unicast turn after a claimed packet also delays the pointer's
+       reservation, so a visit lasts up to 2 x ``P`` + 3 cycles, not
+       ``P`` + 2.
+     - Section 6.8 takes the longer visit.
+     - none needed
+   * - G6
+     - low
+     - The Interface Specification said that the wait of an opening doubles
+       each time.
+     - Reworded to the rule of the RTL.
+     - none needed
+
 The reviewers found sound the credit loops and the counter floor of 2, the
 idle threshold, the ordering of claims against cycles of waiting, the ring
 cases of R1, look-ahead grants beside claims, back-to-back unicast traffic,
-and the original slow-port and pausing-source cases under the repair.
+and the original slow-port and pausing-source cases under the repair. The
+last review found sound the ordering of claims, the pass rule in the cycle in
+which a claimer holds its grant, grant hygiene, the end of claims on start,
+discard and ``CIRCUIT`` change, the stall count, the watchdog's idle
+qualification and the tick arithmetic. Section 6.8's derivation was rewritten
+after it, for G2 and G5, and has not been reviewed again.

@@ -212,35 +212,41 @@ ingress port. One rotating pointer, shared by all egress ports, visits in
 turn every ingress port that has a waiting header. The header at the pointer
 reserves its destination: each egress port in it grants that header next, as
 soon as it is free, and a multicast header starts only through this
-reservation or through the kept ports below. The pointer moves on to the
-next ingress port with a waiting header when the header at the pointer
-starts, when it is discarded or its destination becomes empty, or when any
-egress port in its destination is stalled or kept for another header. The
-pointer comes back to a passed header in a later turn.
+reservation. The pointer moves on to the next ingress port with a waiting
+header when the header at the pointer starts, when it is discarded or its
+destination becomes empty, or when any egress port in its destination is
+stalled or kept for another header. The pointer comes back to a passed
+header in a later turn.
 
-An egress port is stalled while it has no room for a beat, because its
-consumer has stopped or takes beats more slowly than the port sends them,
-and while it is held by a started packet that has moved no beat for 16
-cycles, because its source has paused. A packet that moves a beat at least
-once in every 16 cycles never stalls its egress port.
+An egress port is stalled once it has been free for 16 cycles without room
+for a beat (its consumer has stopped), or held for 16 cycles by a started
+packet that moved no beat in them (its source has paused, or its consumer
+has stopped). A consumer that takes a beat at least once in every 16 cycles
+never stalls its egress port while the packet's source keeps sending, and
+neither does a source that sends a beat at least once in every 16 cycles.
 
 A multicast header that the pointer passes because of a stall keeps the
-egress ports that were stalled, and those that stall at its later passes,
-unless another header already keeps one of its egress ports. Each kept port,
-once free, grants that header and no other until it starts, and the pointer
-passes every other header that needs it. A header whose egress ports are all
-kept starts as soon as they are free. A pending change of ``CIRCUIT`` on a
-kept port takes effect first and ends the keeping. A unicast header keeps no
-port, because its egress port serves it in round robin.
+egress ports of its destination that are stalled then, unless another
+header already keeps one of its egress ports. A kept port, once free, waits
+for the pointer to come back to that header, and the pointer passes every
+other header that needs it. While the header waits for a stalled egress
+port, each of its free kept ports serves one packet of the header at the
+pointer after each 64 to 128 idle cycles, and is then kept again. That wait doubles only
+while two kept ports of one header take such turns, so a header whose other
+egress ports keep draining finds all of them free at last, and one that
+waits for an egress port stalled for good leaves its kept ports to other
+traffic. A pending change of
+``CIRCUIT`` on a kept port takes effect first and ends the keeping. A
+unicast header keeps no port, because its egress port serves it in round
+robin.
 
 These rules give the properties below, which the testbench checks.
 
 * No set of waiting headers deadlocks while the egress ports they need keep
   draining.
-* A multicast header whose egress ports are all ready (not stalled and not
-  kept for another header) starts, even if another egress port stays
-  stalled for good, whether by its consumer or by the source of the packet
-  that holds it.
+* A multicast header whose egress ports are all ready starts, even if another
+  egress port stays stalled for good, whether by its consumer or by the
+  source of the packet that holds it.
 * Every waiting header starts within a bounded time while its egress ports
   keep draining, at any rate at which the consumers take and the sources
   send beats, whatever other traffic there is. The bound grows with the
@@ -248,9 +254,9 @@ These rules give the properties below, which the testbench checks.
   it holds, because a multicast header whose egress ports are all free waits
   while the pointer serves a header that waits for a long packet elsewhere.
   Packet length has no limit. The Paisley-SSW Design Specification, section
-  6.8, derives the bound. It gives none for a multicast header that finds an
-  egress port kept for another header while other multicast headers keep
-  being passed for that port, since each of them can keep it first.
+  6.8, derives the bound.
+
+A ready egress port is one that is not stalled.
 
 5.4 Status words
 ----------------

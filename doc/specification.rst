@@ -532,8 +532,10 @@ register included. With ``m_axis_tready`` held high at most 4 credits are out at
 any edge, so the counter does not fall below 2. The counter reaches 0 when the
 consumer has stopped, and also when it takes beats more slowly than the port
 sends them. The packet that holds such a port spends each returned credit on
-its next beat, so the counter is 0 in most cycles. The arbitration counts a port
-at 0 as stalled in both cases (section 6.4).
+its next beat, so the counter is 0 in most cycles. A counter at 0 alone
+therefore does not stall a port: the arbitration counts a port as stalled only
+after 16 cycles in which it moved no beat while held, or had no credit while
+free (section 6.4).
 
 The testbench checks both loops in the workload run, where each port must
 sustain one beat per cycle.
@@ -616,40 +618,64 @@ following occurs:
 
 a. the header at the pointer starts,
 b. it is discarded, or its effective destination becomes empty,
-c. any port in its destination is stalled, or is claimed by another header.
+c. any port in its destination is stalled, or is kept for another header by a
+   closed claim (below).
 
-A port is stalled while it has no egress credit, because its consumer has
-stopped or takes beats more slowly than the port sends them (section 5.2), and
-while it is held by a started packet that has moved no beat for 16 cycles,
-because that packet's source has paused. Each port keeps a 4-bit idle count for
-the second case. It is cleared when a beat moves or the port is released, holds
-at 15, and counts the cycles without the registered ``egr_valid``. It therefore reaches
-15 at the edge that loads the beat that follows 15 idle cycles, and that beat
-in the register cancels it. The port counts as paused only from the 16th cycle
-without a beat, so a packet with a beat every 16 cycles never makes its port
-stalled, and one with 16 idle cycles between beats does. A header that is
-passed is visited again in a later turn.
+A port is stalled after 16 cycles in which a started packet held it and moved no
+beat, because that packet's source has paused or the port's consumer has
+stopped, and after 16 cycles in which it was free and had no egress credit,
+because its consumer has stopped. Each port keeps a 4-bit idle count. It counts
+the cycles without the registered ``egr_valid`` while the port is held or has no
+credit, holds at 15, and is cleared when a beat moves or when the port is free
+with a credit. It therefore reaches 15 at the edge that loads the beat that
+follows 15 idle cycles, and that beat in the register cancels it. The port
+counts as stalled only from the 16th cycle without a beat, so a packet with a
+beat every 16 cycles never stalls its port, and one with 16 idle cycles between
+beats does. A consumer that takes a beat at least once in every 16 cycles
+returns a credit as often, so a port that drains slowly is not stalled: the
+counter of section 5.2 is at 0 in most cycles, but a beat still moves. A header
+that is passed is visited again in a later turn.
 
 A multicast header passed under rule (c) claims each port of its destination
-that is stalled at that pass, and adds the stalled ports at its later passes,
-as long as no port of its destination is claimed by another header. A claimed
-port grants the claiming header and no other as soon as it is free, ahead of
-the pointer's reservation and of any round-robin choice, and keeps that grant
-while the header waits. The pointer passes every other header that needs a
-claimed port. When the pointer next reaches the claiming header, it reserves
-the other ports, and the header starts once all of them are free. A header
-whose ports are all claimed starts as soon as they are free, without the
-pointer. A claim ends when its header starts or is discarded, and when the
-port becomes circuit-owned, since a pending ``CIRCUIT`` change takes effect
-first (section 6.1). A unicast header makes no claim, because its port serves
-it in round robin. A port that never stalls is never claimed.
+that is stalled at that pass. It claims only while no port of its destination
+is claimed by another header and none of the ports that it already claims is
+stalled, so a header that waits for a stopped port does not collect the ports
+that stall briefly meanwhile. A unicast header makes no claim, because its
+port serves it in round robin. A port that never stalls is never claimed. A
+claim ends when its header starts or is discarded, and when the port becomes
+circuit-owned, since a pending ``CIRCUIT`` change takes effect first
+(section 6.1).
 
-A header adds no claim while a port that it already claims is stalled, so a
-header that waits for a stopped port does not collect the ports that stall
-briefly meanwhile. After a packet taken through a claim, a port serves a
-waiting unicast header through its round robin before the next claim or
-reservation, so back-to-back claims of multicast headers cannot keep a slowly
-draining port from its unicast headers.
+A claimed port is closed or open, and grants only the header at the pointer.
+A closed claimed port grants no round-robin choice and no other header. When
+free, it grants its claimer while the pointer is at that header, and the
+pointer passes every other header that needs it, except in the cycle in which
+the claimer holds its grant there, since the claimer starts in that cycle if it
+holds all its grants. A claimed header therefore starts only through a visit of
+the pointer, which reserves its other ports, and the pointer moves on from it
+in turn.
+
+The claimer of a port is blocked while a port of its destination is stalled.
+A free closed port whose claimer is blocked counts ticks of period
+64 x 2^L cycles, ``L`` being the port's level, and opens at the second
+tick, after 64 x 2^L to 128 x 2^L cycles. An open port grants whichever header
+at the pointer requests it, unicast or multicast, and the pointer does not pass
+a header for it. It closes again when a packet starts on it, and when its
+claimer is no longer blocked. The claim stays throughout. A claimed port that is
+stalled by a packet that started through an opening does not stop its claimer's
+new claims. The level starts at 0 with the claim and rises by one, up to 31, at
+an opening only if another port claimed by the same header has started a packet
+through an opening since this port last opened. A claimer that waits for a port
+stalled for good thus leaves each of its free claimed ports to the pointer's
+headers, one packet after each 64 to 128 idle cycles and the pointer's
+arrival at a header that needs it, and the doubling wait
+ends the one way in which the claimed ports of one header can keep taking turns
+(section 6.8).
+
+After a packet taken through a claim, a port serves a waiting unicast header
+through its round robin before the next claim or reservation, so back-to-back
+claims of multicast headers cannot keep a slowly draining port from its
+unicast headers.
 
 Rule (c) keeps one stalled port from parking the pointer, so multicast headers
 that do not need that port keep starting. The claims keep a passed multicast
@@ -660,9 +686,10 @@ another, so claims are never held against each other (section 6.8).
 The pointer visits headers at the head of their input. A header behind a packet
 reaches the pointer once the packet's last beat has moved.
 
-A reserved or claimed port stays idle until its header can start, even if a
-unicast header for it waits. This is the cost of starting multicast packets
-fairly. It does not arise in the workload run, whose mapping is one-to-one.
+A reserved or closed claimed port stays idle until its header can start, even
+if a unicast header for it waits, unless it opens. This is the cost of starting
+multicast packets fairly. It does not arise in the workload run, whose mapping
+is one-to-one.
 
 6.5 Back-to-back packets
 ------------------------
@@ -728,25 +755,16 @@ source. Credits return as the consumers take beats, and the slice delivers whole
 packets only, so a started packet ends once its source sends its last beat. A
 unicast grant is made only when the header can start in the next cycle, so it is
 not held while waiting. This includes a grant to a look-ahead header, which is
-made in the cycle in which the beat ahead of it leaves. The only grants held for
+made in the cycle in which the beat ahead of it leaves. The only ports held for
 a header that has not started are the reservations of the header at the pointer
-and the claims of passed multicast headers. Claims come first at every port, and
-the pointer passes any header that needs a port claimed by another, so the header
-at the pointer never waits for a claim. A header takes claims only while no port
-of its destination is claimed by another. A header that waits for another
-header's claim therefore holds no claim made after that one, and the other
-header needs none of its claimed ports. Such waits run forward in the order of
-the claims and cannot close into a cycle. The case of
-two multicast headers that each hold one of two ports cannot occur.
-
-The header at the pointer starts in bounded time while its ports drain. Each of
-its ports finishes its current packet, then grants the reserved header and no
-other. When the last one is free the header holds all its grants and starts in
-the next cycle. If one of its ports is stalled, rule (c) moves the pointer on
-and releases the reservations, and a multicast header claims its stalled ports.
-A stalled port therefore blocks only the headers that need it and those that
-need a port claimed with it, and multicast headers whose ports never stall keep
-starting. Rule (b) moves the pointer on from a header that is discarded.
+and the closed claims of passed multicast headers. The pointer passes any header
+that needs a port closed for another, so the header at the pointer never waits
+for a claim. A header takes claims only while no port of its destination is
+claimed by another. A header that waits for another header's claim therefore
+holds no claim made after that one, and the other header needs none of its
+claimed ports. Such waits run forward in the order of the claims and cannot
+close into a cycle. The case of two multicast headers that each hold one of two
+ports cannot occur. An open port waits for nothing.
 
 Let ``P`` be the longest time, in cycles, that any started packet holds a port,
 or that a free port waits for a credit, at the rates at which the sources send
@@ -757,39 +775,79 @@ header holds it for about 3 x 19 + 8 = 65 cycles. ``P`` is therefore defined for
 a slowly draining consumer and for a pausing source, and it grows with the
 longest packet on any port.
 
-A visit of the pointer lasts at most ``P`` + 2 cycles, and one cycle when it
-passes a header under rule (b) or (c). The pointer reaches any input after at
-most 15 other visits, so a waiting header that is not passed starts within
-16 x (``P`` + 2) cycles. A unicast header may start earlier through its port's
-round robin. With packets of up to 8 beats sent at full rate, ``P`` is 8 and the
-bound is 160 cycles.
+A visit of the pointer lasts at most 2 x ``P`` + 3 cycles, and one cycle when it
+passes a header under rule (b) or (c). A header that is not passed finds each
+of its ports unclaimed, open or claimed by itself. Each finishes its current
+packet within ``P`` cycles, serves at most one waiting unicast header first if
+that packet was taken through a claim (section 6.4), and then grants the header,
+which starts in the cycle after its last grant. The pointer reaches any input
+after at most 15 other visits, so it comes back to a header within
+``B`` = 16 x (2 x ``P`` + 3) cycles, and a header that is not passed starts
+within ``B`` cycles. A unicast header may start earlier through its port's round
+robin. With packets of up to 8 beats sent at full rate, ``P`` is 8 and ``B`` is
+304 cycles.
 
-A multicast header's claimed ports are free within ``P`` cycles of the pass
-that claims them, and from then on they hold its grants. Its other ports were
-not stalled at that pass. The pointer reaches it again within 16 x (``P`` + 2)
-cycles and reserves them, and the header starts within ``P`` + 2 cycles unless
-one of them has stalled meanwhile, which that pass claims. A header therefore
-starts within ``P`` + 16 x (``P`` + 2) cycles of its last claim, within
-(``c`` + 1) x (``P`` + 16 x (``P`` + 2)) cycles of its first, ``c`` being the
-number of its ports claimed at later passes (at most 15), and within
-16 x (``P`` + 2) + (``c`` + 1) x (``P`` + 16 x (``P`` + 2)) cycles of reaching the
-head of its input. In the arbitration run's slow-consumer and pausing-source
-cases the multicast claims the stalled port at its first pass, its other port
-is free, and it starts within 34 to 143 cycles. The run's limits of
-16 x (``P`` + 2) cycles (544 to 3,328) hold for its light traffic and are not
-the bound.
+A header that is passed starts at the first visit at which none of its ports is
+stalled or closed for another header. The bound of such a header follows from
+four steps, for a header ``h`` whose ports keep draining.
 
-A multicast header that is passed while a port of its destination is claimed by
-another header makes no claim and waits for that claim to end. It claims at a
-later pass, unless another passed multicast header that needs the same port
-claims it first. The pointer's turn decides between them, so a header loses
-only to the multicast headers that the pointer passes between the end of one
-claim and its own next pass. No bound is derived for traffic in which such
-headers keep arriving. A passed unicast header is granted by its port's round
-robin after at most 15 other unicast packets, besides the multicast packets that
-the port serves through reservations and claims meanwhile, each of which holds
-it for at most ``P`` cycles. Between two of its unicast packets the port serves
-at most one packet taken through a claim.
+1. Claims of others. While a port of ``h`` is claimed by another header ``g``,
+   ``h`` makes no claim. ``g`` starts within its own bound and the claim ends.
+   The port's next claim goes to the first multicast header that the pointer
+   passes for it after ``g``'s visit, so the claims of one port pass in the
+   pointer's turn, and ``h`` takes it, or finds the port unclaimed at a visit,
+   after at most 15 other claimers. Such waits run forward in the order of the
+   claims, so they form chains of at most 15 headers.
+2. Its own claims. At each pass ``h`` claims its stalled ports, unless one of
+   its claimed ports is stalled by a packet that did not start through an
+   opening. Such a packet held the port before the claim and ends within ``P``
+   cycles. A port of ``h`` that it has not claimed stalls only by a packet of
+   another header, and ``h`` claims it at its next pass after that. With at
+   most 16 ports, ``h`` claims at most 15 times after its first claim, each
+   within ``B`` + ``P`` cycles.
+3. Openings. A claimed port opens only while ``h`` is blocked, and serves one
+   packet of at most ``P`` cycles. Let ``K`` be the least level with
+   64 x 2^K at least ``B`` + 2 x ``P`` + 2 cycles. A port's level rises at
+   each opening that follows an opening of another port of ``h``, so it opens
+   at most ``K`` times in that way at levels below ``K``. An opening that
+   follows none is made while ``h`` is blocked by packets that did not start
+   through openings since, all of which end within ``B`` + 2 x ``P`` cycles by
+   step 2, so a port opens at most (``B`` + 2 x ``P``) / 64 + 1 times in that
+   way between two openings of other ports. Each opening below level ``K``
+   comes within 128 x 2^K < 4 x (``B`` + 2 x ``P`` + 2) cycles.
+4. No opening from level ``K``. A closed port at level ``K`` or above opens only
+   after ``h`` has been blocked for ``B`` + 2 x ``P`` + 2 cycles while the port
+   was free. Within ``P`` of those cycles every packet on the ports of ``h``
+   has ended, and no other starts on its closed ports, so ``h`` is not blocked
+   from then on, unless a port that it has not claimed stalls, which step 2
+   covers. The pointer visits it within ``B`` cycles, finds none of its ports
+   stalled or closed for another header, and it starts within 2 x ``P`` + 3
+   cycles.
+
+A multicast header whose ports keep draining therefore starts within a finite
+bound, the sum of ``B`` for its first visit, 15 x (``B`` + ``P``) for its own
+claims, at most 16 x (``K`` + 1) x ((``B`` + 2 x ``P``) / 64 + 2) openings of
+at most 4 x (``B`` + 2 x ``P`` + 2) + ``P`` cycles each, and the waits of step
+1. The levels stop at 31, so the bound holds while 64 x 2^31 is at least
+``B`` + 2 x ``P`` + 2, that is for ``P`` up to 4.0 x 10^9 cycles, 3.4 s at
+833.3 ps. A passed unicast header is granted by its port's round robin after at
+most 15 other unicast packets, besides the multicast packets that the port
+serves through reservations, claims and openings meanwhile, each within the
+bound above and each holding it for at most ``P`` cycles. Between two of its
+unicast packets the port serves at most one packet taken through a claim.
+
+These bounds are loose, and the runs below start every header far sooner. In
+the arbitration run's slow-consumer and pausing-source cases the multicast
+starts within 10 to 143 cycles, and in its claim-competition cases no input
+starts 16 packets on the shared port while a header of another waits for it.
+The run's limits of 16 x (``P`` + 2) cycles (544 to 3,328) hold for its light
+traffic and are not the bound.
+
+A port stalled for good keeps the headers that need it waiting. A free port
+that such a header has claimed opens while the header is blocked and serves
+the headers at the pointer, one packet after each 64 to 128 idle cycles. Its
+level rises only while another claimed port of the same header also keeps
+opening, which a port stalled for good does not.
 
 The bound of every header grows with ``P`` whatever port holds the longest
 packet, because a multicast header whose ports are all free waits for the
@@ -816,6 +874,14 @@ arbitration         Six multicasts behind unicast packets from pausing sources s
                     within 16 x (``P`` + 2) cycles.
 arbitration         Two headers wait behind a packet of 1,100 beats and start when it
                     ends.
+arbitration         A multicast claims ports 12 and 13 while both are stalled. Port 12
+                    frees while 13 stays stalled for good, by its consumer and, in a
+                    second case, by its source, and a multicast to {12, 14} and a
+                    unicast to 12 must leave within 2,000 cycles.
+arbitration         Four multicasts to a port that takes a beat on every second edge,
+                    and two multicasts and a unicast to a port held by pausing
+                    sources, 40 packets each: no input may start 16 packets on that
+                    port while a header of another waits for it.
 arbitration         In the deadlock cases, a header whose ports are all ready fails the
                     run if it waits for more than 300 cycles.
 every run           Assertion ``a_idle_wait`` fails if a header waits for 64 cycles
@@ -836,8 +902,10 @@ so a header at the pointer that needs it is passed (rule (c) of section 6.4),
 a passed multicast header claims the port, and multicast headers that do not
 need the port keep starting. Only the headers that need the port wait for the
 pause, and the bound of section 6.8 grows for them, since ``P`` includes it. A
-port that a multicast header claims while it waits for such a packet is kept
-for it until the packet ends, so the headers that need that port wait too. The
+free port that a multicast header claims while it waits for such a packet is
+kept for it, and opens while the header stays blocked, so the headers that need
+that port get one packet after each 64 to 128 idle cycles of it, through the
+pointer (section 6.4). The
 state shows in a snapshot, and it is cleared when the source ends the packet or
 by a main reset.
 

@@ -83,7 +83,9 @@ Plusargs                    Result  Time   Stimulus
                                            header losing its port, stall threshold at 15 and
                                            17 idle cycles, multicast beside a slowly draining
                                            port and beside pausing sources, headers behind a
-                                           1,100-beat packet
+                                           1,100-beat packet, kept ports beside a port
+                                           stalled for good, claim competition on a slowly
+                                           draining and on a pausing port
 ``+test=random +seed=1``    pass    18     random configuration, traffic and back-pressure
 ``+test=random +seed=2``    pass    19     as above
 ``+test=test_mode``         pass    5      traffic and ring forwarding on ``scan_clk`` with
@@ -549,12 +551,14 @@ The checks below are missing or weaker than asked.
   ``arbitration``, 4,000 in ``random``) for a header whose egress ports are
   all ready. Under back-pressure it is checked only in the slow-consumer and
   pausing-source cases of ``arbitration``, one multicast at a time.
-* No run passes two multicast headers that need one stalled egress port, so
-  a header that waits for another header's claim, and the order in which
-  such headers claim, are not checked. Only the stall rule's outcome is
-  checked, not which egress ports are claimed. The turn that a slowly
-  draining port gives a waiting unicast header after a claimed packet has
-  no run either, and three mutants of the claims survive (section 3.2).
+* Two to four multicast headers that need one stalled egress port are run
+  only in the claim-competition cases of ``arbitration``, which check that no
+  input starts 16 packets on that port while another waits for it, not which
+  ports are claimed. A claimed port's opening is run only in the kept-port
+  cases, with one claimer. The doubling of an opening's wait, which needs two
+  claimed ports of one header taking turns, the cases of design review
+  findings G1 to G4 and the turn that a port gives a waiting unicast header
+  after a claimed packet have no run in the testbench.
 * Snapshot checks cover grant exclusivity and circuit-owned ports only.
   ``STATUS_ID`` is compared only after reset.
 * ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only
