@@ -334,8 +334,8 @@ core                14.84        0.36%        0.35%        0.9%      met
 top, whole block    164.24       1.99%        2.01%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
-The clean build of ``f70ed3b``, with the core's arbitration repair, reads
-16.15 mW in the core (0.36% and 0.31%) and 165.55 mW in the whole block
+The clean build of ``85e5743``, with the core's claims repair, reads
+16.33 mW in the core (0.31% and 0.32%) and 165.70 mW in the whole block
 (1.99% and 2.01%), the slices unchanged. The block draws about 235 mA on
 each of VDD and VSS at 0.70 V (estimate). Of
 each slice's power, 32.34 mW is counted for its four SRAMs: the sign-off

@@ -482,26 +482,38 @@ reset and is compared only on what the port shows, the beat only while
 empty queue as the beat before it leaves and takes the stale queue head
 (task ``select_out_valid``, case ``prove-egress-select-out-valid``).
 
-With the arbitration repair (RTL of ``2028c86``) the draws change. The
-core's sign-off run on that RTL caught 27 of 30 mutants and 19 of 20 in
-control logic, and ``signoff run signoff/ssw_top.toml --only mutants`` on
-commit ``f70ed3b`` caught 28 of 30 and 20 of 20. Three survivors are new
-and lie in the claims, and none of them was given a test, because the
-testbench is locked and no bench of the project's own was added. They are
-listed as open items (section 5).
+With the claims repair (RTL of ``a8c1ae2``) the draws change again. The
+core's sign-off run in the clean build of that RTL caught 24 of 30 mutants,
+two more being proved equivalent, below the bar of 26, and 18 of 20 in
+control logic, so the core's mutants check fails. The testbench is locked and
+the project adds no bench of its own, so no survivor was given a test. They
+are listed below and as open items (section 5).
 
-* Core, ``ssw_core_arbiter`` line 238: the reset of ``claim_served``
-  inverted, so that an output never serves a waiting unicast header before
-  the next claim. No run passes two multicast headers in turn through a
-  claim on one slowly draining port while a unicast header waits for it.
-* Core, ``ssw_core_arbiter`` line 153: the load condition of
-  ``claim_index`` inverted, so that the index follows the pointer while the
-  output is not claimed and keeps it when the claim is taken. It differs
-  from the design only when a header is claimed in the first cycle in which
-  the pointer reaches it.
-* Top, ``ssw_core_pointer`` line 87: bit 2 of the pointer's index stuck at
-  0 while the pointer is at input 6, so that a claim of input 6 names
-  input 2. No run has a multicast header of input 6 claim a port.
+* ``ssw_core_arbiter`` line 218: ``open`` of egress 15 stuck at 0, so a free
+  claimed egress 15 never serves another header while its claimer is
+  blocked. Only egress 12 opens in any run.
+* ``ssw_core_arbiter`` line 189: ``claim_active`` of egress 13 stuck at 0,
+  so a claim of egress 13 keeps nothing. Egress 13 is claimed in the
+  kept-port cases only while it stays stalled.
+* ``ssw_core_arbiter`` line 214: bit 3 of the claimer's blocked test of
+  egress 11 stuck at 1, so egress 11 opens for a claim of ingress 3 that is
+  not blocked. In the claim-competition case on egress 11 that opening costs
+  ingress 3 too little to show.
+* ``ssw_core`` line 152: one bit of the claimers' OR of openings inverted,
+  which changes only the level of later openings. No run opens two claimed
+  ports of one header.
+* ``ssw_core_arbiter`` line 330: the reset of ``claim_served`` inverted, as
+  in the last draw. No run passes two multicast headers in turn through a
+  claim on one port while a unicast header waits for it.
+* ``ssw_core_arbiter`` line 164: the load condition of ``claim_index``
+  inverted, as in the last draw.
+* ``ssw_core_input`` line 277: ``next_header`` of input 7 stuck at 1, so the
+  entry behind the head always counts as a header for the look-ahead. It can
+  differ only where the entry behind a last beat is not a header, such as a
+  circuit beat behind a packet. That case was not worked through.
+* ``ssw_core_status`` line 81: the hold of the drain counter at its top
+  removed, which needs 65,535 drained beats. Like the slice's counters it
+  is reached only outside the sign-off bench.
 
 4. Interpretations
 ==================
@@ -521,9 +533,12 @@ the reading given here.
 
 The checks below are missing or weaker than asked.
 
-* Mutants. The sign-off draws catch 28 of 30 mutants at the slice, 28 of 30
-  at the core and 29 of 30 at the top, and 20 of 20 in control logic at
-  every level (section 3.2). Of the five survivors, the wrapping
+* Mutants. In the clean build of ``85e5743`` the sign-off draws catch 28 of
+  30 mutants at the slice, 24 of 30 at the core and 26 of 30 at the top, and
+  20, 18 and 20 of 20 in control logic. The core misses the bar of 26, and
+  its survivors (section 3.2) have no test. In release 1.3 the draws caught
+  28 of 30 at the slice, 28 of 30 at the core and 29 of 30 at the top, and
+  20 of 20 in control logic at every level. Of that release's five survivors, the wrapping
   ``DRAIN_BEATS`` is killed by ``+test=counters``, which runs outside the
   sign-off bench, and the other four change no output of the top under any
   input. The ring node's is proved (``make prove-ring``). The core's rests

@@ -128,3 +128,9 @@ arb_f70ed3b_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,arbitration
 arb_f70ed3b_core,ssw_core,42666,6_final,1.1,,2.3,61,8635.4,57627,,arbitration_repair.rst
 arb_f70ed3b_top,ssw_top,10988,6_final,17.1,,4.5,2,2929.6,18673,,arbitration_repair.rst
 arb_f70ed3b_flat,flat,,6_final,-0.4,-0.4,-10.2,,,,,arbitration_repair.rst
+claims_fc384c0_core,ssw_core,42753,6_final,-70.5,,,,,,,claims_repair.rst
+claims_a8c1ae2_core_noround,ssw_core,43729,6_final,-9.3,-28.0,7.3,234,,,,claims_repair.rst
+claims_85e5743_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,claims_repair.rst
+claims_85e5743_core,ssw_core,43729,6_final,4.0,,7.4,234,8947.8,60390,,claims_repair.rst
+claims_85e5743_top,ssw_top,10988,6_final,30.0,,3.0,0,2857.1,17785,,claims_repair.rst
+claims_85e5743_flat,flat,,6_final,4.7,0.0,3.1,,,,107.4,claims_repair.rst

@@ -4,15 +4,18 @@
 
 # Paisley-SSW
 
-**The current build**, the layouts of commit `f70ed3b`, repairs the core's
-arbitration: a multicast header passed by the stall rule now claims the
-stalled egress ports, a pause counts from the 16th idle cycle, and the wait
-watchdog no longer bounds packet length (Paisley-SSW Design Specification,
-section 6.4). A fresh build of it gives SIGNOFF PASS at the slice (28 checks)
-and the core (27), but the top fails one check by 0.4 ps and the flat
-timing misses in two places, so **the current build is not signed off**.
-The misses are listed in `signoff/pending` and in the record Arbitration
-Repair, section 4.
+**The current build**, the layouts of commit `85e5743`, repairs the core's
+arbitration: a port counts as stalled only after 16 cycles without a beat or
+a credit, a multicast header passed for a stall claims the stalled egress
+ports, a free claimed port opens for the pointer's headers while its claimer
+waits for a stalled port, and a claimed header starts only at the pointer
+(Paisley-SSW Design Specification, sections 6.4 and 6.8). A fresh build of
+it gives SIGNOFF PASS at the slice (28 checks), and every check of the core
+and the top passes but the core's mutants (24 of 30 caught, 26 needed), on
+which the top's levels check waits, so **the current build is not signed
+off**. Flat timing, measurements, scan shift and the reset X check pass. The
+miss is listed in `signoff/pending` and in the record Claims Repair, section
+4.
 
 **Release 1.3**, the layout of commit `98af2a9`, is the block at 1,200
 MHz (833.3 ps) before that repair, and it is signed off: SIGNOFF PASS at
@@ -32,7 +35,7 @@ muxes and reset synchronizers).
 
 <img src="runs/ssw_top_routed.png" alt="Routed top level" width="480">
 
-The picture shows the routed top of the clean build of commit `f70ed3b`:
+The picture shows the routed top of the clean build of commit `85e5743`:
 four slices along the south edge over a strip of port buffers,
 the core above them, and the egress strip along the north edge, on a
 329.94 x 164.97 um (2:1) die.
@@ -41,31 +44,30 @@ the core above them, and the egress strip along the north edge, on a
 
 ### Current build
 
-Commit `f70ed3b` holds the arbitration repair (RTL of `2028c86`), the
-repair stage's input-buffer step with the core taking no repair rounds, and
-the core's and the top's final global routes listed as open at their
-overflow gates (61 edges by 63 tracks at the core, 2 by 2 at the top, both
-routed with no violation). A fresh clone ran `make signoff
-SIGNOFF_RECORD=--record` (resumed once at the top's gate, record
-Arbitration Repair, section 4). Results:
+Commit `85e5743` holds the arbitration of `a8c1ae2` (Paisley-SSW Design
+Specification, section 6.4; design review rows B1, B2 and G1 to G6), the
+core's ring tree delayed at its pin so that its clk and ring_clk insertions
+differ by the slice's 104.4 ps (`RING_CLOCK_GAP`), and one repair round of
+the routed core with hold pads per endpoint. The core's final global route
+is listed as open at its overflow gate (234 edges by 250 tracks, routed with
+no violation). A fresh clone ran `make signoff SIGNOFF_RECORD=--record` in
+107.4 minutes (record Claims Repair, section 4). Results:
 
 | Check | Result |
 |---|---|
 | `ssw_slice` sign-off | SIGNOFF PASS, 28 checks; setup +16.4 ps, hold +11.6 ps |
-| `ssw_core` sign-off | SIGNOFF PASS, 27 checks; setup +1.1 ps, hold +2.3 ps; 42,666 cells synthesized, 57,627 routed; SLVT 23.9% |
-| `ssw_top` sign-off | SIGNOFF FAIL, 28 of 29 checks pass; setup +17.1 ps, hold +4.5 ps; `slack` fails the minimum period of the core's `clk` pin in its timing view by 0.4 ps |
-| `make flat-timing` | FAIL: func setup at SS -0.4 ps at one endpoint; shift hold at FF -10.2 ps at 153 endpoints, ring-to-main paths inside the slices; every partition budget met |
-| `make measure` | pass: clk levels 14.3 and 18.2 ps at SS and FF, ring_clk 7.4 and 10.5 ps, scan_clk 19.3 and 13.8 ps; SLVT 10.9% of the block |
+| `ssw_core` sign-off | SIGNOFF FAIL, 26 of 27 checks pass; setup +4.0 ps, hold +7.4 ps; 43,729 cells synthesized, 60,390 routed; SLVT 27.2%; `mutants` catches 24 of 30 (2 more proved equivalent) and 18 of 20 in control logic |
+| `ssw_top` sign-off | SIGNOFF FAIL, 27 of 29 checks pass; setup +30.0 ps, hold +3.0 ps; `slack` failed only on the stale pending row of the core's minimum period (828.9 ps now), which was removed and `--only slack,levels` then passed `slack`; `levels` is open on the core's miss |
+| `make flat-timing` | pass: func setup +4.7 ps at SS, hold +21.8 and +3.1 ps at SS and FF; shift hold +20.6 and +3.1 ps; every partition budget met |
+| `make measure` | pass: clk levels 14.6 and 18.6 ps at SS and FF, ring_clk 11.8 and 7.4 ps, scan_clk 14.5 and 16.4 ps; SLVT 12.5% of the block |
 | `make scan-shift`, `make xcheck` | pass (28 chains) |
-| Static IR drop | slice 0.79% and 0.80%, core 0.36% and 0.31%, top 1.99% and 2.01% (shares 0.9% and 2.1%) |
-| Testbench | all runs pass, 16.0 beats per cycle, latency 8; mutants caught: core 27 of 30 and 19 of 20, top 28 of 30 and 20 of 20 |
+| Static IR drop | slice 0.80%, core 0.31% and 0.32%, top 1.99% and 2.01% (shares 0.9% and 2.1%); top 165.70 mW |
+| Testbench | all runs pass, 16.0 beats per cycle, latency 8; mutants caught: slice 28 of 30, core 24 of 30, top 26 of 30 |
 
-The shift hold miss follows from the core's deeper `clk` tree, which moved
-the top's `clk` target later against its `ring_clk` target, and the
-minimum period from the core's thin margin between registers (record
-Arbitration Repair, section 4). Not run on this build: the release runs,
-`make handoff`, `make cases` and the hold-buffer count. The figures of the
-table below are those of release 1.3.
+The core's survivors lie in the claims and two places that the locked
+testbench does not reach (Paisley-SSW Verification, section 3.2). Not run on
+this build: `signoff run --release`. The figures of the table below are
+those of release 1.3.
 
 ### Release 1.3
 
