@@ -148,5 +148,9 @@ ring_clk levels at SS and FF        7.4, 10.5 ps    11.8, 7.4 ps
 scan_clk levels at SS and FF        19.3, 13.8 ps   14.5, 16.4 ps
 =================================== =============== ===============
 
-Not run on this build: ``signoff run --release`` and ``make handoff``. The
-slice's layout did not change.
+On the same build ``make handoff`` passed its 77 read-back checks and
+``make cases`` passed 31 of 31 cases, once the hand-off views existed (a
+first ``make cases`` before ``make handoff`` failed the four hand-off cases
+for want of those views). ``.ci/run`` on a clean clone of ``b0ad46c`` passed
+22 of 22 steps in 10 min 52 s. Not run on this build: ``signoff run
+--release``. The slice's layout did not change.

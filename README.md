@@ -65,9 +65,10 @@ no violation). A fresh clone ran `make signoff SIGNOFF_RECORD=--record` in
 | Testbench | all runs pass, 16.0 beats per cycle, latency 8; mutants caught: slice 28 of 30, core 24 of 30, top 26 of 30 |
 
 The core's survivors lie in the claims and two places that the locked
-testbench does not reach (Paisley-SSW Verification, section 3.2). Not run on
-this build: `signoff run --release`. The figures of the table below are
-those of release 1.3.
+testbench does not reach (Paisley-SSW Verification, section 3.2). On the
+same build `make handoff` passed its 77 read-back checks and `make cases`
+passed 31 of 31 cases. Not run on this build: `signoff run --release`. The
+figures of the table below are those of release 1.3.
 
 ### Release 1.3
 
@@ -184,9 +185,9 @@ writes its own log in `build/ci/logs/` and prints one verdict line. A step
 whose inputs failed is not run and counts as failed, and `make ci` fails if
 any step failed. The run ends with a table of each step's start and length
 (`build/ci/steps.txt`). `CI_STEPS` runs a subset of the steps, together with
-the steps whose results they need. A clean clone of `f70ed3b`, the current
-build, ran all 22 steps through `.ci/run` in 7 min 59 s on the 15 cores, with
-no other run on the machine.
+the steps whose results they need. A clean clone of `b0ad46c`, with the
+current build's design, ran all 22 steps through `.ci/run` in 10 min 52 s on
+the 15 cores, beside `make handoff` of the clean build.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
