@@ -2193,9 +2193,92 @@ module ssw_tb;
     check_kept_port(0);
     check_claim_competition(4, 2, 16'h5C00, 16'h0000, '{10: 1, 11: 13, 12: 5, 14: 15, default: 0}, 7, 0);
     check_claim_competition(11, 0, 16'h0208, 16'h0080, '{3: 15, 9: 2, default: 0}, 3, 26);
+    check_two_kept_ports(1);
+    check_two_kept_ports(0);
     for (int i = 0; i < 16; i++)
       post_port_reads(i, 1, 0);
     ring_settle();
+  endtask
+
+  // Two ports kept for a multicast that waits for a port stalled for good
+  // each keep serving the headers that need only them. Ingress 0 holds
+  // egress 15 and ingress 1 holds egress 13 with packets that pause, and
+  // egress 14 is stalled: its consumer stops with a packet of ingress 2 in
+  // it, or that packet pauses. Ingress 3 sends a multicast to {13, 14, 15},
+  // which waits, and ingress 0 and 1 then end their packets. Ingress 4 then
+  // sends 12 unicast packets to egress 15 and ingress 5 12 to egress 13,
+  // back to back. Each free kept port serves one packet after each 64 to 128
+  // idle cycles and the pointer's arrival, so neither port may go 2,000
+  // cycles without a beat while its packets wait.
+  task automatic check_two_kept_ports(bit consumer);
+    int     port     [2];
+    int     source   [2];
+    int     remaining[2];
+    int     previous [2];
+    longint progress [2];
+    longint longest  [2];
+    longint since;
+    bit     failed;
+    port   = '{15, 13};
+    source = '{4, 5};
+    post_route(0, 0, 1, 5'h00, 5'h00, 16'h8000);
+    post_route(1, 0, 1, 5'h00, 5'h00, 16'h2000);
+    post_route(2, 0, 1, 5'h00, 5'h00, 16'h4000);
+    post_route(3, 0, 1, 5'h00, 5'h00, 16'hE000);
+    post_route(4, 0, 1, 5'h00, 5'h00, 16'h8000);
+    post_route(5, 0, 1, 5'h00, 5'h00, 16'h2000);
+    ring_wait_applied();
+    open_packet(0, 5'h00);
+    open_packet(1, 5'h00);
+    if (consumer) begin
+      ready_pct[14] = 0;
+      queue_packet(2, 5'h00, 12);
+    end else
+      open_packet(2, 5'h00);
+    wait_cycles(60);
+    queue_packet(3, 5'h00, 2);
+    wait_cycles(60);
+    close_packet(0);
+    close_packet(1);
+    wait_cycles(40);
+    for (int k = 0; k < 12; k++) begin
+      queue_packet(4, 5'h00, 3);
+      queue_packet(5, 5'h00, 3);
+    end
+    since  = edge_index;
+    failed = 0;
+    for (int j = 0; j < 2; j++) begin
+      previous[j] = send_queue[source[j]].size() + model.pending_from(source[j], port[j]);
+      progress[j] = edge_index;
+      longest[j]  = 0;
+    end
+    while (!failed && edge_index - since < 40000) begin
+      wait_cycles(1);
+      for (int j = 0; j < 2; j++) begin
+        remaining[j] = send_queue[source[j]].size() + model.pending_from(source[j], port[j]);
+        if (remaining[j] != previous[j]) begin
+          if (edge_index - progress[j] > longest[j])
+            longest[j] = edge_index - progress[j];
+          progress[j] = edge_index;
+          previous[j] = remaining[j];
+        end
+        if (!failed && remaining[j] > 0 && edge_index - progress[j] > 2000) begin
+          model.fail($sformatf("two kept ports: with egress 14 stalled by its %s, egress %0d moved no beat of ingress %0d for %0d cycles while %0d of its 12 packets had not left",
+                               consumer ? "consumer" : "source", port[j], source[j], edge_index - progress[j], (remaining[j] + 2) / 3));
+          failed = 1;
+        end
+      end
+      if (remaining[0] == 0 && remaining[1] == 0)
+        break;
+    end
+    if (!failed)
+      $display("two kept ports: with egress 14 stalled by its %s, egress 15 and 13 went at most %0d and %0d cycles without a beat",
+               consumer ? "consumer" : "source", longest[0], longest[1]);
+    if (consumer)
+      ready_pct[14] = 100;
+    else
+      close_packet(2);
+    quiesce(4000);
   endtask
 
   // A port kept for a waiting multicast serves the headers that need only
