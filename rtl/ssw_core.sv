@@ -87,9 +87,8 @@ module ssw_core
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                stalled;
   logic [PORTS-1:0]                blocked;
-  logic [PORTS-1:0]                opened_start;
-  logic [PORTS-1:0][PORTS-1:0]     claim_owner;
-  logic [PORTS-1:0]                opening_started;
+  logic [PORTS-1:0]                stall_pending;
+  logic [PORTS-1:0]                pending;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
   logic [PORTS-1:0]                owned_next;
@@ -117,6 +116,9 @@ module ssw_core
   logic [PORTS-1:0]                unicast;
   logic [PORTS-1:0]                next_unicast;
   logic [PORTS-1:0]                next_within;
+  logic [PORTS-1:0][PORTS-1:0]     held_dest;
+  logic [PORTS-1:0]                claim_stall;
+  logic [PORTS-1:0]                claim_pend;
   logic [PORTS-1:0]                started;
   logic [PORTS-1:0][SID_BITS-1:0]  stream_id;
   logic [PORTS-1:0][3:0]           level;
@@ -143,14 +145,18 @@ module ssw_core
   // holds it, or without a credit while it is free
   assign output_stalled = stalled;
 
-  // Blocked inputs and openings by claimer
+  // Inputs blocked by a stalled port of their destination, and inputs with a
+  // port of their destination pending in the claims' turn (Design
+  // Specification, section 6.4). Only the arbiters that a header claims read
+  // these, and a claimer waits in its head register, so they take the
+  // destination from there; a circuit-owned output leaves it.
+  assign claim_stall = output_stalled & ~owned;
+  assign claim_pend  = stall_pending & ~owned;
+
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      blocked[i]         = |(request_by_input[i] & output_stalled);
-      opening_started[i] = 1'b0;
-      for (int o = 0; o < PORTS; o++) begin
-        opening_started[i] = opening_started[i] | (claim_owner[o][i] & opened_start[o]);
-      end
+      blocked[i] = |(held_dest[i] & claim_stall);
+      pending[i] = |(held_dest[i] & claim_pend);
     end
   end
 
@@ -210,6 +216,7 @@ module ssw_core
       .next_request    (next_by_input[i]),
       .next_unicast    (next_unicast[i]),
       .next_within     (next_within[i]),
+      .held_dest       (held_dest[i]),
       .status_request  (status_request[i]),
       .started         (started[i]),
       .stream_id       (stream_id[i]),
@@ -256,7 +263,7 @@ module ssw_core
       .moved           (egr_valid[o]),
       .keep_ticks      (keep_ticks),
       .blocked         (blocked),
-      .opening_started (opening_started),
+      .pending         (pending),
       .request         (request_by_output[o]),
       .unicast         (unicast),
       .waiting         (waiting),
@@ -272,8 +279,7 @@ module ssw_core
       .grant           (grant_by_output[o]),
       .held            (held[o]),
       .stalled         (stalled[o]),
-      .opened_start    (opened_start[o]),
-      .claim_owner     (claim_owner[o]),
+      .stall_pending   (stall_pending[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),

@@ -17,7 +17,7 @@ module ssw_core_arbiter
   input  logic             moved,
   input  logic [KEEP_LEVELS-1:0] keep_ticks,
   input  logic [PORTS-1:0] blocked,
-  input  logic [PORTS-1:0] opening_started,
+  input  logic [PORTS-1:0] pending,
 
   // Requests, one bit per input
   input  logic [PORTS-1:0] request,
@@ -39,8 +39,7 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] grant,
   output logic             held,
   output logic             stalled,
-  output logic             opened_start,
-  output logic [PORTS-1:0] claim_owner,
+  output logic             stall_pending,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -140,6 +139,7 @@ module ssw_core_arbiter
   logic [3:0]       claim_index;
   logic             open;
   logic             opened_held;
+  logic [PORTS-1:0] claim_owner;
 
   // Claims of other headers stop new claims while they last. Only a closed
   // claim makes the pointer pass a header that needs this output, and not
@@ -190,30 +190,38 @@ module ssw_core_arbiter
 
   // A free output kept idle for its claim while its claimer is blocked, a
   // port of its destination being stalled, opens at the second tick of
-  // period 64 x 2^keep_level cycles. An open output grants the header at the
+  // period 32 x 2^keep_level cycles. An open output grants the header at the
   // pointer, whatever it is, and closes when a packet starts on it or its
-  // claimer is no longer blocked. The claim stays throughout. A claimer that
-  // waits for an output stalled for good thus leaves each of its free
-  // outputs to the pointer's headers, one packet in every 64 to 128 idle
-  // cycles. The level rises at an opening only if another output of the
-  // same claimer has started a packet through an opening since this one
-  // last opened, since only outputs that take turns like this can keep a
-  // claimer waiting for ever while its ports drain (Design Specification,
-  // section 6.8).
+  // claimer is no longer blocked. The claim stays throughout.
+  //
+  // The level rises at an opening only if a turn of the claimer's blocking
+  // has ended since this output last opened. A turn ends, while the claimer
+  // is still blocked, in the first cycle in which every port of its
+  // destination that was stalled when the turn began has had a cycle
+  // without a stall, and no port of its destination that it has not claimed
+  // is stalled. The next turn begins in that cycle. A port stalled for good
+  // never ends a turn, so a claimer that waits for one leaves each of its
+  // free outputs to the pointer's headers, one packet after each 32 to 128
+  // idle cycles, however many outputs it holds. Outputs that keep their
+  // claimer blocked by taking turns end a turn within a bounded time, and
+  // so double their wait (Design Specification, section 6.8).
   logic                           kept;
   logic                           tick;
   logic                           tick_seen;
   logic                           opening;
-  logic                           other_opened;
-  logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
   logic                           claim_blocked;
+  logic                           claim_pending;
+  logic                           relieved;
+  logic                           relief;
+  logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
   logic                           level_step;
 
   assign kept          = claimed & ~open & ~held;
   assign tick          = keep_ticks[keep_level];
   assign claim_blocked = |(claim_owner & blocked);
+  assign claim_pending = |(claim_owner & pending);
   assign opening       = kept & claim_blocked & tick & tick_seen;
-  assign level_step    = other_opened & ~(&keep_level);
+  assign level_step    = relief & ~(&keep_level);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed) begin
@@ -232,24 +240,32 @@ module ssw_core_arbiter
     end
   end
 
-  // Openings of the claimer's other outputs
-  // A start through an opening is seen a cycle late, to keep the start
-  // decision off the claimers' OR of all outputs.
+  // This output's part in its claimer's turn: a claimed output is pending
+  // while it has been stalled in every cycle since the turn began, and an
+  // unclaimed one while it is stalled. The claimer's turn ends when none of
+  // its ports is pending.
+  assign stall_pending = stalled & ~relieved;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      opened_start <= 1'b0;
+    if (!rst_n || !claimed || !claim_pending) begin
+      relieved <= 1'b0;
     end
-    else begin
-      opened_start <= starting & open;
+    else if (!stalled) begin
+      relieved <= 1'b1;
     end
   end
 
+  // A turn of the claimer ended since this output last opened. A turn that
+  // ends in the cycle of an opening counts for the next opening.
   always_ff @(posedge clk) begin
-    if (!rst_n || !claimed || opening) begin
-      other_opened <= 1'b0;
+    if (!rst_n || !claimed) begin
+      relief <= 1'b0;
     end
-    else if ((|(claim_owner & opening_started)) && !opened_start) begin
-      other_opened <= 1'b1;
+    else if (opening) begin
+      relief <= ~claim_pending;
+    end
+    else if (!claim_pending && claim_blocked) begin
+      relief <= 1'b1;
     end
   end
 

@@ -43,6 +43,7 @@ module ssw_core_input
   output logic [PORTS-1:0]     next_request,
   output logic                 next_unicast,
   output logic                 next_within,
+  output logic [PORTS-1:0]     held_dest,
 
   // Status
   output logic [PORTS-1:0]     status_request,
@@ -380,6 +381,10 @@ module ssw_core_input
   // the head decode off the unicast check.
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
+
+  // The destination field of the head register, read only for a claimer,
+  // which waits there: it keeps the claims off the head decode
+  assign held_dest       = stored_dest;
 
   // ==========================================================================
   // Status
