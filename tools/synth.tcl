@@ -73,7 +73,14 @@ puts "synth: [llength $instantiated] instantiated library cells kept"
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A level may be built at another effort than the default (SYNTH_EFFORT,
+# set per level in tools.mk). High effort also builds at the default and
+# keeps the better of the two.
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 write_netlist $out_dir/$level.v
 write_register_record $out_dir/$level.registers.tsv

@@ -31,6 +31,11 @@ netlist_of_db = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && 
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The core sits close to its cell limit, and at the default effort its cell
+# count moved by up to 1,500 cells with small edits of its arbitration; high
+# effort keeps the better of a high and a default build.
+SYNTH_EFFORT_ssw_core ?= high
+
 # $(call synth_rule,LEVEL)
 define synth_rule
 $$(SYNTH_ROOT)/$(1)/synth/$(1).v: $$(RTL_FILES) $$(SDC_$(1)) $$(TOOLS_DIR)/synth.tcl
@@ -38,6 +43,7 @@ $$(SYNTH_ROOT)/$(1)/synth/$(1).v: $$(RTL_FILES) $$(SDC_$(1)) $$(TOOLS_DIR)/synth
 	@mkdir -p $$(@D)
 	@echo "synthesis of $(1) into $$(@D)"
 	@SYNTH_THREADS='$$(THREADS)' \
+	SYNTH_EFFORT='$$(SYNTH_EFFORT_$(1))' \
 	SYNTH_LIBS='$$(SYNTH_LIB_FILES)' \
 	SYNTH_LEFS='$$(SYNTH_LEF_FILES)' \
 	SYNTH_RC='$$(RC_TCL)' \
