@@ -87,7 +87,8 @@ module ssw_core
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                stalled;
   logic [PORTS-1:0]                blocked;
-  logic [PORTS-1:0]                stall_pending;
+  logic [PORTS-1:0]                relieved;
+  logic [PORTS-1:0][PORTS-1:0]     claim_owner;
   logic [PORTS-1:0]                pending;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
@@ -151,10 +152,13 @@ module ssw_core
   // these, and a claimer waits in its head register, so they take the
   // destination from there; a circuit-owned output leaves it.
   assign claim_stall = output_stalled & ~owned;
-  assign claim_pend  = stall_pending & ~owned;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
+      claim_pend = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        claim_pend[o] = claim_stall[o] & ~(relieved[o] & claim_owner[o][i]);
+      end
       blocked[i] = |(held_dest[i] & claim_stall);
       pending[i] = |(held_dest[i] & claim_pend);
     end
@@ -279,7 +283,8 @@ module ssw_core
       .grant           (grant_by_output[o]),
       .held            (held[o]),
       .stalled         (stalled[o]),
-      .stall_pending   (stall_pending[o]),
+      .relieved        (relieved[o]),
+      .claim_owner     (claim_owner[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),

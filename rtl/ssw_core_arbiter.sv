@@ -39,7 +39,8 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] grant,
   output logic             held,
   output logic             stalled,
-  output logic             stall_pending,
+  output logic             relieved,
+  output logic [PORTS-1:0] claim_owner,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -138,8 +139,8 @@ module ssw_core_arbiter
   logic             claimed;
   logic [3:0]       claim_index;
   logic             open;
-  logic             opened_held;
-  logic [PORTS-1:0] claim_owner;
+  logic             opened_packet;
+  logic             grant_open;
 
   // Claims of other headers stop new claims while they last. Only a closed
   // claim makes the pointer pass a header that needs this output, and not
@@ -149,7 +150,7 @@ module ssw_core_arbiter
   assign claim_owner   = {PORTS{claimed}} & (PORTS'(1) << claim_index);
   assign claimed_other = claimed & ~(|(claim_owner & pointer));
   assign claimed_block = claimed_other & ~open & ~(|(claim_owner & grant));
-  assign claim_stalled = claimed & ~claimed_other & stalled & ~opened_held;
+  assign claim_stalled = claimed & ~claimed_other & stalled & ~opened_packet;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (claimed && (!(|(claim_owner & waiting & request)) || (|(claim_owner & start))))) begin
@@ -211,7 +212,6 @@ module ssw_core_arbiter
   logic                           opening;
   logic                           claim_blocked;
   logic                           claim_pending;
-  logic                           relieved;
   logic                           relief;
   logic [$clog2(KEEP_LEVELS)-1:0] keep_level;
   logic                           level_step;
@@ -240,12 +240,10 @@ module ssw_core_arbiter
     end
   end
 
-  // This output's part in its claimer's turn: a claimed output is pending
-  // while it has been stalled in every cycle since the turn began, and an
-  // unclaimed one while it is stalled. The claimer's turn ends when none of
-  // its ports is pending.
-  assign stall_pending = stalled & ~relieved;
-
+  // This output has had a cycle without a stall in its claimer's turn. For
+  // its claimer it is pending while stalled and not relieved, for any other
+  // header while stalled, and the claimer's turn ends when none of its ports
+  // is pending.
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed || !claim_pending) begin
       relieved <= 1'b0;
@@ -255,8 +253,9 @@ module ssw_core_arbiter
     end
   end
 
-  // A turn of the claimer ended since this output last opened. A turn that
-  // ends in the cycle of an opening counts for the next opening.
+  // A turn of the claimer ended since this output last opened. A cycle in
+  // which the claimer is not blocked ends a turn too, and a turn that ends in
+  // the cycle of an opening counts for the next opening.
   always_ff @(posedge clk) begin
     if (!rst_n || !claimed) begin
       relief <= 1'b0;
@@ -264,18 +263,23 @@ module ssw_core_arbiter
     else if (opening) begin
       relief <= ~claim_pending;
     end
-    else if (!claim_pending && claim_blocked) begin
+    else if (!claim_pending) begin
       relief <= 1'b1;
     end
   end
 
-  // The packet that holds this output started through an opening
+  // The packet that holds this output, or whose beats it waits to send out
+  // for a credit, was granted through an opening. A grant made in the last
+  // cycle of an opening starts after the output closes and still counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      opened_held <= 1'b0;
+      opened_packet <= 1'b0;
     end
-    else begin
-      opened_held <= (take_held & open) | (keep_held & opened_held);
+    else if (take_held) begin
+      opened_packet <= open | grant_open;
+    end
+    else if (!keep_held && credit_ok) begin
+      opened_packet <= 1'b0;
     end
   end
 
@@ -345,6 +349,7 @@ module ssw_core_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant        <= '0;
+      grant_open   <= 1'b0;
       held         <= 1'b0;
       previous     <= '0;
       claim_served <= 1'b0;
@@ -355,7 +360,8 @@ module ssw_core_arbiter
         claim_served <= 1'b1;
       end
       if (!(keep_held || take_held || keep_waiting)) begin
-        grant <= choice;
+        grant      <= choice;
+        grant_open <= open;
         if (choice_round_robin) begin
           previous     <= pick;
           claim_served <= 1'b0;
