@@ -31,10 +31,11 @@ netlist_of_db = printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl && 
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The core sits close to its cell limit, and at the default effort its cell
-# count moved by up to 1,500 cells with small edits of its arbitration; high
-# effort keeps the better of a high and a default build.
-SYNTH_EFFORT_ssw_core ?= high
+# The core sits close to its cell limit, and its cell count moves by up to
+# 1,500 cells with small edits of its arbitration. Maximum effort searches
+# longer on the sized cells and keeps the best of its own, a high and a
+# default build.
+SYNTH_EFFORT_ssw_core ?= max
 
 # $(call synth_rule,LEVEL)
 define synth_rule
