@@ -561,9 +561,9 @@ findings are G1 to G6.
      - A packet started through an opening that stops for good made the
        claimer's other ports double their wait at every opening, until they
        served almost nothing.
-     - The wait doubles only after another claimed port of the same header
-       has opened since (section 6.4).
-     - reasoning only, no run
+     - The wait doubles only after a turn of the claimer's blocking has ended
+       (section 6.4), and a port stalled for good ends no turn.
+     - reviewer's run of H3 below, opened packet stopped for good
    * - G4
      - medium
      - A one-beat packet is never held, so it neither closed an opening nor
@@ -591,5 +591,92 @@ and the original slow-port and pausing-source cases under the repair. The
 last review found sound the ordering of claims, the pass rule in the cycle in
 which a claimer holds its grant, grant hygiene, the end of claims on start,
 discard and ``CIRCUIT`` change, the stall count, the watchdog's idle
-qualification and the tick arithmetic. Section 6.8's derivation was rewritten
-after it, for G2 and G5, and has not been reviewed again.
+qualification and the tick arithmetic.
+
+The rule by which an opened port's wait doubles then failed a third property
+of section 5.3 (B3 below). It was replaced by turns of the claimer's
+blocking, and the new rule, sections 6.4, 6.8 and 6.9 of the Design
+Specification and 5.3 of the Interface Specification were reviewed on paper
+and in simulation by a reviewer who had no part in them. Its findings are H1
+to H6. Steps 2 and 3 of section 6.8 and its sum were rewritten after the
+review for H2, H4 and H6, and were not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B3
+     - high
+     - A multicast to {13, 14, 15} waits for port 14, stalled for good, and
+       keeps 13 and 15 free. Each opening of one port followed an opening of
+       the other, so both doubled their wait at every packet, up to about
+       2^37 cycles.
+     - The wait doubles only after a turn of the claimer's blocking has
+       ended, which a port stalled for good never lets happen (section 6.4).
+       A kept port at level 0 opens after 32 to 64 idle cycles.
+     - ``arbitration`` run, two-kept-port cases (consumer and source)
+   * - H1
+     - high
+     - A port claimed by another header and relieved in that header's turn
+       was not pending for a header that waited for it. With that port
+       stalled for good the waiting header saw a turn end in every cycle,
+       and its kept port doubled its wait at every packet (16,380 idle
+       cycles at the ninth).
+     - A port is relieved only for its own claimer, and pending for every
+       other header while it is stalled. The run keeps the port at level 0.
+     - reviewer's run
+   * - H2
+     - high
+     - A turn ended only while the claimer was blocked. A kept port whose
+       consumer takes a beat every 200 cycles blocked its claimer alone with
+       the credit waits after its opened packets, and the claimer was
+       unblocked in the cycle in which the next one started, so the level
+       stayed at 0 and the multicast never started. Two such ports in step
+       failed alike, and so did the rule before the turns.
+     - A cycle in which the claimer is not blocked ends a turn. The
+       multicast then leaves after 2,461 cycles, and after 2,530 to 2,933
+       with two ports.
+     - reviewer's runs
+   * - H3
+     - medium
+     - A level that a kept port reached before a port stops for good is
+       kept, up to 31, and the documents gave 128 idle cycles.
+     - Kept, since a level that falls during a long blocking breaks the
+       bound for ports that take turns with long packets. Sections 6.8 and
+       5.3 state the wait as 64 x 2^(L+1) idle cycles for a level ``L``
+       reached before the stall, and 128 cycles only for level 0.
+     - reviewer's run of a stopped opened packet (levels 1, 128 and 126
+       cycles)
+   * - H4
+     - medium
+     - A free claimed port waiting for a credit, also after a packet taken
+       through an opening, stopped its claimer's new claims, which step 2
+       of section 6.8 did not count.
+     - The opened flag lasts through the credit wait after an opened
+       packet, and step 2 counts the other waits.
+     - reasoning only, no run
+   * - H5
+     - low
+     - A grant made in the last cycle of an opening survived the closing,
+       so another header started on a closed claimed port and its packet
+       was not marked as opened.
+     - The grant carries the opening, so the packet counts as opened
+       (section 6.4).
+     - reasoning only, no run
+   * - H6
+     - low
+     - Step 3 of section 6.8 took every pass of the claimer as a cycle in
+       which it is blocked, and the sum left out the cycles in which the
+       claimer waits unblocked between openings.
+     - An unblocked cycle ends a turn, and the sum adds
+       ``B`` + 2 x ``P`` + 3 cycles to each opening.
+     - none needed
+
+The reviewer found a claimer always in its head register while it holds a
+claim, so the turn logic may read its destination there, and found no
+unknown value that reaches an output.

@@ -231,11 +231,13 @@ header already keeps one of its egress ports. A kept port, once free, waits
 for the pointer to come back to that header, and the pointer passes every
 other header that needs it. While the header waits for a stalled egress
 port, each of its free kept ports serves one packet of the header at the
-pointer after each 64 to 128 idle cycles, and is then kept again. That wait doubles only
-while two kept ports of one header take such turns, so a header whose other
-egress ports keep draining finds all of them free at last, and one that
-waits for an egress port stalled for good leaves its kept ports to other
-traffic. A pending change of
+pointer after each 32 to 64 idle cycles, and is then kept again. That wait
+doubles only after every egress port that blocked the header has moved on, or
+the header was not blocked for a cycle, while it still waits. A header whose
+egress ports keep draining therefore finds all of them free at last, and one
+that waits for an egress port stalled for good leaves each of its kept ports
+to other traffic after at most 128 idle cycles, unless that wait had already
+doubled earlier in the header's wait. A pending change of
 ``CIRCUIT`` on a kept port takes effect first and ends the keeping. A
 unicast header keeps no port, because its egress port serves it in round
 robin.

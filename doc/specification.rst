@@ -657,20 +657,34 @@ in turn.
 
 The claimer of a port is blocked while a port of its destination is stalled.
 A free closed port whose claimer is blocked counts ticks of period
-64 x 2^L cycles, ``L`` being the port's level, and opens at the second
-tick, after 64 x 2^L to 128 x 2^L cycles. An open port grants whichever header
+32 x 2^L cycles, ``L`` being the port's level, and opens at the second
+tick, after 32 x 2^L to 64 x 2^L cycles. An open port grants whichever header
 at the pointer requests it, unicast or multicast, and the pointer does not pass
 a header for it. It closes again when a packet starts on it, and when its
-claimer is no longer blocked. The claim stays throughout. A claimed port that is
-stalled by a packet that started through an opening does not stop its claimer's
-new claims. The level starts at 0 with the claim and rises by one, up to 31, at
-an opening only if another port claimed by the same header has started a packet
-through an opening since this port last opened. A claimer that waits for a port
-stalled for good thus leaves each of its free claimed ports to the pointer's
-headers, one packet after each 64 to 128 idle cycles and the pointer's
-arrival at a header that needs it, and the doubling wait
-ends the one way in which the claimed ports of one header can keep taking turns
-(section 6.8).
+claimer is no longer blocked. The claim stays throughout. A header granted in
+the last cycle of an opening starts after the port has closed, and its packet
+counts as taken through the opening. A claimed port that holds a packet taken
+through an opening, or waits for a credit after one, does not stop its
+claimer's new claims even when it is stalled.
+
+The blocking of a claimer passes in turns. A turn ends in the first cycle in
+which every port of the claimer's destination that was stalled when the turn
+began has had a cycle without a stall since, and no other port of its
+destination is stalled. The next turn begins in that cycle. A cycle in which
+the claimer is not blocked therefore ends a turn as well. Each port keeps one
+relieved bit for the turn of its claimer, set by a cycle without a stall, and
+a port counts as pending for its claimer while it is stalled and not relieved,
+and for every other header while it is stalled. The turn ends when no port of
+the claimer's destination is pending. The level of a claimed port starts at 0
+with the claim and rises by one, up to 31, at an opening only if a turn of its
+claimer has ended since the port last opened (or, for its first opening, since
+the claim). A port stalled for good is pending in every turn after the one in
+which it stalls, so no later turn ends. A claimer that waits for such a port leaves each of its free claimed ports
+to the pointer's headers, one packet after each 32 to 64 idle cycles, or 64 to
+128 after one rise, and the pointer's arrival at a header that needs it,
+however many ports it has claimed and whatever stalls that port. Ports that
+keep their claimer blocked by taking turns end turns, and the doubling wait
+ends the one way in which they can keep it blocked (section 6.8).
 
 After a packet taken through a claim, a port serves a waiting unicast header
 through its round robin before the next claim or reservation, so back-to-back
@@ -799,25 +813,37 @@ four steps, for a header ``h`` whose ports keep draining.
    after at most 15 other claimers. Such waits run forward in the order of the
    claims, so they form chains of at most 15 headers.
 2. Its own claims. At each pass ``h`` claims its stalled ports, unless one of
-   its claimed ports is stalled by a packet that did not start through an
-   opening. Such a packet held the port before the claim and ends within ``P``
-   cycles. A port of ``h`` that it has not claimed stalls only by a packet of
-   another header, and ``h`` claims it at its next pass after that. With at
-   most 16 ports, ``h`` claims at most 15 times after its first claim, each
-   within ``B`` + ``P`` cycles.
+   its claimed ports is stalled while it neither holds nor waits for a credit
+   after a packet taken through an opening. Such a stall comes from a packet
+   that held the port before the claim, or from the one unicast packet that a
+   port serves after a packet taken through a claim, with the credit wait
+   after it, and ends within 2 x ``P`` cycles. A port of ``h`` that it has not
+   claimed stalls only by a packet of another header, and ``h`` claims it at
+   its next pass at which it is stalled. With at most 16 ports, ``h`` claims
+   at most 15 times after its first claim, each within ``B`` + 2 x ``P``
+   cycles.
 3. Openings. A claimed port opens only while ``h`` is blocked, and serves one
-   packet of at most ``P`` cycles. Let ``K`` be the least level with
-   64 x 2^K at least ``B`` + 2 x ``P`` + 2 cycles. A port's level rises at
-   each opening that follows an opening of another port of ``h``, so it opens
-   at most ``K`` times in that way at levels below ``K``. An opening that
-   follows none is made while ``h`` is blocked by packets that did not start
-   through openings since, all of which end within ``B`` + 2 x ``P`` cycles by
-   step 2, so a port opens at most (``B`` + 2 x ``P``) / 64 + 1 times in that
-   way between two openings of other ports. Each opening below level ``K``
-   comes within 128 x 2^K < 4 x (``B`` + 2 x ``P`` + 2) cycles.
+   packet of at most ``P`` cycles. After the waits of step 1 and the last claim
+   of ``h``, a turn of its blocking (section 6.4) ends within ``G`` = ``B`` +
+   ``P`` + 1 cycles of its start. A port that is stalled when the turn begins
+   stops being stalled within ``P`` cycles, since a stall lasts while one
+   packet holds the port or while the free port waits for a credit, and it is
+   then no longer pending. A port of its destination that ``h`` has not
+   claimed is not stalled at a pass of ``h``, or ``h`` would claim it, and a
+   cycle in which ``h`` is not blocked ends the turn. So the turn ends at the
+   latest at the first visit of ``h`` after ``P`` + 1 cycles. From one opening
+   of a port to its next, at least 32 x 2^L cycles pass at level ``L``, since
+   the port opens at the second tick of that period. The later of two
+   consecutive openings rises if a turn ended between them, so of any
+   ``G`` / 32 + 1 consecutive openings of a port one rises. Let ``K`` be the
+   least level with 32 x 2^K at least ``B`` + 2 x ``P`` + 2 cycles. A port
+   opens at most ``K`` x (``G`` / 32 + 2) times below level ``K``. Before an
+   opening ``h`` can be unblocked for up to ``B`` + 2 x ``P`` + 3 cycles while
+   it waits for a visit, and the opening then comes within
+   64 x 2^(K-1) < 2 x (``B`` + 2 x ``P`` + 2) cycles of its blocking.
 4. No opening from level ``K``. A closed port at level ``K`` or above opens only
-   after ``h`` has been blocked for ``B`` + 2 x ``P`` + 2 cycles while the port
-   was free. Within ``P`` of those cycles every packet on the ports of ``h``
+   after ``h`` has been blocked for 32 x 2^K, at least ``B`` + 2 x ``P`` + 2,
+   cycles while the port was free. Within ``P`` of those cycles every packet on the ports of ``h``
    has ended, and no other starts on its closed ports, so ``h`` is not blocked
    from then on, unless a port that it has not claimed stalls, which step 2
    covers. The pointer visits it within ``B`` cycles, finds none of its ports
@@ -826,10 +852,10 @@ four steps, for a header ``h`` whose ports keep draining.
 
 A multicast header whose ports keep draining therefore starts within a finite
 bound, the sum of ``B`` for its first visit, 15 x (``B`` + ``P``) for its own
-claims, at most 16 x (``K`` + 1) x ((``B`` + 2 x ``P``) / 64 + 2) openings of
-at most 4 x (``B`` + 2 x ``P`` + 2) + ``P`` cycles each, and the waits of step
-1. The levels stop at 31, so the bound holds while 64 x 2^31 is at least
-``B`` + 2 x ``P`` + 2, that is for ``P`` up to 4.0 x 10^9 cycles, 3.4 s at
+claims, at most 16 x ``K`` x (``G`` / 32 + 2) openings of at most
+3 x (``B`` + 2 x ``P`` + 3) + ``P`` cycles each, and the waits of step 1. The
+levels stop at 31, so the bound holds while 32 x 2^31 is at least
+``B`` + 2 x ``P`` + 2, that is for ``P`` up to 2.0 x 10^9 cycles, 1.7 s at
 833.3 ps. A passed unicast header is granted by its port's round robin after at
 most 15 other unicast packets, besides the multicast packets that the port
 serves through reservations, claims and openings meanwhile, each within the
@@ -840,14 +866,26 @@ These bounds are loose, and the runs below start every header far sooner. In
 the arbitration run's slow-consumer and pausing-source cases the multicast
 starts within 10 to 143 cycles, and in its claim-competition cases no input
 starts 16 packets on the shared port while a header of another waits for it.
-The run's limits of 16 x (``P`` + 2) cycles (544 to 3,328) hold for its light
+Beside a port stalled for good, one free claimed port served its packets
+within 71 and 93 cycles, and two went at most 64 and 62 cycles without a beat
+(seed 1). The run's limits of 16 x (``P`` + 2) cycles (544 to 3,328) hold for its light
 traffic and are not the bound.
 
 A port stalled for good keeps the headers that need it waiting. A free port
 that such a header has claimed opens while the header is blocked and serves
-the headers at the pointer, one packet after each 64 to 128 idle cycles. Its
-level rises only while another claimed port of the same header also keeps
-opening, which a port stalled for good does not.
+the headers at the pointer, one packet after each 32 to 64 idle cycles at
+level 0. A port stalled for good is pending in every turn after the one in
+which it stalls, or stalled while unclaimed, and the header stays blocked, so
+no turn ends after the stall and each free claimed port of the header rises
+at most once more. A port that had not risen before the stall therefore
+serves after at most 128 idle cycles, however many ports the header has
+claimed and whatever stalls the port: a consumer that stops, a paused source
+or a packet taken through an opening. A port whose level ``L`` rose earlier
+in the header's wait, each time after a turn ended or the header was
+unblocked, keeps it and serves after at most 64 x 2^(L+1) idle cycles, up to
+64 x 2^32 at level 31. No rule of the claims can tell a port stalled for good
+from one held longer than any wait so far, and the bound above needs the
+levels to rise in that case.
 
 The bound of every header grows with ``P`` whatever port holds the longest
 packet, because a multicast header whose ports are all free waits for the
@@ -878,6 +916,11 @@ arbitration         A multicast claims ports 12 and 13 while both are stalled. P
                     frees while 13 stays stalled for good, by its consumer and, in a
                     second case, by its source, and a multicast to {12, 14} and a
                     unicast to 12 must leave within 2,000 cycles.
+arbitration         A multicast claims ports 13, 14 and 15 while all are stalled. Ports
+                    13 and 15 free while 14 stays stalled for good, by its consumer
+                    and, in a second case, by its source, and 12 unicast packets to
+                    each of 13 and 15 follow: neither port may go 2,000 cycles without
+                    a beat while its packets wait.
 arbitration         Four multicasts to a port that takes a beat on every second edge,
                     and two multicasts and a unicast to a port held by pausing
                     sources, 40 packets each: no input may start 16 packets on that
@@ -904,7 +947,8 @@ need the port keep starting. Only the headers that need the port wait for the
 pause, and the bound of section 6.8 grows for them, since ``P`` includes it. A
 free port that a multicast header claims while it waits for such a packet is
 kept for it, and opens while the header stays blocked, so the headers that need
-that port get one packet after each 64 to 128 idle cycles of it, through the
+that port get one packet after each 32 to 64 idle cycles of it (at most 128 after
+one rise of its level), through the
 pointer (section 6.4). The
 state shows in a snapshot, and it is cleared when the source ends the packet or
 by a main reset.
