@@ -87,8 +87,6 @@ module ssw_core
   logic [PORTS-1:0]                held;
   logic [PORTS-1:0]                stalled;
   logic [PORTS-1:0]                blocked;
-  logic [PORTS-1:0]                relieved;
-  logic [PORTS-1:0][PORTS-1:0]     claim_owner;
   logic [PORTS-1:0]                pending;
   logic [PORTS-1:0]                output_stalled;
   logic [PORTS-1:0]                owned;
@@ -117,9 +115,7 @@ module ssw_core
   logic [PORTS-1:0]                unicast;
   logic [PORTS-1:0]                next_unicast;
   logic [PORTS-1:0]                next_within;
-  logic [PORTS-1:0][PORTS-1:0]     held_dest;
   logic [PORTS-1:0]                claim_stall;
-  logic [PORTS-1:0]                claim_pend;
   logic [PORTS-1:0]                started;
   logic [PORTS-1:0][SID_BITS-1:0]  stream_id;
   logic [PORTS-1:0][3:0]           level;
@@ -146,23 +142,8 @@ module ssw_core
   // holds it, or without a credit while it is free
   assign output_stalled = stalled;
 
-  // Inputs blocked by a stalled port of their destination, and inputs with a
-  // port of their destination pending in the claims' turn (Design
-  // Specification, section 6.4). Only the arbiters that a header claims read
-  // these, and a claimer waits in its head register, so they take the
-  // destination from there; a circuit-owned output leaves it.
+  // Stalled outputs for the claims' turns, less those that a circuit owns
   assign claim_stall = output_stalled & ~owned;
-
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      claim_pend = '0;
-      for (int o = 0; o < PORTS; o++) begin
-        claim_pend[o] = claim_stall[o] & ~(relieved[o] & claim_owner[o][i]);
-      end
-      blocked[i] = |(held_dest[i] & claim_stall);
-      pending[i] = |(held_dest[i] & claim_pend);
-    end
-  end
 
   // Ticks for the claims: keep_ticks[k] is high for one cycle in every
   // 2^(KEEP_BASE + k) cycles
@@ -220,7 +201,9 @@ module ssw_core
       .next_request    (next_by_input[i]),
       .next_unicast    (next_unicast[i]),
       .next_within     (next_within[i]),
-      .held_dest       (held_dest[i]),
+      .claim_stall     (claim_stall),
+      .blocked         (blocked[i]),
+      .pending         (pending[i]),
       .status_request  (status_request[i]),
       .started         (started[i]),
       .stream_id       (stream_id[i]),
@@ -283,8 +266,6 @@ module ssw_core
       .grant           (grant_by_output[o]),
       .held            (held[o]),
       .stalled         (stalled[o]),
-      .relieved        (relieved[o]),
-      .claim_owner     (claim_owner[o]),
       .owned           (owned[o]),
       .owner           (owner[o]),
       .circuit_select  (circuit_by_output[o]),

@@ -39,8 +39,6 @@ module ssw_core_arbiter
   output logic [PORTS-1:0] grant,
   output logic             held,
   output logic             stalled,
-  output logic             relieved,
-  output logic [PORTS-1:0] claim_owner,
   output logic             owned,
   output logic [3:0]       owner,
   output logic [PORTS-1:0] circuit_select,
@@ -140,6 +138,7 @@ module ssw_core_arbiter
   logic [3:0]       claim_index;
   logic             open;
   logic             opened_packet;
+  logic [PORTS-1:0] claim_owner;
   logic             grant_open;
 
   // Claims of other headers stop new claims while they last. Only a closed
@@ -191,21 +190,18 @@ module ssw_core_arbiter
 
   // A free output kept idle for its claim while its claimer is blocked, a
   // port of its destination being stalled, opens at the second tick of
-  // period 32 x 2^keep_level cycles. An open output grants the header at the
+  // period 16 x 2^keep_level cycles. An open output grants the header at the
   // pointer, whatever it is, and closes when a packet starts on it or its
   // claimer is no longer blocked. The claim stays throughout.
   //
   // The level rises at an opening only if a turn of the claimer's blocking
-  // has ended since this output last opened. A turn ends, while the claimer
-  // is still blocked, in the first cycle in which every port of its
-  // destination that was stalled when the turn began has had a cycle
-  // without a stall, and no port of its destination that it has not claimed
-  // is stalled. The next turn begins in that cycle. A port stalled for good
-  // never ends a turn, so a claimer that waits for one leaves each of its
-  // free outputs to the pointer's headers, one packet after each 32 to 128
-  // idle cycles, however many outputs it holds. Outputs that keep their
-  // claimer blocked by taking turns end a turn within a bounded time, and
-  // so double their wait (Design Specification, section 6.8).
+  // has ended since this output last opened. The claimer's input keeps the
+  // turn (ssw_core_input), and a port stalled for good never lets it end, so
+  // a claimer that waits for one leaves each of its free outputs to the
+  // pointer's headers, one packet after 16 to 32 idle cycles at level 0,
+  // however many outputs it holds. Outputs that keep their claimer blocked by taking
+  // turns end a turn within a bounded time, and so double their wait (Design
+  // Specification, section 6.8).
   logic                           kept;
   logic                           tick;
   logic                           tick_seen;
@@ -237,19 +233,6 @@ module ssw_core_arbiter
       open       <= tick_seen;
       tick_seen  <= 1'b1;
       keep_level <= keep_level + $clog2(KEEP_LEVELS)'(opening & level_step);
-    end
-  end
-
-  // This output has had a cycle without a stall in its claimer's turn. For
-  // its claimer it is pending while stalled and not relieved, for any other
-  // header while stalled, and the claimer's turn ends when none of its ports
-  // is pending.
-  always_ff @(posedge clk) begin
-    if (!rst_n || !claimed || !claim_pending) begin
-      relieved <= 1'b0;
-    end
-    else if (!stalled) begin
-      relieved <= 1'b1;
     end
   end
 

@@ -43,7 +43,9 @@ module ssw_core_input
   output logic [PORTS-1:0]     next_request,
   output logic                 next_unicast,
   output logic                 next_within,
-  output logic [PORTS-1:0]     held_dest,
+  input  logic [PORTS-1:0]     claim_stall,
+  output logic                 blocked,
+  output logic                 pending,
 
   // Status
   output logic [PORTS-1:0]     status_request,
@@ -382,9 +384,28 @@ module ssw_core_input
   assign request         = head_dest & ~circuit_owned;
   assign request_unicast = single_bit(request);
 
-  // The destination field of the head register, read only for a claimer,
-  // which waits there: it keeps the claims off the head decode
-  assign held_dest       = stored_dest;
+  // ==========================================================================
+  // Turns of a claimer's blocking
+  // ==========================================================================
+
+  // Only the arbiters that this header claims read these, and a claimer
+  // waits in the head register, so they take its destination from there
+  // and stay off the head decode. A turn ends in the first cycle in which no
+  // port of the destination has been stalled in every cycle since the turn
+  // began, and the next turn begins in that cycle.
+  logic [PORTS-1:0] relieved;
+
+  assign blocked = |(stored_dest & claim_stall);
+  assign pending = |(stored_dest & claim_stall & ~relieved);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !waiting || !pending) begin
+      relieved <= '0;
+    end
+    else begin
+      relieved <= relieved | ~claim_stall;
+    end
+  end
 
   // ==========================================================================
   // Status

@@ -28,7 +28,7 @@ package ssw_pkg;
 
   // Claims of the arbitration: a free output kept for its claimer opens
   // after two ticks of period 2^(KEEP_BASE + level), level < KEEP_LEVELS
-  localparam int KEEP_BASE       = 5;
+  localparam int KEEP_BASE       = 4;
   localparam int KEEP_LEVELS     = 32;
 
   // Credit-managed buffers
