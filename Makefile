@@ -101,6 +101,7 @@ help:
 	@echo "make signoff                 every level to GDS, then sign-off and the project's checks"
 	@echo "make ci                      the CI steps side by side, one verdict line each"
 	@echo "make cases                   the project's checks on their kept bad inputs"
+	@echo "make bench-core              the core's own testbench, claims and openings (SEED=n)"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -151,6 +152,25 @@ bench: $(BENCH_DIR)/files.f
 
 bench-long:
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_LONG_RUNS)"
+
+# The core's own testbench drives the core alone, for claims and openings
+# on every egress port that the top's runs do not reach
+CORE_BENCH_TOP   := ssw_core_tb
+CORE_BENCH_RUNS  ?= claims openings
+CORE_BENCH_DIR   := $(BUILD)/bench_core
+CORE_BENCH_FILES  = rtl/ssw_pkg.sv $(filter-out rtl/ssw_core_tb.sv,$(sort $(wildcard rtl/ssw_core*.sv))) \
+    rtl/ssw_ring_node.sv rtl/ssw_sync.sv rtl/ssw_clock_gate.sv tests/ssw_core_tb.sv
+
+.PHONY: bench-core
+bench-core:
+	@mkdir -p $(CORE_BENCH_DIR)
+	@printf '%s\n' $(abspath $(CORE_BENCH_FILES)) $(addprefix '-v ',$(CELL_MODELS)) > $(CORE_BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(CORE_BENCH_RUNS); do \
+	    log=$(CORE_BENCH_DIR)/$$run.log; \
+	    $(call bench_verdict,$(call sim_run,$(CORE_BENCH_DIR)/files.f,$(CORE_BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
+	done; \
+	test $$failed -eq 0
 
 # Verilator splits the model into files of about 20,000 statements, but it
 # can't split the testbench's initial block, one coroutine of about 475,000

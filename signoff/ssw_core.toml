@@ -142,6 +142,13 @@ reason = "reply held in the main domain and read once the synchronized acknowled
 # Coverage
 # ============================================================================
 
+# The core's own testbench drives the core alone: claims and openings on every
+# egress port, which the top's runs reach on a few ports only
+[[extra_bench]]
+top      = "ssw_core_tb"
+files    = ["tests/ssw_core_tb.sv"]
+plusargs = ["+test=claims +seed=1", "+test=openings +seed=1"]
+
 [[coverage.exclude]]
 module = "ssw_core"
 text   = ["else if (idle_wait != 7'(IDLE_WAIT_BOUND))"]
