@@ -414,8 +414,8 @@ multicast headers. They are listed below.
      - A free claimed port stays idle while another port of its header is
        stalled, for good if that port has stopped.
      - A free claimed port opens while its claimer is blocked, and serves
-       one packet of the header at the pointer after each 64 to 128 idle
-       cycles (B1, G1).
+       one packet of the header at the pointer after each 16 to 32 idle
+       cycles at level 0 (B1, G1, B3).
      - ``arbitration`` run, kept-port cases
    * - E3
      - medium
@@ -598,8 +598,12 @@ of section 5.3 (B3 below). It was replaced by turns of the claimer's
 blocking, and the new rule, sections 6.4, 6.8 and 6.9 of the Design
 Specification and 5.3 of the Interface Specification were reviewed on paper
 and in simulation by a reviewer who had no part in them. Its findings are H1
-to H6. Steps 2 and 3 of section 6.8 and its sum were rewritten after the
-review for H2, H4 and H6, and were not reviewed again.
+to H6. After the review the turn moved from the arbiters to the inputs, each
+of which keeps the turn of its own header with a relieved bit per port, and
+the level-0 period was halved to 16 cycles, so that the two rises that a stall
+for good allows stay within 128 idle cycles. Steps 2 and 3 of section 6.8
+and its sum were rewritten for H2, H4, H6 and that change, and were not
+reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +622,7 @@ review for H2, H4 and H6, and were not reviewed again.
        2^37 cycles.
      - The wait doubles only after a turn of the claimer's blocking has
        ended, which a port stalled for good never lets happen (section 6.4).
-       A kept port at level 0 opens after 32 to 64 idle cycles.
+       A kept port at level 0 opens after 16 to 32 idle cycles.
      - ``arbitration`` run, two-kept-port cases (consumer and source)
    * - H1
      - high
@@ -627,8 +631,9 @@ review for H2, H4 and H6, and were not reviewed again.
        stalled for good the waiting header saw a turn end in every cycle,
        and its kept port doubled its wait at every packet (16,380 idle
        cycles at the ninth).
-     - A port is relieved only for its own claimer, and pending for every
-       other header while it is stalled. The run keeps the port at level 0.
+     - Each input keeps the turn of its own header, with a relieved bit per
+       port, so another header's turn no longer counts. The run keeps the
+       port within 64 idle cycles.
      - reviewer's run
    * - H2
      - high
@@ -648,7 +653,7 @@ review for H2, H4 and H6, and were not reviewed again.
        kept, up to 31, and the documents gave 128 idle cycles.
      - Kept, since a level that falls during a long blocking breaks the
        bound for ports that take turns with long packets. Sections 6.8 and
-       5.3 state the wait as 64 x 2^(L+1) idle cycles for a level ``L``
+       5.3 state the wait as 128 x 2^L idle cycles for a level ``L``
        reached before the stall, and 128 cycles only for level 0.
      - reviewer's run of a stopped opened packet (levels 1, 128 and 126
        cycles)
@@ -673,8 +678,8 @@ review for H2, H4 and H6, and were not reviewed again.
      - Step 3 of section 6.8 took every pass of the claimer as a cycle in
        which it is blocked, and the sum left out the cycles in which the
        claimer waits unblocked between openings.
-     - An unblocked cycle ends a turn, and the sum adds
-       ``B`` + 2 x ``P`` + 3 cycles to each opening.
+     - A turn now ends within ``P`` + 1 cycles whatever the passes, and the
+       sum adds ``B`` + 2 x ``P`` + 3 cycles to each opening.
      - none needed
 
 The reviewer found a claimer always in its head register while it holds a

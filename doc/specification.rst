@@ -657,8 +657,8 @@ in turn.
 
 The claimer of a port is blocked while a port of its destination is stalled.
 A free closed port whose claimer is blocked counts ticks of period
-32 x 2^L cycles, ``L`` being the port's level, and opens at the second
-tick, after 32 x 2^L to 64 x 2^L cycles. An open port grants whichever header
+16 x 2^L cycles, ``L`` being the port's level, and opens at the second
+tick, after 16 x 2^L to 32 x 2^L cycles. An open port grants whichever header
 at the pointer requests it, unicast or multicast, and the pointer does not pass
 a header for it. It closes again when a packet starts on it, and when its
 claimer is no longer blocked. The claim stays throughout. A header granted in
@@ -667,22 +667,23 @@ counts as taken through the opening. A claimed port that holds a packet taken
 through an opening, or waits for a credit after one, does not stop its
 claimer's new claims even when it is stalled.
 
-The blocking of a claimer passes in turns. A turn ends in the first cycle in
-which every port of the claimer's destination that was stalled when the turn
-began has had a cycle without a stall since, and no other port of its
-destination is stalled. The next turn begins in that cycle. A cycle in which
-the claimer is not blocked therefore ends a turn as well. Each port keeps one
-relieved bit for the turn of its claimer, set by a cycle without a stall, and
-a port counts as pending for its claimer while it is stalled and not relieved,
-and for every other header while it is stalled. The turn ends when no port of
-the claimer's destination is pending. The level of a claimed port starts at 0
+The blocking of a waiting header passes in turns. A turn ends in the first
+cycle in which every port of the header's destination that was stalled when
+the turn began has had a cycle without a stall since, and the next turn begins
+in that cycle. A cycle in which the header is not blocked therefore ends a
+turn as well. Each input keeps a relieved bit for every port, set by a cycle
+in which the port is not stalled and cleared when a turn ends or the header
+leaves. A port of the destination is pending while it is stalled and not
+relieved, and the turn ends when no port is pending. Whoever has claimed a
+port, only the waiting header's own turn counts. The level of a claimed port starts at 0
 with the claim and rises by one, up to 31, at an opening only if a turn of its
 claimer has ended since the port last opened (or, for its first opening, since
 the claim). A port stalled for good is pending in every turn after the one in
 which it stalls, so no later turn ends. A claimer that waits for such a port leaves each of its free claimed ports
-to the pointer's headers, one packet after each 32 to 64 idle cycles, or 64 to
-128 after one rise, and the pointer's arrival at a header that needs it,
-however many ports it has claimed and whatever stalls that port. Ports that
+to the pointer's headers, one packet after each 16 to 32 idle cycles, and at
+most 128 after the rises that the stall allows (section 6.8), besides the
+pointer's arrival at a header that needs it, however many ports it has
+claimed and whatever stalls that port. Ports that
 keep their claimer blocked by taking turns end turns, and the doubling wait
 ends the one way in which they can keep it blocked (section 6.8).
 
@@ -823,26 +824,22 @@ four steps, for a header ``h`` whose ports keep draining.
    at most 15 times after its first claim, each within ``B`` + 2 x ``P``
    cycles.
 3. Openings. A claimed port opens only while ``h`` is blocked, and serves one
-   packet of at most ``P`` cycles. After the waits of step 1 and the last claim
-   of ``h``, a turn of its blocking (section 6.4) ends within ``G`` = ``B`` +
-   ``P`` + 1 cycles of its start. A port that is stalled when the turn begins
-   stops being stalled within ``P`` cycles, since a stall lasts while one
-   packet holds the port or while the free port waits for a credit, and it is
-   then no longer pending. A port of its destination that ``h`` has not
-   claimed is not stalled at a pass of ``h``, or ``h`` would claim it, and a
-   cycle in which ``h`` is not blocked ends the turn. So the turn ends at the
-   latest at the first visit of ``h`` after ``P`` + 1 cycles. From one opening
-   of a port to its next, at least 32 x 2^L cycles pass at level ``L``, since
-   the port opens at the second tick of that period. The later of two
-   consecutive openings rises if a turn ended between them, so of any
-   ``G`` / 32 + 1 consecutive openings of a port one rises. Let ``K`` be the
-   least level with 32 x 2^K at least ``B`` + 2 x ``P`` + 2 cycles. A port
-   opens at most ``K`` x (``G`` / 32 + 2) times below level ``K``. Before an
-   opening ``h`` can be unblocked for up to ``B`` + 2 x ``P`` + 3 cycles while
-   it waits for a visit, and the opening then comes within
-   64 x 2^(K-1) < 2 x (``B`` + 2 x ``P`` + 2) cycles of its blocking.
+   packet of at most ``P`` cycles. A turn of ``h``'s blocking (section 6.4)
+   ends within ``G`` = ``P`` + 1 cycles of its start, since a port that is
+   stalled when the turn begins stops being stalled within ``P`` cycles (a
+   stall lasts while one packet holds the port or while the free port waits
+   for a credit) and is relieved at that cycle. From one opening of a port to
+   its next, at least 16 x 2^L cycles pass at level ``L``, since the port
+   opens at the second tick of that period. The later of two consecutive
+   openings rises if a turn ended between them, so of any ``G`` / 16 + 1
+   consecutive openings of a port one rises. Let ``K`` be the least level
+   with 16 x 2^K at least ``B`` + 2 x ``P`` + 2 cycles. A port opens at most
+   ``K`` x (``G`` / 16 + 2) times below level ``K``. Before an opening ``h``
+   can be unblocked for up to ``B`` + 2 x ``P`` + 3 cycles while it waits for
+   a visit, and the opening then comes within 32 x 2^(K-1) <
+   2 x (``B`` + 2 x ``P`` + 2) cycles of its blocking.
 4. No opening from level ``K``. A closed port at level ``K`` or above opens only
-   after ``h`` has been blocked for 32 x 2^K, at least ``B`` + 2 x ``P`` + 2,
+   after ``h`` has been blocked for 16 x 2^K, at least ``B`` + 2 x ``P`` + 2,
    cycles while the port was free. Within ``P`` of those cycles every packet on the ports of ``h``
    has ended, and no other starts on its closed ports, so ``h`` is not blocked
    from then on, unless a port that it has not claimed stalls, which step 2
@@ -852,10 +849,10 @@ four steps, for a header ``h`` whose ports keep draining.
 
 A multicast header whose ports keep draining therefore starts within a finite
 bound, the sum of ``B`` for its first visit, 15 x (``B`` + ``P``) for its own
-claims, at most 16 x ``K`` x (``G`` / 32 + 2) openings of at most
+claims, at most 16 x ``K`` x (``G`` / 16 + 2) openings of at most
 3 x (``B`` + 2 x ``P`` + 3) + ``P`` cycles each, and the waits of step 1. The
-levels stop at 31, so the bound holds while 32 x 2^31 is at least
-``B`` + 2 x ``P`` + 2, that is for ``P`` up to 2.0 x 10^9 cycles, 1.7 s at
+levels stop at 31, so the bound holds while 16 x 2^31 is at least
+``B`` + 2 x ``P`` + 2, that is for ``P`` up to 1.0 x 10^9 cycles, 0.84 s at
 833.3 ps. A passed unicast header is granted by its port's round robin after at
 most 15 other unicast packets, besides the multicast packets that the port
 serves through reservations, claims and openings meanwhile, each within the
@@ -873,19 +870,20 @@ traffic and are not the bound.
 
 A port stalled for good keeps the headers that need it waiting. A free port
 that such a header has claimed opens while the header is blocked and serves
-the headers at the pointer, one packet after each 32 to 64 idle cycles at
+the headers at the pointer, one packet after each 16 to 32 idle cycles at
 level 0. A port stalled for good is pending in every turn after the one in
-which it stalls, or stalled while unclaimed, and the header stays blocked, so
-no turn ends after the stall and each free claimed port of the header rises
-at most once more. A port that had not risen before the stall therefore
-serves after at most 128 idle cycles, however many ports the header has
-claimed and whatever stalls the port: a consumer that stops, a paused source
-or a packet taken through an opening. A port whose level ``L`` rose earlier
-in the header's wait, each time after a turn ended or the header was
-unblocked, keeps it and serves after at most 64 x 2^(L+1) idle cycles, up to
-64 x 2^32 at level 31. No rule of the claims can tell a port stalled for good
-from one held longer than any wait so far, and the bound above needs the
-levels to rise in that case.
+which it stalls, and the header stays blocked, so at most that one turn ends
+after the stall. Each free claimed port of the header then rises at most
+twice more, at its first opening after the stall for a turn that had ended
+since its last opening, and at a later one for the turn of the stall. A port
+at level ``L`` when the port stalls therefore serves after at most
+128 x 2^L idle cycles, and one at level 0 after at most 128, however many
+ports the header has claimed and whatever stalls the port: a consumer that
+stops, a paused source or a packet taken through an opening. A level that
+rose earlier in the header's wait, each time after a turn ended or the
+header was unblocked, is kept, up to 31. No rule of the claims can tell a
+port stalled for good from one held longer than any wait so far, and the
+bound above needs the levels to rise in that case.
 
 The bound of every header grows with ``P`` whatever port holds the longest
 packet, because a multicast header whose ports are all free waits for the
@@ -947,8 +945,8 @@ need the port keep starting. Only the headers that need the port wait for the
 pause, and the bound of section 6.8 grows for them, since ``P`` includes it. A
 free port that a multicast header claims while it waits for such a packet is
 kept for it, and opens while the header stays blocked, so the headers that need
-that port get one packet after each 32 to 64 idle cycles of it (at most 128 after
-one rise of its level), through the
+that port get one packet after each 16 to 32 idle cycles of it (at most 128
+after the rises of its level that the stall allows), through the
 pointer (section 6.4). The
 state shows in a snapshot, and it is cleared when the source ends the packet or
 by a main reset.
