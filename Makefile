@@ -101,7 +101,7 @@ help:
 	@echo "make signoff                 every level to GDS, then sign-off and the project's checks"
 	@echo "make ci                      the CI steps side by side, one verdict line each"
 	@echo "make cases                   the project's checks on their kept bad inputs"
-	@echo "make bench-core              the core's own testbench, claims and openings (SEED=n)"
+	@echo "make bench-core              the core's own testbench, claims, openings, stalls and turns (SEED=n)"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -153,10 +153,11 @@ bench: $(BENCH_DIR)/files.f
 bench-long:
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_LONG_RUNS)"
 
-# The core's own testbench drives the core alone, for claims and openings
-# on every egress port that the top's runs do not reach
+# The core's own testbench drives the core alone, for claims, openings and
+# turns of a claimer's blocking on every egress port, which the top's runs
+# do not reach
 CORE_BENCH_TOP   := ssw_core_tb
-CORE_BENCH_RUNS  ?= claims openings
+CORE_BENCH_RUNS  ?= claims openings stalls turns
 CORE_BENCH_DIR   := $(BUILD)/bench_core
 CORE_BENCH_FILES  = rtl/ssw_pkg.sv $(filter-out rtl/ssw_core_tb.sv,$(sort $(wildcard rtl/ssw_core*.sv))) \
     rtl/ssw_ring_node.sv rtl/ssw_sync.sv rtl/ssw_clock_gate.sv tests/ssw_core_tb.sv

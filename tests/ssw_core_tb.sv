@@ -105,10 +105,13 @@ module ssw_core_tb;
 
   localparam int PRINT_LIMIT = 20;
 
-  // Slice models
+  // Slice models. A source with an allowance of n sends n more beats and
+  // then pauses, and -1 lets it send freely.
   beat_t        send_queue      [PORTS][$];
   int           credits         [PORTS];
   int           number_next     [PORTS];
+  int           allowance       [PORTS];
+  bit           streaming       [PORTS];
   int           beats_sent;
 
   // Packets by ingress port and number
@@ -127,6 +130,7 @@ module ssw_core_tb;
   int           open_number     [PORTS];
   int           open_beat       [PORTS];
   record_t      port_log        [PORTS][$];
+  longint       last_beat       [PORTS];
   int           beats_out;
 
   longint       cycle;
@@ -188,6 +192,22 @@ module ssw_core_tb;
     return number;
   endfunction
 
+  // A 16-beat packet whose source pauses after its header. The source must
+  // have nothing else queued.
+  function automatic int hold_packet(int ingress, int port);
+    allowance[ingress] = 1;
+    return send_packet(ingress, port_bit(port), 16);
+  endfunction
+
+  // Back-to-back 2-beat unicast packets while streaming[ingress] is set
+  task automatic stream(int ingress, int port);
+    while (streaming[ingress]) begin
+      if (send_queue[ingress].size() < 4)
+        void'(send_packet(ingress, port_bit(port), 2));
+      @(posedge clk);
+    end
+  endtask
+
   function automatic string key_name(int key);
     if (key < 0)
       return "no packet";
@@ -243,10 +263,12 @@ module ssw_core_tb;
 
       // Beats to the core, each with a credit
       for (int i = 0; i < PORTS; i++) begin
-        if (send_queue[i].size() > 0 && credits[i] > 0) begin
+        if (send_queue[i].size() > 0 && credits[i] > 0 && allowance[i] != 0) begin
           beat_t beat;
           beat = send_queue[i].pop_front();
           credits[i]--;
+          if (allowance[i] > 0)
+            allowance[i]--;
           beats_sent++;
           ing_valid[i]                       = 1;
           ing_data[i*DATA_BITS +: DATA_BITS] = beat.data;
@@ -283,6 +305,7 @@ module ssw_core_tb;
     length  = int'(data[7:0]);
     key     = packet_key(ingress, number);
     beats_out++;
+    last_beat[o] = cycle;
 
     entry.last = last;
     entry.data = data;
@@ -576,6 +599,222 @@ module ssw_core_tb;
   endtask
 
   // ==========================================================================
+  // Stalls run
+  // ==========================================================================
+
+  // A multicast to {o+14, o+15} claims o+15 alone while a paused packet
+  // holds it. Ports o+12 and o+14 are then held the same way and claimed by
+  // a multicast to {o+12, o+14}. Port o+14 moves one more beat, so it has a
+  // cycle without a stall in the second claimer's turn, and stays stalled
+  // for good while o+12 does too. Port o+15 then frees and 12 unicast
+  // packets wait for it. The first claimer's turns must not end on a port
+  // relieved in the second claimer's turn, so o+15 rises at most twice from
+  // level 0 and goes at most eight level-0 tick periods without a beat,
+  // besides a few cycles for the pointer to reach a header.
+  localparam longint STALL_IDLE_HIGH = (longint'(8) << KEEP_BASE) + 10;
+  localparam int     STALL_PACKETS   = 12;
+
+  task automatic stalls_case(int o);
+    int     kept_port;
+    int     stuck_port;
+    int     other_port;
+    int     kept_hold_in;
+    int     other_hold_in;
+    int     stuck_hold_in;
+    int     first_in;
+    int     unicast_in;
+    int     second_in;
+    int     kept_hold;
+    int     first;
+    int     second;
+    int     base;
+    longint idle;
+    longint longest;
+    longint idle_from;
+    string  name;
+
+    kept_port     = (o + 15) % PORTS;
+    stuck_port    = (o + 14) % PORTS;
+    other_port    = (o + 12) % PORTS;
+    kept_hold_in  = o;
+    other_hold_in = (o + 1) % PORTS;
+    stuck_hold_in = (o + 2) % PORTS;
+    first_in      = (o + 3) % PORTS;
+    unicast_in    = (o + 4) % PORTS;
+    second_in     = (o + 6) % PORTS;
+
+    // First claim
+    kept_hold = hold_packet(kept_hold_in, kept_port);
+    wait_cycles(random_range(30, 50));
+    first = send_packet(first_in, port_bit(stuck_port) | port_bit(kept_port), random_range(1, 8));
+    wait_cycles(random_range(30, 50));
+
+    // Second claim
+    void'(hold_packet(other_hold_in, other_port));
+    void'(hold_packet(stuck_hold_in, stuck_port));
+    wait_cycles(random_range(30, 50));
+    second = send_packet(second_in, port_bit(other_port) | port_bit(stuck_port), random_range(1, 8));
+    wait_cycles(random_range(30, 50));
+
+    // One beat on o+14, then o+15 frees
+    allowance[stuck_hold_in] = 1;
+    wait_cycles(random_range(30, 50));
+    for (int k = 0; k < STALL_PACKETS; k++)
+      void'(send_packet(unicast_in, port_bit(kept_port), random_range(1, 4)));
+    allowance[kept_hold_in] = -1;
+    wait_finished(kept_port, kept_hold_in, kept_hold, 200);
+    base = port_log[kept_port].size();
+
+    // Idle stretches of o+15
+    while (expected[unicast_in][kept_port].size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_beat[kept_port] > STALL_IDLE_HIGH) begin
+        fail($sformatf("stalls egress %0d: no beat for %0d cycles with %0d of %0d packets of ingress %0d waiting, beside egress %0d stalled for good, more than %0d",
+                       kept_port, cycle - last_beat[kept_port], expected[unicast_in][kept_port].size(), STALL_PACKETS,
+                       unicast_in, stuck_port, STALL_IDLE_HIGH));
+        break;
+      end
+    end
+    longest   = 0;
+    idle_from = port_log[kept_port][base - 1].finish;
+    for (int k = base; k < port_log[kept_port].size(); k++) begin
+      idle = port_log[kept_port][k].start - idle_from;
+      name = packet_name(port_log[kept_port][k].ingress, port_log[kept_port][k].number);
+      $display("stalls egress %0d: %s after %0d idle cycles", kept_port, name, idle);
+      if (idle > STALL_IDLE_HIGH)
+        fail($sformatf("stalls egress %0d: %s started after %0d idle cycles beside egress %0d stalled for good, more than %0d",
+                       kept_port, name, idle, stuck_port, STALL_IDLE_HIGH));
+      if (idle > longest)
+        longest = idle;
+      idle_from = port_log[kept_port][k].finish;
+    end
+    $display("stalls egress %0d: longest idle %0d cycles, %0d of %0d packets left (claimers %s and %s)",
+             kept_port, longest, expected[unicast_in][kept_port].size(), STALL_PACKETS,
+             packet_name(first_in, first), packet_name(second_in, second));
+
+    allowance[other_hold_in] = -1;
+    allowance[stuck_hold_in] = -1;
+    wait_idle(4000);
+    wait_cycles(20);
+  endtask
+
+  task automatic run_stalls();
+    int first;
+    first = random_range(0, PORTS - 1);
+    for (int k = 0; k < PORTS; k++)
+      stalls_case((first + k) % PORTS);
+  endtask
+
+  // ==========================================================================
+  // Turns run
+  // ==========================================================================
+
+  // A multicast to {o+10, o+11} claims o+10, whose consumer takes a beat on
+  // every 200th cycle while a unicast stream from another input keeps it
+  // busy. The kept port stalls for want of a credit after each of its
+  // packets, opens, and the next packet of the stream starts as the credit
+  // returns, so the claimer is blocked by o+10 alone and unblocked in
+  // between. In the second form o+11 carries a stream of its own at the same
+  // rate, started offset cycles after the first. The multicast must start
+  // while its ports keep draining.
+  //
+  // The limit is 100 consumer periods. A turn of the claimer's blocking ends
+  // between any two openings, since every kept port moves a beat in between,
+  // so each opening after the first doubles the kept port's wait. Up to the
+  // level at which that wait outlasts a round of the pointer over the six
+  // inputs that wait here and a packet with its credit wait, the waits,
+  // packets and visits take at most about 17,000 cycles.
+  localparam int     SLOW_PERIOD = 200;
+  localparam longint TURN_LIMIT  = 100 * SLOW_PERIOD;
+
+  task automatic turns_case(int o, bit both, int offset, int lead, int length);
+    int     kept_port;
+    int     other_port;
+    int     claimer_in;
+    int     stream_in;
+    int     other_stream_in;
+    int     claimer;
+    int     base;
+    int     index;
+    longint sent;
+    string  form;
+
+    kept_port       = (o + 10) % PORTS;
+    other_port      = (o + 11) % PORTS;
+    claimer_in      = (o + 6) % PORTS;
+    stream_in       = (o + 7) % PORTS;
+    other_stream_in = (o + 8) % PORTS;
+    base            = port_log[kept_port].size();
+    form            = both ? $sformatf("two kept ports, offset %0d", offset) : "one kept port";
+
+    // Slow streams
+    consumer_period[kept_port] = SLOW_PERIOD;
+    streaming[stream_in] = 1;
+    fork
+      stream(stream_in, kept_port);
+    join_none
+    if (both) begin
+      consumer_period[other_port] = SLOW_PERIOD;
+      wait_cycles(offset);
+      streaming[other_stream_in] = 1;
+      fork
+        stream(other_stream_in, other_port);
+      join_none
+    end
+    wait_cycles(lead);
+
+    // Claimer
+    claimer = send_packet(claimer_in, port_bit(kept_port) | port_bit(other_port), length);
+    sent = cycle;
+    while (expected[claimer_in][kept_port].size() > 0 && cycle - sent < TURN_LIMIT)
+      @(posedge clk);
+    index = find_record(kept_port, claimer_in, claimer);
+    if (index < 0)
+      fail($sformatf("turns egress %0d: multicast %s to {%0d, %0d} still waiting after %0d cycles, %0d packets out of the kept port meanwhile (%s)",
+                     kept_port, packet_name(claimer_in, claimer), kept_port, other_port, TURN_LIMIT,
+                     port_log[kept_port].size() - base, form));
+    else
+      $display("turns egress %0d: multicast %s started after %0d cycles, %0d packets ahead of it (%s)",
+               kept_port, packet_name(claimer_in, claimer), port_log[kept_port][index].start - packet_sent[packet_key(claimer_in, claimer)],
+               index - base, form);
+
+    // Fast drain
+    streaming[stream_in]        = 0;
+    streaming[other_stream_in]  = 0;
+    consumer_period[kept_port]  = 1;
+    consumer_period[other_port] = 1;
+  endtask
+
+  // Two cases run side by side on disjoint ports and inputs, which halves
+  // the run's length. The forms alternate from one pair to the next. Their
+  // random values are drawn ahead of the fork, so that every simulator
+  // draws them in the same order.
+  task automatic run_turns();
+    int first;
+    int o;
+    bit both;
+    int offset;
+    int lead   [2];
+    int length [2];
+    first = random_range(0, PORTS - 1);
+    for (int k = 0; k < PORTS / 2; k++) begin
+      o      = (first + k) % PORTS;
+      both   = (k % 2 == 1);
+      offset = 50 * (k / 2 % 3);
+      for (int c = 0; c < 2; c++) begin
+        lead[c]   = random_range(SLOW_PERIOD, 2 * SLOW_PERIOD);
+        length[c] = random_range(1, 8);
+      end
+      fork
+        turns_case(o, both, offset, lead[0], length[0]);
+        turns_case((o + PORTS / 2) % PORTS, both, offset, lead[1], length[1]);
+      join
+      wait_idle(4000);
+      wait_cycles(20);
+    end
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -633,9 +872,16 @@ module ssw_core_tb;
       consumer_period[p] = 1;
       credit_due[p]      = 0;
       packet_open[p]     = 0;
+      allowance[p]       = -1;
+      streaming[p]       = 0;
+      last_beat[p]       = 0;
     end
 
-    watchdog_cycles = 40_000;
+    case (test_name)
+      "stalls": watchdog_cycles = 100_000;
+      "turns":  watchdog_cycles = PORTS * (TURN_LIMIT + 5_000);
+      default:  watchdog_cycles = 40_000;
+    endcase
     fork
       begin
         #(watchdog_cycles * period_ns * 1ns);
@@ -656,6 +902,8 @@ module ssw_core_tb;
     case (test_name)
       "claims":   run_claims();
       "openings": run_openings();
+      "stalls":   run_stalls();
+      "turns":    run_turns();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
