@@ -166,10 +166,10 @@ ECO_ROUNDS  ?= 3
 # The core's repair rounds read its port paths from another register than
 # sign-off does, and at 833.3 ps their hold repair padded about 700 endpoints
 # that sign-off found met, which cost a register path 4 ps of setup. The core
-# pads hold per endpoint instead (ECO_HOLD_GUARD in its settings) and takes
-# one round, for its paths between registers: the timing view of the claims
-# repair's core gave a minimum period of 835.2 ps.
-ECO_ROUNDS_ssw_core ?= 1
+# pads hold per endpoint instead (ECO_HOLD_GUARD in its settings). Its first
+# round left output paths of egress 2 up to 9.7 ps short of setup, which a
+# second round on the new wires mended, so it takes up to three rounds again.
+ECO_ROUNDS_ssw_core ?= 3
 eco_rounds = $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS))
 
 eco_results = $(call flow_work,$(1))/results/asap7/$(1)/eco

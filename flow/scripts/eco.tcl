@@ -61,11 +61,13 @@ proc extract_wires {spef} {
 # does (ps)
 set ::hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 0}]
 set ::setup_guard [expr {[info exists ::env(ECO_SETUP_GUARD)] ? $::env(ECO_SETUP_GUARD) : 0}]
+set ::register_hold_guard [expr {[info exists ::env(ECO_REGISTER_HOLD_GUARD)] ? \
+    $::env(ECO_REGISTER_HOLD_GUARD) : 0}]
 set ::hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
 
 # The guards serve the checks whose reference is the mean clock arrival:
 # paths from the input ports and paths to the output ports. Paths between
-# registers count as failing below 0, whatever the guards.
+# registers count as failing below ECO_REGISTER_HOLD_GUARD (0 unless set).
 proc port_paths {delay scene slack_max} {
     set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max $slack_max -from [all_inputs -no_clocks]]
@@ -80,8 +82,8 @@ proc port_paths {delay scene slack_max} {
 proc hold_failing {scene} {
     set failing [dict create]
     foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
-            -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-        if {[get_property $end slack] < 0} {
+            -endpoint_path_count 1 -slack_max $::register_hold_guard -sort_by_slack] {
+        if {[get_property $end slack] < $::register_hold_guard} {
             dict set failing [get_full_name [get_property $end endpoint]] 1
         }
     }
@@ -217,10 +219,10 @@ proc hold_slack {pin} {
     return $worst
 }
 
-# How far a pin stands from its hold target (negative when short): 0 for
-# every path, the guard for paths from input ports or to output ports
+# How far a pin stands from its hold target (negative when short): the
+# register guard for every path, the guard for paths from input ports or to output ports
 proc hold_short {pin guard} {
-    set short [hold_slack $pin]
+    set short [expr {[hold_slack $pin] - $::register_hold_guard}]
     if {$guard > 0} {
         foreach scene $::scenes {
             foreach path [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1 \

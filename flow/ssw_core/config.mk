@@ -119,3 +119,8 @@ export ECO_INPUT_GUARD = 12
 # The round's hold step pads only endpoints short of hold, and port paths
 # short of 1 ps, one buffer at a time (flow/scripts/eco.tcl).
 export ECO_HOLD_GUARD  = 1
+
+# Sign-off read the hold of register paths at FF up to 2.6 ps below the
+# repair stage (u_status.stream_id_q[8], -0.63 against 1.98 ps), so those
+# are padded to 4 ps.
+export ECO_REGISTER_HOLD_GUARD = 4
