@@ -864,8 +864,9 @@ the arbitration run's slow-consumer and pausing-source cases the multicast
 starts within 10 to 143 cycles, and in its claim-competition cases no input
 starts 16 packets on the shared port while a header of another waits for it.
 Beside a port stalled for good, one free claimed port served its packets
-within 71 and 93 cycles, and two went at most 64 and 62 cycles without a beat
-(seed 1). The run's limits of 16 x (``P`` + 2) cycles (544 to 3,328) hold for its light
+within 39 and 44 cycles, and two went at most 32 and 31 cycles without a beat
+(seed 1). The core's own testbench (Verification Plan, section 2.2) runs the
+claims, openings and turns on every egress port. The run's limits of 16 x (``P`` + 2) cycles (544 to 3,328) hold for its light
 traffic and are not the bound.
 
 A port stalled for good keeps the headers that need it waiting. A free port

@@ -281,6 +281,52 @@ in ``arbitration``, the sign-off bench of the core on the RTL of ``965dcaf``
 ran the twelve runs in 32.1 s, the arbitration run in 3.1 s (29 us
 simulated), while the slice's sign-off ran beside it.
 
+2.2 Core Testbench
+------------------
+
+The core's own testbench (``tests/ssw_core_tb.sv``) drives ``ssw_core``
+alone. Each ingress port has a slice model that starts with 8 credits, sends
+a beat only with a credit and drives ``ing_dest`` on header beats alone, and
+each egress port has a buffer model with room for 6 beats, a consumer that is
+stopped or takes a beat every ``N`` cycles, and one ``egr_credit`` pulse per
+beat taken. Every beat carries its ingress port, packet number and index, so
+each run checks that every packet arrives whole and in order per pair of
+ports, that a multicast beat leaves all its ports in one cycle, and the
+credit limits. Each run repeats its case on all 16 egress ports from a port
+picked by the seed. ``make bench-core`` runs the four runs below, CI runs them
+at seeds 1 and 2, and the core's sign-off runs claims and openings as an
+extra bench.
+
+========= ================================================== ======================
+Run       Case and check                                     Design Specification
+========= ================================================== ======================
+claims    a multicast claims a stalled port, whose consumer  6.4
+          restarts; while the claimer is not blocked the
+          port carries it before any other packet, and
+          after the claimed packet a waiting unicast header
+          goes before the multicast at the pointer
+openings  a multicast claims two stalled ports and one       6.4, 6.9
+          frees; each packet on it starts after 16 to 32
+          idle cycles, plus 10 for the pointer's arrival
+stalls    a port stalled for good that another header has    6.4, 6.8
+          claimed moves one more beat; the waiting header's
+          free kept port may go at most 8 x 2^KEEP_BASE + 10
+          cycles (138) without a beat while its 12 unicast
+          packets wait
+turns     a kept port whose consumer takes a beat every 200  6.8
+          cycles blocks its claimer alone, or beside a
+          second one in step; the multicast must start
+          within 20,000 cycles
+========= ================================================== ======================
+
+The turns limit follows the steps of section 6.8 for this traffic (``P`` is
+200 cycles and at most six inputs wait), which give about 17,000 cycles. On
+the RTL of this commit the multicast starts after 1,405 to 2,204 cycles. The
+stalls and turns runs fail on the RTL of ``a0ed016`` (a kept port's wait
+doubled to 267 cycles and more, and the multicast never started), and turns
+fails in 14 of 16 cases on ``a8c1ae2``. All four runs pass at seeds 1 to 3
+in the simulator and in Verilator, in 0.5 to 3.8 s each.
+
 3. Coverage
 ===========
 
@@ -482,38 +528,42 @@ reset and is compared only on what the port shows, the beat only while
 empty queue as the beat before it leaves and takes the stale queue head
 (task ``select_out_valid``, case ``prove-egress-select-out-valid``).
 
-With the claims repair (RTL of ``a8c1ae2``) the draws change again. The
-core's sign-off run in the clean build of that RTL caught 24 of 30 mutants,
-two more being proved equivalent, below the bar of 26, and 18 of 20 in
-control logic, so the core's mutants check fails. The testbench is locked and
-the project adds no bench of its own, so no survivor was given a test. They
-are listed below and as open items (section 5).
+With the turns of a claimer's blocking (RTL of ``2430625``) the core's draw
+gives the figures below, from ``signoff run signoff/ssw_core.toml --only
+bench,coverage,mutants -j 5``. With the top's bench alone, on the RTL of
+``48a5d02``, the same draw caught 26 of 30 and 17 of 20.
 
-* ``ssw_core_arbiter`` line 218: ``open`` of egress 15 stuck at 0, so a free
-  claimed egress 15 never serves another header while its claimer is
-  blocked. Only egress 12 opens in any run.
-* ``ssw_core_arbiter`` line 189: ``claim_active`` of egress 13 stuck at 0,
-  so a claim of egress 13 keeps nothing. Egress 13 is claimed in the
-  kept-port cases only while it stays stalled.
-* ``ssw_core_arbiter`` line 214: bit 3 of the claimer's blocked test of
-  egress 11 stuck at 1, so egress 11 opens for a claim of ingress 3 that is
-  not blocked. In the claim-competition case on egress 11 that opening costs
-  ingress 3 too little to show.
-* ``ssw_core`` line 152: one bit of the claimers' OR of openings inverted,
-  which changes only the level of later openings. No run opens two claimed
-  ports of one header.
-* ``ssw_core_arbiter`` line 330: the reset of ``claim_served`` inverted, as
-  in the last draw. No run passes two multicast headers in turn through a
-  claim on one port while a unicast header waits for it.
-* ``ssw_core_arbiter`` line 164: the load condition of ``claim_index``
-  inverted, as in the last draw.
-* ``ssw_core_input`` line 277: ``next_header`` of input 7 stuck at 1, so the
-  entry behind the head always counts as a header for the look-ahead. It can
-  differ only where the entry behind a last beat is not a header, such as a
-  circuit beat behind a packet. That case was not worked through.
+=================================== ============= ==============
+Bench                               All           Control
+=================================== ============= ==============
+top's runs and the core testbench   28 of 30      19 of 20
+(claims, openings)
+=================================== ============= ==============
+
+One more mutant was proved equivalent and replaced. The core testbench kills
+the four survivors of the top's bench in the claims: ``claim_served`` never
+set on egress 8, the claimer's blocked test held on egress 11, the load
+condition of ``claim_index`` inverted on egress 9 and ``claim_active`` held
+low on egress 13 (section 2.2, each run on a copy of the RTL with the
+change). Three survivors are left, none of which a test of the sign-off
+bench can tell apart from the design.
+
+* ``ssw_core_arbiter`` line 164: ``!claimed`` of egress 13's claim index
+  stuck at 1, so the index may load while the port is claimed. The pointer
+  makes a header claim only while no port of its destination is claimed by
+  another, so at such a load the claimer is the header at the pointer, and
+  the one-hot pointer gives the index it already holds. A k-induction proof
+  of the pointer and this arbiter with free inputs, run on a copy of the RTL
+  of ``567e412`` and not kept in the repository, agreed.
+* ``ssw_core_input`` line 280: ``next_header`` of input 7 stuck at 1. The
+  look-ahead then takes the entry behind a last beat for a header even when
+  it is not one, but the slice holds ``ing_dest`` at 0 on every beat that is
+  not a header (Interface Specification, section 10.1, proved by ``make
+  prove-dest``), so that entry requests no port and nothing changes.
 * ``ssw_core_status`` line 81: the hold of the drain counter at its top
-  removed, which needs 65,535 drained beats. Like the slice's counters it
-  is reached only outside the sign-off bench.
+  removed. ``+test=counters`` kills it (``make bench-long``, outside the
+  sign-off bench): on a copy of the RTL with the change it failed with
+  ``DRAIN_BEATS[13] fell from ff00 to 0400 without a clear``.
 
 4. Interpretations
 ==================
