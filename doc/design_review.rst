@@ -634,7 +634,7 @@ reviewed again.
      - Each input keeps the turn of its own header, with a relieved bit per
        port, so another header's turn no longer counts. The run keeps the
        port within 64 idle cycles.
-     - reviewer's run
+     - core testbench, ``stalls`` run (Verification Plan, section 2.2)
    * - H2
      - high
      - A turn ended only while the claimer was blocked. A kept port whose
@@ -643,10 +643,11 @@ reviewed again.
        unblocked in the cycle in which the next one started, so the level
        stayed at 0 and the multicast never started. Two such ports in step
        failed alike, and so did the rule before the turns.
-     - A cycle in which the claimer is not blocked ends a turn. The
-       multicast then leaves after 2,461 cycles, and after 2,530 to 2,933
-       with two ports.
-     - reviewer's runs
+     - A cycle in which the claimer is not blocked ends a turn. In the
+       reviewer's runs the multicast then left after 2,861 cycles, and
+       after 2,878 to 3,333 with two ports, and in the ``turns`` run after
+       1,405 to 2,204.
+     - core testbench, ``turns`` run (Verification Plan, section 2.2)
    * - H3
      - medium
      - A level that a kept port reached before a port stops for good is

@@ -583,20 +583,20 @@ the reading given here.
 
 The checks below are missing or weaker than asked.
 
-* Mutants. In the clean build of ``85e5743`` the sign-off draws catch 28 of
-  30 mutants at the slice, 24 of 30 at the core and 26 of 30 at the top, and
-  20, 18 and 20 of 20 in control logic. The core misses the bar of 26, and
-  its survivors (section 3.2) have no test. In release 1.3 the draws caught
-  28 of 30 at the slice, 28 of 30 at the core and 29 of 30 at the top, and
-  20 of 20 in control logic at every level. Of that release's five survivors, the wrapping
-  ``DRAIN_BEATS`` is killed by ``+test=counters``, which runs outside the
-  sign-off bench, and the other four change no output of the top under any
-  input. The ring node's is proved (``make prove-ring``). The core's rests
-  on the slice's zero ``ing_dest`` outside headers, which is proved
-  (``make prove-dest``), and on the core's input buffer, worked through by
-  hand. The framing and SRAM mutants rest on reasoning alone, and the
-  framing mutant was also run in the simulator (``packets``, ``ecc``,
-  ``random``); no formal proof was made of them.
+* Mutants. On the RTL of the turn rule the core's draw catches 28 of 30 and
+  19 of 20 with the core testbench (section 3.2). Its three survivors have no
+  test in the sign-off bench: one is killed by ``+test=counters`` outside it,
+  one rests on the slice's zero ``ing_dest`` outside headers (``make
+  prove-dest``), and one on a k-induction proof that was run outside the
+  repository and not kept. The figures of the slice and the top are those of
+  the clean build's sign-off (README). In release 1.3 the draws caught 28 of
+  30 at the slice, 28 of 30 at the core and 29 of 30 at the top, and 20 of 20
+  in control logic at every level.
+* The sign-off bench of the core, the top's twelve runs with the core
+  testbench's claims and openings, took 56 s against the 40 s that the bench
+  check asks for, which it notes and which slows the gate and mutant checks.
+  The core testbench's stalls and turns runs stand outside the sign-off
+  bench for that reason, and run in ``make bench-core`` and CI.
 * Only the 32 route-table entries of the four probe ports (ingress 0, 5, 10
   and 15) are read back over the ring, after reset and after the sweep, to
   keep within the run-time bound. Every entry is written and hit by a lookup.
@@ -619,11 +619,10 @@ The checks below are missing or weaker than asked.
 * Two to four multicast headers that need one stalled egress port are run
   only in the claim-competition cases of ``arbitration``, which check that no
   input starts 16 packets on that port while another waits for it, not which
-  ports are claimed. A claimed port's opening is run only in the kept-port
-  cases, with one claimer. The doubling of an opening's wait, which needs two
-  claimed ports of one header taking turns, the cases of design review
-  findings G1 to G4 and the turn that a port gives a waiting unicast header
-  after a claimed packet have no run in the testbench.
+  ports are claimed. The core testbench runs one claimer at a time. The level
+  that a kept port keeps from turns that ended before a port stalled for good
+  (design review H3), a credit wait after an opened packet beside new claims
+  (H4) and a grant in the last cycle of an opening (H5) have no run.
 * Snapshot checks cover grant exclusivity and circuit-owned ports only.
   ``STATUS_ID`` is compared only after reset.
 * ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only
