@@ -120,3 +120,66 @@ up to three. On the three-round layout sign-off read:
 The repair stage had read that endpoint at 1.98 ps. Register paths now get
 hold pads up to 4 ps (``ECO_REGISTER_HOLD_GUARD``), as port paths already
 did up to their guard.
+
+The routed core of ``2430625`` with three rounds and the register guard read
+``eco: 131 failing checks before, none after round 3`` (100 hold pads), and
+sign-off passed ``slack`` with setup +12.1 ps and hold +0.4 ps.
+
+5. Clean Build
+==============
+
+A fresh clone of ``1475e6f`` ran ``make signoff SIGNOFF_RECORD=--record`` on
+24 December 2026. The core's layout repeated the trial above exactly (765
+gcell edges over, 131 failing checks before the repair and none after). The
+partitions' sign-off ran as the target runs it. Their audit of the core's
+timing took about 80 minutes of one thread at SS in each mode, so the top's
+sign-off and the project's checks were started beside it by hand, with the
+same commands, and the target's own run of the top was stopped before it
+began; the top's figures in ``runs/signoff.csv`` were taken from the
+figures line of that run, which had no ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssw_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ssw_core: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL ssw_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+           fail ssw_core: no run of its own has judged this GDS; see 'signoff help levels'
+           fail power_mw: 149.42, recorded as 165.7 (within 3.31)
+   measure: pass
+   flat-timing: pass
+   scan-shift: pass
+   xcheck: pass
+
+The figures against the clean build of ``85e5743`` are below.
+
+=================================== =============== ===============
+Figure                              ``85e5743``     ``1475e6f``
+=================================== =============== ===============
+core cells, synthesized             43,729          43,603
+core cells, routed                  60,390          58,232
+core cell area                      8,947.8 um2     8,869.0 um2
+core setup, sign-off                +4.0 ps         +12.1 ps
+core hold, sign-off                 +7.4 ps         +0.4 ps
+core SLVT share                     27.2%           26.1%
+core power, workload                16.33 mW        16.54 mW
+core drop                           0.32%           0.29%
+core final global route over        234 edges       765 edges
+core mutants caught                 24 of 30        28 of 30
+top setup and hold, sign-off        +30.0, +3.0 ps  +27.7, +6.2 ps
+top drop                            2.01%           2.00%
+top power, workload                 165.70 mW       149.42 mW
+flat setup at SS, func              +4.7 ps         +11.2 ps
+flat hold at FF, func and shift     +3.1 ps         +3.8 ps
+clk levels at SS and FF             14.6, 18.6 ps   13.5, 15.5 ps
+ring_clk levels at SS and FF        11.8, 7.4 ps    5.8, 6.2 ps
+scan_clk levels at SS and FF        14.5, 16.4 ps   16.3, 13.4 ps
+=================================== =============== ===============
+
+The top's run began at 02:14, before the core's verdict was written, so its
+``levels`` check found none, and ``--only levels`` passed once the core's
+run had ended. Its ``record`` check compared the run with the last build's
+figures, since it had no ``--record``, and found the top's power 10% lower;
+the cause of that drop was not looked into. No single run of the top has
+said SIGNOFF PASS on this build, so it is not signed off. ``make handoff``
+passed its 77 read-back checks. Not run on this build: ``signoff run --release``. The slice's
+layout did not change. The core's hold margin in sign-off is thin (+0.4 ps).

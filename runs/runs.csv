@@ -134,3 +134,8 @@ claims_85e5743_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,claims_r
 claims_85e5743_core,ssw_core,43729,6_final,4.0,,7.4,234,8947.8,60390,,claims_repair.rst
 claims_85e5743_top,ssw_top,10988,6_final,30.0,,3.0,0,2857.1,17785,,claims_repair.rst
 claims_85e5743_flat,flat,,6_final,4.7,0.0,3.1,,,,107.4,claims_repair.rst
+kept_a0ed016_core,ssw_core,43273,6_final,0.6,,9.5,5,,,,kept_ports.rst
+kept_2430625_core_round1,ssw_core,43603,6_final,-9.7,,,765,,,,kept_ports.rst
+kept_2430625_core_rounds3,ssw_core,43603,6_final,6.4,,-0.6,765,,,,kept_ports.rst
+kept_1475e6f_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,kept_ports.rst
+kept_1475e6f_core,ssw_core,43603,6_final,12.1,,0.4,765,8869.0,58232,,kept_ports.rst
