@@ -334,9 +334,10 @@ core                14.84        0.36%        0.35%        0.9%      met
 top, whole block    164.24       1.99%        2.01%        2.1%      met
 =================== ============ ============ ============ ========= ============
 
-The clean build of ``85e5743``, with the core's claims repair, reads
-16.33 mW in the core (0.31% and 0.32%) and 165.70 mW in the whole block
-(1.99% and 2.01%), the slices unchanged. The block draws about 235 mA on
+The clean build of ``1475e6f``, with the turn rule of the core's claims,
+reads 16.54 mW in the core (0.28% and 0.29%) and 149.42 mW in the whole block
+(1.98% and 2.00%), the slices unchanged. The whole block's figure fell from
+165.70 mW in the build of ``85e5743``, and the cause was not looked into. The block draws about 235 mA on
 each of VDD and VSS at 0.70 V (estimate). Of
 each slice's power, 32.34 mW is counted for its four SRAMs: the sign-off
 analysis takes each SRAM's Liberty power at the workload's activity, which
