@@ -181,5 +181,5 @@ run had ended. Its ``record`` check compared the run with the last build's
 figures, since it had no ``--record``, and found the top's power 10% lower;
 the cause of that drop was not looked into. No single run of the top has
 said SIGNOFF PASS on this build, so it is not signed off. ``make handoff``
-passed its 77 read-back checks. Not run on this build: ``signoff run --release``. The slice's
+passed its 77 read-back checks, and ``make cases`` 31 of 31 cases. Not run on this build: ``signoff run --release``. The slice's
 layout did not change. The core's hold margin in sign-off is thin (+0.4 ps).

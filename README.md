@@ -65,7 +65,7 @@ SIGNOFF_RECORD=--record` (record Kept Ports Repair, section 5). Results:
 | Testbench | all runs pass, 16.0 beats per cycle, latency 8; the core testbench's four runs pass; mutants caught: slice 28 of 30, core 28 of 30 (19 of 20 in control logic) |
 
 The core's three survivors have reasons or tests outside the sign-off bench
-(Paisley-SSW Verification, section 3.2). On the same build `make handoff` passed its 77 read-back checks. Not run on this build: `signoff run --release`. The figures of the table
+(Paisley-SSW Verification, section 3.2). On the same build `make handoff` passed its 77 read-back checks and `make cases` passed 31 of 31 cases. Not run on this build: `signoff run --release`. The figures of the table
 below are those of release 1.3.
 
 ### Release 1.3
