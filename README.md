@@ -188,7 +188,8 @@ the steps whose results they need. A clean clone of `b3a90aa` ran all 23
 steps through `.ci/run` in 19 min 33 s on the 15 cores, beside the sign-off
 runs of the clean build; its placement failed the floorplan check's band of
 51 to 62% (62.2%), which now reaches 64%, and the four placed steps then
-passed on `812115e`.
+passed on `812115e`. A clean clone of `59e8d62` then ran all 23 steps through
+`.ci/run` in 18 min 17 s with none failing.
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
