@@ -102,6 +102,7 @@ help:
 	@echo "make ci                      the CI steps side by side, one verdict line each"
 	@echo "make cases                   the project's checks on their kept bad inputs"
 	@echo "make bench-core              the core's own testbench, claims, openings, stalls and turns (SEED=n)"
+	@echo "make bench-status            the status testbench: FIFO levels and the core's status words"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -170,6 +171,25 @@ bench-core:
 	for run in $(CORE_BENCH_RUNS); do \
 	    log=$(CORE_BENCH_DIR)/$$run.log; \
 	    $(call bench_verdict,$(call sim_run,$(CORE_BENCH_DIR)/files.f,$(CORE_BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
+	done; \
+	test $$failed -eq 0
+
+# The status testbench drives the assembled switch and reads the FIFO
+# levels and the core's status words, which the top's runs compare only
+# when they are 0
+STATUS_BENCH_TOP  := ssw_status_tb
+STATUS_BENCH_RUNS ?= fifo_levels status_words
+STATUS_BENCH_DIR  := $(BUILD)/bench_status
+
+.PHONY: bench-status
+bench-status:
+	@mkdir -p $(STATUS_BENCH_DIR)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SIM_MODELS) tb/ssw_tb_ring.sv tests/ssw_status_tb.sv) \
+	    $(addprefix '-v ',$(CELL_MODELS)) > $(STATUS_BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(STATUS_BENCH_RUNS); do \
+	    log=$(STATUS_BENCH_DIR)/$$run.log; \
+	    $(call bench_verdict,$(call sim_run,$(STATUS_BENCH_DIR)/files.f,$(STATUS_BENCH_TOP),$(SEED),+test=$$run $(BENCH_ARGS),$$log),$$log); \
 	done; \
 	test $$failed -eq 0
 

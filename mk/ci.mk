@@ -9,7 +9,7 @@ CI_LOGS   := $(CI_OUT)/logs
 CI_STATUS := $(CI_OUT)/status
 CI_JOBS   ?= 16
 
-CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long bench-core prove-ring prove-dest prove-counters prove-egress \
+CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long bench-core bench-status prove-ring prove-dest prove-counters prove-egress \
     $(addprefix synth-,$(LEVELS)) place eq-place scan-shift $(addprefix xcheck-,$(LEVELS)) \
     $(addprefix early-,$(LEVELS))
 CI_STEPS ?= $(CI_ALL_STEPS)
@@ -54,6 +54,8 @@ ci_command_bench-long = $(CI_MAKE) bench-long BUILD=$(CI_OUT)/bench_long THREADS
 # The core's own testbench, all four runs at two seeds
 ci_command_bench-core = $(CI_MAKE) bench-core BUILD=$(CI_OUT)/bench_core_1 SEED=1 THREADS=$(CI_FUNCTION_THREADS) \
     && $(CI_MAKE) bench-core BUILD=$(CI_OUT)/bench_core_2 SEED=2 THREADS=$(CI_FUNCTION_THREADS)
+# The status testbench of the assembled switch
+ci_command_bench-status = $(CI_MAKE) bench-status BUILD=$(CI_OUT)/bench_status THREADS=$(CI_FUNCTION_THREADS)
 ci_command_prove-ring = $(CI_MAKE) prove-ring BUILD=$(CI_OUT)/prove_ring
 ci_command_prove-dest = $(CI_MAKE) prove-dest BUILD=$(CI_OUT)/prove_dest
 ci_command_prove-counters = $(CI_MAKE) prove-counters BUILD=$(CI_OUT)/prove_counters

@@ -149,6 +149,15 @@ top      = "ssw_core_tb"
 files    = ["tests/ssw_core_tb.sv"]
 plusargs = ["+test=claims +seed=1", "+test=openings +seed=1"]
 
+# The status testbench drives the assembled switch and reads the FIFO levels
+# and the core's status words with known values, which the runs of the bench
+# compare only when they are 0
+[[extra_bench]]
+top      = "ssw_status_tb"
+files    = ["rtl/ssw_slice*.sv", "rtl/ssw_sram_2p.sv", "rtl/ssw_clock_mux.sv", "rtl/ssw_scan_lockup.sv",
+            "rtl/ssw_top*.sv", "tb/ssw_tb_ring.sv", "tests/ssw_status_tb.sv"]
+plusargs = ["+test=fifo_levels", "+test=status_words"]
+
 [[coverage.exclude]]
 module = "ssw_core"
 text   = ["else if (idle_wait != 7'(IDLE_WAIT_BOUND))"]

@@ -131,3 +131,16 @@ reason = "access held in the ring domain and captured on the rising synchronized
 scheme = "qualified"
 from   = ["u_ring_node.reply_data*", "u_ring_node.reply_error*"]
 reason = "reply held in the main domain and read once the synchronized acknowledge is seen"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# The status testbench drives the assembled switch and reads the FIFO levels
+# and the core's status words with known values, which the runs of the bench
+# compare only when they are 0
+[[extra_bench]]
+top      = "ssw_status_tb"
+files    = ["rtl/ssw_core*.sv", "rtl/ssw_clock_mux.sv", "rtl/ssw_scan_lockup.sv", "rtl/ssw_top*.sv",
+            "tb/ssw_tb_ring.sv", "tests/ssw_status_tb.sv"]
+plusargs = ["+test=fifo_levels", "+test=status_words"]

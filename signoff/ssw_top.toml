@@ -125,6 +125,14 @@ reason = "reply held in the main domain and read once the synchronized acknowled
 # Coverage
 # ============================================================================
 
+# The status testbench drives the assembled switch and reads the FIFO levels
+# and the core's status words with known values, which the runs of the bench
+# compare only when they are 0
+[[extra_bench]]
+top      = "ssw_status_tb"
+files    = ["tb/ssw_tb_ring.sv", "tests/ssw_status_tb.sv"]
+plusargs = ["+test=fifo_levels", "+test=status_words"]
+
 [[coverage.exclude]]
 module = "ssw_core"
 text   = ["else if (idle_wait != 7'(IDLE_WAIT_BOUND))"]
