@@ -12,3 +12,25 @@ case_input_bench-counter-wraps  = sed 's/else if (drain\[i\] && !(&drain_count\[
 case_check_bench-counter-wraps  = $(CASES_MAKE) bench-long BUILD=$$dir/build \
     RTL_FILES="$(filter-out rtl/ssw_core_status.sv,$(RTL_FILES)) $$dir/ssw_core_status.sv"
 case_expect_bench-counter-wraps := DRAIN_BEATS\[13\] (fell|left)
+
+# PORT_STATUS with the FIFO level one bit up, as a read shows it if the field
+# is placed at bits 5:1. The status testbench compares each port's level with
+# the circuit beats that the port took.
+CASES += bench-fifo-level-shifted
+case_needs_bench-fifo-level-shifted := rtl/ssw_slice_regs.sv
+case_input_bench-fifo-level-shifted  = sed 's/port_value\[FIFO_ADDR_BITS:0\] = fifo_level\[p\];/port_value[FIFO_ADDR_BITS:1] = fifo_level[p];/' \
+    rtl/ssw_slice_regs.sv > $$dir/ssw_slice_regs.sv && ! cmp -s rtl/ssw_slice_regs.sv $$dir/ssw_slice_regs.sv
+case_check_bench-fifo-level-shifted  = $(CASES_MAKE) bench-status STATUS_BENCH_RUNS=fifo_levels BUILD=$$dir/build \
+    RTL_FILES="$(filter-out rtl/ssw_slice_regs.sv,$(RTL_FILES)) $$dir/ssw_slice_regs.sv"
+case_expect_bench-fifo-level-shifted := PORT_STATUS\[[0-9]+\] [0-9a-f]{8} with [0-9]+ beats taken
+
+# STATUS_RG and STATUS_ID of inputs 8 to 15 decoded from three address bits,
+# so that they read the words of inputs 0 to 7. The status testbench compares
+# all 32 words after a snapshot in which every input holds its own port.
+CASES += bench-status-index-short
+case_needs_bench-status-index-short := rtl/ssw_core_regs.sv
+case_input_bench-status-index-short  = sed 's/assign status_index = cfg_addr\[6:3\];/assign status_index = cfg_addr[5:3];/' \
+    rtl/ssw_core_regs.sv > $$dir/ssw_core_regs.sv && ! cmp -s rtl/ssw_core_regs.sv $$dir/ssw_core_regs.sv
+case_check_bench-status-index-short  = $(CASES_MAKE) bench-status STATUS_BENCH_RUNS=status_words BUILD=$$dir/build \
+    RTL_FILES="$(filter-out rtl/ssw_core_regs.sv,$(RTL_FILES)) $$dir/ssw_core_regs.sv"
+case_expect_bench-status-index-short := STATUS_RG\[(8|9|1[0-5])\] [0-9a-f]{8}, expected
