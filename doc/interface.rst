@@ -139,6 +139,15 @@ high with the same data until the beat is taken. ``m_axis_tlast`` is low
 whenever ``m_axis_tvalid`` is low, so it is known from reset on, while
 ``m_axis_tdata`` is unknown until the first beat leaves the port.
 
+Each ingress port's beats wait in its FIFO of 32 words and then in the
+core's input buffer, which holds up to 8 beats of that port. The FIFO level
+in ``PORT_STATUS`` counts the words written and not yet read, and
+``INPUT_STATUS`` counts the beats in the core's input buffer. While no
+egress port takes a port's beats, the first 8 fill the core's input buffer
+and the rest stay in the FIFO, so once the beats in between have arrived
+the two counts add up to the beats taken. ``s_axis_tready`` falls once the
+FIFO level passes 29, and the beats already taken fill it to at most 32.
+
 4.3 Port modes
 --------------
 

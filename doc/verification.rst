@@ -327,6 +327,47 @@ doubled to 267 cycles and more, and the multicast never started), and turns
 fails in 14 of 16 cases on ``a8c1ae2``. All four runs pass at seeds 1 to 3
 in the simulator and in Verilator, in 0.5 to 3.8 s each.
 
+2.3 Status Testbench
+--------------------
+
+The status testbench (``tests/ssw_status_tb.sv``) drives ``ssw_top`` through
+its ports, with the ring driver of the top's testbench, and compares status
+registers whose value it sets up to be known. The top's runs compare the
+FIFO level and the status words only where they are 0. Every egress port
+carries only the beats of the ingress port with its own number, checked in
+order, and every ring frame must end with status ``DONE``. ``make
+bench-status`` runs the two runs below, CI runs them as step
+``bench-status``, and the sign-off of every level runs them as an extra
+bench, so they count for its coverage and mutants.
+
+============= ================================================ ====================
+Run           Case and check                                   Interface
+                                                               Specification
+============= ================================================ ====================
+fifo_levels   after reset no egress port selects any ingress   5.5, 8.2, 8.3
+              port, and ports 0 to 13 take 9 to 37 circuit
+              beats, ports 14 and 15 until ``s_axis_tready``
+              falls. ``PORT_STATUS`` must read the beats taken
+              less the 8 in the core's input buffer, with the
+              mode and packet-open bits at 0, and
+              ``INPUT_STATUS`` 8 beats with a circuit beat at
+              the head. Each egress port then selects the
+              ingress port of its number and every beat must
+              leave in order
+status_words  every input in packet mode sends one 24-beat     5.4, 8.3
+              packet of its own stream ID to its own egress
+              port, held not ready. After a ``SNAPSHOT``
+              write, ``STATUS_RG[i]`` must read its own port in
+              ``GRANT`` and ``REQUEST`` and ``STATUS_ID[i]``
+              the stream ID with ``STARTED``. The packets then
+              leave whole
+============= ================================================ ====================
+
+The depth of 8 beats is that of the Design Specification, section 5.1. On the
+RTL of this commit ports 14 and 15 stop at a FIFO level of 32, and each run
+took 0.5 and 0.7 s in the simulator (3.5 and 4.6 us simulated, 48 and 65
+ring frames).
+
 3. Coverage
 ===========
 
@@ -365,8 +406,9 @@ arbiters ignore the pointer's reservation.
 3.2 Mutants
 -----------
 
-The sign-off mutants check runs the twelve runs on mutants of each level's
-own modules. A mutant of a module is applied to every instance of it, so at
+The sign-off mutants check runs the twelve runs, and the extra benches that
+each level's sign-off names (sections 2.2 and 2.3), on mutants of that
+level's own modules. A mutant of a module is applied to every instance of it, so at
 the slice level it acts in all four slices. At the top a mutant acts in one
 instance only, such as one port of one slice. The bar is 26 of 30 mutants
 drawn over all modules and 14 of 20 in control logic. The figures below were
@@ -565,6 +607,22 @@ bench can tell apart from the design.
   sign-off bench): on a copy of the RTL with the change it failed with
   ``DRAIN_BEATS[13] fell from ff00 to 0400 without a clear``.
 
+Two one-line faults outside the sign-off draws passed every run of the top's
+bench, because it compares the FIFO level and the status words only where
+they are 0. Both are seen at the ports of ``ssw_top`` and are caught by the
+status testbench (section 2.3).
+
+* ``ssw_slice_regs`` line 230: the FIFO level placed at bits 5:1 of
+  ``PORT_STATUS`` in place of 5:0, so a level of 1 reads as 2 and a full
+  FIFO as 0. The case ``bench-fifo-level-shifted`` of ``make cases`` runs
+  ``fifo_levels`` on a copy of the RTL with the change and sees
+  ``PORT_STATUS[0] 00000002 with 9 beats taken, expected FIFO level 1``.
+* ``ssw_core_regs`` line 64: the status word index decoded from address bits
+  5:3 in place of 6:3, so ``STATUS_RG`` and ``STATUS_ID`` of inputs 8 to 15
+  read the words of inputs 0 to 7. The case ``bench-status-index-short``
+  runs ``status_words`` on a copy of the RTL with the change and sees
+  ``STATUS_RG[8] 00010001, expected 01000100``.
+
 4. Interpretations
 ==================
 
@@ -623,10 +681,14 @@ The checks below are missing or weaker than asked.
   that a kept port keeps from turns that ended before a port stalled for good
   (design review H3), a credit wait after an opened packet beside new claims
   (H4) and a grant in the last cycle of an opening (H5) have no run.
-* Snapshot checks cover grant exclusivity and circuit-owned ports only.
-  ``STATUS_ID`` is compared only after reset.
-* ``PORT_STATUS`` FIFO level, ``INPUT_STATUS`` and ``OWNER`` are compared only
-  when traffic is quiet.
+* Snapshots taken in traffic are checked for grant exclusivity and
+  circuit-owned ports only. The status words are compared with known
+  values after reset and in the status testbench's one snapshot, in which
+  every input holds its own port, so a waiting header's ``REQUEST`` and a
+  multicast's ``GRANT`` are not compared.
+* The FIFO level of ``PORT_STATUS`` and ``INPUT_STATUS`` are compared when
+  traffic is quiet, and with held circuit beats in the status testbench,
+  never while beats move. ``OWNER`` is compared only when traffic is quiet.
 * In test mode a register access over the ring can end with ``TIMEOUT`` and
   still be applied (Interface Specification, section 3.1). The test-mode run
   sends only frames that pass through.
