@@ -650,6 +650,14 @@ The checks below are missing or weaker than asked.
   the clean build's sign-off (README). In release 1.3 the draws caught 28 of
   30 at the slice, 28 of 30 at the core and 29 of 30 at the top, and 20 of 20
   in control logic at every level.
+* The top's draw, run by CI on a clean clone of ``9bc29c9`` with the status
+  testbench, caught 26 of 30 (the bar) and 20 of 20 in control logic. Of
+  its four survivors, the inverted SRAM write clock of ingress 12 is the one
+  worked through above. The other three have not been analysed: the
+  inverted ``yielding`` term of egress 9's ``claim_active``
+  (``ssw_core_arbiter`` line 189), bit 6 of the pointer stuck at 0 in
+  egress 0's pointer index (``ssw_core_pointer`` line 89) and bit 18 of
+  egress 0's ``keep_ticks`` inverted (``ssw_core`` line 165).
 * The sign-off bench of the core, the top's twelve runs with the core
   testbench's claims and openings, took 56 s against the 40 s that the bench
   check asks for, which it notes and which slows the gate and mutant checks.

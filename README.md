@@ -195,7 +195,10 @@ steps through `.ci/run` in 19 min 33 s on the 15 cores, beside the sign-off
 runs of the clean build; its placement failed the floorplan check's band of
 51 to 62% (62.2%), which now reaches 64%, and the four placed steps then
 passed on `812115e`. A clean clone of `59e8d62` then ran all 23 steps through
-`.ci/run` in 18 min 17 s with none failing.
+`.ci/run` in 18 min 17 s with none failing, and a clean clone of `9bc29c9`,
+with the status testbench as a 24th step, ran all 24 in 12 min 41 s with
+none failing; its mutants at the top caught 26 of 30, the bar, and 20 of 20
+in control logic (Paisley-SSW Verification, section 5).
 
 `make cases` runs the project's own checks on the bad inputs kept in
 `tests/cases/`, and passes only if each check fails with the message that
