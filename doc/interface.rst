@@ -240,7 +240,12 @@ header already keeps one of its egress ports. A kept port, once free, waits
 for the pointer to come back to that header, and the pointer passes every
 other header that needs it. While the header waits for a stalled egress
 port, each of its free kept ports serves one packet of the header at the
-pointer after each 16 to 32 idle cycles, and is then kept again. That wait
+pointer after each 16 to 32 idle cycles in which the header stays blocked
+without a break, and is then kept again. A cycle in which no egress port of
+the header is stalled starts the count again, so a kept port stays idle
+beside an egress port whose stalls are shorter than that wait, such as one
+held by a packet with a beat after every 17 to 30 idle cycles, until that
+packet ends. That wait
 doubles only after every egress port that blocked the header has moved on, or
 the header was not blocked for a cycle, while it still waits. A header whose
 egress ports keep draining therefore finds all of them free at last, and one

@@ -658,7 +658,10 @@ in turn.
 The claimer of a port is blocked while a port of its destination is stalled.
 A free closed port whose claimer is blocked counts ticks of period
 16 x 2^L cycles, ``L`` being the port's level, and opens at the second
-tick, after 16 x 2^L to 32 x 2^L cycles. An open port grants whichever header
+tick, after 16 x 2^L to 32 x 2^L cycles in which the claimer stays blocked.
+A cycle in which the claimer is not blocked clears the first tick, so a
+closed port stays closed while no stall that blocks its claimer lasts more
+than 16 x 2^L cycles. An open port grants whichever header
 at the pointer requests it, unicast or multicast, and the pointer does not pass
 a header for it. It closes again when a packet starts on it, and when its
 claimer is no longer blocked. The claim stays throughout. A header granted in

@@ -65,12 +65,11 @@ SIGNOFF_RECORD=--record` (record Kept Ports Repair, section 5). Results:
 | Testbench | all runs pass, 16.0 beats per cycle, latency 8; the core testbench's four runs pass; mutants caught: slice 28 of 30, core 28 of 30 (19 of 20 in control logic) |
 
 The core's three survivors have reasons or tests outside the sign-off bench
-(Paisley-SSW Verification, section 3.2). The status testbench, added after
-that build, reads known FIFO levels and status words of the assembled switch
-over the ring (Paisley-SSW Verification, section 2.3). It changes no RTL or
-layout, runs as an extra bench in every level's sign-off and in CI, and
-catches two one-line faults of the register reads that every earlier run
-passed (cases `bench-fifo-level-shifted` and `bench-status-index-short`). On the same build `make handoff` passed its 77 read-back checks and `make cases` passed 31 of 31 cases. Not run on this build: `signoff run --release`. The figures of the table
+(Paisley-SSW Verification, section 3.2). The status testbench drives the
+assembled switch at its ports and reads, over the ring, the FIFO level of
+every ingress port at known fills and every status word of the core after a
+snapshot with known holds (Paisley-SSW Verification, section 2.3). It runs
+as an extra bench in every level's sign-off and in CI. On the same build `make handoff` passed its 77 read-back checks and `make cases` passed 31 of 31 cases. Not run on this build: `signoff run --release`. The figures of the table
 below are those of release 1.3.
 
 ### Release 1.3
