@@ -103,6 +103,7 @@ help:
 	@echo "make cases                   the project's checks on their kept bad inputs"
 	@echo "make bench-core              the core's own testbench, claims, openings, stalls and turns (SEED=n)"
 	@echo "make bench-status            the status testbench: FIFO levels and the core's status words"
+	@echo "make bench-kept              the kept-port testbench: openings of every claimed egress port"
 	@echo "levels: $(LEVELS)"
 
 synth: $(addprefix synth-,$(or $(LEVEL),$(LEVELS)))
@@ -190,6 +191,24 @@ bench-status:
 	for run in $(STATUS_BENCH_RUNS); do \
 	    log=$(STATUS_BENCH_DIR)/$$run.log; \
 	    $(call bench_verdict,$(call sim_run,$(STATUS_BENCH_DIR)/files.f,$(STATUS_BENCH_TOP),$(SEED),+test=$$run $(BENCH_ARGS),$$log),$$log); \
+	done; \
+	test $$failed -eq 0
+
+# The kept-port testbench drives the assembled switch through the claims
+# and openings of every egress port, which the top's runs do not time
+KEPT_BENCH_TOP  := ssw_kept_tb
+KEPT_BENCH_RUNS ?= kept_ports
+KEPT_BENCH_DIR  := $(BUILD)/bench_kept
+
+.PHONY: bench-kept
+bench-kept:
+	@mkdir -p $(KEPT_BENCH_DIR)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SIM_MODELS) tb/ssw_tb_ring.sv tests/ssw_kept_tb.sv) \
+	    $(addprefix '-v ',$(CELL_MODELS)) > $(KEPT_BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(KEPT_BENCH_RUNS); do \
+	    log=$(KEPT_BENCH_DIR)/$$run.log; \
+	    $(call bench_verdict,$(call sim_run,$(KEPT_BENCH_DIR)/files.f,$(KEPT_BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
 	done; \
 	test $$failed -eq 0
 

@@ -368,6 +368,54 @@ RTL of this commit ports 14 and 15 stop at a FIFO level of 32, and each run
 took 0.5 and 0.7 s in the simulator (3.5 and 4.6 us simulated, 48 and 65
 ring frames).
 
+2.4 Kept-Port Testbench
+-----------------------
+
+The kept-port testbench (``tests/ssw_kept_tb.sv``) drives ``ssw_top`` through
+its ports, with the ring driver of the top's testbench, and times the
+openings of a kept egress port, which the top's runs do not reach. Every
+input is set to packet mode with two route entries, one to egress ports ``i``
+and ``i+1`` and one to egress port ``i+8``. Every beat must leave whole and
+in order per source, and every ring frame must end with status ``DONE``.
+``make bench-kept`` runs the one run below, CI runs it as step
+``bench-kept``, and the sign-off of the top runs it as an extra bench.
+
+The run is listed below.
+
+=========== ================================================== ====================
+Run         Case and check                                     Interface
+                                                               Specification
+=========== ================================================== ====================
+kept_ports  for each egress port ``o`` from 0 to 15, ports     4.4, 5.2, 5.3
+            ``o`` and ``o+1`` are held not ready and filled
+            with 6 beats each, so that both stall, and input
+            ``o`` sends a multicast packet to both, which
+            keeps them. Port ``o`` is then ready again and
+            input ``o+8`` sends it three unicast packets of 1
+            to 4 beats. Each must start after 16 to 38 idle
+            cycles of the port, and the claimer must not start
+            while port ``o+1`` is held. Once ``o+1`` is ready
+            the claimer must leave on both ports, last on port
+            ``o``
+=========== ================================================== ====================
+
+The window is the one of section 5.3 at the first level, 16 to 32 idle
+cycles, widened by 6 cycles: 2 for the pointer to pass the blocked claimer
+and reach input ``o+8``, 1 for the registered grant, 1 for the header to
+move and 2 for the phase of the tick against the port's last beat (Design
+Specification, sections 6.3 and 6.4). Idle cycles are counted at
+``m_axis`` while port ``o`` is always ready, so the latency of the egress
+path cancels. The first window counts from the claimer's header at the
+ingress port, less the 5 edges to the core and the 2 edges from the crossbar
+output register to ``m_axis``, and allows 3 more cycles for the claim. The
+fill of 6 beats is the egress buffer's depth (Design Specification, section
+5.2), so each filled port is free without a credit and stalls.
+
+On the RTL of this commit the first packet started after 20 to 35 idle
+cycles and the later ones after 27 to 32, at seeds 1 to 6. The run took
+0.9 to 1.3 s in the simulator and 0.8 to 1.2 s in Verilator (5.6 us
+simulated, 48 ring frames).
+
 3. Coverage
 ===========
 

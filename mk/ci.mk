@@ -9,7 +9,7 @@ CI_LOGS   := $(CI_OUT)/logs
 CI_STATUS := $(CI_OUT)/status
 CI_JOBS   ?= 16
 
-CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long bench-core bench-status prove-ring prove-dest prove-counters prove-egress \
+CI_ALL_STEPS := lock $(addprefix function-,$(LEVELS)) mutants bench-long bench-core bench-status bench-kept prove-ring prove-dest prove-counters prove-egress \
     $(addprefix synth-,$(LEVELS)) place eq-place scan-shift $(addprefix xcheck-,$(LEVELS)) \
     $(addprefix early-,$(LEVELS))
 CI_STEPS ?= $(CI_ALL_STEPS)
@@ -56,6 +56,8 @@ ci_command_bench-core = $(CI_MAKE) bench-core BUILD=$(CI_OUT)/bench_core_1 SEED=
     && $(CI_MAKE) bench-core BUILD=$(CI_OUT)/bench_core_2 SEED=2 THREADS=$(CI_FUNCTION_THREADS)
 # The status testbench of the assembled switch
 ci_command_bench-status = $(CI_MAKE) bench-status BUILD=$(CI_OUT)/bench_status THREADS=$(CI_FUNCTION_THREADS)
+# The kept-port testbench of the assembled switch
+ci_command_bench-kept = $(CI_MAKE) bench-kept BUILD=$(CI_OUT)/bench_kept THREADS=$(CI_FUNCTION_THREADS)
 ci_command_prove-ring = $(CI_MAKE) prove-ring BUILD=$(CI_OUT)/prove_ring
 ci_command_prove-dest = $(CI_MAKE) prove-dest BUILD=$(CI_OUT)/prove_dest
 ci_command_prove-counters = $(CI_MAKE) prove-counters BUILD=$(CI_OUT)/prove_counters

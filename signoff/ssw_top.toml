@@ -133,6 +133,13 @@ top      = "ssw_status_tb"
 files    = ["tb/ssw_tb_ring.sv", "tests/ssw_status_tb.sv"]
 plusargs = ["+test=fifo_levels", "+test=status_words"]
 
+# The kept-port testbench drives the assembled switch and times the openings
+# of a claimed egress port, and the claimer's start, on every egress port
+[[extra_bench]]
+top      = "ssw_kept_tb"
+files    = ["tb/ssw_tb_ring.sv", "tests/ssw_kept_tb.sv"]
+plusargs = ["+test=kept_ports"]
+
 [[coverage.exclude]]
 module = "ssw_core"
 text   = ["else if (idle_wait != 7'(IDLE_WAIT_BOUND))"]

@@ -34,3 +34,25 @@ case_input_bench-status-index-short  = sed 's/assign status_index = cfg_addr\[6:
 case_check_bench-status-index-short  = $(CASES_MAKE) bench-status STATUS_BENCH_RUNS=status_words BUILD=$$dir/build \
     RTL_FILES="$(filter-out rtl/ssw_core_regs.sv,$(RTL_FILES)) $$dir/ssw_core_regs.sv"
 case_expect_bench-status-index-short := STATUS_RG\[(8|9|1[0-5])\] [0-9a-f]{8}, expected
+
+# The claim's hold of a kept port inverted. A sed can't pick one egress
+# port, so claim_active takes yielding in place of ~yielding in every
+# arbiter. The kept-port testbench times each packet on a kept free port.
+CASES += bench-claim-yield-inverted
+case_needs_bench-claim-yield-inverted := rtl/ssw_core_arbiter.sv
+case_input_bench-claim-yield-inverted  = sed 's/assign claim_active = claimed & ~yielding & ~open;/assign claim_active = claimed \& yielding \& ~open;/' \
+    rtl/ssw_core_arbiter.sv > $$dir/ssw_core_arbiter.sv && ! cmp -s rtl/ssw_core_arbiter.sv $$dir/ssw_core_arbiter.sv
+case_check_bench-claim-yield-inverted  = $(CASES_MAKE) bench-kept BUILD=$$dir/build \
+    RTL_FILES="$(filter-out rtl/ssw_core_arbiter.sv,$(RTL_FILES)) $$dir/ssw_core_arbiter.sv"
+case_expect_bench-claim-yield-inverted := kept port [0-9]+: packet [0-9]+ of ingress [0-9]+ started after [0-9]+ idle cycles, fewer than 16
+
+# The pointer's index reading 2 while the pointer is at input 6, so that a
+# claim of input 6 is taken as input 2's and dropped. Port 6 is then not
+# kept when input 6 claims it.
+CASES += bench-pointer-index-six
+case_needs_bench-pointer-index-six := rtl/ssw_core_pointer.sv
+case_input_bench-pointer-index-six  = sed "s/({4{pointer\[k\]}} & 4'(k))/({4{pointer[k]}} \& 4'(k == 6 ? 2 : k))/" \
+    rtl/ssw_core_pointer.sv > $$dir/ssw_core_pointer.sv && ! cmp -s rtl/ssw_core_pointer.sv $$dir/ssw_core_pointer.sv
+case_check_bench-pointer-index-six  = $(CASES_MAKE) bench-kept BUILD=$$dir/build \
+    RTL_FILES="$(filter-out rtl/ssw_core_pointer.sv,$(RTL_FILES)) $$dir/ssw_core_pointer.sv"
+case_expect_bench-pointer-index-six := kept port 6: packet [0-9]+ of ingress 14 started after [0-9]+ idle cycles, fewer than 16
