@@ -102,6 +102,7 @@ help:
 	@echo "make ci                      the CI steps side by side, one verdict line each"
 	@echo "make cases                   the project's checks on their kept bad inputs"
 	@echo "make bench-core              the core's own testbench, claims, openings, stalls and turns (SEED=n)"
+	@echo "make bench-levels            the core's levels run, a kept port's wait from level 0 to 19 (minutes)"
 	@echo "make bench-status            the status testbench: FIFO levels and the core's status words"
 	@echo "make bench-kept              the kept-port testbench: openings of every claimed egress port"
 	@echo "levels: $(LEVELS)"
@@ -174,6 +175,12 @@ bench-core:
 	    $(call bench_verdict,$(call sim_run,$(CORE_BENCH_DIR)/files.f,$(CORE_BENCH_TOP),$(SEED),+test=$$run +seed=$(SEED) $(BENCH_ARGS),$$log),$$log); \
 	done; \
 	test $$failed -eq 0
+
+# The levels run takes 8 to 17 million cycles, some minutes, so it stays
+# out of bench-core, CI and the sign-off bench
+.PHONY: bench-levels
+bench-levels:
+	@$(MAKE) --no-print-directory bench-core CORE_BENCH_RUNS=levels
 
 # The status testbench drives the assembled switch and reads the FIFO
 # levels and the core's status words, which the top's runs compare only

@@ -327,6 +327,24 @@ doubled to 267 cycles and more, and the multicast never started), and turns
 fails in 14 of 16 cases on ``a8c1ae2``. All four runs pass at seeds 1 to 3
 in the simulator and in Verilator, in 0.5 to 3.8 s each.
 
+The levels run climbs the level of one kept port, picked by the seed. It
+takes 16.8 million cycles, so it runs alone through ``make bench-levels`` and
+stays out of ``make bench-core``, CI and the sign-off bench. A multicast to
+{o, o+1} claims both ports while they are stalled. Port o then serves one
+unicast packet at each opening, and o+1 stays held by a packet whose source
+sends one beat as soon as each opening's packet leaves. The claimer is
+blocked from the 16th idle cycle of o+1 up to that beat, and the beat ends a
+turn, so each opening after the first raises the level of o by one (Design
+Specification, sections 6.4 and 6.8). Every packet on o must start 16 x 2^L
+to 32 x 2^L cycles into its blocked spell at the level ``L`` that the rule
+predicts, plus 10 for the pointer, and none may start while the claimer is
+not blocked. The run ends once the wait at level 18 has been checked and the
+port has reached level 19. On the RTL of this commit every opening from
+level 4 up came within 30 cycles of its upper limit, 8,388,589 blocked
+cycles at level 18, because each spell began just after a tick of its level.
+The run took 202 to 207 s at seed 1. With the tick of level 18 inverted the port
+opened after 4 blocked cycles at that level.
+
 2.3 Status Testbench
 --------------------
 
@@ -357,10 +375,10 @@ fifo_levels   after reset no egress port selects any ingress   5.5, 8.2, 8.3
 status_words  every input in packet mode sends one 24-beat     5.4, 8.3
               packet of its own stream ID to its own egress
               port, held not ready. After a ``SNAPSHOT``
-              write, ``STATUS_RG[i]`` must read its own port in
-              ``GRANT`` and ``REQUEST`` and ``STATUS_ID[i]``
-              the stream ID with ``STARTED``. The packets then
-              leave whole
+              write, ``STATUS_RG[i]`` must read its own port
+              in ``GRANT`` and ``REQUEST``, and
+              ``STATUS_ID[i]`` the stream ID with ``STARTED``.
+              The packets then leave whole
 ============= ================================================ ====================
 
 The depth of 8 beats is that of the Design Specification, section 5.1. On the

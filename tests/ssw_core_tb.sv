@@ -815,6 +815,174 @@ module ssw_core_tb;
   endtask
 
   // ==========================================================================
+  // Levels run
+  // ==========================================================================
+
+  // A multicast to {o, o+1} claims both while they are stalled, o by its
+  // stopped consumer and o+1 by a long packet whose source has paused after
+  // its header. Port o then restarts and serves one packet of a unicast
+  // stream at each opening. Port o+1 stays held, and its source sends one
+  // beat as soon as each opening's packet leaves, so the claimer is blocked
+  // from the 16th idle cycle of o+1 up to that beat and no longer. The beat
+  // ends a turn of the claimer, so the next opening raises the level of o.
+  // The first opening falls in the turn of the claim, while o+1 never
+  // moves, and keeps level 0.
+  //
+  // Each opening must come 16 x 2^L to 32 x 2^L cycles into its blocked
+  // spell at level L, plus 10 for the pointer to reach the unicast header
+  // and for that header to leave. The first spell is counted from the
+  // claimer's header, as in the openings run. The run stops once the wait
+  // of LEVELS_TOP has been checked, which takes 2^(KEEP_BASE + LEVELS_TOP + 1)
+  // to 2^(KEEP_BASE + LEVELS_TOP + 2) cycles in all.
+  localparam int     LEVELS_TOP     = 18;
+  localparam int     LEVELS_HOLD    = LEVELS_TOP + 8;
+  localparam longint STALL_CYCLES   = 16;
+  localparam longint POINTER_LATE   = 10;
+  localparam longint RELIEF_LIMIT   = 40;
+  localparam longint RELIEF_GRACE   = 4;
+  localparam longint LEVELS_CYCLES  = (longint'(2) << (KEEP_BASE + LEVELS_TOP + 1)) + 100_000;
+
+  function automatic longint wait_low(int level);
+    return longint'(1) << (KEEP_BASE + level);
+  endfunction
+
+  function automatic longint wait_high(int level);
+    return (longint'(2) << (KEEP_BASE + level)) + POINTER_LATE;
+  endfunction
+
+  task automatic levels_case(int o);
+    int     blocking_port;
+    int     claimer_in;
+    int     hold_in;
+    int     unicast_in;
+    int     fill_in;
+    int     fill;
+    int     hold;
+    int     claimer;
+    int     level;
+    int     seen;
+    bit     turn_ended;
+    longint blocked_from;
+    longint late;
+    longint deadline;
+    longint relief_from;
+    longint relief_beat;
+    longint start;
+    longint freed;
+    longint waited;
+    string  name;
+
+    blocking_port = (o + 1) % PORTS;
+    claimer_in    = o;
+    hold_in       = (o + 2) % PORTS;
+    unicast_in    = (o + 3) % PORTS;
+    fill_in       = (o + 4) % PORTS;
+
+    // Both ports stalled
+    consumer_period[o] = 0;
+    fill = send_packet(fill_in, port_bit(o), EGRESS_DEPTH);
+    allowance[hold_in] = 1;
+    hold = send_packet(hold_in, port_bit(blocking_port), LEVELS_HOLD);
+    wait_finished(o, fill_in, fill, 200);
+    wait_cycles(random_range(24, 40));
+
+    // Claim, then a unicast stream for port o
+    claimer = send_packet(claimer_in, port_bit(o) | port_bit(blocking_port), random_range(1, 8));
+    wait_cycles(5);
+    streaming[unicast_in] = 1;
+    fork
+      stream(unicast_in, o);
+    join_none
+    wait_cycles(random_range(5, 7));
+    consumer_period[o] = 1;
+
+    // One opening per blocked spell
+    level        = 0;
+    turn_ended   = 0;
+    seen         = port_log[o].size();
+    blocked_from = packet_sent[packet_key(claimer_in, claimer)];
+    relief_beat  = -1;
+    late         = CLAIM_LATE;
+    forever begin
+      deadline = blocked_from + wait_high(level) + late;
+      while (port_log[o].size() == seen && cycle <= deadline)
+        @(posedge clk);
+      if (port_log[o].size() == seen) begin
+        fail($sformatf("levels egress %0d: no opening after %0d blocked cycles at level %0d, more than %0d",
+                       o, cycle - blocked_from, level, wait_high(level) + late));
+        break;
+      end
+
+      // Blocked cycles since the spell began or the port freed. A packet
+      // granted in the last cycle of an opening may leave just after the
+      // beat on o+1 that ends the spell, so its wait runs from the port's
+      // last packet.
+      start  = port_log[o][seen].start;
+      freed  = port_log[o][seen - 1].finish;
+      name   = packet_name(port_log[o][seen].ingress, port_log[o][seen].number);
+      if (start < blocked_from && relief_beat >= 0 && start > relief_beat + RELIEF_GRACE) begin
+        fail($sformatf("levels egress %0d: %s started %0d cycles after a beat of egress %0d, while its claimer was not blocked",
+                       o, name, start - relief_beat, blocking_port));
+        break;
+      end
+      if (start < blocked_from && relief_beat >= 0)
+        waited = start - freed;
+      else
+        waited = start - ((freed > blocked_from) ? freed : blocked_from);
+      $display("levels egress %0d: level %0d, %s after %0d blocked cycles (%0d to %0d)",
+               o, level, name, waited, wait_low(level), wait_high(level) + late);
+      if (port_log[o][seen].ingress != unicast_in) begin
+        fail($sformatf("levels egress %0d: %s started while egress %0d was held by %s",
+                       o, name, blocking_port, packet_name(hold_in, hold)));
+        break;
+      end
+      if (waited < wait_low(level)) begin
+        fail($sformatf("levels egress %0d: %s opened the kept port after %0d blocked cycles at level %0d, fewer than %0d",
+                       o, name, waited, level, wait_low(level)));
+        break;
+      end
+      seen++;
+      if (turn_ended) begin
+        level++;
+        turn_ended = 0;
+      end
+      if (level > LEVELS_TOP) begin
+        $display("levels egress %0d: level %0d reached after %0d cycles", o, level, cycle);
+        break;
+      end
+
+      // One beat on o+1 ends the spell and the turn
+      allowance[hold_in] = 1;
+      relief_from = cycle;
+      while (last_beat[blocking_port] < relief_from && port_log[o].size() == seen && cycle - relief_from < RELIEF_LIMIT)
+        @(posedge clk);
+      if (port_log[o].size() > seen)
+        continue;
+      if (last_beat[blocking_port] < relief_from) begin
+        fail($sformatf("levels egress %0d: no beat of %s within %0d cycles of its source's allowance",
+                       blocking_port, packet_name(hold_in, hold), RELIEF_LIMIT));
+        break;
+      end
+      turn_ended   = 1;
+      relief_beat  = last_beat[blocking_port];
+      blocked_from = relief_beat + STALL_CYCLES;
+      late         = 0;
+    end
+
+    // Drain, then the claimer
+    streaming[unicast_in] = 0;
+    allowance[hold_in]    = -1;
+    wait_idle(4000);
+    if (find_record(o, claimer_in, claimer) < 0)
+      fail($sformatf("levels egress %0d: claimer %s never started", o, packet_name(claimer_in, claimer)));
+    wait_cycles(20);
+  endtask
+
+  task automatic run_levels();
+    levels_case(random_range(0, PORTS - 1));
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
 
@@ -880,6 +1048,7 @@ module ssw_core_tb;
     case (test_name)
       "stalls": watchdog_cycles = 100_000;
       "turns":  watchdog_cycles = PORTS * (TURN_LIMIT + 5_000);
+      "levels": watchdog_cycles = LEVELS_CYCLES;
       default:  watchdog_cycles = 40_000;
     endcase
     fork
@@ -904,6 +1073,7 @@ module ssw_core_tb;
       "openings": run_openings();
       "stalls":   run_stalls();
       "turns":    run_turns();
+      "levels":   run_levels();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -56,3 +56,15 @@ case_input_bench-pointer-index-six  = sed "s/({4{pointer\[k\]}} & 4'(k))/({4{poi
 case_check_bench-pointer-index-six  = $(CASES_MAKE) bench-kept BUILD=$$dir/build \
     RTL_FILES="$(filter-out rtl/ssw_core_pointer.sv,$(RTL_FILES)) $$dir/ssw_core_pointer.sv"
 case_expect_bench-pointer-index-six := kept port 6: packet [0-9]+ of ingress 14 started after [0-9]+ idle cycles, fewer than 16
+# The tick of level 18 inverted as the arbiters see it, so a kept port at
+# that level opens a few cycles into its claimer's blocking. The copy takes
+# each tick from the whole counter, not from the tick below, because the
+# chain would carry the inversion into levels 19 and up. The levels run of
+# the core's testbench must see the level-18 opening come too early.
+CASES += bench-keep-tick-18
+case_needs_bench-keep-tick-18 := rtl/ssw_core.sv
+case_input_bench-keep-tick-18  = sed 's/assign keep_ticks\[k\] = keep_ticks\[k-1\] & keep_time\[KEEP_BASE+k-1\];/assign keep_ticks[k] = (\&keep_time[KEEP_BASE+k-1:0]) ^ (k == 18);/' \
+    rtl/ssw_core.sv > $$dir/ssw_core.sv && ! cmp -s rtl/ssw_core.sv $$dir/ssw_core.sv
+case_check_bench-keep-tick-18  = $(CASES_MAKE) bench-levels BUILD=$$dir/build \
+    CORE_BENCH_FILES="$(filter-out rtl/ssw_core.sv,$(CORE_BENCH_FILES)) $$dir/ssw_core.sv"
+case_expect_bench-keep-tick-18 := levels egress [0-9]+: [0-9.]+ opened the kept port after [0-9]+ blocked cycles at level 18, fewer than 4194304
