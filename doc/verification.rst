@@ -473,7 +473,7 @@ arbiters ignore the pointer's reservation.
 -----------
 
 The sign-off mutants check runs the twelve runs, and the extra benches that
-each level's sign-off names (sections 2.2 and 2.3), on mutants of that
+each level's sign-off names (sections 2.2 to 2.4), on mutants of that
 level's own modules. A mutant of a module is applied to every instance of it, so at
 the slice level it acts in all four slices. At the top a mutant acts in one
 instance only, such as one port of one slice. The bar is 26 of 30 mutants
@@ -689,6 +689,35 @@ status testbench (section 2.3).
   runs ``status_words`` on a copy of the RTL with the change and sees
   ``STATUS_RG[8] 00010001, expected 01000100``.
 
+The top's draw, with the status testbench as its only extra bench, left
+four survivors. The inverted SRAM write clock of ingress 12 is worked
+through above. The other three change outputs of ``ssw_top`` and are killed
+by the tests below. Each fails on a copy of the RTL with the change (a case
+of ``make cases``) and passes on the design.
+
+* ``ssw_core_arbiter`` line 189: ``yielding`` in place of ``~yielding`` in
+  ``claim_active`` of egress 9, so a kept free port serves the round robin
+  while its claimer waits. The kept-port testbench (section 2.4) fails in
+  the case of egress 9, on the drawn mutant with ``kept port 9: packet 1 of
+  ingress 1 started after 11 idle cycles, fewer than 16``. The case
+  ``bench-claim-yield-inverted`` makes the change in every arbiter.
+* ``ssw_core_pointer`` line 89: bit 2 of the index term of input 6 stuck at
+  0, so a claim of input 6 is recorded as input 2's and dropped at once.
+  The kept-port testbench fails in the case of egress 6, on the drawn
+  mutant with ``kept port 6: packet 1 of ingress 14 started after 13 idle
+  cycles, fewer than 16`` (case ``bench-pointer-index-six``).
+* ``ssw_core`` line 165: the tick of level 18 inverted, so a kept port at
+  level 18 opens a few cycles into its claimer's blocking in place of
+  4,194,304 to 8,388,608 blocked cycles. Only a port that has climbed to
+  level 18 shows it, after 8 to 17 million cycles. The levels run of the
+  core testbench (section 2.2, ``make bench-levels``, about 200 s) fails on
+  a copy of the RTL with the tick of level 18 alone inverted, with ``levels
+  egress 8: 11.19 opened the kept port after 4 blocked cycles at level 18,
+  fewer than 4194304`` (case ``bench-keep-tick-18``). The run stands
+  outside the sign-off bench, and the drawn mutant acts in the flattened
+  top, which the core testbench cannot drive, so the top's draw still
+  counts it as a survivor.
+
 4. Interpretations
 ==================
 
@@ -707,23 +736,22 @@ the reading given here.
 
 The checks below are missing or weaker than asked.
 
-* Mutants. On the RTL of the turn rule the core's draw catches 28 of 30 and
-  19 of 20 with the core testbench (section 3.2). Its three survivors have no
-  test in the sign-off bench: one is killed by ``+test=counters`` outside it,
-  one rests on the slice's zero ``ing_dest`` outside headers (``make
-  prove-dest``), and one on a k-induction proof that was run outside the
-  repository and not kept. The figures of the slice and the top are those of
-  the clean build's sign-off (README). In release 1.3 the draws caught 28 of
-  30 at the slice, 28 of 30 at the core and 29 of 30 at the top, and 20 of 20
-  in control logic at every level.
-* The top's draw, run by CI on a clean clone of ``9bc29c9`` with the status
-  testbench, caught 26 of 30 (the bar) and 20 of 20 in control logic. Of
-  its four survivors, the inverted SRAM write clock of ingress 12 is the one
-  worked through above. The other three have not been analysed: the
-  inverted ``yielding`` term of egress 9's ``claim_active``
-  (``ssw_core_arbiter`` line 189), bit 6 of the pointer stuck at 0 in
-  egress 0's pointer index (``ssw_core_pointer`` line 89) and bit 18 of
-  egress 0's ``keep_ticks`` inverted (``ssw_core`` line 165).
+* Mutants. In the sign-off run of the current build (README) the draws
+  caught 28 of 30 at the slice, 28 of 30 at the core and 28 of 30 at the
+  top, and 20, 19 and 20 of 20 in control logic. A release counts the
+  design's own bench alone, which caught 26 of 30 at the core and at the
+  top, exactly the bar. The core's three survivors and the top's inverted
+  tick of keep level 18 have no kill in the sign-off bench (section 3.2):
+  two are killed by long runs outside it (``+test=counters`` and the core
+  testbench's levels run), one rests on the slice's zero ``ing_dest``
+  outside headers (``make prove-dest``), and one on a k-induction proof
+  that was run outside the repository and not kept.
+* The kept-port testbench times openings at level 0 only, with one unicast
+  source and two waiting headers for each kept port, and its first window
+  rests on the core's stations of the Paisley-SSW Design Specification.
+  The levels run climbs one port, chosen by the seed, and from level 4 up
+  every opening of the design came within 30 cycles of its upper limit, so
+  the lower limit there is tested only by the fault.
 * The sign-off bench of the core, the top's twelve runs with the core
   testbench's claims and openings, took 56 s against the 40 s that the bench
   check asks for, which it notes and which slows the gate and mutant checks.

@@ -139,3 +139,6 @@ kept_2430625_core_round1,ssw_core,43603,6_final,-9.7,,,765,,,,kept_ports.rst
 kept_2430625_core_rounds3,ssw_core,43603,6_final,6.4,,-0.6,765,,,,kept_ports.rst
 kept_1475e6f_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,kept_ports.rst
 kept_1475e6f_core,ssw_core,43603,6_final,12.1,,0.4,765,8869.0,58232,,kept_ports.rst
+single_1165068_slice,ssw_slice,15650,6_final,16.4,,11.6,0,3236.3,18593,,single_signoff.rst
+single_1165068_core,ssw_core,43603,6_final,12.1,,0.4,765,8869.0,58232,,single_signoff.rst
+single_1165068_top,ssw_top,10988,6_final,27.7,,6.2,,2873.4,17914,,single_signoff.rst

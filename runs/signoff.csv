@@ -31,16 +31,16 @@ ssw_slice,timed_endpoints,20556
 ssw_slice,wire_length_um,129775
 ssw_top,bench_circuit_latency_cycles,8
 ssw_top,bench_egress_beats_per_cycle,16
-ssw_top,cell_area_um2,2873.4
-ssw_top,core_area_um2,53014
-ssw_top,die_area_um2,54430
+ssw_top,cell_area_um2,2873.44
+ssw_top,core_area_um2,53014.2
+ssw_top,die_area_um2,54430.2
 ssw_top,excepted_endpoints,272
 ssw_top,exceptions,14
 ssw_top,hold_slack_ns,0.006167
 ssw_top,max_delays_ns,5.8333
 ssw_top,period_ns,0.8333
-ssw_top,power_mw,149.42
+ssw_top,power_mw,165.963
 ssw_top,setup_slack_ns,0.02772
 ssw_top,synth_cells,10988
 ssw_top,timed_endpoints,21124
-ssw_top,wire_length_um,108770
+ssw_top,wire_length_um,108766
